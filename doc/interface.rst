@@ -1,0 +1,352 @@
+Aurillac-VPR interface
+======================
+
+Aurillac-VPR executes the lane-crossing vector operations of one core: slides,
+gathers, compress and reductions. It takes operations from the vector issue
+stage, collects their sources from the eight lanes, and returns the results to
+the lanes. This note gives what is seen at the ports and registers, in enough
+detail to verify the block from it.
+
+Terms
+-----
+
+- A vector register holds 2048 bits, sent as four 512-bit beats. Lane ``l``
+  carries bytes ``8l`` to ``8l+7`` of every beat, so byte ``b`` of register
+  ``r`` in a group is lane ``(b / 8) % 8``, beat ``b / 64``.
+- SEW is the element width (8, 16, 32 or 64 bits). A group has ``n`` = 1, 2, 4
+  or 8 aligned registers. VLMAX is ``n * 2048 / SEW``.
+- Element ``i`` of a group is the SEW-wide field at byte ``i * SEW / 8`` of
+  the group, counting beat by beat and register by register.
+- Every port is sampled on the rising edge of its clock. A transfer on a
+  valid/ready port happens at an edge where both are high.
+
+Ports
+-----
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== === ===== ===========================================================
+port            dir width function
+=============== === ===== ===========================================================
+clk             in  1     core clock, 1.0 GHz; the 400 MHz test clock in shift
+rst_n           in  1     core reset, active low, asynchronous assertion
+clk_reg         in  1     register port clock, 250 MHz, asynchronous to clk
+rst_reg_n       in  1     register port reset, active low, asynchronous assertion
+scan_mode       in  1     high in both test modes
+scan_en         in  1     high in shift
+scan_in         in  16    chain inputs, chain ``c`` in group ``c / 4``
+scan_out        out 16    chain outputs
+scan_phase      out 2     shift group that takes the next clk edge
+=============== === ===== ===========================================================
+
+Issue port (clk)
+~~~~~~~~~~~~~~~~
+
+================ === ===== ============================================================
+port             dir width function
+================ === ===== ============================================================
+issue_valid      in  1     an operation is offered
+issue_ready      out 1     the unit accepts it at this edge
+issue_op         in  4     operation code, below
+issue_sew        in  2     SEW: 0 = 8, 1 = 16, 2 = 32, 3 = 64 bits
+issue_lmul       in  2     group size ``n``: 0 = 1, 1 = 2, 2 = 4, 3 = 8 registers
+issue_vl         in  12    vector length, 0 to VLMAX
+issue_vd         in  5     destination group, aligned to ``n``
+issue_vs1        in  5     index group (gathers) or mask register (compress)
+issue_vs2        in  5     data group, aligned to ``n``
+issue_scalar     in  64    slide offset, slide1 value, reduction start value, gather base
+issue_tag        in  6     returned on issue_done_tag
+issue_done_valid out 1     one-cycle pulse: an operation has finished
+issue_done_tag   out 6     the finished operation's tag
+================ === ===== ============================================================
+
+Lane source ports (clk), lane ``l`` at bits ``[w*l+w-1 : w*l]`` of each bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============= === ============= ================================================
+port          dir width         function
+============= === ============= ================================================
+lane_in_valid in  8 (1 a lane)  a source beat is offered
+lane_in_ready out 8             the unit accepts it at this edge
+lane_in_data  in  512 (64)      the lane's word of the beat
+lane_in_vreg  in  40 (5)        architectural register of the beat
+lane_in_beat  in  16 (2)        beat number in the register, 0 to 3
+lane_in_ew    in  16 (2)        element width of the beat, coded as issue_sew
+lane_in_index in  8 (1)         1 for an index or mask beat, 0 for a data beat
+============= === ============= ================================================
+
+Lane return ports (clk)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== === ============= ==============================================
+port            dir width         function
+=============== === ============= ==============================================
+lane_out_valid  out 8 (1 a lane)  a return beat is offered
+lane_out_ready  in  8             the lane takes it at this edge
+lane_out_data   out 512 (64)      the lane's word of the beat
+lane_out_vreg   out 40 (5)        destination register
+lane_out_beat   out 16 (2)        beat number in the register
+lane_out_be     out 64 (8)        byte enables; bit ``k`` enables byte ``k`` of the word
+lane_out_scalar out 8             the beat is a reduction result
+=============== === ============= ==============================================
+
+Register port (clk_reg)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+========= === ===== ===================================================
+port      dir width function
+========= === ===== ===================================================
+reg_req   in  1     request, four-phase handshake
+reg_ack   out 1     acknowledge
+reg_write in  1     1 for a write, 0 for a read
+reg_addr  in  6     word address
+reg_wdata in  32    write data
+reg_rdata out 32    read data, valid while reg_ack is high
+========= === ===== ===================================================
+
+All outputs except scan_out and scan_phase are driven straight from registers.
+
+Operations
+----------
+
+================ ======= ===============================================
+issue_op         name    result
+================ ======= ===============================================
+0                slideup  ``vd[i] = vs2[i - off]`` for ``off <= i < vl``
+1                slidedn  ``vd[i] = vs2[i + off]`` if ``i + off < VLMAX``, else 0, for ``i < vl``
+2                slide1up ``vd[0] = x``, ``vd[i] = vs2[i - 1]`` for ``0 < i < vl``
+3                slide1dn ``vd[vl-1] = x``, ``vd[i] = vs2[i + 1]`` for ``i < vl - 1``
+4                gather   ``vd[i] = idx < VLMAX ? vs2[idx] : 0``, ``idx = vs1[i]``
+5                gatherei ``vd[i] = idx < VLMAX ? vs2[idx] : 0``, ``idx`` a 16-bit element of vs1
+6                compress ``vd[k] = vs2[i_k]``, ``i_k`` the ``k``-th ``i < vl`` with mask bit ``i`` set
+8 to 15          reduce   ``vd[0] = start op vs2[0] op ... op vs2[vl-1]``
+7                         reserved, never issued
+================ ======= ===============================================
+
+- ``off`` is issue_scalar as an unsigned 64-bit number. ``x`` is
+  issue_scalar[SEW-1:0].
+- Reductions: 8 sum, 9 signed max, 10 unsigned max, 11 signed min, 12
+  unsigned min, 13 and, 14 or, 15 xor. ``start`` is issue_scalar[SEW-1:0].
+  Sums wrap at SEW bits.
+- Gather indices are narrowed to 16 bits as they enter. An index of 32 or 64
+  bits with any bit above bit 15 set becomes 0xFFFF, which is past every
+  group's last element, so it returns 0. 8- and 16-bit indices are zero
+  extended. vrgatherei16 takes 16-bit indices at every SEW.
+- A gather holds at most 1024 indices. vrgather.vv at SEW 8 with eight
+  registers is issued as two operations with issue_scalar[11:0] at 0 and at
+  1024: the first returns destination registers ``vd`` to ``vd+3`` from index
+  registers ``vs1`` to ``vs1+3``, the second ``vd+4`` to ``vd+7`` from
+  ``vs1+4`` to ``vs1+7``. Both read the whole data group. For every other
+  gather issue_scalar[11:0] is 0.
+- Compress takes its mask from register vs1, bit ``i`` for element ``i``.
+
+Byte enables
+~~~~~~~~~~~~
+
+A destination element is written only where its byte enables are high. The
+rest of the destination group keeps its old value, since the old destination
+is never a source.
+
+=========== ======================================================
+operation   element ``i`` enabled when
+=========== ======================================================
+slideup     ``off <= i < vl``
+slidedn     ``i < vl``
+slide1up    ``i < vl``
+slide1dn    ``i < vl``
+gather      ``i < vl``, and ``i`` in the operation's half
+compress    ``i < popcount(mask[vl-1:0])``
+reduce      ``i = 0`` and ``vl > 0``
+=========== ======================================================
+
+Bytes whose enable is low are driven as 0, except on a reduction's result
+beat, which carries the result in all eight lanes.
+
+Sources
+-------
+
+Each lane sends the sources of every operation completely and in issue
+order. For one operation, a lane sends:
+
+1. Index or mask beats, with lane_in_index high: a gather's index registers,
+   or a compress's mask register vs1. A gather's index group starts at vs1
+   and has ``n`` registers for vrgather.vv (four for each half of the split
+   case) and ``max(1, n * 16 / SEW)`` for vrgatherei16. lane_in_ew gives the
+   index width (SEW for vrgather.vv, 16 bits for vrgatherei16). Every beat of
+   every index register is sent, even where the group is only partly used.
+2. Data beats of the group vs2 to vs2+n-1, with lane_in_index low and
+   lane_in_ew equal to SEW.
+
+Registers are sent in ascending order and the beats of a register from 0 to
+3. A lane may send the first beat of an operation before that operation is
+issued; the beat then waits with ready low. Beats of one register are
+accepted only once the staging slot that will hold it is free, and index
+beats only once the index memory is free. Lanes are independent: one lane may
+run many beats ahead of another.
+
+Returns
+-------
+
+An operation returns these beats, on all eight lanes at once, with
+lane_out_vreg and lane_out_beat naming the destination:
+
+=========== =====================================================================
+operation   return beats
+=========== =====================================================================
+slides      ``4n``: registers ``vd`` to ``vd+n-1`` in ascending order, beats 0 to 3
+gather      ``4n``, or ``2n`` for each half of the split case
+compress    ``4n``
+reduce      one beat, vreg ``vd``, beat 0, lane_out_scalar high on all eight lanes
+=========== =====================================================================
+
+The result of a reduction is zero-extended to 64 bits in every lane, and only
+lane 0's low SEW/8 byte enables are high (none when vl is 0).
+
+- Return beats leave in issue order, and a younger operation's beat never
+  passes an elder's on any lane.
+- Each lane has its own return buffer, so lanes drain independently. A beat
+  is offered on a lane whatever the state of lane_out_ready, and the unit
+  stops producing beats only when a lane's buffer fills. A lane may
+  therefore wait for valid before it raises ready.
+- issue_done_valid pulses once for each operation, in issue order, in the
+  cycle after its last return beat has been taken on the last of the eight
+  lanes.
+
+Latency
+~~~~~~~
+
+Measured from the edge that accepts the final source beat of an operation on
+the last lane to send it, with the unit otherwise idle and every
+lane_out_ready high:
+
+=============================== =============================================
+event                           at most
+=============================== =============================================
+first return beat of a slide    12 clk edges
+first return beat of a gather   ``11 + 64 / SEW`` clk edges
+first return beat of a compress ``12 + ceil(vl / 8)`` clk edges
+reduction result                ``4n + 18`` clk edges
+=============================== =============================================
+
+A gather resolves up to eight elements a cycle, so its first beat needs
+``64 / SEW`` cycles of reads. A compress scans eight mask bits a cycle.
+
+These follow from two internal budgets: the first staged read at most six
+cycles after the final source beat, and the result of a reduction at every
+lane at most twelve cycles after its last beat enters the reduction tree.
+The plan derives both.
+
+Throughput
+~~~~~~~~~~
+
+Back-to-back slides and reductions each read and return one 512-bit beat a
+cycle once their sources are in. The workload figure ``slide_group_cycles``
+is the spacing of the first return beats of back-to-back eight-register
+slides, ``(t_S - t_2) / (S - 2)`` rounded up, where ``t_i`` is the cycle of
+slide ``i``'s first return beat. It is at most 32.
+
+Resources that requests share
+-----------------------------
+
+=========================== =============================================================
+resource                    outcome
+=========================== =============================================================
+staging slots (16, a ring)  Each operation takes the next ``n`` slots in issue order.
+                            A register's beats wait until its slot is released by the
+                            previous holder. A slot is released at its holder's last read
+                            of it, or at grant for a register that the holder never reads,
+                            in ring order.
+index memory                Held by one gather or compress from its first index beat to
+                            its last index read. The next holder's index beats wait with
+                            ready low, and the data beats behind them on that lane wait
+                            too.
+staging read port           One operation at a time, in issue order.
+return order                Issue order, on every lane. A slide's beats never overtake a
+                            reduction result issued before it.
+issue queue (16 entries)    issue_ready is low while 16 operations are in the unit.
+=========================== =============================================================
+
+Registers
+---------
+
+Word addresses. Reads of unlisted addresses return 0 and writes to them are
+ignored.
+
+======= ============ ==== ===============================================================
+address name         kind fields
+======= ============ ==== ===============================================================
+0x00    ID           RO   0x56505231
+0x01    MODE         RW   [0] issue_hold: issue_ready is held low
+0x02    STATUS       RO   [0] busy, [1] bist_pending, [2] bist_running,
+                          [12:8] operations in the unit
+0x03    OPS          RO   operations finished since core reset, wraps at 2^32
+0x04    BEATS        RO   return beats produced since core reset, wraps at 2^32
+0x08    BIST_CTRL    RW   write [0] = 1 to request a memory test; reads [0] pending or running
+0x09    BIST_STATUS  RO   [0] done, [1] pass, [25:16] fail flag of each macro
+======= ============ ==== ===============================================================
+
+- busy is high while any operation is in the unit or any return beat is
+  buffered.
+- MODE, BIST_CTRL and the counters are in the core domain and are cleared by
+  a core reset.
+- BIST fail flags: bit 16+l for lane ``l``'s staging memory, bits 24 and 25
+  for the two index memories.
+
+Register port handshake
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The requester raises reg_req with reg_write, reg_addr and reg_wdata stable,
+and holds them until reg_ack rises. The unit performs the access once, then
+raises reg_ack with reg_rdata valid. The requester drops reg_req, and the
+unit then drops reg_ack. A new request may start once reg_ack is low.
+
+Memory test
+-----------
+
+A write of 1 to BIST_CTRL[0] requests a March C- test of all ten macros.
+issue_ready falls at once. Lane ports keep accepting the sources of
+operations already issued, and the test starts when the unit is idle. While
+it runs, lane_in_ready and issue_ready are low. It takes about 1,300 cycles
+and sets BIST_STATUS.done, with pass and the fail flags. The memories' contents
+are lost. A request while a test runs is ignored.
+
+Resets
+------
+
+============================ ====================================================
+event                        behaviour
+============================ ====================================================
+rst_n low                    From the first clk edge with rst_n low, lane_in_ready,
+                             issue_ready, lane_out_valid and issue_done_valid are low,
+                             and all queued operations, buffered beats, MODE,
+                             BIST_CTRL and the counters are dropped.
+rst_n rising                 The core leaves reset at the second clk edge after rst_n
+                             rises; lane_in_ready and issue_ready are high after the
+                             third. A transfer offered from the first cycle is held by
+                             the sender and taken then.
+rst_reg_n low                reg_ack is low from the first clk_reg edge. A request in
+                             progress is dropped; the core completes or abandons its
+                             side of the handshake without a second access.
+rst_reg_n rising             reg_ack can rise from the third clk_reg edge after
+                             rst_reg_n rises.
+register access and rst_n    While the core is in reset, reg_ack is withheld. A request
+                             still pending when the core leaves reset is then performed
+                             once. An access that the core has acknowledged before a core
+                             reset is not repeated, and its read data is held in a
+                             register that the core reset does not clear.
+============================ ====================================================
+
+A reset of one domain alone clears that domain only.
+
+Scan
+----
+
+Sixteen chains in four groups of four; chain ``c`` shifts on group ``c / 4``.
+In shift mode (scan_mode and scan_en high) a 400 MHz test clock on clk
+reaches group ``g`` on test clock cycles ``g, g+4, g+8`` and so on. The
+phase counter is held at 0 while scan_en is low, so every load starts with
+group 0, and scan_phase gives the group that takes the next clk edge. Chains
+invert data (the scan flops have only an inverted output), so a chain of odd
+length inverts. In capture mode (scan_mode high, scan_en low) every register
+takes the clk edge as in functional mode.

@@ -1,0 +1,219 @@
+Aurillac-VPR microarchitecture
+==============================
+
+This note fixes the units of Aurillac-VPR and the signals between them. The
+ports and their rules are in the interface note. The RTL follows this note,
+and a change to a unit boundary is made here first.
+
+Conventions
+-----------
+
+- One clock tree from ``clk``. Every register sits behind a ``vpr_clock_gate``
+  that carries its scan group ``GROUP`` (0 to 3). The gate passes the clock
+  when ``scan_en ? shift_phase[GROUP] : enable``. Its test pin is tied low.
+- Lane-sliced logic of lanes ``2g`` and ``2g+1`` is in group ``g``. Shared
+  units split their registers by bit slice (bytes ``16g`` to ``16g+15`` of a
+  512-bit bus in group ``g``) or by region, so that each group holds close to
+  a quarter of the flops.
+- All registers have synchronous reset or none. ``rst`` is the active-high
+  output of the core reset synchronizer. Data registers have no reset.
+- Every unit takes ``clk``, ``rst``, ``scan_en`` and ``shift_phase[3:0]``.
+- ``adv`` is the pipeline advance. It is low for a whole cycle when a lane's
+  return buffer is close to full. Every register from the read sequencer to
+  the egress input, and the staging macros' read enables, update only when
+  ``adv`` is high. Ingress, scoreboard, issue queue and the index collector do
+  not depend on it.
+
+Units
+-----
+
+================= ====== ==========================================================
+module            copies function
+================= ====== ==========================================================
+aurillac_vpr      1      top: ports, reset synchronizers, wiring, result mux
+vpr_ingress       8      lane port, two-entry skid buffer, staging write, index
+                         narrowing, completion flags
+vpr_scoreboard    1      completion bits per lane and slot, slot claim and release
+                         counters
+vpr_scheduler     1      16-entry queue, wakeup and select of the oldest waiting
+                         operation, read sequencer for slides and reductions,
+                         hand-over to the index unit for gathers and compress,
+                         ordering of results, issue_done
+vpr_stage_ram     8      read address register, vpr_sram_64x64, read register
+vpr_index         1      index collector, two vpr_sram_128x64, mask-to-position,
+                         bank address and conflict resolution, gather read commands
+vpr_crossbar      1      element select from the eight bank words, result beat
+                         assembly, byte enables for gathers and compress
+vpr_rotator       1      byte rotator and beat merge for slides, slide1 insertion,
+                         byte enables for slides
+vpr_reduce_lane   RL     in-word reduction of one lane word
+vpr_reduce_tree   1      cross-lane tree, accumulator, final combine
+vpr_egress        8      return buffer (three entries), lane return port
+vpr_regport       1      register port in clk_reg, request and acknowledge
+                         synchronizers
+vpr_regs          1      MODE, STATUS, counters, BIST control, held read data
+vpr_mbist         1      March C- controller for the ten macros
+vpr_test_clock    1      shift phase counter, register-domain clock mux
+vpr_sram_64x64    8      wrapper of fakeregfile_64x64 with its clock gate, BIST
+                         select and compare
+vpr_sram_128x64   2      the same for fakeregfile_128x64
+vpr_clock_gate    many   ICG with scan group select
+vpr_clock_mux     1      clock mux cell wrapper
+vpr_sync          some   two-flop synchronizer
+vpr_reset_sync    2      asynchronous assert, synchronous release, scan bypass
+================= ====== ==========================================================
+
+``RL`` is the parameter ``REDUCE_LANES`` of aurillac_vpr, 4 or 8.
+
+Pipeline
+--------
+
+Edges are counted from the acceptance of the final source beat of an
+operation that finds the unit idle.
+
+==== ======================================================================
+edge event
+==== ======================================================================
+0    final beat in the lane's ingress register
+1    beat written to the staging macro; completion bit at the scoreboard
+2    wakeup and select; first read command registered (``Q0``)
+3    read address registered in each lane slice
+4    macro samples the address
+5    read data in the slice's read register
+6    source transport register at the center (``S0``)
+7    first datapath stage (rotator, crossbar or reduction lane)
+8    datapath output; result transport register toward the lanes follows
+9    result transport register
+10   beat in the egress buffer; lane_out_valid high
+==== ======================================================================
+
+The datapath units may take more stages than shown, as long as the
+interface latencies hold. Each unit states its latency from ``S0`` to its
+result as a localparam, and the scheduler spaces operations from those.
+
+Staging slots
+-------------
+
+- Slots are numbered by a running 8-bit sequence. An operation with ``n``
+  registers takes sequence numbers ``P`` to ``P+n-1`` at issue, and register
+  ``r`` lives in physical slot ``(P + r) % 16`` at macro address
+  ``4 * slot + beat``.
+- The scoreboard counts released sequence numbers in ``R``. Releases happen
+  in sequence order. Sequence ``k`` may be written when ``(k - R) mod 256 <
+  16``.
+- A slot is released at the read of its last beat, or, for a register that
+  the operation never reads, at grant if it lies below the first register
+  read, else right after the last register read. Gathers and compress release
+  their whole group after their last read. Release clears the slot's
+  completion bits in all lanes.
+- An operation wakes when every register of its group is writable and
+  complete in all eight lanes, and, for a gather or compress, its index or
+  mask beats are all written. Operations are granted strictly in issue order.
+
+Read sequencer for slides
+-------------------------
+
+Each read slot carries one staging read (the same address in all eight
+lanes) or none, and one datapath token. Let ``ob = min(off, VLMAX) * SEW / 8``
+be the offset in bytes, ``q = ob / 64`` and ``r = ob % 64``, and ``B = 4n``
+the group's beats.
+
+- slideup and slide1up: slot ``d`` for ``d = 0 .. B-1`` reads beat ``d - q``
+  if it lies in ``0 .. B-1`` and emits output beat ``d``. The rotator takes
+  source bytes from ``{X, C}`` at offset ``64 - r``.
+- slidedn and slide1dn: slot ``k`` for ``k = 0 .. B`` reads beat ``q + k`` if
+  it lies below ``B`` and emits output beat ``k - 1`` for ``k >= 1``. Slot 0
+  is a prime with no output. The rotator takes source bytes at offset ``r``.
+- ``X`` is the beat that arrives with the token (zero where there was no
+  read) and ``C`` the previous one loaded. A token has ``load`` (``C`` takes
+  ``X``), ``emit``, ``cur_zero`` (the output uses zero in place of ``X``) and
+  the output beat number.
+- The last slot of a slidedn (an emit with no read) and the first slot of a
+  following slidedn (a read with no emit) share one cycle: the token has
+  ``emit`` and ``cur_zero`` for the elder and ``load`` for the younger. So
+  back-to-back slides of either direction take ``B`` cycles each.
+
+Reductions read beats 0 to ``B-1`` in order, one a cycle with ``RL = 8`` and
+one every two cycles with ``RL = 4``, with ``first`` and ``last`` tokens.
+
+Gathers and compress
+--------------------
+
+- The index collector takes index beats from all eight ingress units at
+  once. It writes one 128-bit row a cycle across both index macros (lanes'
+  indices 8k to 8k+3 in macro 0 and 8k+4 to 8k+7 in macro 1 of row k). Row
+  ``k`` holds the indices of destination elements ``8k`` to ``8k+7``, so an
+  index beat of width ``e`` fills ``64 / e`` rows, taken from 8 lanes at 64
+  bits, 4 at 32, 2 at 16 and 1 lane at 8 bits in each cycle. A mask beat
+  fills four rows of 128 raw bits, two lanes a cycle.
+- ``vpr_ingress`` narrows each index word to ``ix_word[127:0]``, index ``j``
+  of the word at bits ``16j+15 .. 16j``, with the saturation of the interface
+  note.
+- At grant the scheduler hands the staging read port to ``vpr_index``
+  (``gx_start``) with the slot base ``P % 16``. ``vpr_index`` then issues one
+  read command a cycle to each bank (lane macro) with its own address, up to
+  eight elements a cycle, and raises ``gx_last`` with its last command. The
+  crossbar takes the bank words at ``S0`` and assembles the result beats.
+- Compress turns its mask into element positions, eight mask bits a cycle,
+  and feeds them to the same path as indices. Its byte enables follow the
+  running count.
+
+Signals between units
+---------------------
+
+Ingress to index collector, one set a lane:
+
+============= ===== ====================================================
+signal        width meaning
+============= ===== ====================================================
+ix_valid      1     an index or mask beat waits at the head of the lane
+ix_word       128   narrowed indices, or the raw mask word in bits 63:0
+ix_mask       1     the beat is a mask beat
+ix_ew         2     index width code
+ix_pos        5     ``4 * (vreg - vs1) + beat``
+ix_take       1     from the collector: all lanes drop this beat
+============= ===== ====================================================
+
+Scheduler and index unit:
+
+============== ===== =====================================================
+signal         dir   meaning
+============== ===== =====================================================
+ix_next_valid  s->i  an operation waits for its index or mask load
+ix_next_ptr    s->i  its queue entry (4 bits)
+ix_next_op     s->i  op code, SEW, lmul, vl, gather base (bit 10 of scalar)
+ix_accept      i->s  the collector starts loading that operation
+ix_loaded      i->s  all its rows are written (with ix_loaded_ptr)
+gx_start       s->i  grant: the index unit owns the read port (with slot base)
+gx_rd_valid    i->s  per lane read enable of this cycle's command
+gx_rd_addr     i->s  per lane macro address
+gx_last        i->s  this is the operation's last read command
+============== ===== =====================================================
+
+Result bus into the egress, produced by the rotator, reduction tree or
+crossbar and merged in the top by OR, since only one drives it at a time:
+
+=============== ===== =============================================
+signal          width meaning
+=============== ===== =============================================
+res_valid       1     a return beat
+res_data        512   lane ``l`` in bits ``64l+63 .. 64l``
+res_be          64    byte enables
+res_vreg        5     destination register
+res_beat        2     beat number
+res_scalar      1     reduction result
+res_last        1     the operation's last return beat
+=============== ===== =============================================
+
+Macro wrappers
+--------------
+
+``vpr_sram_64x64`` and ``vpr_sram_128x64`` hold the macro and its own clock
+gate, which is closed in shift. Functional ports: ``rd_en``, ``rd_addr``,
+``rd_data``, ``wr_en``, ``wr_addr``, ``wr_data`` (whole-word writes). BIST
+ports: ``bist_active`` selects the BIST inputs ``bist_rd_en``,
+``bist_wr_en``, ``bist_addr``, ``bist_wdata``; ``bist_cmp`` and
+``bist_expect`` (a solid background, one bit) compare the read data of the
+previous BIST read, and ``bist_fail`` is a sticky flag cleared by
+``bist_clear``. Read data appear one cycle after the read and hold until the
+next read.
