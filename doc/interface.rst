@@ -52,7 +52,7 @@ issue_op         in  4     operation code, below
 issue_sew        in  2     SEW: 0 = 8, 1 = 16, 2 = 32, 3 = 64 bits
 issue_lmul       in  2     group size ``n``: 0 = 1, 1 = 2, 2 = 4, 3 = 8 registers
 issue_vl         in  12    vector length, 0 to VLMAX
-issue_vd         in  5     destination group, aligned to ``n``
+issue_vd         in  5     destination group, aligned to ``n`` (any register for a reduction)
 issue_vs1        in  5     index group (gathers) or mask register (compress)
 issue_vs2        in  5     data group, aligned to ``n``
 issue_scalar     in  64    slide offset, slide1 value, reduction start value, gather base
@@ -173,8 +173,10 @@ order. For one operation, a lane sends:
    or a compress's mask register vs1. A gather's index group starts at vs1
    and has ``n`` registers for vrgather.vv (four for each half of the split
    case) and ``max(1, n * 16 / SEW)`` for vrgatherei16. lane_in_ew gives the
-   index width (SEW for vrgather.vv, 16 bits for vrgatherei16). Every beat of
-   every index register is sent, even where the group is only partly used.
+   index width (SEW for vrgather.vv, 16 bits for vrgatherei16) and is
+   ignored on mask beats. Every beat of every index register is sent, even
+   where the group is only partly used. vrgatherei16 at SEW 8 with eight
+   registers is not a legal combination and is never issued.
 2. Data beats of the group vs2 to vs2+n-1, with lane_in_index low and
    lane_in_ew equal to SEW.
 
