@@ -21,4 +21,69 @@ module vpr_sram_64x64 #(parameter int GROUP = 0) (
   output logic        bist_fail
 );
 
+  logic        macro_rd_en;
+  logic        macro_wr_en;
+  logic [5:0]  macro_rd_addr;
+  logic [5:0]  macro_wr_addr;
+  logic [63:0] macro_wr_data;
+  logic [63:0] macro_rd_data;
+  logic        macro_enable;
+  logic        macro_clk;
+  logic        mismatch;
+  logic        fail_enable;
+  logic        fail_clk;
+
+  // BIST INPUT SELECT
+  assign macro_rd_en = bist_active ? bist_rd_en : rd_en;
+  assign macro_wr_en = bist_active ? bist_wr_en : wr_en;
+  assign macro_rd_addr = bist_active ? bist_addr : rd_addr;
+  assign macro_wr_addr = bist_active ? bist_addr : wr_addr;
+  assign macro_wr_data = bist_active ? {64{bist_wdata}} : wr_data;
+
+  // MACRO CLOCK GATE
+  // The macro clock stays off in shift, so the macro never sees the test clock.
+  assign macro_enable = !scan_en && (macro_rd_en || macro_wr_en);
+
+  ICGx1_ASAP7_75t_R u_macro_icg (
+    .GCLK (macro_clk),
+    .ENA  (macro_enable),
+    .SE   (1'b0),
+    .CLK  (clk)
+  );
+
+  // MACRO
+  fakeregfile_64x64 u_macro (
+    .rdata_out (macro_rd_data),
+    .raddr_in  (macro_rd_addr),
+    .rclk      (macro_clk),
+    .ren_in    (macro_rd_en),
+    .waddr_in  (macro_wr_addr),
+    .wclk      (macro_clk),
+    .wdata_in  (macro_wr_data),
+    .wen_in    (macro_wr_en),
+    .wmask_in  ({64{1'b1}})
+  );
+
+  assign rd_data = macro_rd_data;
+
+  // BIST COMPARE
+  assign mismatch = |(macro_rd_data ^ {64{bist_expect}});
+  assign fail_enable = rst || bist_clear || bist_cmp;
+
+  vpr_clock_gate #(.GROUP(GROUP)) u_fail_gate (
+    .clk         (clk),
+    .enable      (fail_enable),
+    .scan_en     (scan_en),
+    .shift_phase (shift_phase),
+    .gclk        (fail_clk)
+  );
+
+  always_ff @(posedge fail_clk) begin
+    if (rst || bist_clear) begin
+      bist_fail <= 1'b0;
+    end else if (bist_cmp && mismatch) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
 endmodule
