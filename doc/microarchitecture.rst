@@ -46,7 +46,7 @@ vpr_crossbar      1      element select from the eight bank words, result beat
                          assembly, byte enables for gathers and compress
 vpr_rotator       1      byte rotator and beat merge for slides, slide1 insertion,
                          byte enables for slides
-vpr_reduce_lane   RL     in-word reduction of one lane word
+vpr_reduce_lane   RL     identity fill and first in-word step of one lane word
 vpr_reduce_tree   1      cross-lane tree, accumulator, final combine
 vpr_egress        8      return buffer (three entries), lane return port
 vpr_regport       1      register port in clk_reg, request and acknowledge
@@ -130,11 +130,39 @@ the group's beats.
   the output beat number.
 - The last slot of a slidedn (an emit with no read) and the first slot of a
   following slidedn (a read with no emit) share one cycle: the token has
-  ``emit`` and ``cur_zero`` for the elder and ``load`` for the younger. So
-  back-to-back slides of either direction take ``B`` cycles each.
+  ``emit`` and ``cur_zero`` for the elder and ``load`` and ``first`` for the
+  younger. So back-to-back slides of either direction take ``B`` cycles each.
+- The rotator holds the operation constants from the ``first`` token. An emit
+  on a slidedn's ``first`` token belongs to the elder operation and uses the
+  constants held before it. A slideup's ``first`` token emits its own beat 0
+  with the new constants.
+- slide1up and slide1dn move by one element whatever ``op_off`` holds, since
+  the scheduler passes the slide1 value on the scalar bus.
 
 Reductions read beats 0 to ``B-1`` in order, one a cycle with ``RL = 8`` and
 one every two cycles with ``RL = 4``, with ``first`` and ``last`` tokens.
+
+The reduction pipeline works element-wise on 64-bit words, so that no stage
+holds more than one 64-bit add or compare:
+
+==== ===============================================================
+edge stage
+==== ===============================================================
+S0   beat in the source transport register
++1   reduction lanes: identity fill past vl, the two 32-bit halves of
+     each word combined element by element
++2   cross-lane level 8 to 4 (with RL = 4, the upper half of the beat
+     is held and passes the same levels a cycle later)
++3   level 4 to 2
++4   level 2 to 1
++5   accumulator; an operation's first beat takes the start value
+     (element 0, identity elsewhere) in place of the running total
++6   fold of the low 32 bits to one element
++7   result register
+==== ===============================================================
+
+One adder serves every SEW: a spacer bit between bytes either passes the
+carry or starts a new element, for sums and compares alike.
 
 Gathers and compress
 --------------------

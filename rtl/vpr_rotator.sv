@@ -28,4 +28,358 @@ module vpr_rotator (
   output logic          res_last
 );
 
+  localparam int LATENCY = 2;                   // edges from S0 to the result
+
+  localparam logic [1:0] KIND_SLIDEUP  = 2'd0;
+  localparam logic [1:0] KIND_SLIDE1UP = 2'd2;
+  localparam logic [1:0] KIND_SLIDE1DN = 2'd3;
+
+  // TOKEN
+
+  logic take;
+  logic emit;
+
+  assign take = adv && tok_valid;
+  assign emit = take && tok_emit;
+
+  // HELD CONSTANTS
+
+  logic        gclk_held;
+  logic [1:0]  held_kind;
+  logic [1:0]  held_sew;
+  logic [11:0] held_vl;
+  logic [11:0] held_off;
+  logic [4:0]  held_vd;
+  logic [63:0] held_scalar;
+
+  vpr_clock_gate #(.GROUP(2)) u_gate_held (
+    .clk         (clk),
+    .enable      (take && tok_first),
+    .scan_en     (scan_en),
+    .shift_phase (shift_phase),
+    .gclk        (gclk_held)
+  );
+
+  always_ff @(posedge gclk_held) begin
+    held_kind <= op_kind;
+    held_sew <= op_sew;
+    held_vl <= op_vl;
+    held_off <= op_off;
+    held_vd <= op_vd;
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_scalar
+    logic        gclk_scalar;
+    logic [15:0] scalar_part;
+
+    vpr_clock_gate #(.GROUP(g)) u_gate_scalar (
+      .clk         (clk),
+      .enable      (take && tok_first),
+      .scan_en     (scan_en),
+      .shift_phase (shift_phase),
+      .gclk        (gclk_scalar)
+    );
+
+    always_ff @(posedge gclk_scalar) begin
+      scalar_part <= op_scalar[16*g +: 16];
+    end
+
+    assign held_scalar[16*g +: 16] = scalar_part;
+  end
+
+  // CONSTANTS OF THIS EMIT
+
+  // The first token of a down-slide is a prime read with no output of its
+  // own, so an emit on it belongs to the elder operation and takes the held
+  // constants. An up-slide's first token emits its own beat 0.
+  logic        own_first;
+  logic [1:0]  kind;
+  logic [1:0]  sew;
+  logic [11:0] vl;
+  logic [11:0] offset;
+  logic [4:0]  vd;
+  logic [63:0] scalar;
+
+  assign own_first = tok_first && !op_kind[0];
+  assign kind = own_first ? op_kind : held_kind;
+  assign sew = own_first ? op_sew : held_sew;
+  assign vl = own_first ? op_vl : held_vl;
+  assign vd = own_first ? op_vd : held_vd;
+  assign scalar = own_first ? op_scalar : held_scalar;
+
+  // A slide1 moves by one element, whatever op_off holds.
+  assign offset = kind[1] ? 12'd1 : (own_first ? op_off : held_off);
+
+  // SHIFT AMOUNT
+
+  logic [14:0] off_bytes;
+  logic [14:0] vl_bytes;
+  logic [14:0] last_bytes;                      // first byte of element vl-1
+  logic [3:0]  width_bytes;
+  logic [6:0]  shift;
+
+  assign off_bytes = {3'd0, offset} << sew;
+  assign vl_bytes = {3'd0, vl} << sew;
+  assign width_bytes = 4'd1 << sew;
+  assign last_bytes = vl_bytes - {11'd0, width_bytes};
+  assign shift = kind[0] ? {1'b0, off_bytes[5:0]} : 7'd64 - {1'b0, off_bytes[5:0]};
+
+  // WINDOW
+
+  logic [63:0][7:0]  previous_beat;
+  logic [127:0][7:0] window;
+
+  assign window = {(tok_cur_zero ? 512'd0 : src_data), previous_beat};
+
+  for (genvar g = 0; g < 4; g++) begin : g_previous
+    logic              gclk_previous;
+    logic [15:0][7:0]  previous_part;
+
+    vpr_clock_gate #(.GROUP(g)) u_gate_previous (
+      .clk         (clk),
+      .enable      (take && tok_load),
+      .scan_en     (scan_en),
+      .shift_phase (shift_phase),
+      .gclk        (gclk_previous)
+    );
+
+    always_ff @(posedge gclk_previous) begin
+      previous_part <= src_data[128*g +: 128];
+    end
+
+    assign previous_beat[16*g +: 16] = previous_part;
+  end
+
+  // COARSE SHIFT
+
+  logic [126:0][7:0] by64;
+  logic [94:0][7:0]  by32;
+  logic [78:0][7:0]  by16;
+  logic [70:0][7:0]  coarse;
+
+  // A shift of 64 leaves nothing for the finer steps, so only the low 64
+  // bytes of the first step matter then.
+  always_comb begin
+    for (int k = 0; k < 64; k++) begin
+      by64[k] = shift[6] ? window[k+64] : window[k];
+    end
+    for (int k = 64; k < 127; k++) begin
+      by64[k] = window[k];
+    end
+    for (int k = 0; k < 95; k++) begin
+      by32[k] = shift[5] ? by64[k+32] : by64[k];
+    end
+    for (int k = 0; k < 79; k++) begin
+      by16[k] = shift[4] ? by32[k+16] : by32[k];
+    end
+    for (int k = 0; k < 71; k++) begin
+      coarse[k] = shift[3] ? by16[k+8] : by16[k];
+    end
+  end
+
+  // BYTE ENABLES AND INSERTION
+
+  logic [8:0]  beat;
+  logic [63:0] below_vl;
+  logic [63:0] from_off;
+  logic [63:0] in_first;
+  logic [63:0] in_last;
+  logic [63:0] enable_bytes;
+  logic [63:0] insert_bytes;
+  logic [63:0] pattern;                         // slide1 value repeated over eight bytes
+
+  assign beat = {4'd0, tok_beat};
+
+  always_comb begin
+    for (int j = 0; j < 64; j++) begin
+      below_vl[j] = (beat < vl_bytes[14:6]) || ((beat == vl_bytes[14:6]) && (j < vl_bytes[5:0]));
+      from_off[j] = (beat > off_bytes[14:6]) || ((beat == off_bytes[14:6]) && (j >= off_bytes[5:0]));
+      in_first[j] = (beat == 9'd0) && (j < width_bytes);
+      in_last[j] = (beat > last_bytes[14:6]) || ((beat == last_bytes[14:6]) && (j >= last_bytes[5:0]));
+
+      enable_bytes[j] = below_vl[j] && ((kind != KIND_SLIDEUP) || from_off[j]);
+      case (kind)
+        KIND_SLIDE1UP: insert_bytes[j] = below_vl[j] && in_first[j];
+        KIND_SLIDE1DN: insert_bytes[j] = below_vl[j] && in_last[j];
+        default:       insert_bytes[j] = 1'b0;
+      endcase
+    end
+
+    for (int t = 0; t < 8; t++) begin
+      case (sew)
+        2'd0:    pattern[8*t +: 8] = scalar[7:0];
+        2'd1:    pattern[8*t +: 8] = scalar[8*(t%2) +: 8];
+        2'd2:    pattern[8*t +: 8] = scalar[8*(t%4) +: 8];
+        default: pattern[8*t +: 8] = scalar[8*t +: 8];
+      endcase
+    end
+  end
+
+  // FIRST STAGE
+
+  logic [70:0][7:0] coarse_q;
+  logic [63:0]      enable_q;
+  logic [63:0]      insert_q;
+  logic [63:0]      pattern_q;
+  logic [2:0]       fine_q;
+  logic [4:0]       vreg_q;
+  logic [1:0]       beat_q;
+  logic             last_q;
+  logic             valid_q;
+
+  for (genvar g = 0; g < 4; g++) begin : g_first
+    localparam int FIRST = 16 * g;
+    localparam int COUNT = (g == 3) ? 23 : 16;
+
+    logic                   gclk_first;
+    logic [COUNT-1:0][7:0]  coarse_part;
+    logic [15:0]            enable_part;
+    logic [15:0]            insert_part;
+    logic [15:0]            pattern_part;
+
+    vpr_clock_gate #(.GROUP(g)) u_gate_first (
+      .clk         (clk),
+      .enable      (emit),
+      .scan_en     (scan_en),
+      .shift_phase (shift_phase),
+      .gclk        (gclk_first)
+    );
+
+    always_ff @(posedge gclk_first) begin
+      coarse_part <= coarse[FIRST +: COUNT];
+      enable_part <= enable_bytes[16*g +: 16];
+      insert_part <= insert_bytes[16*g +: 16];
+      pattern_part <= pattern[16*g +: 16];
+    end
+
+    assign coarse_q[FIRST +: COUNT] = coarse_part;
+    assign enable_q[16*g +: 16] = enable_part;
+    assign insert_q[16*g +: 16] = insert_part;
+    assign pattern_q[16*g +: 16] = pattern_part;
+  end
+
+  logic gclk_first_fields;
+
+  vpr_clock_gate #(.GROUP(1)) u_gate_first_fields (
+    .clk         (clk),
+    .enable      (emit),
+    .scan_en     (scan_en),
+    .shift_phase (shift_phase),
+    .gclk        (gclk_first_fields)
+  );
+
+  always_ff @(posedge gclk_first_fields) begin
+    fine_q <= shift[2:0];
+    vreg_q <= vd + {2'd0, tok_beat[4:2]};
+    beat_q <= tok_beat[1:0];
+    last_q <= tok_last;
+  end
+
+  // FINE SHIFT AND MERGE
+
+  logic [66:0][7:0] by4;
+  logic [64:0][7:0] by2;
+  logic [63:0][7:0] shifted;
+  logic [63:0][7:0] merged;
+
+  always_comb begin
+    for (int k = 0; k < 67; k++) begin
+      by4[k] = fine_q[2] ? coarse_q[k+4] : coarse_q[k];
+    end
+    for (int k = 0; k < 65; k++) begin
+      by2[k] = fine_q[1] ? by4[k+2] : by4[k];
+    end
+    for (int k = 0; k < 64; k++) begin
+      shifted[k] = fine_q[0] ? by2[k+1] : by2[k];
+    end
+    for (int j = 0; j < 64; j++) begin
+      if (!valid_q || !enable_q[j]) begin
+        merged[j] = 8'd0;
+      end else if (insert_q[j]) begin
+        merged[j] = pattern_q[8*(j%8) +: 8];
+      end else begin
+        merged[j] = shifted[j];
+      end
+    end
+  end
+
+  // RESULT REGISTER
+
+  // The result register is cleared in reset and in every cycle without a
+  // beat, because the result buses of the datapath units are merged by OR.
+  logic result_enable;
+
+  assign result_enable = rst || (adv && (valid_q || res_valid));
+
+  for (genvar g = 0; g < 4; g++) begin : g_result
+    logic         gclk_result;
+    logic [127:0] data_part;
+    logic [15:0]  be_part;
+
+    vpr_clock_gate #(.GROUP(g)) u_gate_result (
+      .clk         (clk),
+      .enable      (result_enable),
+      .scan_en     (scan_en),
+      .shift_phase (shift_phase),
+      .gclk        (gclk_result)
+    );
+
+    always_ff @(posedge gclk_result) begin
+      if (rst) begin
+        data_part <= '0;
+        be_part <= '0;
+      end else begin
+        data_part <= merged[16*g +: 16];
+        be_part <= valid_q ? enable_q[16*g +: 16] : 16'd0;
+      end
+    end
+
+    assign res_data[128*g +: 128] = data_part;
+    assign res_be[16*g +: 16] = be_part;
+  end
+
+  logic gclk_result_fields;
+
+  vpr_clock_gate #(.GROUP(1)) u_gate_result_fields (
+    .clk         (clk),
+    .enable      (result_enable),
+    .scan_en     (scan_en),
+    .shift_phase (shift_phase),
+    .gclk        (gclk_result_fields)
+  );
+
+  always_ff @(posedge gclk_result_fields) begin
+    if (rst || !valid_q) begin
+      res_vreg <= '0;
+      res_beat <= '0;
+      res_last <= 1'b0;
+    end else begin
+      res_vreg <= vreg_q;
+      res_beat <= beat_q;
+      res_last <= last_q;
+    end
+  end
+
+  // PIPELINE CONTROL
+
+  logic gclk_control;
+
+  vpr_clock_gate #(.GROUP(0)) u_gate_control (
+    .clk         (clk),
+    .enable      (rst || adv),
+    .scan_en     (scan_en),
+    .shift_phase (shift_phase),
+    .gclk        (gclk_control)
+  );
+
+  always_ff @(posedge gclk_control) begin
+    if (rst) begin
+      valid_q <= 1'b0;
+      res_valid <= 1'b0;
+    end else begin
+      valid_q <= tok_valid && tok_emit;
+      res_valid <= valid_q;
+    end
+  end
+
 endmodule
