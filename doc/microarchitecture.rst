@@ -185,6 +185,21 @@ Gathers and compress
 - Compress turns its mask into element positions, eight mask bits a cycle,
   and feeds them to the same path as indices. Its byte enables follow the
   running count.
+- A fill command completes the rest of a beat whose remaining elements are
+  all disabled (past vl, outside the half, or past a compress count) without
+  reads, so short operations still return their whole group quickly.
+- ``vpr_bank_select`` decodes each element, compares bank addresses pairwise
+  in a registered step and resolves conflicts; it holds the command register
+  for ``gx_rd_*`` and ``xb_cmd``. ``vpr_mask_scan`` scans the mask and keeps
+  a 16-entry position queue.
+- The crossbar delays ``xb_cmd`` by four cycles to meet its data at ``S0``,
+  then selects, aligns and assembles, with its result register three cycles
+  after ``S0``.
+
+``xb_cmd`` (88 bits) carries, in bits 15 to 0: valid, the operation's last
+beat, beat end, fill, SEW (2), row position in the beat (3), vreg (5) and beat
+(2). Element slot ``d`` (0 to 7) follows at bit ``16 + 9d``: deliver, keep,
+enable, bank (3) and the element's position in the bank word (3).
 
 Signals between units
 ---------------------
@@ -199,7 +214,8 @@ ix_word       128   narrowed indices, or the raw mask word in bits 63:0
 ix_mask       1     the beat is a mask beat
 ix_ew         2     index width code
 ix_pos        5     ``4 * (vreg - vs1) + beat``
-ix_take       1     from the collector: all lanes drop this beat
+ix_take       1     from the collector, in the cycle the beat's last row is
+                    written: all lanes drop this beat
 ============= ===== ====================================================
 
 Scheduler and index unit:
@@ -210,9 +226,11 @@ signal         dir   meaning
 ix_next_valid  s->i  an operation waits for its index or mask load
 ix_next_ptr    s->i  its queue entry (4 bits)
 ix_next_op     s->i  op code, SEW, lmul, vl, gather base (bit 10 of scalar)
-ix_accept      i->s  the collector starts loading that operation
-ix_loaded      i->s  all its rows are written (with ix_loaded_ptr)
-gx_start       s->i  grant: the index unit owns the read port (with slot base)
+ix_accept      i->s  the collector takes that operation (a transfer at the edge
+                     where ix_next_valid and ix_accept are both high)
+ix_loaded      i->s  registered pulse: all its rows are written (with ix_loaded_ptr)
+gx_start       s->i  grant: the index unit owns the read port; held inside
+                     until the first adv edge, with the slot base
 gx_rd_valid    i->s  per lane read enable of this cycle's command
 gx_rd_addr     i->s  per lane macro address
 gx_last        i->s  this is the operation's last read command
