@@ -13,6 +13,8 @@ KIT_MODELS = [
     "asap7sc7p5t_SEQ_RVT_TT_220101.v",
     "asap7sc7p5t_AO_RVT_TT_201020.v",
     "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
+    "asap7sc7p5t_OA_RVT_TT_201020.v",
+    "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
 ]
 
 
