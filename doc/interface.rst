@@ -228,7 +228,7 @@ event                           at most
 first return beat of a slide    12 clk edges
 first return beat of a gather   ``11 + 64 / SEW`` clk edges
 first return beat of a compress ``12 + ceil(vl / 8)`` clk edges
-reduction result                ``4n + 18`` clk edges
+reduction result                ``8n + 18`` clk edges
 =============================== =============================================
 
 A gather resolves up to eight elements a cycle, so its first beat needs
@@ -242,11 +242,14 @@ The plan derives both.
 Throughput
 ~~~~~~~~~~
 
-Back-to-back slides and reductions each read and return one 512-bit beat a
-cycle once their sources are in. The workload figure ``slide_group_cycles``
-is the spacing of the first return beats of back-to-back eight-register
-slides, ``(t_S - t_2) / (S - 2)`` rounded up, where ``t_i`` is the cycle of
-slide ``i``'s first return beat. It is at most 32.
+Back-to-back slides read and return one 512-bit beat a cycle once their
+sources are in. Back-to-back reductions read one beat every two cycles, since
+the unit is built with four reduction lanes (REDUCE_LANES = 4).
+
+The workload figure ``slide_group_cycles`` is the spacing of the first return
+beats of back-to-back eight-register slides, ``(t_S - t_2) / (S - 2)`` rounded
+up, where ``t_i`` is the cycle of slide ``i``'s first return beat. It is at
+most 32, for slides in one direction and for mixed directions alike.
 
 Resources that requests share
 -----------------------------

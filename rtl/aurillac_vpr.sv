@@ -1,6 +1,6 @@
 // Vector permute and reduction unit between the eight lanes and the issue stage.
 module aurillac_vpr #(
-  parameter int REDUCE_LANES = 8
+  parameter int REDUCE_LANES = 4
 ) (
   input  logic          clk,
   input  logic          rst_n,
