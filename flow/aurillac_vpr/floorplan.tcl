@@ -1,0 +1,193 @@
+# NETLIST AREA
+# Scan flops replace the plain flops after the floorplan, so their extra area
+# is counted into the outline now.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set cell_area 0.0
+set macro_area 0.0
+set scan_growth 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  foreach {plain scan} $scan_flop_map {
+    if {[string match ${plain}_* [$master getName]]} {
+      set twin [$db findMaster [string map [list $plain $scan] [$master getName]]]
+      set twin_area [expr {[microns [$twin getWidth]] * [microns [$twin getHeight]]}]
+      set scan_growth [expr {$scan_growth + $twin_area - $area}]
+    }
+  }
+}
+
+# OUTLINE
+# Taps depend on the outline, so the core area is solved for in a few rounds.
+set tap [$db findMaster $tap_master]
+set tap_area [expr {[microns [$tap getWidth]] * [microns [$tap getHeight]]}]
+set tap_count 0
+for {set round 0} {$round < 4} {incr round} {
+  set tap_estimate [expr {$tap_count * $tap_area}]
+  set core_area [expr {($cell_area + $scan_growth + $macro_area + $tap_estimate) * 100.0 / $target_utilization}]
+  set rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+  set core_height [expr {$rows * $row_height}]
+  set sites [expr {round($core_area / $core_height / $site_width)}]
+  set core_width [expr {$sites * $site_width}]
+  set tap_count [expr {$rows * (int($core_width / (2.0 * $tap_distance)) + 3)}]
+}
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $track_script
+
+puts [format "FLOORPLAN cells %.1f um2, scan growth %.1f um2, macros %.1f um2, taps about %.1f um2" \
+  $cell_area $scan_growth $macro_area $tap_estimate]
+puts [format "FLOORPLAN core %.3f x %.3f um (%d rows of %d sites), die %.3f x %.3f um" \
+  $core_width $core_height $rows $sites $die_width $die_height]
+
+# MACROS
+# Staging macros stand back to back at W/8, 3W/8, 5W/8 and 7W/8 on the south
+# edge. The even lane's pins face west (R0) and the odd lane's east (MY).
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_margin + $core_width}]
+set core_y1 [expr {$core_margin + $core_height}]
+set stage_insts {}
+set index_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  switch [[$inst getMaster] getName] \
+    $stage_macro {
+      if {![regexp {lane\D*(\d+)} $name -> lane]} {
+        error "no lane in the staging macro name $name"
+      }
+      lappend stage_insts [list $lane $inst]
+    } \
+    $index_macro {
+      set order [lsearch -exact [lmap pattern $index_macro_order {string match $pattern $name}] 1]
+      if {$order < 0} {
+        error "index macro $name matches no pattern of index_macro_order"
+      }
+      lappend index_insts [list $order $inst]
+    }
+}
+if {[llength $stage_insts] != 8 || [llength $index_insts] != 2} {
+  error "expected 8 staging and 2 index macros, found [llength $stage_insts] and [llength $index_insts]"
+}
+
+foreach entry [lsort -integer -index 0 $stage_insts] {
+  lassign $entry lane inst
+  set width [microns [[$inst getMaster] getWidth]]
+  set center [expr {$core_x0 + $core_width * (2 * ($lane / 2) + 1) / 8.0}]
+  if {$lane % 2 == 0} {
+    set orientation R0
+    set x [expr {$center - $width}]
+  } else {
+    set orientation MY
+    set x $center
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+# Index macros stand on the north edge at W/4 and 3W/4, pins toward the centre.
+# Their bottom is on the M4 track grid (48 nm from the die origin), so the pins
+# sit on tracks and the macro stays inside the core.
+foreach entry [lsort -integer -index 0 $index_insts] fraction {0.25 0.75} orientation {MY R0} {
+  set inst [lindex $entry 1]
+  set width [microns [[$inst getMaster] getWidth]]
+  set height [microns [[$inst getMaster] getHeight]]
+  set x [expr {$core_x0 + round(($core_width * $fraction - $width / 2.0) / $site_width) * $site_width}]
+  set y [expr {floor(($core_y1 - $height) / 0.048) * 0.048}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts [format "MACRO %s %s at %.3f %.3f to %.3f %.3f" [$inst getName] [$inst getOrient] \
+      [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  }
+}
+
+# ROWS AND TAPS
+# The keep-out is made by cutting the rows back from every macro. The back
+# of a staging pair has no rows, so one width a direction serves all macros.
+cut_rows -halo_width_x $macro_halo_pin_side -halo_width_y $macro_halo_row
+
+# A row piece too short for a tap of its own is removed and blocked.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[microns [$box dx]] < $min_row_length} {
+    create_blockage -region [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    puts [format "FLOORPLAN blocked a %.2f um row piece at %.2f %.2f" [microns [$box dx]] [microns [$box xMin]] [microns [$box yMin]]]
+    odb::dbRow_destroy $row
+  }
+}
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
+
+# PINS
+# Lane l's ports go in its eighth of the south edge, clear of the staging
+# macro and its keep-out, so the lanes keep their order from the west.
+set pins_by_lane [dict create]
+set bus_width [dict create]
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(lane_\w+)\[(\d+)\]$} [$bterm getName] -> bus bit]} {
+    if {![dict exists $bus_width $bus] || [dict get $bus_width $bus] <= $bit} {
+      dict set bus_width $bus [expr {$bit + 1}]
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[regexp {^(lane_\w+)\[(\d+)\]$} $name -> bus bit]} {
+    set lane [expr {$bit / ([dict get $bus_width $bus] / 8)}]
+    dict lappend pins_by_lane $lane $name
+  }
+}
+set stage_width [microns [[$db findMaster $stage_macro] getWidth]]
+for {set lane 0} {$lane < 8} {incr lane} {
+  set slice_start [expr {$core_x0 + $core_width * $lane / 8.0}]
+  set slice_end [expr {$core_x0 + $core_width * ($lane + 1) / 8.0}]
+  set pair_center [expr {$core_x0 + $core_width * (2 * ($lane / 2) + 1) / 8.0}]
+  if {$lane % 2 == 0} {
+    set low [expr {$slice_start + $pin_edge_clearance}]
+    set high [expr {$pair_center - $stage_width - $macro_halo_pin_side - $pin_edge_clearance}]
+  } else {
+    set low [expr {$pair_center + $stage_width + $macro_halo_pin_side + $pin_edge_clearance}]
+    set high [expr {$slice_end - $pin_edge_clearance}]
+  }
+  set_io_pin_constraint -pin_names [dict get $pins_by_lane $lane] -region [format "bottom:%.3f-%.3f" $low $high]
+}
+
+# The clock pin is at the centre of the north edge, the issue port around
+# it, and the register port with its clock and reset east of the issue port.
+set center [expr {$die_width / 2.0}]
+place_pin -pin_name clk -layer $pin_layer_horizontal_edge -location [list $center $die_height] -force_to_die_boundary
+set issue_low [expr {$center - $issue_span / 2.0}]
+set issue_high [expr {$center + $issue_span / 2.0}]
+set issue_pins {}
+set register_pins {}
+set scan_pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[string match issue_* $name]} {
+    lappend issue_pins $name
+  } elseif {[string match reg_* $name]} {
+    lappend register_pins $name
+  } elseif {[string match scan_* $name]} {
+    lappend scan_pins $name
+  }
+}
+set_io_pin_constraint -pin_names $issue_pins -region [format "top:%.3f-%.3f" $issue_low $issue_high]
+set_io_pin_constraint -pin_names rst_n -region [format "top:%.3f-%.3f" [expr {$issue_low - 3.0}] [expr {$issue_low - 0.5}]]
+set_io_pin_constraint -pin_names {clk_reg rst_reg_n} -region [format "top:%.3f-%.3f" [expr {$issue_high + 0.5}] [expr {$issue_high + 3.0}]]
+set_io_pin_constraint -pin_names $register_pins -region [format "top:%.3f-%.3f" [expr {$issue_high + 3.5}] [expr {$issue_high + 3.5 + $register_span}]]
+set_io_pin_constraint -pin_names $scan_pins -region left:*
+
+place_pins -hor_layers $pin_layer_vertical_edge -ver_layers $pin_layer_horizontal_edge -corner_avoidance 2.0
