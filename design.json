@@ -1,0 +1,101 @@
+{
+  "top": "aurillac_vpr",
+  "files": [
+    "rtl/vpr_clock_gate.sv",
+    "rtl/vpr_clock_mux.sv",
+    "rtl/vpr_sync.sv",
+    "rtl/vpr_reset_sync.sv",
+    "rtl/vpr_sram_64x64.sv",
+    "rtl/vpr_sram_128x64.sv",
+    "rtl/vpr_test_clock.sv",
+    "rtl/vpr_regport.sv",
+    "rtl/vpr_regs.sv",
+    "rtl/vpr_mbist.sv",
+    "rtl/vpr_ingress.sv",
+    "rtl/vpr_scoreboard.sv",
+    "rtl/vpr_scheduler.sv",
+    "rtl/vpr_stage_ram.sv",
+    "rtl/vpr_mask_scan.sv",
+    "rtl/vpr_bank_select.sv",
+    "rtl/vpr_index.sv",
+    "rtl/vpr_crossbar.sv",
+    "rtl/vpr_rotator.sv",
+    "rtl/vpr_reduce_lane.sv",
+    "rtl/vpr_reduce_tree.sv",
+    "rtl/vpr_egress.sv",
+    "rtl/aurillac_vpr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "aurillac_vpr_tb",
+    "files": [
+      "tb/aurillac_vpr_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=slides",
+      "+test=gathers",
+      "+test=reductions",
+      "+test=random",
+      "+test=lazy",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=regs_bist",
+      "+test=vectors",
+      "+test=latency",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/vpr_model.py",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_slide_group_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

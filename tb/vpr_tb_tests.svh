@@ -1,0 +1,689 @@
+// WORKLOAD
+// Back-to-back eight-register slides with every return port ready. The
+// sources run ahead of issue, so the staging ring stays full.
+// Offsets are fixed, so the figure does not depend on the simulator's random
+// numbers.
+task automatic test_workload();
+  int first;
+  int count;
+  int group_cycles;
+  int offsets[16];
+  offsets = '{7, 3, 130, 1, 9, 5, 200, 2, 4, 8, 61, 6, 1, 3, 90, 7};
+  count = 16;
+  first = all_ops.size();
+  for (int k = 0; k < count; k++)
+    add((k % 2 == 0) ? OP_SLIDEUP : OP_SLIDEDN, k % 4, 3, 2048 >> (k % 4), 64'(offsets[k]));
+  wait_idle();
+  group_cycles = spacing(first, count);
+  $display("FIGURE slide_group_cycles %0d", group_cycles);
+  if (group_cycles > 32)
+    fail($sformatf("slide_group_cycles %0d is above 32", group_cycles));
+endtask
+
+// SLIDES
+task automatic test_slides();
+  int vlmax;
+  int first;
+  int group_cycles;
+  vpr_op tail;
+
+  // every kind, SEW, group size and offset class
+  for (int op = OP_SLIDEUP; op <= OP_SLIDEDN; op++)
+    for (int sew = 0; sew < 4; sew++)
+      for (int lmul = 0; lmul < 4; lmul++)
+        for (int offset_class = 0; offset_class < 7; offset_class++) begin
+          vlmax = (256 << lmul) >> sew;
+          add(op, sew, lmul, vl_of_class(offset_class + sew + lmul, vlmax), offset_of_class(offset_class, sew, vlmax));
+        end
+  for (int op = OP_SLIDE1UP; op <= OP_SLIDE1DN; op++)
+    for (int sew = 0; sew < 4; sew++)
+      for (int lmul = 0; lmul < 4; lmul++)
+        for (int vl_class = 0; vl_class < 4; vl_class++) begin
+          vlmax = (256 << lmul) >> sew;
+          add(op, sew, lmul, vl_of_class(vl_class, vlmax), random_word());
+        end
+  wait_idle();
+
+  // A slide-down by seven registers never reads six of its slots, which are
+  // released at grant. The operation behind it must still wake.
+  add(OP_SLIDEDN, 3, 3, 256, 64'd224);
+  tail = add(OP_SLIDEUP, 0, 0, 256, 64'd3);
+  wait_idle();
+
+  // A slide-up by more than seven registers reads its first slot last, and
+  // the slide two places behind it needs that slot.
+  first = all_ops.size();
+  for (int k = 0; k < 10; k++)
+    add((k % 2 == 0) ? OP_SLIDEUP : OP_SLIDEDN, 2, 3, 512, (k % 2 == 0) ? 64'd494 : 64'd1);
+  wait_idle();
+  group_cycles = spacing(first, 10);
+  $display("FIGURE slide_group_cycles_far %0d", group_cycles);
+  if (group_cycles > 32)
+    fail($sformatf("back-to-back eight-register slides with slide-ups by 494 elements at SEW 32 return a group every %0d cycles, above 32",
+                   group_cycles));
+
+  // back-to-back rate at one, two and four registers
+  for (int lmul = 0; lmul < 3; lmul++) begin
+    first = all_ops.size();
+    for (int k = 0; k < 12; k++)
+      add((k % 2 == 0) ? OP_SLIDEDN : OP_SLIDEUP, k % 4, lmul, (256 << lmul) >> (k % 4), 64'($urandom_range(0, 20)));
+    wait_idle();
+    group_cycles = spacing(first, 12);
+    $display("FIGURE slide_group_cycles_%0d %0d", 1 << lmul, group_cycles);
+    if (group_cycles > 4 << lmul)
+      fail($sformatf("back-to-back %0d-register slides return a group every %0d cycles, above %0d",
+                     1 << lmul, group_cycles, 4 << lmul));
+  end
+endtask
+
+// GATHERS AND COMPRESS
+task automatic test_gathers();
+  int vlmax;
+  int lmul;
+
+  // vrgather.vv with each index pattern at every SEW
+  for (int sew = 0; sew < 4; sew++)
+    for (int pattern = 0; pattern < 6; pattern++) begin
+      lmul = (pattern + sew) % 4;
+      vlmax = (256 << lmul) >> sew;
+      if (sew == 0 && lmul == 3)
+        add_split_gather(vl_of_class(pattern + 1, vlmax), index_pattern_t'(pattern));
+      else
+        add(OP_GATHER, sew, lmul, vl_of_class(pattern + sew + 1, vlmax), 64'h0, index_pattern_t'(pattern));
+    end
+
+  // indices with bits above bit 15 at SEW 32 and 64
+  for (int sew = 2; sew < 4; sew++)
+    for (lmul = 0; lmul < 4; lmul += 3)
+      add(OP_GATHER, sew, lmul, (256 << lmul) >> sew, 64'h0, INDEX_WILD);
+
+  // vrgatherei16 at each data SEW
+  for (int sew = 0; sew < 4; sew++)
+    for (lmul = 0; lmul < ((sew == 0) ? 3 : 4); lmul++) begin
+      vlmax = (256 << lmul) >> sew;
+      add(OP_GATHEREI, sew, lmul, vl_of_class(lmul + 2 * sew + 3, vlmax), 64'h0, index_pattern_t'((lmul + sew) % 6));
+    end
+
+  // the split SEW-8 eight-register gather
+  add_split_gather(2048, INDEX_IDENTITY);
+  add_split_gather(1500, INDEX_RANDOM);
+  add_split_gather(700, INDEX_WILD);
+  add_split_gather(2048, INDEX_CONFLICT);
+
+  // back-to-back gathers on the index memory, then a compress behind a gather
+  add(OP_GATHER, 1, 3, 1024, 64'h0, INDEX_RANDOM);
+  add(OP_GATHER, 1, 3, 1024, 64'h0, INDEX_REVERSE);
+  add(OP_GATHEREI, 2, 3, 512, 64'h0, INDEX_CONFLICT);
+  add(OP_GATHER, 2, 2, 256, 64'h0, INDEX_BROADCAST);
+  add(OP_COMPRESS, 2, 2, 256, 64'h0, INDEX_RANDOM, MASK_RANDOM);
+  add(OP_GATHER, 3, 0, 32, 64'h0, INDEX_IDENTITY);
+  add(OP_COMPRESS, 3, 0, 32, 64'h0, INDEX_RANDOM, MASK_ALL);
+
+  // compress masks from empty to full
+  for (int sew = 0; sew < 4; sew++)
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      lmul = (pattern + 2 * sew) % 4;
+      vlmax = (256 << lmul) >> sew;
+      add(OP_COMPRESS, sew, lmul, vl_of_class(pattern + sew + 2, vlmax), 64'h0, INDEX_RANDOM, mask_pattern_t'(pattern));
+    end
+endtask
+
+// REDUCTIONS
+task automatic test_reductions();
+  int first;
+  int group_cycles;
+  int vlmax;
+  int lmul;
+
+  for (int op = OP_SUM; op <= OP_XOR; op++)
+    for (int sew = 0; sew < 4; sew++) begin
+      lmul = (op + sew) % 4;
+      vlmax = (256 << lmul) >> sew;
+      add(op, sew, lmul, vl_of_class(op + 2 * sew + 3, vlmax), random_word());
+    end
+  for (int op = OP_SUM; op <= OP_XOR; op++)
+    add(op, op % 4, 3 - op % 4, $urandom_range(1, (256 << (3 - op % 4)) >> (op % 4)), random_word());
+  wait_idle();
+
+  // back-to-back rate at one, two and eight registers, one beat every two
+  // cycles with four reduction lanes
+  for (lmul = 0; lmul < 4; lmul++) begin
+    if (lmul == 2)
+      continue;
+    first = all_ops.size();
+    for (int k = 0; k < 10; k++)
+      add(OP_SUM + k % 8, k % 4, lmul, (256 << lmul) >> (k % 4), random_word());
+    wait_idle();
+    group_cycles = spacing(first, 10);
+    if (lmul == 3)
+      $display("FIGURE reduce_group_cycles %0d", group_cycles);
+    else
+      $display("FIGURE reduce_group_cycles_%0d %0d", 1 << lmul, group_cycles);
+    if (group_cycles > 8 << lmul)
+      fail($sformatf("back-to-back %0d-register reductions return a result every %0d cycles, above %0d",
+                     1 << lmul, group_cycles, 8 << lmul));
+  end
+
+  // a slide to the same destination right behind each reduction, with
+  // lanes dropping ready at random
+  ready_mode = READY_RANDOM;
+  for (int l = 0; l < 8; l++)
+    ready_rate[l] = $urandom_range(30, 90);
+  for (int k = 0; k < 8; k++) begin
+    vpr_op reduction;
+    vpr_op slide;
+    reduction = make_op(next_id, OP_SUM + k, k % 4, k % 4, (256 << (k % 4)) >> (k % 4), random_word());
+    next_id++;
+    slide = make_op(next_id, (k % 2 == 0) ? OP_SLIDEUP : OP_SLIDEDN, (k + 1) % 4, 3, 2048 >> ((k + 1) % 4), 64'(k + 1));
+    next_id++;
+    reduction.vd = 8 * (k % 4);
+    reduction.predict();
+    slide.vd = reduction.vd;
+    slide.predict();
+    push_op(reduction);
+    push_op(slide);
+  end
+  wait_idle();
+  ready_mode = READY_ALWAYS;
+endtask
+
+// MIXED RANDOM TRAFFIC
+task automatic test_random();
+  ready_mode = READY_RANDOM;
+  junk_payload = 1'b1;
+  issue_rate = $urandom_range(50, 100);
+  for (int l = 0; l < 8; l++) begin
+    source_rate[l] = ($urandom_range(3) == 0) ? $urandom_range(25, 50) : $urandom_range(60, 100);
+    ready_rate[l] = $urandom_range(30, 100);
+  end
+  fork
+    begin
+      // long stalls on single lanes
+      for (int k = 0; k < 12; k++) begin
+        int lane;
+        cycles($urandom_range(50, 250));
+        lane = $urandom_range(7);
+        ready_hold[lane] = 1'b1;
+        cycles($urandom_range(20, 150));
+        ready_hold[lane] = 1'b0;
+      end
+    end
+    begin
+      for (int k = 0; k < 140; k++) begin
+        add_random_op();
+        if ($urandom_range(9) == 0)
+          cycles($urandom_range(10, 120));
+      end
+    end
+  join
+  wait_idle();
+endtask
+
+// LAZY RETURN LANES
+task automatic test_lazy();
+  ready_mode = READY_LAZY;
+  for (int l = 0; l < 8; l++)
+    ready_rate[l] = (l % 3 == 0) ? 40 : 100;
+  for (int k = 0; k < 60; k++)
+    add_random_op();
+  wait_idle();
+  ready_mode = READY_ALWAYS;
+endtask
+
+// CORE RESET ALONE
+task automatic test_reset_core();
+  logic [31:0] value;
+  logic [31:0] unused;
+  bit completed;
+  longint release_edge;
+  vpr_op first;
+
+  // mid-traffic, with sources and returns in flight
+  ready_mode = READY_RANDOM;
+  for (int l = 0; l < 8; l++) begin
+    ready_rate[l] = 70;
+    source_rate[l] = $urandom_range(40, 100);
+  end
+  for (int k = 0; k < 30; k++)
+    add_random_op();
+  wait (done_position >= 4);
+  cycles($urandom_range(1, 6));
+  if (!work_outstanding())
+    fail("the core reset did not fall in mid-traffic; the run needs other timing");
+  core_reset(5);
+  release_edge = edge_count;
+
+  // every port offered in the first cycle after the reset ends
+  ready_mode = READY_ALWAYS;
+  for (int l = 0; l < 8; l++)
+    source_rate[l] = 100;
+  first = add(OP_SLIDEUP, 1, 1, 256, 64'd5);
+  add(OP_MAX, 2, 1, 100, random_word());
+  start_access(1'b0, REG_ID, 32'h0, 1'b1);
+  wait_idle();
+  wait (!access_busy);
+  if (access_value !== ID_VALUE)
+    fail($sformatf("ID read in the first cycle after a core reset gives %h", access_value));
+  if (first.issue_edge != release_edge + 4)
+    fail($sformatf("first operation after the core reset was taken at edge %0d, expected %0d",
+                   first.issue_edge, release_edge + 4));
+  expect_reg(REG_OPS, 32'hffff_ffff, 32'd2, "OPS after a core reset");
+  expect_reg(REG_BEATS, 32'hffff_ffff, 32'(beats_total), "BEATS after a core reset");
+
+  // a request pending through a core reset is performed once afterwards
+  check_ready_rise = 1'b0;
+  @(posedge clk);
+  #(period_ns * 0.3);
+  rst_n = 1'b0;
+  cycles(2);
+  start_access(1'b1, REG_MODE, 32'h1);
+  for (int k = 0; k < 40; k++) begin
+    @(posedge clk);
+    if (reg_ack === 1'b1)
+      fail("reg_ack while the core is in reset");
+  end
+  #(period_ns * 0.1);
+  rst_n = 1'b1;
+  wait (!access_busy);
+  expect_reg(REG_MODE, 32'h1, 32'h1, "MODE written through a core reset");
+  first = add(OP_SLIDE1UP, 0, 0, 256, random_word());
+  cycles(60);
+  if (first.issue_edge >= 0)
+    fail("an operation was issued while MODE.issue_hold was set");
+  reg_write_value(REG_MODE, 32'h0);
+  wait_idle();
+
+  // an access acknowledged just before a core reset keeps its read data
+  for (int delay = 0; delay < 14; delay++) begin
+    start_access(1'b0, REG_ID, 32'h0);
+    wait (reg_req === 1'b1);
+    cycles(delay);
+    core_reset(2);
+    wait (!access_busy);
+    if (access_value !== ID_VALUE)
+      fail($sformatf("ID read across a core reset %0d cycles into the request gives %h", delay, access_value));
+    cycles(4);
+  end
+
+  // writes across a core reset land once or not at all
+  for (int delay = 0; delay < 14; delay += 3) begin
+    start_access(1'b1, REG_MODE, 32'h1);
+    wait (reg_req === 1'b1);
+    cycles(delay);
+    core_reset(2);
+    wait (!access_busy);
+    reg_read(REG_MODE, value);
+    if (value[31:1] !== '0 || $isunknown(value))
+      fail($sformatf("MODE reads %h after a write across a core reset", value));
+    reg_write_value(REG_MODE, 32'h0);
+  end
+  check_ready_rise = 1'b1;
+
+  // normal operation again
+  core_reset(3);
+  for (int k = 0; k < 20; k++)
+    add_random_op();
+  wait_idle();
+  expect_reg(REG_OPS, 32'hffff_ffff, 32'(finished_total), "OPS");
+  expect_reg(REG_BEATS, 32'hffff_ffff, 32'(beats_total), "BEATS");
+endtask
+
+// REGISTER-DOMAIN RESET ALONE
+task automatic test_reset_reg();
+  logic [31:0] value;
+  bit completed;
+  ready_mode = READY_RANDOM;
+  for (int l = 0; l < 8; l++) begin
+    ready_rate[l] = 80;
+    source_rate[l] = 90;
+  end
+  for (int k = 0; k < 50; k++)
+    add_random_op();
+
+  for (int delay = 0; delay < 8; delay++) begin
+    start_access(1'b0, (delay % 2 == 0) ? REG_STATUS : REG_ID, 32'h0);
+    wait (reg_req === 1'b1);
+    repeat (delay) @(posedge clk_reg);
+    #(reg_period_ns * 0.3);
+    rst_reg_n = 1'b0;
+    wait (!access_busy);
+    repeat (3) @(posedge clk_reg);
+    #(reg_period_ns * 0.3);
+    rst_reg_n = 1'b1;
+
+    // first access in the first clk_reg cycle after the reset
+    reg_access(1'b0, REG_ID, 32'h0, value, completed, 1'b1);
+    if (value !== ID_VALUE || !completed)
+      fail($sformatf("ID read right after a register-domain reset gives %h", value));
+  end
+  // a write interrupted by the reset, then the register written afresh
+  start_access(1'b1, REG_MODE, 32'h0);
+  wait (reg_req === 1'b1);
+  repeat (2) @(posedge clk_reg);
+  #(reg_period_ns * 0.3);
+  rst_reg_n = 1'b0;
+  wait (!access_busy);
+  repeat (2) @(posedge clk_reg);
+  #(reg_period_ns * 0.3);
+  rst_reg_n = 1'b1;
+  expect_reg(REG_MODE, 32'hffff_ffff, 32'h0, "MODE after register-domain resets");
+
+  if (!work_outstanding())
+    fail("traffic ended before the register-domain resets were done; the run needs more operations");
+  wait_idle();
+  expect_reg(REG_OPS, 32'hffff_ffff, 32'(finished_total), "OPS across register-domain resets");
+  expect_reg(REG_BEATS, 32'hffff_ffff, 32'(beats_total), "BEATS across register-domain resets");
+endtask
+
+// REGISTERS AND MEMORY TEST
+task automatic test_regs_bist();
+  logic [31:0] value;
+  logic [5:0] unlisted[8];
+  vpr_op held;
+  longint request_edge;
+  longint done_edge;
+  int polls;
+
+  expect_reg(REG_ID, 32'hffff_ffff, ID_VALUE, "ID");
+  reg_write_value(REG_ID, 32'h0);
+  expect_reg(REG_ID, 32'hffff_ffff, ID_VALUE, "ID after a write");
+  expect_reg(REG_STATUS, 32'h0000_1f07, 32'h0, "STATUS when idle");
+  expect_reg(REG_OPS, 32'hffff_ffff, 32'h0, "OPS after reset");
+  expect_reg(REG_BEATS, 32'hffff_ffff, 32'h0, "BEATS after reset");
+  expect_reg(REG_BIST_CTRL, 32'h1, 32'h0, "BIST_CTRL after reset");
+  expect_reg(REG_BIST_STATUS, 32'h1, 32'h0, "BIST_STATUS.done after reset");
+
+  // unlisted addresses
+  unlisted = '{6'h05, 6'h06, 6'h07, 6'h0a, 6'h0f, 6'h10, 6'h21, 6'h3f};
+  foreach (unlisted[k]) begin
+    reg_write_value(unlisted[k], 32'hffff_ffff);
+    expect_reg(unlisted[k], 32'hffff_ffff, 32'h0, "unlisted address");
+  end
+
+  // MODE.issue_hold
+  reg_write_value(REG_MODE, 32'h1);
+  expect_reg(REG_MODE, 32'hffff_ffff, 32'h1, "MODE");
+  held = add(OP_SLIDEDN, 2, 1, 128, 64'd3);
+  cycles(60);
+  if (held.issue_edge >= 0)
+    fail("an operation was issued while MODE.issue_hold was set");
+  reg_write_value(REG_MODE, 32'h0);
+  wait_idle();
+
+  // STATUS with three operations waiting for their sources
+  for (int l = 0; l < 8; l++)
+    lane_hold[l] = 1'b1;
+  for (int k = 0; k < 3; k++)
+    add(OP_SLIDEUP, k % 4, 0, 256 >> (k % 4), 64'(k));
+  wait (issue_position == all_ops.size());
+  cycles(4);
+  expect_reg(REG_STATUS, 32'h0000_1f01, 32'h0000_0301, "STATUS with three operations waiting");
+  for (int l = 0; l < 8; l++)
+    lane_hold[l] = 1'b0;
+  wait_idle();
+
+  // counters against the traffic sent
+  for (int k = 0; k < 12; k++)
+    add_random_op();
+  wait_idle();
+  expect_reg(REG_OPS, 32'hffff_ffff, 32'(finished_total), "OPS");
+  expect_reg(REG_BEATS, 32'hffff_ffff, 32'(beats_total), "BEATS");
+  expect_reg(REG_STATUS, 32'h0000_1f07, 32'h0, "STATUS when idle");
+
+  // memory test requested while an operation waits for half its lanes
+  sources_after_issue = 1'b1;
+  for (int l = 4; l < 8; l++)
+    lane_hold[l] = 1'b1;
+  held = add(OP_SLIDEUP, 0, 3, 2048, 64'd17);
+  wait (issue_position == all_ops.size());
+  cycles(40);
+  watch_ready = 1'b1;
+  reg_write_value(REG_BIST_CTRL, 32'h1);
+  request_edge = edge_count;
+  cycles(2);
+  issue_high_edge = -1;
+  add(OP_SLIDE1DN, 1, 0, 128, random_word());
+  expect_reg(REG_STATUS, 32'h0000_0006, 32'h0000_0002, "STATUS with the memory test pending");
+  expect_reg(REG_BIST_CTRL, 32'h1, 32'h1, "BIST_CTRL with the memory test pending");
+  if (held.first_return_edge >= 0)
+    fail("the held operation returned before its sources were complete");
+  for (int l = 4; l < 8; l++)
+    lane_hold[l] = 1'b0;
+  stall_limit = 6000;
+
+  // a second request while the test runs is ignored
+  polls = 0;
+  do begin
+    reg_read(REG_STATUS, value);
+    polls++;
+  end while (value[2] !== 1'b1 && polls < 200);
+  if (value[2] !== 1'b1)
+    fail("STATUS.bist_running never rose");
+  reg_write_value(REG_BIST_CTRL, 32'h1);
+  polls = 0;
+  do begin
+    reg_read(REG_BIST_STATUS, value);
+    polls++;
+  end while (value[0] !== 1'b1 && polls < 400);
+  done_edge = edge_count;
+  watch_ready = 1'b0;
+  stall_limit = 3000;
+  if (value[0] !== 1'b1)
+    fail("BIST_STATUS.done never rose");
+  if (value[1] !== 1'b1 || value[25:16] !== 10'h0)
+    fail($sformatf("memory test failed: BIST_STATUS %h", value));
+  $display("FIGURE bist_cycles %0d", ready_low_longest);
+  if (ready_low_longest < 1000)
+    fail($sformatf("lane_in_ready and issue_ready were low together for only %0d cycles during the memory test",
+                   ready_low_longest));
+  if (issue_high_edge > request_edge + 2 && issue_high_edge < done_edge - 80)
+    fail($sformatf("issue_ready high at edge %0d while the memory test was pending or running", issue_high_edge));
+  expect_reg(REG_BIST_CTRL, 32'h1, 32'h0, "BIST_CTRL after the memory test");
+  expect_reg(REG_STATUS, 32'h0000_0006, 32'h0, "STATUS after the memory test");
+
+  // traffic again
+  sources_after_issue = 1'b0;
+  wait_idle();
+  for (int k = 0; k < 16; k++)
+    add_random_op();
+  wait_idle();
+  expect_reg(REG_OPS, 32'hffff_ffff, 32'(finished_total), "OPS after the memory test");
+endtask
+
+// REFERENCE MODEL VECTORS
+logic [63:0] vector_words[0:131071];
+
+task automatic test_vectors();
+  int count;
+  int position;
+  int mismatches;
+  string file_name;
+  mismatches = 0;
+  file_name = "tests/cases/vectors.hex";
+  void'($value$plusargs("vectors=%s", file_name));
+  $readmemh(file_name, vector_words);
+  count = int'(vector_words[0]);
+  if (count <= 0 || count > 4096) begin
+    fail($sformatf("%s gives %0d operations", file_name, count));
+    return;
+  end
+  position = 1;
+  ready_mode = READY_RANDOM;
+  for (int l = 0; l < 8; l++) begin
+    ready_rate[l] = 85;
+    source_rate[l] = 90;
+  end
+  for (int k = 0; k < count; k++) begin
+    vpr_op o;
+    logic [63:0] header;
+    int source_count;
+    int return_count;
+    int index_beats;
+    source_beat_t file_sources[$];
+    return_beat_t file_returns[$];
+
+    header = vector_words[position];
+    o = new(next_id);
+    next_id++;
+    o.op = int'(header[3:0]);
+    o.sew = int'(header[5:4]);
+    o.lmul = int'(header[7:6]);
+    o.vl = int'(header[19:8]);
+    o.vd = int'(header[24:20]);
+    o.vs1 = int'(header[29:25]);
+    o.vs2 = int'(header[34:30]);
+    o.tag = int'(header[40:35]);
+    source_count = int'(header[47:41]);
+    return_count = int'(header[55:48]);
+    o.scalar = vector_words[position + 1];
+    position += 2;
+    o.set_index_shape();
+
+    // sources as the model sends them
+    o.data_bytes = new[o.registers() * 256];
+    o.index_bytes = new[o.index_regs * 256];
+    index_beats = 0;
+    for (int s = 0; s < source_count; s++) begin
+      source_beat_t beat_value;
+      logic [63:0] info;
+      int base;
+      info = vector_words[position];
+      beat_value.vreg = info[4:0];
+      beat_value.beat = info[6:5];
+      beat_value.ew = info[8:7];
+      beat_value.index = info[9];
+      for (int l = 0; l < 8; l++)
+        beat_value.data[64*l +: 64] = vector_words[position + 1 + l];
+      position += 9;
+      file_sources.push_back(beat_value);
+      if (beat_value.index) begin
+        base = (index_beats / 4) * 256 + int'(beat_value.beat) * 64;
+        index_beats++;
+        if (base + 64 <= o.index_bytes.size())
+          for (int j = 0; j < 64; j++)
+            o.index_bytes[base + j] = beat_value.data[8*j +: 8];
+      end
+      else begin
+        base = ((int'(beat_value.vreg) - o.vs2) & 31) * 256 + int'(beat_value.beat) * 64;
+        if (base + 64 <= o.data_bytes.size())
+          for (int j = 0; j < 64; j++)
+            o.data_bytes[base + j] = beat_value.data[8*j +: 8];
+      end
+    end
+    for (int r = 0; r < return_count; r++) begin
+      return_beat_t beat_value;
+      logic [63:0] info;
+      info = vector_words[position];
+      beat_value.vreg = info[4:0];
+      beat_value.beat = info[6:5];
+      beat_value.scalar = info[7];
+      beat_value.be = vector_words[position + 1];
+      for (int l = 0; l < 8; l++)
+        beat_value.data[64*l +: 64] = vector_words[position + 2 + l];
+      position += 10;
+      file_returns.push_back(beat_value);
+    end
+
+    // the bench's own sources and predictor against the model
+    if (o.op == OP_COMPRESS && file_sources.size() > 0)
+      o.mask_ew = int'(file_sources[0].ew);
+    o.build_sources();
+    o.predict();
+    if (o.sources.size() != file_sources.size()) begin
+      fail($sformatf("vectors: %s has %0d source beats in the file, the bench sends %0d", o.describe(),
+                     file_sources.size(), o.sources.size()));
+      mismatches++;
+    end
+    else begin
+      foreach (file_sources[s]) begin
+        if (file_sources[s] !== o.sources[s]) begin
+          fail($sformatf("vectors: %s source beat %0d: file vreg %0d beat %0d ew %0d index %0b, bench vreg %0d beat %0d ew %0d index %0b",
+                         o.describe(), s, file_sources[s].vreg, file_sources[s].beat, file_sources[s].ew,
+                         file_sources[s].index, o.sources[s].vreg, o.sources[s].beat, o.sources[s].ew,
+                         o.sources[s].index));
+          mismatches++;
+          break;
+        end
+      end
+    end
+    if (o.returns.size() != file_returns.size()) begin
+      fail($sformatf("vectors: %s has %0d return beats in the file, the predictor gives %0d", o.describe(),
+                     file_returns.size(), o.returns.size()));
+      mismatches++;
+    end
+    else begin
+      foreach (file_returns[r]) begin
+        if (file_returns[r] !== o.returns[r]) begin
+          for (int l = 0; l < 8; l++)
+            if (file_returns[r].be[8*l +: 8] !== o.returns[r].be[8*l +: 8] ||
+                file_returns[r].data[64*l +: 64] !== o.returns[r].data[64*l +: 64] || l == 7) begin
+              fail($sformatf("vectors: %s return beat %0d lane %0d:\n  model     %s\n  predictor %s",
+                             o.describe(), r, l, beat_text(file_returns[r], l), beat_text(o.returns[r], l)));
+              break;
+            end
+          mismatches++;
+          break;
+        end
+      end
+    end
+
+    // the design is checked against the model's beats
+    o.sources = file_sources;
+    o.returns = file_returns;
+    push_op(o);
+  end
+  $display("vectors: %0d operations, %0d differ between the model and the predictor", count, mismatches);
+endtask
+
+// LATENCY ON AN IDLE UNIT
+task automatic test_latency();
+  int latency;
+  int bound;
+  int worst_slide;
+  int worst_gather;
+  int worst_compress;
+  int worst_reduce;
+  vpr_op o;
+  sources_after_issue = 1'b1;
+  worst_slide = 0;
+  worst_gather = 0;
+  worst_compress = 0;
+  worst_reduce = 0;
+  for (int k = 0; k < 26; k++) begin
+    int sew;
+    int lmul;
+    sew = k % 4;
+    lmul = (k / 4) % 4;
+    if (k < 8)
+      o = add((k % 2 == 0) ? OP_SLIDEUP : OP_SLIDEDN, sew, lmul, (256 << lmul) >> sew, 64'(k));
+    else if (k < 12)
+      o = add(OP_GATHER, sew, lmul, (256 << lmul) >> sew, 64'h0, INDEX_IDENTITY);
+    else if (k < 16)
+      o = add(OP_GATHEREI, sew, 0, 256 >> sew, 64'h0, INDEX_BROADCAST);
+    else if (k < 20)
+      o = add(OP_COMPRESS, sew, 3, 1 + 37 * (k - 16), 64'h0, INDEX_RANDOM, MASK_ALL);
+    else
+      o = add(OP_SUM + (k - 20) % 8, sew, (k - 20) % 4, (256 << ((k - 20) % 4)) >> sew, random_word());
+    wait_idle();
+    latency = int'(o.first_return_edge - o.source_done_edge);
+    case (o.op)
+      OP_SLIDEUP, OP_SLIDEDN: bound = 12;
+      OP_GATHER, OP_GATHEREI: bound = 11 + 8 / o.sew_bytes();
+      OP_COMPRESS: bound = 12 + (o.vl + 7) / 8;
+      default: bound = 8 * o.registers() + 18;
+    endcase
+    $display("latency: %s: %0d cycles, at most %0d", o.describe(), latency, bound);
+    if (latency > bound)
+      fail($sformatf("%s returned %0d cycles after its last source beat, above %0d", o.describe(), latency, bound));
+    case (o.op)
+      OP_SLIDEUP, OP_SLIDEDN: worst_slide = (latency > worst_slide) ? latency : worst_slide;
+      OP_GATHER, OP_GATHEREI: worst_gather = (latency - 8 / o.sew_bytes() > worst_gather) ? latency - 8 / o.sew_bytes() : worst_gather;
+      OP_COMPRESS: worst_compress = (latency - (o.vl + 7) / 8 > worst_compress) ? latency - (o.vl + 7) / 8 : worst_compress;
+      default: worst_reduce = (latency - 8 * o.registers() > worst_reduce) ? latency - 8 * o.registers() : worst_reduce;
+    endcase
+  end
+  $display("FIGURE first_return_cycles %0d", worst_slide);
+  $display("FIGURE gather_first_return_cycles %0d", worst_gather);
+  $display("FIGURE compress_first_return_cycles %0d", worst_compress);
+  $display("FIGURE reduce_result_cycles %0d", worst_reduce);
+endtask
