@@ -234,7 +234,7 @@ reduction result                ``8n + 18`` clk edges
 A gather resolves up to eight elements a cycle, so its first beat needs
 ``64 / SEW`` cycles of reads. A compress scans eight mask bits a cycle.
 
-These follow from two internal budgets: the first staged read at most six
+The gather bound assumes indices without bank conflicts. These follow from two internal budgets: the first staged read at most six
 cycles after the final source beat, and the result of a reduction at every
 lane at most twelve cycles after its last beat enters the reduction tree.
 The plan derives both.
@@ -286,7 +286,7 @@ address name         kind fields
 0x02    STATUS       RO   [0] busy, [1] bist_pending, [2] bist_running,
                           [12:8] operations in the unit
 0x03    OPS          RO   operations finished since core reset, wraps at 2^32
-0x04    BEATS        RO   return beats produced since core reset, wraps at 2^32
+0x04    BEATS        RO   512-bit return beats produced since core reset, wraps at 2^32
 0x08    BIST_CTRL    RW   write [0] = 1 to request a memory test; reads [0] pending or running
 0x09    BIST_STATUS  RO   [0] done, [1] pass, [25:16] fail flag of each macro
 ======= ============ ==== ===============================================================
@@ -310,7 +310,7 @@ Memory test
 -----------
 
 A write of 1 to BIST_CTRL[0] requests a March C- test of all ten macros.
-issue_ready falls at once. Lane ports keep accepting the sources of
+issue_ready is low from the clk edge after the write is performed. Lane ports keep accepting the sources of
 operations already issued, and the test starts when the unit is idle. While
 it runs, lane_in_ready and issue_ready are low. It takes about 1,300 cycles
 and sets BIST_STATUS.done, with pass and the fail flags. The memories' contents
@@ -327,9 +327,10 @@ rst_n low                    From the first clk edge with rst_n low, lane_in_rea
                              and all queued operations, buffered beats, MODE,
                              BIST_CTRL and the counters are dropped.
 rst_n rising                 The core leaves reset at the second clk edge after rst_n
-                             rises; lane_in_ready and issue_ready are high after the
-                             third. A transfer offered from the first cycle is held by
-                             the sender and taken then.
+                             rises. issue_ready is high after the third edge, and
+                             lane_in_ready from then on once the beat's operation is
+                             issued. A transfer offered from the first cycle is held
+                             by the sender and taken then.
 rst_reg_n low                reg_ack is low from the first clk_reg edge. A request in
                              progress is dropped; the core completes or abandons its
                              side of the handshake without a second access.
