@@ -77,6 +77,7 @@ $(REPORT_DIR)/3_place.png: $(call stamps,$(BUILD_DIR)/3_place.def $(FLOW_LIB)/pi
 # FLOORPLAN AND SCAN CHECKS
 CHECK_FLOORPLAN := $(PYTHON) $(SCRIPTS_DIR)/check_floorplan.py --setup $(FLOW_BLOCK)/setup.tcl
 
+.DEFAULT_GOAL := ci_flow
 .PHONY: floorplan place_global place place_reports picture check_floorplan ci_flow
 floorplan: $(BUILD_DIR)/1_floorplan.odb
 place_global: $(BUILD_DIR)/2_place_global.odb
@@ -92,3 +93,9 @@ check_floorplan: $(BUILD_DIR)/1_floorplan.def $(BUILD_DIR)/3_place.def
 # The flow that CI runs on every landing: placement, its checks and reports,
 # and the stitched netlist for equivalence.
 ci_flow: $(BUILD_DIR)/2_place_global.v place_reports check_floorplan
+
+# MODEL AND UNIT TESTS
+.PHONY: test
+test:
+	$(PYTHON) -m unittest discover -s model
+	$(PYTHON) tb/unit/run.py --threads 4

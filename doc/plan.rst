@@ -1,0 +1,261 @@
+Aurillac-VPR plan
+=================
+
+Aurillac-VPR is the vector permute and reduction unit of one core's vector
+engine. It sits between the eight vector lanes (VLEN 2048, 64 bits per lane
+per cycle) to the south and the vector issue stage to the north, and executes
+the operations that move data across lanes: slides, gathers, compress and
+reductions. It is one flat block in ASAP7 at a 1.0 GHz core clock, with ten
+SRAM macros and about 50,000 placed cells.
+
+The ports and the rules that hold at them are in the interface note. The
+units and the signals between them are in the microarchitecture note. This
+note gives the data flow, the clocks and modes, the floorplan, and the sizes
+and margins that the flow is held to.
+
+Data flow
+---------
+
+- Lanes send the sources of each operation into their ingress unit. Data
+  beats go to the lane's staging macro (64 words of 64 bits: 16 slots of four
+  beats). Index and mask beats are narrowed in the lane and written, a row a
+  cycle, into the two 128x64 index macros.
+- The scheduler keeps a 16-entry queue in issue order. The oldest operation
+  wakes when its whole group is written in all eight lanes (and its indices,
+  for a gather or compress). It then owns the staging read port.
+- A 512-bit source bus carries the read beats from the lane slices to the
+  center, where the rotator (slides), the crossbar (gathers and compress) or
+  the reduction tree works on them.
+- A 512-bit result bus carries the return beats back to each lane's egress
+  buffer and return port.
+
+Operations run one at a time through the read port, in issue order, so
+results leave in issue order. The next operation is selected while the
+current one streams, so slides and reductions sustain one beat a cycle.
+
+Staging ring
+~~~~~~~~~~~~
+
+Each operation takes the next ``n`` sequence numbers of the 16-slot ring.
+A register's beats are accepted as soon as its own slot has been released by
+the previous holder, not when the whole group is free. Slides and
+reductions read in ascending beat order and release each slot at its last
+read, so the next group's registers flow in behind the reads at the same
+rate. This is what holds back-to-back eight-register slides at 32 cycles:
+
+- slide A reads slots 0 to 7 in cycles 0 to 31, releasing slot ``r`` at
+  cycle ``4r + 3``,
+- slide B, whose sources arrived while A was read, reads slots 8 to 15 in
+  cycles 32 to 63,
+- slide C's registers enter slots 0 to 7 as A releases them and are complete
+  by about cycle 40, long before B ends.
+
+A slide-down needs two source beats for its first result, so its first read
+slot is a prime with no output. The prime of a slide-down shares its cycle
+with the last, read-free slot of a slide-down before it, which keeps the
+spacing at ``4n`` cycles in both directions.
+
+Gathers
+~~~~~~~
+
+Index row ``k`` holds the indices of destination elements ``8k`` to
+``8k+7``, whatever the index width, so one row read gives the next eight
+elements in order. An index beat of width ``e`` fills ``64 / e`` rows: each
+cycle the collector takes one 128-bit row from eight lanes at 64 bits, four
+at 32, two at 16, or one lane at 8. No reordering buffer is needed, and
+vrgatherei16 feeds eight elements a cycle at every data SEW.
+
+Each lane's staging macro is one bank. Eight elements in eight banks, or on
+one address of a bank, are read in one cycle; the rest wait. Compress turns
+its mask into element positions, eight mask bits a cycle, and uses the same
+read path.
+
+Return path
+~~~~~~~~~~~
+
+Each lane has a three-entry return buffer. The pipeline from the read
+sequencer to the egress advances on one registered signal, which falls when
+any lane's buffer holds two beats. A beat already in flight when it falls
+still fits. A lane that raises ready only after it sees valid therefore gets
+its first beat, since the unit stalls on buffer occupancy and never on ready
+alone.
+
+Pipeline and latency budgets
+----------------------------
+
+First staged read, due at most six cycles after the final source beat:
+
+==== ===================================================================
+edge event
+==== ===================================================================
+0    final beat in the lane's ingress register
+1    beat written to the macro, completion bit at the scoreboard
+2    wakeup and select, first read command registered
+3    read address registered in each lane slice
+4    macro samples the address
+5    read data in the slice's read register (one cycle of margin)
+==== ===================================================================
+
+The beat then crosses to the center (edge 6), the rotator registers its
+result at edge 8, the result crosses back (edge 9) and enters the egress
+buffer at edge 10. The interface note allows 12.
+
+Reduction result, due at every lane at most twelve cycles after the last
+beat enters the tree's input register at the center (edge 0): in-word
+reduction at edge 1, the three cross-lane levels at edges 2 to 4, the
+accumulator at 5, the combine with the start value at 6, the result register
+at 7, transport at 8 and the egress buffer at 9. That leaves three cycles of
+margin.
+
+Stage budget at the slow corner (SS, 0.63 V, 100 C):
+
+=============================== ========
+item                            ps
+=============================== ========
+period                          1000
+setup uncertainty               -30
+clock-to-Q, SDFHx1              -85
+setup of the capturing flop     -25
+skew and 5% derate on clocks    -60
+left for logic and wire         about 750
+=============================== ========
+
+Wakeup and select is the only loop that must close in one cycle. Completion
+bits of lanes 0 and 7 travel about 140 um to the scheduler, so they are
+registered at the scoreboard before the wakeup term.
+
+Clocks, modes and resets
+------------------------
+
+=============== ================================= ========= ========== =========
+clock           source                            func      shift      capture
+=============== ================================= ========= ========== =========
+clk             port clk                          1.0 ns    2.5 ns     10.0 ns
+clk_reg         port clk_reg, asynchronous to clk 4.0 ns    not used   not used
+clk_shift0..3   group clock gate outputs          none      10.0 ns    none
+=============== ================================= ========= ========== =========
+
+- Modes: func (scan_mode 0, scan_en 0), shift (scan_mode 1, scan_en 1) and
+  capture (scan_mode 1, scan_en 0).
+- One clock tree from the clk pin reaches every leaf clock gate. Each gate
+  belongs to one scan group and passes the clock when its register bank's
+  own enable is high (func and capture) or when ``shift_phase[g]`` is high
+  (shift). Its test pin is tied low, because an ASAP7 ICG latches the OR of
+  its enable and test pin, which would let every group through in shift.
+- The phase counter runs on the ungated clk, is not scanned, and is held at
+  0 while scan_en is low. Every load therefore starts with group 0, and
+  group ``g`` takes test clock cycles ``g``, ``g+4``, ``g+8``. The counter
+  leaves the block as scan_phase, so a tester can see which group takes the
+  next edge.
+- The register domain runs on clk_reg in func and on clk in both test modes,
+  through a clock mux selected by scan_mode; its gates are in group 3.
+- rst_n and rst_reg_n are asserted asynchronously and released after two
+  edges of their own clock. The synchronizers are bypassed while scan_mode is
+  high. All other registers have synchronous resets, since ASAP7 has no scan
+  flop with an asynchronous reset.
+- Register requests cross into clk through a two-flop synchronizer, and the
+  acknowledge back into clk_reg through another. Address, write data and
+  read data are held stable under the handshake. The core's acknowledge is
+  kept through a core reset and cleared only when the synchronized request
+  falls, so an access is never performed twice.
+
+Test
+----
+
+- Full scan with SDFH flops. Flops are swapped after the floorplan and
+  stitched by location after global placement into 16 chains, chain ``c``
+  in group ``c / 4``.
+- Each register's group is fixed in the RTL by its clock gate. Lane slices
+  of lanes ``2g`` and ``2g+1`` are in group ``g``, and the shared units are
+  split by byte slice. The flop count of each group is reported after every
+  synthesis, and the largest group may be at most 1.5% larger than the
+  smallest. Chains are then within 2% of each other.
+- A chain that crosses into the register domain's clock tree gets a lockup
+  latch (DLLx1) at the crossing.
+- Memory BIST runs March C- on all ten macros in parallel (10 operations per
+  address over 128 addresses, about 1,300 cycles), started and read through
+  the register port.
+
+Memories
+--------
+
+========== ================== ============= ============================== ===========================
+instances  macro              size (um)     contents                       placement
+========== ================== ============= ============================== ===========================
+8 staging  fakeregfile_64x64  8.36 x 28.0   16 slots of four beats, lane l lane pair boundaries, south
+2 index    fakeregfile_128x64 8.36 x 33.6   128 rows of 64 bits            north edge at W/4 and 3W/4
+========== ================== ============= ============================== ===========================
+
+Both clock pins of each macro are on the core clock behind the macro's own
+clock gate, which is closed in shift. The macros' Liberty is typical only
+(10% derate at sign-off) and asks for 50 ps of hold at every input. Hold at
+those inputs is met by clocking the macros early rather than by delay cells:
+
+- required hold: 50 ps x 1.1 derate + 8 ps uncertainty = 63 ps,
+- the launching flop gives at least about 20 ps of clock-to-Q at FF,
+- so the macro clock pins must be at least 45 ps ahead of their registers
+  at FF, which is about 85 to 100 ps at SS.
+
+The macro clock pins are hung on the register tree after it is built, and
+the flow reports the offset at both corners.
+
+Floorplan
+---------
+
+- Outline: the core area is the cell area after scan insertion plus the
+  macros, divided by 0.48, at an aspect ratio of about 4:1. The plan's
+  estimate, (4,000 um2 of scan flops + 3,450 um2 of other cells + 2,434 um2
+  of macros) / 0.48, gives about 287 x 72 um. The flow computes it again
+  from the synthesized netlist.
+- Eight lane slices of W/8 (about 36 um) along the south edge, lane 0 at
+  the west. Each holds its pins, ingress, staging macro, read register and
+  egress.
+- Staging macros stand in pairs, back to back at x = W/8, 3W/8, 5W/8 and
+  7W/8, flush with the south core edge. Lane 2m's is in R0 (pins west) and
+  lane 2m+1's in MY (pins east), so each faces its own lane.
+- The index macros stand at the north edge near W/4 and 3W/4, so that no
+  column is blocked by two macros and the middle cut stays clear.
+- The rotator, crossbar and reduction tree fill the middle between W/4 and
+  3W/4. The scheduler and test clock sit at the north center under the issue
+  and clock pins, the register port and BIST controller to the north-east.
+- Pins: lane ports on the south edge in lane order, issue, register port,
+  clocks and resets on the north edge (clk at the center), scan on the west
+  edge.
+- Signals route on M2 to M7. M8 and M9 carry power only.
+
+The middle cut carries about 1,300 horizontal wires (source and result
+buses, tree, broadcast, control) against about 2,100 free tracks on M4 and
+M6. This is the wire-bound region, and its congestion map decides the unit
+positions.
+
+Power grid and drop budget
+--------------------------
+
+- M1 and M2 rails, M5 and M6 straps, and the widest straps that the rules
+  allow on M8 and M9, which only power uses. M5 straps cross each macro's M4
+  supply pins.
+- Supply comes from a 50 um bump array over the block, VDD and VSS
+  alternating along rows and columns. The block's bump map (two rows over its
+  72 um height) is a condition on the chip's bump plan and is stated in the
+  integration notes. Each bump is modelled as its pad footprint on the M9
+  straps.
+- The limit is 3% static drop per rail at 1.25 times the power of
+  back-to-back eight-register slides. Static drop scales with current, so
+  the sign-off limit at the slide workload's own power is 3% / 1.25 = 2.4%.
+- Macros count 2.0 mW (64x64) and 2.5 mW (128x64) at full rate.
+- Shift at 50% chain toggle must also stay under 3%.
+
+Budgets held by the flow
+------------------------
+
+============================ ==========================================
+item                         limit
+============================ ==========================================
+utilization at the floorplan 48% (cells, taps and macros over the core)
+SLVT cells                   at most 28% of cells; synthesis maps to RVT
+                             and LVT, and only repair may use SLVT
+hold buffers                 under 8% of cell area
+chain lengths                longest at most 1.02 times the shortest
+scan groups                  largest at most 1.015 times the smallest
+static drop                  2.4% at the slide workload, 3% in shift
+============================ ==========================================
