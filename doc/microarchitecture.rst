@@ -116,28 +116,60 @@ Read sequencer for slides
 Each read slot carries one staging read (the same address in all eight
 lanes) or none, and one datapath token. Let ``ob = min(off, VLMAX) * SEW / 8``
 be the offset in bytes, ``q = ob / 64`` and ``r = ob % 64``, and ``B = 4n``
-the group's beats.
+the group's beats. slide1up and slide1dn use an offset of one element.
 
-- slideup and slide1up: slot ``d`` for ``d = 0 .. B-1`` reads beat ``d - q``
-  if it lies in ``0 .. B-1`` and emits output beat ``d``. The rotator takes
-  source bytes from ``{X, C}`` at offset ``64 - r``.
-- slidedn and slide1dn: slot ``k`` for ``k = 0 .. B`` reads beat ``q + k`` if
-  it lies below ``B`` and emits output beat ``k - 1`` for ``k >= 1``. Slot 0
-  is a prime with no output. The rotator takes source bytes at offset ``r``.
-- ``X`` is the beat that arrives with the token (zero where there was no
-  read) and ``C`` the previous one loaded. A token has ``load`` (``C`` takes
-  ``X``), ``emit``, ``cur_zero`` (the output uses zero in place of ``X``) and
-  the output beat number.
-- The last slot of a slidedn (an emit with no read) and the first slot of a
-  following slidedn (a read with no emit) share one cycle: the token has
-  ``emit`` and ``cur_zero`` for the elder and ``load`` and ``first`` for the
-  younger. So back-to-back slides of either direction take ``B`` cycles each.
-- The rotator holds the operation constants from the ``first`` token. An emit
-  on a slidedn's ``first`` token belongs to the elder operation and uses the
-  constants held before it. A slideup's ``first`` token emits its own beat 0
-  with the new constants.
-- slide1up and slide1dn move by one element whatever ``op_off`` holds, since
-  the scheduler passes the slide1 value on the scalar bus.
+The rotator keeps two beat registers. ``C0`` holds the last beat loaded and
+``C1`` the one before it. A token with ``load`` shifts them (``C1`` takes
+``C0``, ``C0`` takes ``X``), where ``X`` is the beat that arrives with the
+token. A slot without a read carries zero from the staging read register,
+and a slidedn uses that zero for the bytes past the end of the group.
+
+Both directions emit output beat ``d`` in slot ``d + 1``, one slot after the
+read of the newest source beat that it needs:
+
+========= ================================ ============ ================= ===========
+direction read in slot ``k``               emit         window (upper,    byte offset
+                                                        lower)
+========= ================================ ============ ================= ===========
+slideup   beat ``k - q`` if ``0 <= k - q`` beat         ``C0``, ``C1``    ``64 - r``
+          and ``k < B``                    ``k - 1``
+slidedn   beat ``q + k`` if ``q + k < B``  beat         ``X``, ``C0``     ``r``
+                                           ``k - 1``
+========= ================================ ============ ================= ===========
+
+- Slots run from 0 to ``B``. Slot 0 is a prime (a read with no emit) and
+  slot ``B`` only emits.
+- A slideup with ``q >= 1`` has nothing to read in slot 0, so it starts at
+  slot 1, whose token emits beat 0 with every byte disabled.
+- A slideup emits from registers only and never uses ``X``. A slidedn's emit
+  takes zero in place of ``X`` when the token has ``cur_zero``.
+- A slideup's last read is in slot ``B - 1``. Its never-read registers above
+  that beat are released with it.
+
+The last slot of a slide and the prime of the next one share a cycle. We
+merge them whenever the younger is granted in the cycle of the elder's last
+slot, which is the normal case because its sources are complete long before.
+The merged token has the elder's ``emit``, ``last`` and beat number with
+``cur_zero`` set, and the younger's ``load``, ``first``, read and operation
+fields. Its release count is the sum of both. The rotator emits with the elder's held
+constants and the registers as they were, and loads the younger's beat at the
+same edge. So every back-to-back slide of either direction and any size holds
+the read port and the result bus for exactly ``B`` cycles.
+
+The rotator holds the operation constants from the ``first`` token, together
+with the shift amount. An emit on a ``first`` token belongs to the elder and
+uses the constants held before it, unless it is beat 0. Beat 0 can only be
+the own first emit of a slideup that starts at slot 1, because an elder's
+last beat is at least beat 3. The window and the shift come from the held
+constants alone, which keeps the token's own fields off the 512-bit select
+lines. This is safe because the own first emit has no enabled byte.
+
+The first emit is in slot 1, one edge behind the first read, so a slide's
+first beat raises lane_out_valid at edge 11 of the pipeline table and is
+taken at edge 12, the interface bound. A slideup with ``q >= 1`` emits in its
+first slot and is one edge earlier. The scheduler spaces a
+slide behind a reduction or gather by ``ROTATE_LATENCY + 1`` when the slide
+starts with a prime, and by ``ROTATE_LATENCY`` otherwise.
 
 Reductions read beats 0 to ``B-1`` in order, one a cycle with ``RL = 8`` and
 one every two cycles with ``RL = 4``, with ``first`` and ``last`` tokens.
@@ -190,7 +222,9 @@ Gathers and compress
   reads, so short operations still return their whole group quickly.
 - ``vpr_bank_select`` decodes each element, compares bank addresses pairwise
   in a registered step and resolves conflicts; it holds the command register
-  for ``gx_rd_*`` and ``xb_cmd``. ``vpr_mask_scan`` scans the mask and keeps
+  for ``gx_rd_*`` and ``xb_cmd``. A spare row register behind the decoded
+  row keeps two rows waiting at grant, so the command stream has no bubble
+  after ``gx_start`` and eight elements issue every cycle. ``vpr_mask_scan`` scans the mask and keeps
   a 16-entry position queue.
 - The crossbar delays ``xb_cmd`` by four cycles to meet its data at ``S0``,
   then selects, aligns and assembles, with its result register three cycles

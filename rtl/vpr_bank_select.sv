@@ -38,9 +38,16 @@ module vpr_bank_select (
   logic [4:0]       beat_index;
   logic [2:0]       decode_position;
   logic [4:0]       decode_vreg;
+  logic             decode_beat_end;
+  logic [14:0]      decode_fields;
+
+  // SPARE ROW
+  logic             spare_valid;
+  logic [14:0]      spare_fields;
 
   // DECODED ROW
   logic             decoded_valid;
+  logic [14:0]      decoded_fields;
   logic [7:0][2:0]  decoded_bank;
   logic [7:0][2:0]  decoded_sub;
   logic [7:0][4:0]  decoded_address;
@@ -93,7 +100,9 @@ module vpr_bank_select (
   logic [3:0]       slot_base;
   logic [3:0]       command_base;
   logic             fire;
-  logic             decode_load;
+  logic             row_take;
+  logic             head_load;
+  logic             spare_load;
   logic             resolve_load;
 
   // COMMAND
@@ -112,6 +121,7 @@ module vpr_bank_select (
   logic [7:0][2:0]  command_sub;
 
   // CLOCKS
+  logic [3:0]       spare_clk;
   logic [3:0]       decode_clk;
   logic [3:0]       resolve_clk;
   logic [3:0]       command_clk;
@@ -158,22 +168,36 @@ module vpr_bank_select (
   assign beat_index = 5'(row_number >> beat_log);
   assign decode_position = row_number[2:0] & position_mask;
   assign decode_vreg = row_vd + {2'b00, row_half, 2'b00} + {2'b00, beat_index[4:2]};
+  assign decode_beat_end = row_fill || decode_position == position_mask;
+  assign decode_fields = {row_last, beat_index[1:0], decode_vreg, row_fill, decode_beat_end, decode_position, row_sew};
 
   // PIPELINE HANDSHAKE
-  // gx_start comes late from the scheduler's select, so it reaches only the
-  // command register and the resolving row. The decoded row refills from the
-  // source on ownership alone, which costs one bubble after the start.
+  // gx_start comes late from the scheduler's select, so it must not reach the
+  // row input. The input takes a row whenever the spare register is empty, so
+  // two rows wait behind the resolving row at the start and one row a cycle
+  // follows it. The spare register loads behind every full decoded row and
+  // keeps the new row only when the decoded row stays.
   assign start_now = adv && (gx_start || start_held);
   assign fire = adv && resolve_valid && (owned || start_now);
   assign resolve_load = adv && decoded_valid && (!resolve_valid || (fire && row_done));
-  assign row_ready = !decoded_valid || (adv && (!resolve_valid || (owned && row_done)));
-  assign decode_load = adv && row_valid && row_ready;
+  assign row_ready = !spare_valid;
+  assign row_take = adv && row_valid && row_ready;
+  assign head_load = (resolve_load && spare_valid) || (row_take && (!decoded_valid || resolve_load));
+  assign spare_load = row_take && decoded_valid;
 
   // CLOCK GATES
   for (genvar g = 0; g < 4; g++) begin : gates
+    vpr_clock_gate #(.GROUP(g)) u_spare_gate (
+      .clk         (clk),
+      .enable      (spare_load),
+      .scan_en     (scan_en),
+      .shift_phase (shift_phase),
+      .gclk        (spare_clk[g])
+    );
+
     vpr_clock_gate #(.GROUP(g)) u_decode_gate (
       .clk         (clk),
-      .enable      (decode_load),
+      .enable      (head_load),
       .scan_en     (scan_en),
       .shift_phase (shift_phase),
       .gclk        (decode_clk[g])
@@ -212,20 +236,33 @@ module vpr_bank_select (
     .gclk        (base_clk)
   );
 
-  // DECODED ROW REGISTER
+  // SPARE AND DECODED ROW REGISTERS
   for (genvar g = 0; g < 4; g++) begin : decode_slices
+    logic [1:0][2:0] spare_bank;
+    logic [1:0][2:0] spare_sub;
+    logic [1:0][4:0] spare_address;
+    logic [1:0]      spare_enable;
+    logic [1:0]      spare_keep;
     logic [1:0][2:0] bank;
     logic [1:0][2:0] sub;
     logic [1:0][4:0] address;
     logic [1:0]      enable;
     logic [1:0]      keep;
 
+    always_ff @(posedge spare_clk[g]) begin
+      spare_bank <= decode_bank[2*g +: 2];
+      spare_sub <= decode_sub[2*g +: 2];
+      spare_address <= decode_address[2*g +: 2];
+      spare_enable <= row_enable[2*g +: 2];
+      spare_keep <= decode_keep[2*g +: 2];
+    end
+
     always_ff @(posedge decode_clk[g]) begin
-      bank <= decode_bank[2*g +: 2];
-      sub <= decode_sub[2*g +: 2];
-      address <= decode_address[2*g +: 2];
-      enable <= row_enable[2*g +: 2];
-      keep <= decode_keep[2*g +: 2];
+      bank <= spare_valid ? spare_bank : decode_bank[2*g +: 2];
+      sub <= spare_valid ? spare_sub : decode_sub[2*g +: 2];
+      address <= spare_valid ? spare_address : decode_address[2*g +: 2];
+      enable <= spare_valid ? spare_enable : row_enable[2*g +: 2];
+      keep <= spare_valid ? spare_keep : decode_keep[2*g +: 2];
     end
 
     assign decoded_bank[2*g +: 2] = bank;
@@ -235,15 +272,23 @@ module vpr_bank_select (
     assign decoded_keep[2*g +: 2] = keep;
   end
 
-  always_ff @(posedge decode_clk[3]) begin
-    decoded_sew <= row_sew;
-    decoded_position <= decode_position;
-    decoded_beat_end <= row_fill || decode_position == position_mask;
-    decoded_fill <= row_fill;
-    decoded_vreg <= decode_vreg;
-    decoded_beat <= beat_index[1:0];
-    decoded_last <= row_last;
+  // The row fields of the spare and command registers are in group 1, which
+  // evens out the scan groups of the index unit.
+  always_ff @(posedge spare_clk[1]) begin
+    spare_fields <= decode_fields;
   end
+
+  always_ff @(posedge decode_clk[3]) begin
+    decoded_fields <= spare_valid ? spare_fields : decode_fields;
+  end
+
+  assign decoded_sew = decoded_fields[1:0];
+  assign decoded_position = decoded_fields[4:2];
+  assign decoded_beat_end = decoded_fields[5];
+  assign decoded_fill = decoded_fields[6];
+  assign decoded_vreg = decoded_fields[11:7];
+  assign decoded_beat = decoded_fields[13:12];
+  assign decoded_last = decoded_fields[14];
 
   // PAIR COMPARE
   for (genvar d = 1; d < 8; d++) begin : compare_columns
@@ -348,6 +393,7 @@ module vpr_bank_select (
   always_ff @(posedge control_clk) begin
     if (rst) begin
       decoded_valid <= 1'b0;
+      spare_valid <= 1'b0;
       resolve_valid <= 1'b0;
       resolve_first <= 1'b0;
       resolve_pending <= 8'd0;
@@ -359,10 +405,16 @@ module vpr_bank_select (
     end else begin
       start_held <= (gx_start || start_held) && !adv;
       if (adv) begin
-        if (decode_load) begin
+        if (resolve_load) begin
+          decoded_valid <= spare_valid || row_take;
+        end else if (row_take) begin
           decoded_valid <= 1'b1;
-        end else if (resolve_load) begin
-          decoded_valid <= 1'b0;
+        end
+
+        if (resolve_load) begin
+          spare_valid <= 1'b0;
+        end else if (row_take && decoded_valid) begin
+          spare_valid <= 1'b1;
         end
 
         if (resolve_load) begin
@@ -416,7 +468,7 @@ module vpr_bank_select (
     assign command_sub[2*g +: 2] = sub;
   end
 
-  always_ff @(posedge command_clk[3]) begin
+  always_ff @(posedge command_clk[1]) begin
     command_op_last <= row_done && resolve_last;
     command_beat_end <= row_done && resolve_beat_end;
     command_fill <= row_done && resolve_fill;

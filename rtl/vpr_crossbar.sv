@@ -44,6 +44,7 @@ module vpr_crossbar (
   logic             word_valid;
   logic [7:0][63:0] word_data;
   logic [7:0]       word_deliver;
+  logic [7:0]       word_keep;
   logic [7:0]       word_enable;
   logic [7:0][2:0]  word_shift;
   logic             word_op_last;
@@ -139,7 +140,7 @@ module vpr_crossbar (
     );
   end
 
-  vpr_clock_gate #(.GROUP(0)) u_result_gate (
+  vpr_clock_gate #(.GROUP(2)) u_result_gate (
     .clk         (clk),
     .enable      (adv && element_valid && element_beat_end),
     .scan_en     (scan_en),
@@ -148,8 +149,9 @@ module vpr_crossbar (
   );
 
   // COMMAND DELAY LINE
-  // The command fields of element slots 2g and 2g+1 are in group g, and the
-  // row fields join group 0.
+  // The fields of element slots 2g and 2g+1 are in group g. The row fields of
+  // the delay stages, the bank word, element and result stages take the scan
+  // groups in turn, so that each group holds a quarter of the flops.
   always_ff @(posedge control_clk) begin
     if (rst) begin
       delay_valid <= '0;
@@ -174,16 +176,22 @@ module vpr_crossbar (
     end
 
     for (genvar g = 0; g < 4; g++) begin : groups
-      localparam int LOW = (g == 0) ? 0 : 15 + 18 * g;
-      localparam int SIZE = (g == 0) ? 33 : 18;
-      logic [SIZE-1:0] fields;
+      logic [17:0] fields;
 
       always_ff @(posedge delay_clk[s][g]) begin
-        fields <= delay_in[LOW +: SIZE];
+        fields <= delay_in[15 + 18*g +: 18];
       end
 
-      assign delay_fields[s][LOW +: SIZE] = fields;
+      assign delay_fields[s][15 + 18*g +: 18] = fields;
     end
+
+    logic [14:0] row_fields;
+
+    always_ff @(posedge delay_clk[s][s % 4]) begin
+      row_fields <= delay_in[14:0];
+    end
+
+    assign delay_fields[s][14:0] = row_fields;
   end
 
   // COMMAND FIELDS AT S0
@@ -208,30 +216,31 @@ module vpr_crossbar (
   end
 
   // BANK SELECT
-  // An element that needs no read (past vl, past VLMAX or past the compress
-  // count) takes zero here.
   for (genvar g = 0; g < 4; g++) begin : word_slices
     logic [1:0][63:0] data;
     logic [1:0]       deliver;
+    logic [1:0]       keep;
     logic [1:0]       enable;
     logic [1:0][2:0]  shift;
 
     always_ff @(posedge word_clk[g]) begin
       for (int k = 0; k < 2; k++) begin
-        data[k] <= select_keep[2*g+k] ? src_data[64*select_bank[2*g+k] +: 64] : 64'd0;
+        data[k] <= src_data[64*select_bank[2*g+k] +: 64];
         shift[k] <= 3'({select_sub[2*g+k], 3'b000} >> (2'd3 - select_sew));
       end
       deliver <= select_deliver[2*g +: 2];
+      keep <= select_keep[2*g +: 2];
       enable <= select_enable[2*g +: 2];
     end
 
     assign word_data[2*g +: 2] = data;
     assign word_deliver[2*g +: 2] = deliver;
+    assign word_keep[2*g +: 2] = keep;
     assign word_enable[2*g +: 2] = enable;
     assign word_shift[2*g +: 2] = shift;
   end
 
-  always_ff @(posedge word_clk[3]) begin
+  always_ff @(posedge word_clk[0]) begin
     word_op_last <= select_op_last;
     word_beat_end <= select_beat_end;
     word_fill <= select_fill;
@@ -242,6 +251,10 @@ module vpr_crossbar (
   end
 
   // ELEMENT ALIGN
+  // An element that needs no read (past vl, past VLMAX or past the compress
+  // count) is cleared after the align, so its bytes are zero whatever its
+  // bank word and position hold, since both can come from index entries that
+  // were never written.
   for (genvar g = 0; g < 4; g++) begin : element_slices
     logic [1:0][63:0] data;
     logic [1:0]       deliver;
@@ -249,7 +262,7 @@ module vpr_crossbar (
 
     always_ff @(posedge element_clk[g]) begin
       for (int k = 0; k < 2; k++) begin
-        data[k] <= word_data[2*g+k] >> {word_shift[2*g+k], 3'b000};
+        data[k] <= word_keep[2*g+k] ? word_data[2*g+k] >> {word_shift[2*g+k], 3'b000} : 64'd0;
       end
       deliver <= word_deliver[2*g +: 2];
       enable <= word_enable[2*g +: 2];
@@ -260,7 +273,7 @@ module vpr_crossbar (
     assign element_enable[2*g +: 2] = enable;
   end
 
-  always_ff @(posedge element_clk[3]) begin
+  always_ff @(posedge element_clk[1]) begin
     element_op_last <= word_op_last;
     element_beat_end <= word_beat_end;
     element_fill <= word_fill;

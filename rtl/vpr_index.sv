@@ -313,11 +313,9 @@ module vpr_index (
     end
   end
 
-  always_ff @(posedge collect_clk) begin
-    if (take_row) begin
-      write_address <= write_row;
-      write_last <= ix_take && beats_left == 6'd1;
-    end
+  always_ff @(posedge write_clk[2]) begin
+    write_address <= write_row;
+    write_last <= ix_take && beats_left == 6'd1;
   end
 
   for (genvar g = 0; g < 4; g++) begin : write_slices

@@ -83,7 +83,7 @@ module vpr_mask_scan (
     .gclk        (control_clk)
   );
 
-  vpr_clock_gate #(.GROUP(3)) u_chunk_gate (
+  vpr_clock_gate #(.GROUP(1)) u_chunk_gate (
     .clk         (clk),
     .enable      (take_chunk),
     .scan_en     (scan_en),

@@ -443,7 +443,11 @@ module vpr_gather_tb;
     expect_count = 0;
     ring_base = 0;
 
-    // Isolated operations, timed against the first-beat budget
+    // Isolated operations, timed against the first-beat budget. The first
+    // two, right after reset, take their element positions from entries that
+    // were never written and from an index memory that was never read.
+    add_operation(COMPRESS, 0, 2, 0, 0, MASK_ONES);
+    add_operation(GATHER, 0, 2, 0, 0, RANDOM);
     for (int sew = 0; sew < 4; sew++) begin
       for (int lmul = 0; lmul < 4; lmul++) begin
         vlmax = (1 << lmul) * 2048 / (8 << sew);
@@ -715,13 +719,14 @@ module vpr_gather_tb;
 
   // LATENCY
   // A result is seen here at the edge that loads the result transport
-  // register, one edge ahead of lane_out_valid, and the first read command
-  // is at edge 2 after the final source beat. A gather's first return beat
-  // is due by 11 + 64 / SEW and a compress's by 12 + ceil(vl / 8).
+  // register. The egress buffer loads at the next edge, and the lane takes
+  // the beat at the edge after that. The first read command is at edge 2
+  // after the final source beat. A gather's first return beat is due by
+  // 11 + 64 / SEW and a compress's by 12 + ceil(vl / 8).
   task automatic check_latency(input int k);
     int taken;
     int budget;
-    taken = op_result_edge[k] + 1 - op_q0[k] + 2;
+    taken = op_result_edge[k] + 2 - op_q0[k] + 2;
     if (op_kind[k] == COMPRESS) begin
       budget = 12 + (op_vl[k] + 7) / 8;
     end else begin
