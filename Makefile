@@ -99,3 +99,4 @@ ci_flow: $(BUILD_DIR)/2_place_global.v place_reports check_floorplan
 test:
 	$(PYTHON) -m unittest discover -s model
 	$(PYTHON) tb/unit/run.py --threads 4
+include flow/backend.mk

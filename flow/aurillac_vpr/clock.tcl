@@ -1,0 +1,291 @@
+# CLOCK TREE
+set clock_port clk
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 40             ;# ps, the tree's own and what routing adds
+set clock_wire_layer M5
+set port_register_ports {lane_* issue_* reg_*}
+
+# SCAN ENABLE
+# scan_en reaches every scan flop, and gets its buffer tree with the repair
+# after the clock tree.
+set scan_enable_port scan_en
+
+# REPAIR AFTER THE TREE
+# Hold keeps 10 ps in hand, since flat timing at the top reads hold inside a
+# block a few ps worse than the block alone.
+set setup_margin 0.0              ;# ps
+set hold_margin 10.0              ;# ps
+
+# MACRO CLOCKS
+# The macros need 50 ps of hold at every input. It is met by clocking them
+# ahead of their registers, at least 45 ps at FF and about 85 to 100 ps at SS.
+set macro_clock_pins {rclk wclk}
+set macro_lead_slow {85.0 100.0}  ;# ps
+set macro_lead_fast 45.0          ;# ps, least
+set macro_gate_master ICGx5_ASAP7_75t_L
+set macro_gate_delay 90.0         ;# ps at SS into 50 fF, to rank the trunk nets
+set macro_gate_clearance 2.5      ;# um from a macro's pin edge to a copied gate
+set macro_hang_reach 80.0         ;# um from the macro's gate to a tapped net
+set macro_hang_depth 2            ;# trunk levels tried at any distance
+set macro_hang_trials 16
+
+# Midway between early and late arrival of a rising clock at a pin, in ps.
+proc clock_arrival {pin corner} {
+  set found [tool_clock_arrival $pin $corner]
+  if {![llength $found]} {
+    return ""
+  }
+  lassign $found clock early late
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc is_macro {cell} {
+  set master [[ord::get_db] findMaster [get_property $cell ref_name]]
+  return [expr {$master ne "NULL" && [$master isBlock]}]
+}
+
+proc mean_arrival {pins corner} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set time [clock_arrival $pin $corner]
+    if {$time ne ""} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+# Clock pins of the registers that write a macro's inputs or take its outputs.
+proc macro_registers {inst} {
+  set name [$inst getName]
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {$pin_name in $::macro_clock_pins} {
+      continue
+    }
+    set pin [get_pins -quiet "[string map {\\ {}} $name]/$pin_name"]
+    if {$pin eq ""} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $pin
+    } else {
+      lappend inputs $pin
+    }
+  }
+  set cells {}
+  if {[llength $inputs]} {
+    lappend cells {*}[get_fanin -to $inputs -startpoints_only -flat -only_cells]
+  }
+  if {[llength $outputs]} {
+    lappend cells {*}[get_fanout -from $outputs -endpoints_only -flat -only_cells]
+  }
+  set registers [all_registers -clock_pins]
+  set found {}
+  foreach cell [lsort -unique $cells] {
+    if {[is_macro $cell]} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] {
+      if {[lsearch -exact $registers $pin] >= 0} {
+        lappend found $pin
+      }
+    }
+  }
+  return $found
+}
+
+# Nets of the tree above the clock gates, from the clock port through
+# buffers, each with its depth in buffers.
+proc trunk_nets {} {
+  set start [[[ord::get_db_block] findBTerm $::clock_port] getNet]
+  set nets [list [list $start 0]]
+  set queue [list [list $start 0]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net depth
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL"} {
+        lappend nets [list $next [expr {$depth + 1}]]
+        lappend queue [list $next [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $nets
+}
+
+proc net_driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    }
+  }
+  return [get_ports [$net getName]]
+}
+
+proc distance_to_net {inst net} {
+  lassign [$inst getLocation] x y
+  set best 1e30
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] ix iy
+    set best [expr {min($best, abs($ix - $x) + abs($iy - $y))}]
+  }
+  return [microns $best]
+}
+
+# How far a lead lies outside the window, in ps; 0 inside it.
+proc lead_miss {slow fast} {
+  lassign $::macro_lead_slow low high
+  set miss [expr {max(0.0, $low - $slow) + max(0.0, $slow - $high)}]
+  return [expr {$miss + 4.0 * max(0.0, $::macro_lead_fast - $fast)}]
+}
+
+# BEFORE THE TREE
+# Every macro gets a clock gate of its own, strong enough for the 50 fF of
+# its two clock pins: its own gate is upsized, and a gate that it shares with
+# registers is copied, with the same enable and test inputs. The gate's clock
+# input stays off the clock until the tree is built, so the tree builder sees
+# neither gate nor macro.
+proc detach_macro_clocks {} {
+  set block [ord::get_db_block]
+  set strong [[ord::get_db] findMaster $::macro_gate_master]
+  set ::macro_gates {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set clock_iterms {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in $::macro_clock_pins && [$iterm getNet] ne "NULL"} {
+        lappend clock_iterms $iterm
+      }
+    }
+    if {![llength $clock_iterms]} {
+      continue
+    }
+    set net [[lindex $clock_iterms 0] getNet]
+    set gate ""
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      } elseif {![[[$iterm getInst] getMaster] isBlock]} {
+        incr others
+      }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "the clock pins of [$inst getName] are not driven by a clock gate"
+    }
+
+    if {$others == 0} {
+      $gate swapMaster $strong
+      [$gate findITerm CLK] disconnect
+      set kind own
+    } else {
+      set name "[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_clock_gate"
+      set copy [odb::dbInst_create $block $strong $name]
+      foreach pin {ENA SE} {
+        set input_net [[$gate findITerm $pin] getNet]
+        if {$input_net ne "NULL"} {
+          [$copy findITerm $pin] connect $input_net
+        }
+      }
+      set gated [odb::dbNet_create $block ${name}_gclk]
+      [$copy findITerm GCLK] connect $gated
+      foreach iterm $clock_iterms {
+        $iterm disconnect
+        $iterm connect $gated
+      }
+      set pin_box [[lindex $clock_iterms 0] getBBox]
+      set macro_box [$inst getBBox]
+      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+        set x [expr {[$macro_box xMin] - [dbu $::macro_gate_clearance] - [[$copy getMaster] getWidth]}]
+      } else {
+        set x [expr {[$macro_box xMax] + [dbu $::macro_gate_clearance]}]
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      set gate $copy
+      set kind copied
+    }
+    dict set ::macro_gates [$inst getName] [list $kind $gate]
+    puts "MACRO CLOCK [$inst getName] on the $kind gate [$gate getName], off the clock until the tree is built"
+  }
+}
+
+# AFTER THE TREE
+# Each macro gate is hung on the trunk net that brings the macro's clock
+# closest to the lead window. Candidates are ranked by the arrival at their
+# driver and tried in turn, with the macro's arrival timed at both corners.
+# The port's own net is left out, since a gate there would load the port.
+proc hang_macro_clocks {report_file} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set trunk [trunk_nets]
+  set report [open $report_file w]
+  puts $report [format "%-36s %-6s %8s %8s %8s  %s" macro gate registers "SS ps" "FF ps" "tapped net"]
+  dict for {name entry} $::macro_gates {
+    lassign $entry kind gate
+    set inst [$block findInst $name]
+    set registers [macro_registers $inst]
+    set reference_slow [mean_arrival $registers slow]
+    set reference_fast [mean_arrival $registers fast]
+    set clock_pin [get_pins "[string map {\\ {}} $name]/[lindex $::macro_clock_pins 0]"]
+    set target [expr {$reference_slow - ([lindex $::macro_lead_slow 0] + [lindex $::macro_lead_slow 1]) / 2.0}]
+
+    set ranked {}
+    foreach entry $trunk {
+      lassign $entry candidate depth
+      set distance [distance_to_net $gate $candidate]
+      if {$depth == 0 || ($distance > $::macro_hang_reach && $depth > $::macro_hang_depth)} {
+        continue
+      }
+      set time [clock_arrival [net_driver_pin $candidate] slow]
+      if {$time eq ""} {
+        set time 0.0
+      }
+      lappend ranked [list [expr {abs($time + $::macro_gate_delay - $target) + 0.25 * $distance}] $candidate]
+    }
+
+    set clock_input [$gate findITerm CLK]
+    set best ""
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$::macro_hang_trials - 1}]] {
+      set candidate [lindex $entry 1]
+      $clock_input connect $candidate
+      estimate_parasitics -placement
+      set slow [expr {$reference_slow - [clock_arrival $clock_pin slow]}]
+      set fast [expr {$reference_fast - [clock_arrival $clock_pin fast]}]
+      set miss [lead_miss $slow $fast]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $candidate $slow $fast]
+      }
+      $clock_input disconnect
+    }
+    if {$best eq ""} {
+      error "no trunk net within $::macro_hang_reach um of [$gate getName]"
+    }
+    lassign $best miss tapped lead_slow lead_fast
+    $clock_input connect $tapped
+
+    puts $report [format "%-36s %-6s %8d %8.1f %8.1f  %s" $name $kind [llength $registers] $lead_slow $lead_fast [$tapped getName]]
+    puts [format "MACRO CLOCK %s leads its %d registers by %.1f ps at SS and %.1f ps at FF" \
+      $name [llength $registers] $lead_slow $lead_fast]
+  }
+  close $report
+  estimate_parasitics -placement
+}

@@ -1,0 +1,97 @@
+BACKEND_COMMON := $(FLOW_COMMON) $(FLOW_LIB)/backend.tcl $(FLOW_BLOCK)/clock.tcl tools/backend_hooks.tcl
+
+# CLOCK TREE, REPAIR AND MACRO CLOCKS
+CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(FUNC_SDC) $(BACKEND_COMMON) $(FLOW_LIB)/cts.tcl \
+  $(SCRIPTS_DIR)/clock_report.tcl
+
+$(BUILD_DIR)/4_cts.odb: $(call stamps,$(CTS_INPUTS))
+	$(call run_step,cts,4_cts)
+
+# GLOBAL AND DETAILED ROUTE, ANTENNAS AND FILL
+ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb $(FUNC_SDC) $(BACKEND_COMMON) $(FLOW_LIB)/route.tcl
+
+$(BUILD_DIR)/5_route.odb: $(call stamps,$(ROUTE_INPUTS))
+	$(call run_step,route,5_route)
+
+# FINAL VIEWS
+# The views of a routed stage go to a folder of their own: the layout, the
+# netlist, the SDC, the abstract, SPEF and Liberty of each corner, and the GDS
+# with the cells drawn from the kit. A Liberty view takes a session of its
+# own, which holds only its corner.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KLAYOUT ?= klayout
+GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The kit draws no fakeregfile, so those cells stay empty in the GDS and
+# sign-off takes them as black boxes.
+GDS_ALLOW_EMPTY := fakeregfile_.*
+
+FINISH_INPUTS = $(FUNC_SDC) $(BACKEND_COMMON) $(FLOW_LIB)/finish.tcl $(SCRIPTS_DIR)/clock_report.tcl
+
+# $(1) routed database, $(2) folder of the views, $(3) name of the logs
+define final_views
+$(2)/final.odb: $$(call stamps,$(1) $$(FINISH_INPUTS))
+	export ROUTED_STAGE=$(1) VIEW_DIR=$(2); $$(call run_step,finish,$(3))
+
+$(2)/final.def $(2)/final.v $(2)/final.sdc $(2)/final.lef $(2)/final_slow.spef $(2)/final_fast.spef: $(2)/final.odb ;
+
+$(2)/final_%.lib: $$(call stamps,$(2)/final.odb $(2)/final.sdc $(2)/final_%.spef $$(FINISH_INPUTS))
+	export VIEW_DIR=$(2) VIEW_CORNER=$$*; $$(call run_step,finish,$(3)_$$*_lib)
+
+$(2)/final.gds: $$(call stamps,$(2)/final.def $(FLOW_LIB)/stream_gds.py)
+	mkdir -p $(LOG_DIR)
+	$(KLAYOUT) -zz -rd tech=$(GDS_TECH) -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" \
+	  -rd def_file=$(2)/final.def -rd top=$(DESIGN) -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out=$$@ \
+	  -r $(FLOW_LIB)/stream_gds.py > $(LOG_DIR)/$(3)_gds.log 2>&1 || { tail -n 25 $(LOG_DIR)/$(3)_gds.log; exit 1; }
+endef
+
+FINAL_VIEWS = $(addprefix $(1)/,final.odb final.def final.v final.sdc final.lef final_slow.spef \
+  final_fast.spef final_slow.lib final_fast.lib final.gds)
+
+$(eval $(call final_views,$(BUILD_DIR)/5_route.odb,$(BUILD_DIR),final))
+
+# ECO
+# A round on the routed database: incremental repair and the block's own
+# edits, then routing, fill and the views again, in a folder of their own.
+ECO_DIR := $(BUILD_DIR)/eco
+ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef \
+  $(FUNC_SDC) $(BACKEND_COMMON) $(FLOW_LIB)/eco.tcl $(FLOW_BLOCK)/eco.tcl
+
+$(ECO_DIR)/5_route.odb: $(call stamps,$(ECO_INPUTS))
+	$(call run_step,eco,eco)
+
+$(eval $(call final_views,$(ECO_DIR)/5_route.odb,$(ECO_DIR),eco_final))
+
+# BACK-END CHECKS
+# Each check also runs on an input that must fail it: two small layouts of
+# the project's own, and the placed database, whose macros are not yet
+# clocked ahead of their registers.
+CHECK_DIR ?= $(BUILD_DIR)
+HOLD_BUFFERS := $(PYTHON) $(SCRIPTS_DIR)/hold_buffers.py $(addprefix --lef ,$(GDS_LEFS))
+SLVT_SHARE := $(PYTHON) $(SCRIPTS_DIR)/slvt_share.py
+
+$(REPORT_DIR)/placed_clock.rpt: $(call stamps,$(BUILD_DIR)/3_place.odb $(SCRIPTS_DIR)/clock_report.tcl $(BACKEND_COMMON))
+	mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	if CLOCK_REPORT_DB=$(BUILD_DIR)/3_place.odb CLOCK_REPORT=$@ $(PNR) $(SCRIPTS_DIR)/clock_report.tcl \
+	  > $(LOG_DIR)/placed_clock_report.log 2>&1; then \
+	  echo "the clock report passed a placed database, whose macros are not clocked ahead"; exit 1; fi
+	grep -q "CLOCK REPORT FAIL" $@
+
+.PHONY: cts route final eco backend_checks
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+final: $(call FINAL_VIEWS,$(BUILD_DIR))
+eco: $(call FINAL_VIEWS,$(ECO_DIR))
+
+backend_checks: $(CHECK_DIR)/final.def $(REPORT_DIR)/placed_clock.rpt
+	$(SLVT_SHARE) $(CHECK_DIR)/final.def
+	$(SLVT_SHARE) --expect-failure tests/cases/slvt_share_bad.def
+	$(HOLD_BUFFERS) $(CHECK_DIR)/final.def
+	$(HOLD_BUFFERS) --expect-failure tests/cases/hold_buffers_bad.def
+	grep -H "CLOCK REPORT" $(CHECK_DIR)/reports/final_clock.rpt $(REPORT_DIR)/placed_clock.rpt
+	grep -q "CLOCK REPORT PASS" $(CHECK_DIR)/reports/final_clock.rpt
+.PRECIOUS: $(HASH_DIR)/%.sha256

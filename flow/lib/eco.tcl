@@ -1,0 +1,110 @@
+source [file join [file dirname [info script]] backend.tcl]
+
+set eco_dir $build_dir/eco
+file mkdir $eco_dir $eco_dir/reports
+open_built_stage $build_dir/5_route.odb
+source $flow_dir/$design/clock.tcl
+source $flow_dir/$design/eco.tcl
+
+# The round times on the extraction of the routed views, one file a corner.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/final_${corner}.spef
+}
+report_stage_slack eco_start $eco_dir/reports/eco_start_summary.rpt
+
+# CELLS AND CONNECTIONS BEFORE THE EDITS
+set block [ord::get_db_block]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+# EDITS
+remove_fillers
+global_route -start_incremental
+apply_eco_edits
+
+# Cells that were there and kept their size are locked while the new and
+# resized ones are legalized, so that only those move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# WIRES OF CHANGED NETS
+# A net whose pins changed, or whose cells moved or changed size, loses its
+# wires and is routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    incr added
+  }
+}
+puts "ECO [dict size $touched] nets to route again, $added cells added"
+global_route -end_incremental
+
+# DETAILED ROUTE, ANTENNAS AND FILL
+detailed_route -output_drc $eco_dir/reports/eco_route_drc.rpt \
+  -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max -verbose 1
+if {[check_antennas -report_file $eco_dir/reports/eco_antennas.rpt]} {
+  repair_antennas -jumper_only
+  detailed_route -output_drc $eco_dir/reports/eco_route_drc.rpt \
+    -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max -verbose 1
+  check_antennas -report_file $eco_dir/reports/eco_antennas.rpt
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $eco_dir/5_route.odb
+write_def $eco_dir/5_route.def
+puts "STAGE eco saved"
+
+extract_corners $eco_dir/5_route
+report_stage_slack eco $eco_dir/reports/eco_summary.rpt
