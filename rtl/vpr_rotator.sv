@@ -50,7 +50,16 @@ module vpr_rotator (
   logic [11:0] held_vl;
   logic [11:0] held_off;
   logic [4:0]  held_vd;
+  logic [6:0]  held_shift;
   logic [63:0] held_scalar;
+  logic [11:0] first_off;
+  logic [14:0] first_bytes;
+  logic [6:0]  first_shift;
+
+  // A slide1 moves by one element, whatever op_off holds.
+  assign first_off = op_kind[1] ? 12'd1 : op_off;
+  assign first_bytes = {3'd0, first_off} << op_sew;
+  assign first_shift = op_kind[0] ? {1'b0, first_bytes[5:0]} : 7'd64 - {1'b0, first_bytes[5:0]};
 
   vpr_clock_gate #(.GROUP(2)) u_gate_held (
     .clk         (clk),
@@ -64,8 +73,9 @@ module vpr_rotator (
     held_kind <= op_kind;
     held_sew <= op_sew;
     held_vl <= op_vl;
-    held_off <= op_off;
+    held_off <= first_off;
     held_vd <= op_vd;
+    held_shift <= first_shift;
   end
 
   for (genvar g = 0; g < 4; g++) begin : g_scalar
@@ -89,9 +99,10 @@ module vpr_rotator (
 
   // CONSTANTS OF THIS EMIT
 
-  // The first token of a down-slide is a prime read with no output of its
-  // own, so an emit on it belongs to the elder operation and takes the held
-  // constants. An up-slide's first token emits its own beat 0.
+  // An emit on a first token normally closes the elder operation and takes
+  // the held constants. The exception is a slideup whose offset is a whole
+  // beat or more, which starts with the emit of its own beat 0. That emit is
+  // told apart by its beat number, since an elder's last beat is never 0.
   logic        own_first;
   logic [1:0]  kind;
   logic [1:0]  sew;
@@ -100,55 +111,67 @@ module vpr_rotator (
   logic [4:0]  vd;
   logic [63:0] scalar;
 
-  assign own_first = tok_first && !op_kind[0];
+  assign own_first = tok_first && (tok_beat == 5'd0);
   assign kind = own_first ? op_kind : held_kind;
   assign sew = own_first ? op_sew : held_sew;
   assign vl = own_first ? op_vl : held_vl;
+  assign offset = own_first ? first_off : held_off;
   assign vd = own_first ? op_vd : held_vd;
   assign scalar = own_first ? op_scalar : held_scalar;
 
-  // A slide1 moves by one element, whatever op_off holds.
-  assign offset = kind[1] ? 12'd1 : (own_first ? op_off : held_off);
-
-  // SHIFT AMOUNT
+  // BYTE OFFSETS
 
   logic [14:0] off_bytes;
   logic [14:0] vl_bytes;
   logic [14:0] last_bytes;                      // first byte of element vl-1
   logic [3:0]  width_bytes;
-  logic [6:0]  shift;
 
   assign off_bytes = {3'd0, offset} << sew;
   assign vl_bytes = {3'd0, vl} << sew;
   assign width_bytes = 4'd1 << sew;
   assign last_bytes = vl_bytes - {11'd0, width_bytes};
-  assign shift = kind[0] ? {1'b0, off_bytes[5:0]} : 7'd64 - {1'b0, off_bytes[5:0]};
 
-  // WINDOW
+  // BEAT REGISTERS
 
-  logic [63:0][7:0]  previous_beat;
-  logic [127:0][7:0] window;
+  logic [63:0][7:0] newer_beat;                 // C0, the last beat loaded
+  logic [63:0][7:0] older_beat;                 // C1, the beat before it
 
-  assign window = {(tok_cur_zero ? 512'd0 : src_data), previous_beat};
+  for (genvar g = 0; g < 4; g++) begin : g_beats
+    logic              gclk_beats;
+    logic [15:0][7:0]  newer_part;
+    logic [15:0][7:0]  older_part;
 
-  for (genvar g = 0; g < 4; g++) begin : g_previous
-    logic              gclk_previous;
-    logic [15:0][7:0]  previous_part;
-
-    vpr_clock_gate #(.GROUP(g)) u_gate_previous (
+    vpr_clock_gate #(.GROUP(g)) u_gate_beats (
       .clk         (clk),
       .enable      (take && tok_load),
       .scan_en     (scan_en),
       .shift_phase (shift_phase),
-      .gclk        (gclk_previous)
+      .gclk        (gclk_beats)
     );
 
-    always_ff @(posedge gclk_previous) begin
-      previous_part <= src_data[128*g +: 128];
+    always_ff @(posedge gclk_beats) begin
+      newer_part <= src_data[128*g +: 128];
+      older_part <= newer_part;
     end
 
-    assign previous_beat[16*g +: 16] = previous_part;
+    assign newer_beat[16*g +: 16] = newer_part;
+    assign older_beat[16*g +: 16] = older_part;
   end
+
+  // WINDOW
+
+  // The window and shift come from the held constants alone, which keeps
+  // the token's own fields off the select lines. An own-first emit has every
+  // byte disabled, so its data is never used.
+  logic [63:0][7:0]  upper_beat;
+  logic [63:0][7:0]  lower_beat;
+  logic [127:0][7:0] window;
+  logic [6:0]        shift;
+
+  assign upper_beat = held_kind[0] ? (tok_cur_zero ? 512'd0 : src_data) : newer_beat;
+  assign lower_beat = held_kind[0] ? newer_beat : older_beat;
+  assign window = {upper_beat, lower_beat};
+  assign shift = held_shift;
 
   // COARSE SHIFT
 

@@ -466,6 +466,7 @@ module vpr_scheduler #(
   logic [7:0]  next_seq_last;
   logic [15:0] cand_mask;
   logic        cand_loaded;
+  logic        cand_prime;
   logic [3:0]  next_op;
   logic [1:0]  next_sew;
   logic [1:0]  next_lmul;
@@ -552,7 +553,7 @@ module vpr_scheduler #(
       KIND_RED: cand_latency = 4'(REDUCE_LATENCY);
       KIND_GX: cand_latency = 4'(CROSSBAR_LATENCY);
       KIND_DN: cand_latency = 4'(ROTATE_LATENCY + 1);
-      default: cand_latency = 4'(ROTATE_LATENCY);
+      default: cand_latency = 4'(ROTATE_LATENCY) + {3'd0, cand_prime};
     endcase
   end
 
@@ -583,11 +584,13 @@ module vpr_scheduler #(
   logic        q0_load;
 
   // The source beat and its address advance with the slot, so a token needs
-  // no subtraction from the offset.
+  // no subtraction from the offset. Both slide directions emit output beat
+  // slot - 1, one slot after the read of the newest source beat it needs.
   function automatic token_t make_token(
     input logic [1:0] kind,
     input logic [1:0] lmul,
     input logic       none,
+    input logic       first,
     input logic [5:0] slot,
     input logic [6:0] src,
     input logic [5:0] addr,
@@ -606,17 +609,17 @@ module vpr_scheduler #(
     t.ptr = ptr;
     t.load = 1'b1;
     t.addr = addr;
-    t.first = slot == 6'd0;
+    t.first = first;
     case (kind)
       KIND_UP: begin
-        t.read = !none && !src[6];
-        t.emit = 1'b1;
-        t.beat = slot[4:0];
-        t.last = slot == slot_last;
+        t.read = !none && !src[6] && slot != beats;
+        t.emit = slot != 6'd0;
+        t.beat = slot[4:0] - 5'd1;
+        t.last = slot == beats;
         t.cur_zero = !t.read;
         if (none) begin
           t.rel = t.first ? regs : 4'd0;
-        end else if (t.read && t.last) begin
+        end else if (t.read && slot == slot_last) begin
           t.rel = regs - {1'b0, src[4:2]};
         end else if (t.read && src[1:0] == 2'd3) begin
           t.rel = 4'd1;
@@ -642,23 +645,28 @@ module vpr_scheduler #(
   endfunction
 
   // FIRST SOURCE BEAT OF THE CANDIDATE
+  // A slide's slot 0 is a prime read with no emit. A slideup whose offset is
+  // a whole beat or more has nothing to read there, so it starts at slot 1.
   logic [5:0]  cand_beats;
   logic        cand_none;
+  logic [5:0]  cand_slot;
   logic [6:0]  cand_src;
   logic [5:0]  cand_addr;
 
   assign cand_beats = {cand_lmul == 2'd3, cand_lmul == 2'd2, cand_lmul == 2'd1, cand_lmul == 2'd0, 2'b00};
   assign cand_none = cand_q >= cand_beats;
-  assign cand_src = (cand_kind == KIND_UP) ? 7'd0 - {1'b0, cand_q} : ((cand_kind == KIND_DN) ? {1'b0, cand_q} : 7'd0);
+  assign cand_prime = (cand_kind == KIND_DN) || (cand_kind == KIND_UP && cand_q == 6'd0);
+  assign cand_slot = {5'd0, cand_kind == KIND_UP && !cand_prime};
+  assign cand_src = (cand_kind == KIND_UP) ? {1'b0, cand_slot} - {1'b0, cand_q} : ((cand_kind == KIND_DN) ? {1'b0, cand_q} : 7'd0);
   assign cand_addr = cand_base4 + cand_src[5:0];
 
-  assign act_token = make_token(act_kind, act_lmul, act_none, act_count, act_src, act_addr, act_ptr);
-  assign cand_token = make_token(cand_kind, cand_lmul, cand_none, 6'd0, cand_src, cand_addr, cand_ptr);
+  assign act_token = make_token(act_kind, act_lmul, act_none, 1'b0, act_count, act_src, act_addr, act_ptr);
+  assign cand_token = make_token(cand_kind, cand_lmul, cand_none, 1'b1, cand_slot, cand_src, cand_addr, cand_ptr);
 
-  // In the shared slot the elder slide-down emits its last beat with zero
-  // in place of the source, and the younger loads its first source beat.
-  // The token is the younger's first, so S0 carries the younger's fields
-  // and the rotator emits with the elder's, which it holds.
+  // The last slot of a slide only emits and a prime only reads, so the two
+  // share a cycle. The token is the younger's first, so S0 carries the
+  // younger's fields and the rotator emits with the elder's, which it holds.
+  // cur_zero keeps the younger's beat out of an elder slidedn's last emit.
   always_comb begin
     merged_token = act_token;
     merged_token.read = cand_token.read;
@@ -671,7 +679,7 @@ module vpr_scheduler #(
 
   assign act_final = act_token.last;
   assign act_beats = {act_lmul == 2'd3, act_lmul == 2'd2, act_lmul == 2'd1, act_lmul == 2'd0, 2'b00};
-  assign merge = act_valid && !act_gap && act_kind == KIND_DN && act_final && cand_kind == KIND_DN;
+  assign merge = act_valid && !act_gap && !act_kind[1] && act_final && cand_prime;
   assign grant = adv && wake && (!act_valid || merge);
   assign gx_done = adv && act_valid && act_kind == KIND_GX && gx_last;
 
@@ -760,7 +768,7 @@ module vpr_scheduler #(
       act_src <= cand_src + 7'd1;
       act_addr <= cand_addr + 6'd1;
       act_ptr <= cand_ptr;
-      act_count <= 6'd1;
+      act_count <= cand_slot + 6'd1;
     end else if (act_valid && !act_gap) begin
       act_count <= act_count + 6'd1;
       act_src <= act_src + 7'd1;

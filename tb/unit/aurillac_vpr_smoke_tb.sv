@@ -387,6 +387,7 @@ module aurillac_vpr_smoke_tb #(
     always @(posedge clk) begin
       if (lane_in_valid[l] && lane_in_ready[l]) begin
         void'(source_queue[l].pop_front());
+        if (record_lane0) source_taken[l].push_back(cycle);
         last_source_cycle <= cycle;
       end
     end
@@ -511,6 +512,7 @@ module aurillac_vpr_smoke_tb #(
 
   // STREAM OF BACK-TO-BACK OPERATIONS
   longint lane0_beats [$];
+  longint source_taken [8][$];
   bit     record_lane0 = 0;
 
   always @(posedge clk) begin
@@ -519,7 +521,6 @@ module aurillac_vpr_smoke_tb #(
     end
   end
 
-  // An op of -1 alternates slide-up and slide-down.
   task automatic stream(input int op, input int count, input int lmul, input longint unsigned offset);
     int per_op = (op >= 8) ? 1 : (4 << lmul);
     int spacing;
@@ -527,11 +528,11 @@ module aurillac_vpr_smoke_tb #(
     lane0_beats.delete();
     record_lane0 = 1;
     for (int i = 0; i < count; i++) begin
-      operation_t o = make((op < 0) ? i % 2 : op, 2, lmul, (256 << lmul) / 4, 8 * (i % 4), 8 * ((i + 1) % 4), offset, i);
+      operation_t o = make(op, 2, lmul, (256 << lmul) / 4, 8 * (i % 4), 8 * ((i + 1) % 4), offset, i);
       add_operation(o);
     end
     for (int i = 0; i < count; i++) begin
-      issue(make((op < 0) ? i % 2 : op, 2, lmul, (256 << lmul) / 4, 8 * (i % 4), 8 * ((i + 1) % 4), offset, i));
+      issue(make(op, 2, lmul, (256 << lmul) / 4, 8 * (i % 4), 8 * ((i + 1) % 4), offset, i));
     end
     drain(4000);
     record_lane0 = 0;
@@ -539,6 +540,128 @@ module aurillac_vpr_smoke_tb #(
     spacing = int'((first_of[count-1] - first_of[1] + count - 3) / (count - 2));
     $display("op %0d, %0d registers: first returns %0d cycles apart", op, 1 << lmul, spacing);
     if (spacing > ((op >= 8) ? (4 << lmul) * (8 / REDUCE_LANES) : (4 << lmul))) fail($sformatf("op %0d spacing %0d above %0d", op, spacing, 4 << lmul));
+  endtask
+
+  // SLIDE TRAINS
+  // Every slide holds the read port and the result bus for exactly 4n
+  // cycles, so a slide's first return follows the elder's by exactly the
+  // elder's 4n, unless its own sources were late. Then it follows its final
+  // source beat by the idle latency: 12 edges, or 11 for a slideup by a beat
+  // or more, whose first slot already emits. The first pair is not checked.
+  // A train with exact set must have every pair bound by the elder.
+  int pair_checked [2][2];                      // elder and younger direction
+  int pair_min [2][2];                          // spacing of eight-register pairs
+  int pair_max [2][2];
+
+  function automatic int idle_latency(input operation_t o);
+    int vlmax = (256 << o.lmul) >> o.sew;
+    longint unsigned offset = (o.scalar > vlmax) ? vlmax : o.scalar;
+    return (o.op == 0 && (offset << o.sew) >= 64) ? 11 : 12;
+  endfunction
+
+  task automatic slide_train(input operation_t train [$], input string name, input bit exact);
+    longint first_of [$];
+    longint final_source [$];
+    int     beat_index = 0;
+    int     wrong = 0;
+    int     late = 0;
+    lane0_beats.delete();
+    foreach (source_taken[l]) source_taken[l].delete();
+    record_lane0 = 1;
+    foreach (train[i]) add_operation(train[i]);
+    foreach (train[i]) issue(train[i]);
+    drain(8000);
+    record_lane0 = 0;
+    foreach (train[i]) begin
+      longint final_beat = 0;
+      beat_index += 4 << train[i].lmul;
+      if (beat_index <= lane0_beats.size()) first_of.push_back(lane0_beats[beat_index - (4 << train[i].lmul)]);
+      foreach (source_taken[l]) begin
+        if (beat_index <= source_taken[l].size() && source_taken[l][beat_index - 1] > final_beat) begin
+          final_beat = source_taken[l][beat_index - 1];
+        end
+      end
+      final_source.push_back(final_beat);
+    end
+    if (first_of.size() != train.size()) begin
+      fail($sformatf("%s: %0d first returns seen for %0d slides", name, first_of.size(), train.size()));
+      return;
+    end
+    for (int i = 1; i + 1 < train.size(); i++) begin
+      int elder = train[i].op % 2;
+      int younger = train[i+1].op % 2;
+      int spacing = int'(first_of[i+1] - first_of[i]);
+      int group = 4 << train[i].lmul;
+      int source_bound = int'(final_source[i+1] + idle_latency(train[i+1]) - first_of[i]);
+      int want = (source_bound > group) ? source_bound : group;
+      if (want != group) late++;
+      if (spacing != want || (exact && want != group)) begin
+        wrong++;
+        fail($sformatf("%s: slides %0d and %0d (ops %0d, %0d) first returns %0d cycles apart, want %0d (4n is %0d)",
+                       name, i, i + 1, train[i].op, train[i+1].op, spacing, want, group));
+      end
+      pair_checked[elder][younger]++;
+      if (train[i].lmul == 3 && train[i+1].lmul == 3 && want == group) begin
+        if (pair_min[elder][younger] == 0 || spacing < pair_min[elder][younger]) pair_min[elder][younger] = spacing;
+        if (spacing > pair_max[elder][younger]) pair_max[elder][younger] = spacing;
+      end
+    end
+    $display("%s: %0d slides, %0d pairs checked, %0d with late sources, %0d wrong", name, train.size(),
+             train.size() - 2, late, wrong);
+  endtask
+
+  function automatic operation_t train_slide(input int op, input int sew, input int lmul,
+                                             input longint unsigned offset, input int index);
+    operation_t o = make(op, sew, lmul, (256 << lmul) >> sew, 8 * (index % 4), 8 * ((index + 1) % 4), offset, index % 64);
+    o.scalar = (op >= 2) ? {$urandom, $urandom} : offset;
+    return o;
+  endfunction
+
+  task automatic slide_trains();
+    operation_t train [$];
+    string      direction [2] = '{"up", "down"};
+
+    // Alternating directions, eight registers, offset under one beat
+    for (int i = 0; i < 10; i++) train.push_back(train_slide(i % 2, 2, 3, 5, i));
+    slide_train(train, "alternating slides", 1);
+
+    // Up, up, down, down, so every direction pair meets. Some slide-ups move
+    // by a beat or more and start with an emit instead of a prime read.
+    train.delete();
+    for (int i = 0; i < 16; i++) begin
+      int op = (i / 2) % 2;
+      longint unsigned offset = (op == 0 && (i % 4) == 1) ? 64'd37 : 64'd5;
+      train.push_back(train_slide(op, 2, 3, offset, i));
+    end
+    slide_train(train, "paired slides", 1);
+
+    // Random kinds, widths, sizes and offsets after two eight-register slides
+    train.delete();
+    for (int i = 0; i < 60; i++) begin
+      int op = $urandom_range(3);
+      int sew = $urandom_range(3);
+      int lmul = (i < 2) ? 3 : $urandom_range(3);
+      int vlmax = (256 << lmul) >> sew;
+      longint unsigned offset;
+      case ($urandom_range(4))
+        0: offset = 0;
+        1: offset = $urandom_range(7);
+        2: offset = $urandom_range(vlmax);
+        3: offset = vlmax + $urandom_range(100);
+        default: offset = (64 >> sew) * $urandom_range(4 << lmul);
+      endcase
+      train.push_back(train_slide(op, sew, lmul, offset, i));
+    end
+    slide_train(train, "random slides", 0);
+
+    for (int elder = 0; elder < 2; elder++) begin
+      for (int younger = 0; younger < 2; younger++) begin
+        string pair = {direction[elder], " then ", direction[younger]};
+        if (pair_checked[elder][younger] == 0) fail($sformatf("no %s pair checked", pair));
+        $display("%s: %0d pairs, eight-register spacing %0d to %0d cycles", pair,
+                 pair_checked[elder][younger], pair_min[elder][younger], pair_max[elder][younger]);
+      end
+    end
   endtask
 
   // RANDOM MIX
@@ -590,6 +713,7 @@ module aurillac_vpr_smoke_tb #(
 
     // One slideup, one slidedown and one reduction
     latency(make(0, 2, 1, 120, 8, 16, 5, 1), 12, "slideup");
+    latency(make(0, 2, 1, 120, 8, 16, 37, 1), 12, "slideup by two beats");
     latency(make(1, 1, 0, 128, 2, 3, 70, 2), 12, "slidedn");
     latency(make(8, 2, 0, 50, 4, 5, 64'h1234, 3), 4 * (8 / REDUCE_LANES) + 18, "reduce sum");
     latency(make(9, 0, 3, 2000, 0, 8, 64'h80, 4), 32 * (8 / REDUCE_LANES) + 18, "reduce max");
@@ -624,7 +748,7 @@ module aurillac_vpr_smoke_tb #(
     stream(1, 6, 3, 5);
     stream(1, 6, 0, 2);
     stream(8, 6, 0, 0);
-    stream(-1, 8, 3, 5);
+    slide_trains();
 
     // A reduction then a slide, with random return ready
     ready_low_percent = 40;

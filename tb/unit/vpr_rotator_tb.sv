@@ -110,7 +110,9 @@ module vpr_rotator_tb;
   int shape_count[4][4][4];                     // kind, sew, lmul
   int offset_count[2][7];                       // slideup or slidedn, offset class
   int vl_count[5];
-  int merge_count;
+  int merge_count[2][2];                        // elder and younger direction
+  int own_first_count;                          // slideups that start by emitting
+  int previous_kind;
 
   // REFERENCE
 
@@ -230,7 +232,9 @@ module vpr_rotator_tb;
   endfunction
 
   // Read slots of the read sequencer. The first slot carries the constants,
-  // and every other slot carries unrelated values in the op fields.
+  // and every other slot carries unrelated values in the op fields. Slot k
+  // emits output beat k - 1. A slideup whose offset is a beat or more starts
+  // at slot 1, and every other slide starts with a prime read at slot 0.
   function automatic void sequence_slots(Slide op, bit merge);
     int           width;
     int           beats;
@@ -238,7 +242,7 @@ module vpr_rotator_tb;
     int           offset;
     int           off_bytes;
     int           q;
-    int           last_slot;
+    int           start;
     bit           down;
 
     width = 1 << op.sew;
@@ -248,33 +252,37 @@ module vpr_rotator_tb;
     offset = (op.kind >= 2) ? 1 : ((op.off > 64'(vlmax)) ? vlmax : int'(op.off));
     off_bytes = offset * width;
     q = off_bytes / 64;
-    last_slot = down ? beats : beats - 1;
+    start = (!down && q > 0) ? 1 : 0;
 
-    for (int k = 0; k <= last_slot; k++) begin
+    for (int k = start; k <= beats; k++) begin
       slot_t slot;
       int    source_beat;
+      bit    read;
 
       slot = garbage();
       source_beat = down ? q + k : k - q;
+      read = (source_beat >= 0) && (source_beat < beats) && (k < beats);
       slot.valid = 1'b1;
-      slot.data = read_beat(op, source_beat);
-      slot.first = (k == 0);
+      slot.first = (k == start);
       slot.load = 1'b1;
-      slot.emit = down ? (k >= 1) : 1'b1;
+      slot.emit = (k >= 1);
       slot.cur_zero = 1'b0;
-      slot.last = (k == last_slot);
-      slot.beat = 5'(down ? k - 1 : k);
+      slot.last = (k == beats);
+      slot.beat = 5'(k - 1);
 
-      // Unread beats of an up-slide never reach an enabled byte, so whether
-      // they are loaded is left to chance.
-      if (!down && source_beat < 0) begin
-        slot.load = 1'($urandom());
+      // A slot without a read carries zero from the staging read register.
+      // An up-slide never uses those beats for an enabled byte, so it gets
+      // random data there instead.
+      if (read) begin
+        slot.data = read_beat(op, source_beat);
+      end else if (down) begin
+        slot.data = '0;
       end
-      if (slot.emit && (source_beat < 0 || source_beat >= beats)) begin
+      if (slot.emit && (!down || !read)) begin
         slot.cur_zero = 1'($urandom());
       end
 
-      if (k == 0) begin
+      if (k == start) begin
         slot.kind = 2'(op.kind);
         slot.sew = 2'(op.sew);
         slot.lmul = 2'(op.lmul);
@@ -284,18 +292,23 @@ module vpr_rotator_tb;
         slot.vd = 5'(op.vd);
       end
 
-      // The elder's closing emit and this prime read share one slot.
+      // The elder's closing emit and this prime read share one slot. An
+      // elder slidedn needs zero in place of this slot's beat.
       if (k == 0 && merge) begin
         slot_t elder;
         elder = slots.pop_back();
         slot.emit = 1'b1;
-        slot.cur_zero = 1'b1;
+        slot.cur_zero = previous_kind[0] ? 1'b1 : elder.cur_zero;
         slot.last = 1'b1;
         slot.beat = elder.beat;
-        merge_count++;
+        merge_count[previous_kind[0]][down]++;
       end
 
       slots.push_back(slot);
+    end
+
+    if (start == 1) begin
+      own_first_count++;
     end
   endfunction
 
@@ -334,9 +347,6 @@ module vpr_rotator_tb;
   endfunction
 
   function automatic void add_operations(int count);
-    bit previous_down;
-    previous_down = 1'b0;
-
     for (int n = 0; n < count; n++) begin
       Slide op;
       int   width;
@@ -370,11 +380,11 @@ module vpr_rotator_tb;
       for (int k = 0; k < gap; k++) begin
         slots.push_back(idle());
       end
-      merge = previous_down && op.kind[0] && (gap == 0) && (n > 0);
+      merge = (gap == 0) && (n > 0);
 
       sequence_slots(op, merge);
       reference(op);
-      previous_down = op.kind[0];
+      previous_kind = op.kind;
     end
   endfunction
 
@@ -501,12 +511,21 @@ module vpr_rotator_tb;
         fail($sformatf("no operation in vl class %0d", category));
       end
     end
-    if (merge_count == 0) begin
-      fail("no merged slidedn slot");
+    for (int elder = 0; elder < 2; elder++) begin
+      for (int younger = 0; younger < 2; younger++) begin
+        if (merge_count[elder][younger] == 0) begin
+          fail($sformatf("no merged slot with elder %s and younger %s",
+                         elder ? "down" : "up", younger ? "down" : "up"));
+        end
+      end
+    end
+    if (own_first_count == 0) begin
+      fail("no slideup that starts with its own emit");
     end
 
-    $display("%0d operations, %0d beats checked, %0d merged slots, %0d errors",
-             operations, checked, merge_count, errors);
+    $display("%0d operations, %0d beats checked, %0d errors", operations, checked, errors);
+    $display("merged slots: up-up %0d, up-down %0d, down-up %0d, down-down %0d; own first emits %0d",
+             merge_count[0][0], merge_count[0][1], merge_count[1][0], merge_count[1][1], own_first_count);
     if (errors == 0) begin
       $display("PASS vpr_rotator_tb");
     end else begin
