@@ -1,0 +1,80 @@
+# TOOL COMMANDS
+SYNTH := gatesyn
+PNR := laypnr -no_init -no_splash -threads 8 -exit
+SIM := poppy sim
+EQUIV := eqcheck
+
+# DESIGN FILES
+BLOCK_DIR ?= build/aurillac_vpr
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+SDC_FUNC := constraints/func.sdc
+CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+MACRO_MODELS := rtl/sim/fakeregfile_64x64.v rtl/sim/fakeregfile_128x64.v
+
+# SYNTHESIS
+$(BLOCK_DIR)/synth.v: $(RTL_FILES) $(SDC_FUNC) constraints/common.tcl tools/synth.tcl
+	mkdir -p $(BLOCK_DIR)
+	$(SYNTH) tools/synth.tcl $(BLOCK_DIR) $(SDC_FUNC) $(RTL_FILES) > $(BLOCK_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(BLOCK_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]|PROOF-001" $(BLOCK_DIR)/synth.log
+
+.PHONY: synth
+synth: $(BLOCK_DIR)/synth.v
+
+# SCAN GROUP COUNT
+COUNT_NETLIST ?= $(BLOCK_DIR)/synth.v
+
+.PHONY: count
+count: $(COUNT_NETLIST)
+	python3 scripts/group_count.py $(COUNT_NETLIST) --unscanned 'u_core_reset.*' --unscanned 'u_reg_reset.*' \
+	  --unscanned 'u_test_clock.*'
+
+# EQUIVALENCE
+# The RTL is proved against the synthesized netlist, and a later netlist
+# against that one. The checker refuses paths through links and inputs in its
+# working folder, so each job runs in the real folder with its inputs one
+# level down. Scan outputs are taken off every side, since the RTL ties them
+# low.
+EQUIV_NETLIST ?= $(BLOCK_DIR)/synth.v
+EQUIV_DIR := $(BLOCK_DIR)/equiv
+
+# Repair after synthesis may use SLVT cells, so the jobs read all three Vt.
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+              $(KIT_LIB_DIR)/fakeregfile_64x64.lib $(KIT_LIB_DIR)/fakeregfile_128x64.lib
+comma := ,
+space := $(subst x, ,x)
+quoted_libs := $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQUIV_LIBS),'$(lib)')))
+run_equiv = cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+  grep -h "Verdict" run.log; exit $$status
+
+.PHONY: equiv equiv-rtl equiv-netlist
+equiv: equiv-rtl equiv-netlist
+
+equiv-rtl: $(BLOCK_DIR)/synth.v
+	rm -rf $(EQUIV_DIR)/rtl
+	mkdir -p $(EQUIV_DIR)/rtl/in
+	$(SYNTH) ref --top aurillac_vpr $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/rtl/in/ref.found -o $(EQUIV_DIR)/rtl/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/rtl/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/rtl/ref.log; exit 1; }
+	python3 tools/eqcheck/drop_port.py $(BLOCK_DIR)/synth.v $(EQUIV_DIR)/rtl/in/synth.v --top aurillac_vpr --port scan_out
+	cp -r $(BLOCK_DIR)/synth_stages $(EQUIV_DIR)/rtl/in/stages
+	sed "s|@LIBS@|$(quoted_libs)|" tools/eqcheck/rtl.yaml.in > $(EQUIV_DIR)/rtl/job.yaml
+	$(call run_equiv,$(EQUIV_DIR)/rtl)
+
+equiv-netlist: $(BLOCK_DIR)/synth.v $(EQUIV_NETLIST) | equiv-rtl
+	rm -rf $(EQUIV_DIR)/netlist
+	mkdir -p $(EQUIV_DIR)/netlist/in
+	python3 tools/eqcheck/drop_port.py $(BLOCK_DIR)/synth.v $(EQUIV_DIR)/netlist/in/synth.v --top aurillac_vpr --port scan_out
+	python3 tools/eqcheck/drop_port.py $(EQUIV_NETLIST) $(EQUIV_DIR)/netlist/in/netlist.v --top aurillac_vpr --port scan_out
+	sed "s|@LIBS@|$(quoted_libs)|" tools/eqcheck/netlist.yaml.in > $(EQUIV_DIR)/netlist/job.yaml
+	$(call run_equiv,$(EQUIV_DIR)/netlist)
+
+# SIMULATION
+SIM_SEED ?= 1
+SIM_ARGS ?= +test=workload
+
+.PHONY: sim
+sim:
+	$(SIM) -I tb $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/aurillac_vpr_tb.sv --top aurillac_vpr_tb \
+	  --seed $(SIM_SEED) $(SIM_ARGS)
