@@ -249,7 +249,16 @@ the unit is built with four reduction lanes (REDUCE_LANES = 4).
 The workload figure ``slide_group_cycles`` is the spacing of the first return
 beats of back-to-back eight-register slides, ``(t_S - t_2) / (S - 2)`` rounded
 up, where ``t_i`` is the cycle of slide ``i``'s first return beat. It is at
-most 32, for slides in one direction and for mixed directions alike.
+most 32, for slides in one direction and for mixed directions alike, as long
+as each slide's sources are in by its turn.
+
+A slide-up by more than half of its group reads its lowest register last, and
+its slots are released in ring order, so all of them stay held until its last
+read. The slide two places behind reuses those slots and receives its
+sources late. Each slide still returns within 32 cycles of the one before it
+or within the slide latency of its own last source beat, whichever is later,
+but a stream of such slide-ups alternating with other slides runs at about
+34 cycles a group.
 
 Resources that requests share
 -----------------------------

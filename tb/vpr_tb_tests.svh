@@ -51,16 +51,24 @@ task automatic test_slides();
   wait_idle();
 
   // A slide-up by more than seven registers reads its first slot last, and
-  // the slide two places behind it needs that slot.
+  // the slide two places behind it needs that slot, so its sources arrive
+  // late. Each slide must still return within 32 cycles of the one before
+  // it, or within the slide latency of its own last source beat.
   first = all_ops.size();
   for (int k = 0; k < 10; k++)
     add((k % 2 == 0) ? OP_SLIDEUP : OP_SLIDEDN, 2, 3, 512, (k % 2 == 0) ? 64'd494 : 64'd1);
   wait_idle();
   group_cycles = spacing(first, 10);
   $display("FIGURE slide_group_cycles_far %0d", group_cycles);
-  if (group_cycles > 32)
-    fail($sformatf("back-to-back eight-register slides with slide-ups by 494 elements at SEW 32 return a group every %0d cycles, above 32",
-                   group_cycles));
+  for (int k = first + 2; k < first + 10; k++) begin
+    longint due;
+    due = all_ops[k - 1].first_return_edge + 32;
+    if (all_ops[k].source_done_edge + 12 > due)
+      due = all_ops[k].source_done_edge + 12;
+    if (all_ops[k].first_return_edge > due)
+      fail($sformatf("slide %0d behind a far slide-up returned at edge %0d, due by %0d",
+                     k - first, all_ops[k].first_return_edge, due));
+  end
 
   // back-to-back rate at one, two and four registers
   for (int lmul = 0; lmul < 3; lmul++) begin

@@ -69,11 +69,22 @@ def main():
     build = pathlib.Path(arguments.build)
     passed = 0
     failed = 0
+    misses = 0
     for name in names:
         ok, verdict = run_bench(name, benches[name], build, arguments.threads)
+        miss = benches[name].get("listed_miss")
+        if not ok and miss:
+            print(f"{name:16s} MISS  {verdict}")
+            print(f"{'':16s}       listed miss: {miss}")
+            misses += 1
+            continue
+        if ok and miss:
+            verdict += " (listed as a miss, but passed: remove the entry)"
+            ok = False
         print(f"{name:16s} {'PASS' if ok else 'FAIL'}  {verdict}")
         passed += ok
         failed += not ok
+    print(f"{misses} listed misses failed as listed")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
