@@ -78,3 +78,20 @@ SIM_ARGS ?= +test=workload
 sim:
 	$(SIM) -I tb $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/aurillac_vpr_tb.sv --top aurillac_vpr_tb \
 	  --seed $(SIM_SEED) $(SIM_ARGS)
+
+# TEST-MODE CHECKS ON THE FINAL NETLIST
+# The simulator runs with its threads pinned so that runs repeat exactly.
+TESTMODE_SIM := $(SIM) --threads 2
+TESTMODE_NETLIST ?= $(BLOCK_DIR)/final.v
+
+.PHONY: scan_shift xprop shift_ir testmode
+scan_shift:
+	SIM="$(TESTMODE_SIM)" python3 scripts/scan_shift_sim.py $(TESTMODE_NETLIST)
+
+xprop:
+	SIM="$(TESTMODE_SIM)" python3 scripts/xprop_sim.py --netlist $(TESTMODE_NETLIST)
+
+shift_ir:
+	$(PNR) scripts/shift_ir.tcl
+
+testmode: scan_shift xprop shift_ir
