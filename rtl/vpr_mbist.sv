@@ -39,7 +39,8 @@ module vpr_mbist (
   logic       last_op;
   logic       last_addr;
 
-  vpr_clock_gate #(.GROUP(3)) u_ctrl_gate (
+  // Group 2 evens out the scan groups of the whole design.
+  vpr_clock_gate #(.GROUP(2)) u_ctrl_gate (
     .clk         (clk),
     .enable      (1'b1),
     .scan_en     (scan_en),

@@ -492,17 +492,22 @@ module vpr_reduce_tree #(
 
   // PIPELINE CONTROL
 
-  logic gclk_control;
+  // The control registers are spread over three groups to even out the
+  // tree's scan count.
+  logic gclk_valid;
+  logic gclk_upper;
+  logic gclk_level;
 
-  vpr_clock_gate #(.GROUP(0)) u_gate_control (
+  // Valid chain and fold fields
+  vpr_clock_gate #(.GROUP(3)) u_gate_valid (
     .clk         (clk),
     .enable      (rst || adv),
     .scan_en     (scan_en),
     .shift_phase (shift_phase),
-    .gclk        (gclk_control)
+    .gclk        (gclk_valid)
   );
 
-  always_ff @(posedge gclk_control) begin
+  always_ff @(posedge gclk_valid) begin
     if (rst) begin
       slot_current <= 1'b0;
       upper_pending <= 1'b0;
@@ -527,11 +532,38 @@ module vpr_reduce_tree #(
       res_valid <= outcome_valid;
     end
 
+    if (level_valid[LEVELS]) begin
+      accumulated_func <= level_func[LEVELS];
+      accumulated_sew <= level_sew[LEVELS];
+    end
+  end
+
+  // Second pass fields
+  vpr_clock_gate #(.GROUP(1)) u_gate_upper (
+    .clk         (clk),
+    .enable      (rst || adv),
+    .scan_en     (scan_en),
+    .shift_phase (shift_phase),
+    .gclk        (gclk_upper)
+  );
+
+  always_ff @(posedge gclk_upper) begin
     if (tok_valid) begin
       upper_beat <= tok_beat;
       upper_last <= tok_last;
     end
+  end
 
+  // Operation fields down the tree
+  vpr_clock_gate #(.GROUP(0)) u_gate_level (
+    .clk         (clk),
+    .enable      (rst || adv),
+    .scan_en     (scan_en),
+    .shift_phase (shift_phase),
+    .gclk        (gclk_level)
+  );
+
+  always_ff @(posedge gclk_level) begin
     level_first[0] <= fresh;
     level_last[0] <= upper_pass ? upper_last : (PASSES == 1) && tok_last;
     level_slot[0] <= fresh ? !slot_current : slot_current;
@@ -548,8 +580,6 @@ module vpr_reduce_tree #(
     if (level_valid[LEVELS]) begin
       accumulated_last <= level_last[LEVELS];
       accumulated_slot <= level_slot[LEVELS];
-      accumulated_func <= level_func[LEVELS];
-      accumulated_sew <= level_sew[LEVELS];
     end
   end
 

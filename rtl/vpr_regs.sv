@@ -47,7 +47,10 @@ module vpr_regs (
   logic [31:0] read_value;
 
   // CLOCK GATES
-  vpr_clock_gate #(.GROUP(3)) u_ctrl_gate (
+  // These registers are kept out of group 3, which already carries the
+  // register port. The control flops and the request synchronizer go with
+  // the beat counter in group 1.
+  vpr_clock_gate #(.GROUP(1)) u_ctrl_gate (
     .clk         (clk),
     .enable      (1'b1),
     .scan_en     (scan_en),
@@ -55,7 +58,7 @@ module vpr_regs (
     .gclk        (ctrl_clk)
   );
 
-  vpr_clock_gate #(.GROUP(3)) u_rdata_gate (
+  vpr_clock_gate #(.GROUP(2)) u_rdata_gate (
     .clk         (clk),
     .enable      (read_access),
     .scan_en     (scan_en),
@@ -63,7 +66,7 @@ module vpr_regs (
     .gclk        (rdata_clk)
   );
 
-  vpr_clock_gate #(.GROUP(3)) u_ops_gate (
+  vpr_clock_gate #(.GROUP(0)) u_ops_gate (
     .clk         (clk),
     .enable      (rst || op_done),
     .scan_en     (scan_en),
@@ -71,7 +74,7 @@ module vpr_regs (
     .gclk        (ops_clk)
   );
 
-  vpr_clock_gate #(.GROUP(3)) u_beats_gate (
+  vpr_clock_gate #(.GROUP(1)) u_beats_gate (
     .clk         (clk),
     .enable      (rst || beat_done),
     .scan_en     (scan_en),
@@ -82,7 +85,7 @@ module vpr_regs (
   // REQUEST SYNCHRONIZER
   // No reset here, so a request that is still high when the core leaves reset
   // is seen at once and performed.
-  vpr_sync #(.GROUP(3)) u_req_sync (
+  vpr_sync #(.GROUP(1)) u_req_sync (
     .clk         (clk),
     .scan_en     (scan_en),
     .shift_phase (shift_phase),

@@ -44,7 +44,6 @@ module vpr_rotator (
 
   // HELD CONSTANTS
 
-  logic        gclk_held;
   logic [1:0]  held_kind;
   logic [1:0]  held_sew;
   logic [11:0] held_vl;
@@ -52,6 +51,8 @@ module vpr_rotator (
   logic [4:0]  held_vd;
   logic [6:0]  held_shift;
   logic [63:0] held_scalar;
+  logic [39:0] held_fields;
+  logic [39:0] op_fields;
   logic [11:0] first_off;
   logic [14:0] first_bytes;
   logic [6:0]  first_shift;
@@ -61,40 +62,35 @@ module vpr_rotator (
   assign first_bytes = {3'd0, first_off} << op_sew;
   assign first_shift = op_kind[0] ? {1'b0, first_bytes[5:0]} : 7'd64 - {1'b0, first_bytes[5:0]};
 
-  vpr_clock_gate #(.GROUP(2)) u_gate_held (
-    .clk         (clk),
-    .enable      (take && tok_first),
-    .scan_en     (scan_en),
-    .shift_phase (shift_phase),
-    .gclk        (gclk_held)
-  );
+  assign op_fields = {op_kind, first_shift, op_vl, op_vd, op_sew, first_off};
+  assign {held_kind, held_shift, held_vl, held_vd, held_sew, held_off} = held_fields;
 
-  always_ff @(posedge gclk_held) begin
-    held_kind <= op_kind;
-    held_sew <= op_sew;
-    held_vl <= op_vl;
-    held_off <= first_off;
-    held_vd <= op_vd;
-    held_shift <= first_shift;
-  end
+  // Each group holds a quarter of the scalar and one slice of the fields:
+  // the offset in group 0, SEW in 1, vd in 2 and the rest in 3. The uneven
+  // slices make up for the short coarse slice and the field registers below.
+  for (genvar g = 0; g < 4; g++) begin : g_held
+    localparam int FIRST = (g == 0) ? 0 : (g == 1) ? 12 : (g == 2) ? 14 : 19;
+    localparam int COUNT = (g == 0) ? 12 : (g == 1) ? 2 : (g == 2) ? 5 : 21;
 
-  for (genvar g = 0; g < 4; g++) begin : g_scalar
-    logic        gclk_scalar;
-    logic [15:0] scalar_part;
+    logic             gclk_held;
+    logic [15:0]      scalar_part;
+    logic [COUNT-1:0] fields_part;
 
-    vpr_clock_gate #(.GROUP(g)) u_gate_scalar (
+    vpr_clock_gate #(.GROUP(g)) u_gate_held (
       .clk         (clk),
       .enable      (take && tok_first),
       .scan_en     (scan_en),
       .shift_phase (shift_phase),
-      .gclk        (gclk_scalar)
+      .gclk        (gclk_held)
     );
 
-    always_ff @(posedge gclk_scalar) begin
+    always_ff @(posedge gclk_held) begin
       scalar_part <= op_scalar[16*g +: 16];
+      fields_part <= op_fields[FIRST +: COUNT];
     end
 
     assign held_scalar[16*g +: 16] = scalar_part;
+    assign held_fields[FIRST +: COUNT] = fields_part;
   end
 
   // CONSTANTS OF THIS EMIT
@@ -250,9 +246,10 @@ module vpr_rotator (
   logic             last_q;
   logic             valid_q;
 
+  // The 71 coarse bytes go 18 to a group, and 17 to group 3.
   for (genvar g = 0; g < 4; g++) begin : g_first
-    localparam int FIRST = 16 * g;
-    localparam int COUNT = (g == 3) ? 23 : 16;
+    localparam int FIRST = 18 * g;
+    localparam int COUNT = (g == 3) ? 17 : 18;
 
     logic                   gclk_first;
     logic [COUNT-1:0][7:0]  coarse_part;
@@ -363,7 +360,7 @@ module vpr_rotator (
 
   logic gclk_result_fields;
 
-  vpr_clock_gate #(.GROUP(1)) u_gate_result_fields (
+  vpr_clock_gate #(.GROUP(2)) u_gate_result_fields (
     .clk         (clk),
     .enable      (result_enable),
     .scan_en     (scan_en),
