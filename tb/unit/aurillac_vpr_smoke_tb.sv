@@ -119,6 +119,7 @@ module aurillac_vpr_smoke_tb #(
     int               vs1;
     longint unsigned  scalar;
     int               tag;
+    bit               spread;           // gather indices of a row in eight banks
   } operation_t;
 
   source_t    source_queue [8][$];
@@ -134,6 +135,7 @@ module aurillac_vpr_smoke_tb #(
   longint     last_source_cycle;
   longint     first_out_cycle;
   bit         watch_first = 0;
+  bit         first_beat_conflict = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -208,7 +210,17 @@ module aurillac_vpr_smoke_tb #(
       index_group = new[index_regs * 256];
       foreach (index_group[b]) index_group[b] = $urandom;
       // Indices mostly inside the group, some past it, some with upper bits set
-      if (o.op != 6) begin
+      if (o.op != 6 && o.spread) begin
+        for (int row = 0; row < index_regs * 256 / index_width / 8; row++) begin
+          int banks [8] = '{0, 1, 2, 3, 4, 5, 6, 7};
+          banks.shuffle();
+          for (int j = 0; j < 8; j++) begin
+            longint unsigned word = 8 * $urandom_range(bytes / 64 - 1) + banks[j];
+            longint unsigned value = word * 8 / width + $urandom_range(8 / width - 1);
+            for (int k = 0; k < index_width; k++) index_group[(8*row + j)*index_width + k] = value[8*k +: 8];
+          end
+        end
+      end else if (o.op != 6) begin
         for (int e = 0; e < index_regs * 256 / index_width; e++) begin
           longint unsigned value;
           case ($urandom_range(9))
@@ -219,6 +231,24 @@ module aurillac_vpr_smoke_tb #(
           for (int k = 0; k < index_width; k++) index_group[e*index_width + k] = value[8*k +: 8];
         end
       end
+      // Bank conflicts in the rows of the first return beat. A bank is one
+      // lane's staging memory, and two elements on one of its words share a read.
+      first_beat_conflict = 0;
+      if (o.op != 6) begin
+        for (int row = 0; row < 8 / width; row++) begin
+          for (int a = 0; a < 8; a++) begin
+            for (int b = a + 1; b < 8; b++) begin
+              longint unsigned index_a = element(index_group, 8 * row + a, index_width);
+              longint unsigned index_b = element(index_group, 8 * row + b, index_width);
+              longint unsigned word_a = index_a * width / 8;
+              longint unsigned word_b = index_b * width / 8;
+              if (index_a < vlmax && index_b < vlmax && word_a % 8 == word_b % 8 && word_a != word_b)
+                first_beat_conflict = 1;
+            end
+          end
+        end
+      end
+
       for (int r = 0; r < index_regs; r++) begin
         for (int beat = 0; beat < 4; beat++) begin
           for (int l = 0; l < 8; l++) begin
@@ -485,6 +515,7 @@ module aurillac_vpr_smoke_tb #(
     o.vs1 = 24;
     o.scalar = scalar;
     o.tag = tag;
+    o.spread = 0;
     return o;
   endfunction
 
@@ -494,14 +525,20 @@ module aurillac_vpr_smoke_tb #(
   endtask
 
   // LATENCY OF ONE OPERATION ON AN IDLE UNIT
+  // The gather bound holds only without bank conflicts, so a gather whose
+  // first beat has one is measured but not checked.
   task automatic latency(input operation_t o, input int limit, input string name);
     longint start;
+    bit     bounded;
     add_operation(o);
+    bounded = !(o.op == 4 || o.op == 5) || !first_beat_conflict;
     issue(o);
     watch_first = 1;
     wait (first_return.size() != 0);
     start = last_source_cycle;
-    if (first_return[0] - start > limit) begin
+    if (!bounded) begin
+      $display("%s: first return %0d edges after the final source beat (bank conflicts, not checked)", name, first_return[0] - start);
+    end else if (first_return[0] - start > limit) begin
       fail($sformatf("%s: first return %0d edges after the final source beat, limit %0d", name, first_return[0] - start, limit));
     end else begin
       $display("%s: first return %0d edges after the final source beat (limit %0d)", name, first_return[0] - start, limit);
@@ -664,6 +701,31 @@ module aurillac_vpr_smoke_tb #(
     end
   endtask
 
+  // FAR SLIDE-UPS
+  // Slide-ups by 17 to 31 beats read only their lowest registers, late in
+  // their turn, among near slide-ups and slide-downs. The train is drawn
+  // from the index alone, so it does not move with the design's timing.
+  // It runs alone under +far_train, because some of its pairs miss the exact
+  // 4n spacing where the ring holds a far slide-up's slots to its last read.
+  task automatic far_slide_train();
+    operation_t train [$];
+    for (int i = 0; i < 24; i++) begin
+      int sew = (3 * i + i / 4) % 4;
+      int per_beat = 64 >> sew;
+      int kind = (7 * i + 3) % 10;
+      longint unsigned far_offset = per_beat * (17 + (11 * i) % 15) + (13 * i) % per_beat;
+      longint unsigned near_offset = per_beat * ((5 * i) % 17) + (3 * i) % per_beat;
+      if (kind < 4) begin
+        train.push_back(train_slide(0, sew, 3, far_offset, i));
+      end else if (kind < 6) begin
+        train.push_back(train_slide((kind == 4) ? 0 : 2, sew, 3, near_offset, i));
+      end else begin
+        train.push_back(train_slide((kind == 9) ? 3 : 1, sew, 3, (37 * i) % (per_beat * 33), i));
+      end
+    end
+    slide_train(train, "far slide-ups", 1);
+  endtask
+
   // RANDOM MIX
   task automatic random_mix(input int count);
     for (int i = 0; i < count; i++) begin
@@ -700,6 +762,17 @@ module aurillac_vpr_smoke_tb #(
     end
   endtask
 
+  // VERDICT
+  task automatic finish_run();
+    $display("%0d beats checked, %0d operations finished", checked_beats, finished_ops);
+    if (errors == 0) begin
+      $display("PASS aurillac_vpr_smoke_tb");
+    end else begin
+      $error("FAIL aurillac_vpr_smoke_tb with %0d errors", errors);
+    end
+    $finish;
+  endtask
+
   // SEQUENCE
   initial begin
     repeat (4) @(posedge clk);
@@ -710,6 +783,14 @@ module aurillac_vpr_smoke_tb #(
     repeat (3) @(posedge clk);
     #0.1;
     if (!issue_ready) fail("issue_ready low after the third edge out of reset");
+
+    // The far train finishes the run on its own. The default sequence is not
+    // put in an else branch, because the simulator then builds it as one
+    // function too large to compile.
+    if ($test$plusargs("far_train")) begin
+      far_slide_train();
+      finish_run();
+    end
 
     // One slideup, one slidedown and one reduction
     latency(make(0, 2, 1, 120, 8, 16, 5, 1), 12, "slideup");
@@ -732,7 +813,15 @@ module aurillac_vpr_smoke_tb #(
 
     // Gathers and compress
     for (int sew = 0; sew < 4; sew++) begin
-      latency(make(4, sew, 0, (256 >> sew), 0, 8, 0, 30 + sew), 11 + 64 / (8 << sew), "gather");
+      // Assigned, not initialized, because an initializer in this static
+      // block runs once at time zero and would issue every gather at SEW 8.
+      string      width;
+      operation_t spread;
+      width = $sformatf("SEW %0d", 8 << sew);
+      spread = make(4, sew, 0, (256 >> sew), 0, 8, 0, 40 + sew);
+      spread.spread = 1;
+      latency(spread, 11 + 64 / (8 << sew), {"gather without conflicts, ", width});
+      latency(make(4, sew, 0, (256 >> sew), 0, 8, 0, 30 + sew), 11 + 64 / (8 << sew), {"gather, ", width});
     end
     run(make(5, 0, 2, 1000, 4, 8, 0, 34));
     run(make(5, 3, 1, 60, 8, 16, 0, 35));
@@ -768,13 +857,7 @@ module aurillac_vpr_smoke_tb #(
     random_mix(40);
     drain(40000);
 
-    $display("%0d beats checked, %0d operations finished", checked_beats, finished_ops);
-    if (errors == 0) begin
-      $display("PASS aurillac_vpr_smoke_tb");
-    end else begin
-      $error("FAIL aurillac_vpr_smoke_tb with %0d errors", errors);
-    end
-    $finish;
+    finish_run();
   end
 
   initial begin
