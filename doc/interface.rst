@@ -364,4 +364,6 @@ phase counter is held at 0 while scan_en is low, so every load starts with
 group 0, and scan_phase gives the group that takes the next clk edge. Chains
 invert data (the scan flops have only an inverted output), so a chain of odd
 length inverts. In capture mode (scan_mode high, scan_en low) every register
-takes the clk edge as in functional mode.
+takes the clk edge as in functional mode. In both test modes the register
+port runs on clk, and clk_reg is not used: a register access in capture mode
+is sampled and acknowledged on clk edges.

@@ -48,6 +48,8 @@ module aurillac_vpr_tb;
   logic [5:0] reg_addr = '0;
   logic [31:0] reg_wdata = '0;
   logic [31:0] reg_rdata;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
   logic [15:0] scan_out;
   logic [1:0] scan_phase;
 
@@ -89,8 +91,8 @@ module aurillac_vpr_tb;
     .reg_addr         (reg_addr),
     .reg_wdata        (reg_wdata),
     .reg_rdata        (reg_rdata),
-    .scan_mode        (1'b0),
-    .scan_en          (1'b0),
+    .scan_mode        (scan_mode),
+    .scan_en          (scan_en),
     .scan_in          (16'h0000),
     .scan_out         (scan_out),
     .scan_phase       (scan_phase)
@@ -113,11 +115,13 @@ module aurillac_vpr_tb;
   bit ready_hold[8] = '{default: 1'b0};
   int source_rate[8] = '{default: 100};
   bit lane_hold[8] = '{default: 1'b0};
+  int source_stop[8] = '{default: -1};   // a lane offers nothing from this source position on
   bit sources_after_issue = 1'b0;
   int issue_rate = 100;
   bit junk_payload = 1'b0;
   bit check_ready_rise = 1'b1;
   int stall_limit = 3000;
+  bit scan_window = 1'b0;              // shift and the reset after it, when the ports are not checked
 
   function automatic void fail(string message);
     error_count++;
@@ -154,10 +158,21 @@ module aurillac_vpr_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // A test stops clk_reg in the test modes, which do not use it. It always
+  // stops low, so the register-domain clock mux sees no extra edge.
+  bit reg_clock_run = 1'b1;
+
   initial begin
     #1.37;
-    forever #(reg_period_ns / 2.0) clk_reg = ~clk_reg;
+    forever begin
+      #(reg_period_ns / 2.0);
+      if (reg_clock_run || clk_reg)
+        clk_reg = ~clk_reg;
+    end
   end
+
+  // The register port is timed on clk in both test modes.
+  wire reg_port_clk = scan_mode ? clk : clk_reg;
 
   // OPERATION AND BEAT BOOKKEEPING
   vpr_op all_ops[$];                 // pushed since the last core reset, in issue order
@@ -297,6 +312,8 @@ module aurillac_vpr_tb;
   task automatic commit_edge();
     bit quiet;
     transfer_seen = 1'b0;
+    if (scan_window)
+      return;
 
     // RESET RULES
     // Power-on gets two edges of grace, since outputs start unknown until the
@@ -513,7 +530,7 @@ module aurillac_vpr_tb;
       if (lane_in_valid[l] && s_in_ready[l] !== 1'b1)
         continue;
       position = lane_source_position[l];
-      if (position < source_list.size() && !lane_hold[l] &&
+      if (position < source_list.size() && !lane_hold[l] && (source_stop[l] < 0 || position < source_stop[l]) &&
           (!sources_after_issue || source_owner[position] < issue_position) &&
           $urandom_range(99) < source_rate[l]) begin
         lane_in_valid[l] = 1'b1;
@@ -543,8 +560,8 @@ module aurillac_vpr_tb;
 
   initial begin : register_monitor
     forever begin
-      @(negedge clk_reg);
-      if (reg_edge_count > 2) begin
+      @(negedge reg_port_clk);
+      if (reg_edge_count > 2 && !scan_window) begin
         if ((reg_reset_edges >= 1 || reg_release_edges < 3) && reg_ack !== 1'b0)
           fail($sformatf("reg_ack %b during or within three clk_reg edges of a register-domain reset", reg_ack));
         if (s_reg_ack === 1'b0 && reg_ack === 1'b1 && s_reg_req !== 1'b1)
@@ -557,7 +574,7 @@ module aurillac_vpr_tb;
       s_reg_ack = reg_ack;
       s_reg_req = reg_req;
       s_reg_rdata = reg_rdata;
-      @(posedge clk_reg);
+      @(posedge reg_port_clk);
       reg_edge_count++;
       if (!rst_reg_n) begin
         reg_reset_edges++;
@@ -573,6 +590,10 @@ module aurillac_vpr_tb;
 
   bit reg_abandon = 1'b0;
 
+  function automatic real reg_skew();
+    return (scan_mode ? period_ns : reg_period_ns) * 0.2;
+  endfunction
+
   // Four-phase access as the requester sees it. A register-domain reset
   // abandons it.
   task automatic reg_access(input bit write, input logic [5:0] address, input logic [31:0] data,
@@ -581,8 +602,8 @@ module aurillac_vpr_tb;
     completed = 1'b0;
     read_data = 'x;
     if (!immediate) begin
-      @(posedge clk_reg);
-      #(reg_period_ns * 0.2);
+      @(posedge reg_port_clk);
+      #(reg_skew());
     end
     reg_write = write;
     reg_addr = address;
@@ -590,7 +611,7 @@ module aurillac_vpr_tb;
     reg_req = 1'b1;
     waited = 0;
     do begin
-      @(negedge clk_reg);
+      @(negedge reg_port_clk);
       waited++;
       if (reg_abandon || !rst_reg_n) begin
         reg_req = 1'b0;
@@ -603,12 +624,12 @@ module aurillac_vpr_tb;
       end
     end while (reg_ack !== 1'b1);
     read_data = reg_rdata;
-    @(posedge clk_reg);
-    #(reg_period_ns * 0.2);
+    @(posedge reg_port_clk);
+    #(reg_skew());
     reg_req = 1'b0;
     waited = 0;
     do begin
-      @(negedge clk_reg);
+      @(negedge reg_port_clk);
       waited++;
       if (waited > 200) begin
         fail("reg_ack stays high after reg_req fell");

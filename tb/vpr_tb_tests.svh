@@ -327,6 +327,29 @@ task automatic test_reset_core();
   end
   check_ready_rise = 1'b1;
 
+  // first use of every staging slot after a core reset, one lane late
+  // Each slot is claimed for the first time with one lane holding back its
+  // sources, and the late lane moves on each pass, so every lane is the last
+  // one on every slot once. The slide must wait for that lane.
+  for (int pass = 0; pass < 8; pass++) begin
+    core_reset(2);
+    for (int slot = 0; slot < 16; slot++) begin
+      int late_lane;
+      vpr_op slide;
+      late_lane = (slot + pass) % 8;
+      source_stop[late_lane] = source_list.size();
+      slide = add(slot % 4, slot / 4, 0, 256 >> (slot / 4), 64'(slot % 3));
+      for (int l = 0; l < 8; l++)
+        while (l != late_lane && lane_source_position[l] < source_list.size())
+          @(posedge clk);
+      cycles(16);
+      if (slide.first_return_edge >= 0)
+        fail($sformatf("%s returned before lane %0d sent its sources", slide.describe(), late_lane));
+      source_stop[late_lane] = -1;
+    end
+    wait_idle();
+  end
+
   // normal operation again
   core_reset(3);
   for (int k = 0; k < 20; k++)
@@ -496,6 +519,71 @@ task automatic test_regs_bist();
     add_random_op();
   wait_idle();
   expect_reg(REG_OPS, 32'hffff_ffff, 32'(finished_total), "OPS after the memory test");
+
+  test_modes();
+endtask
+
+// TEST MODES
+// The register port runs on clk in capture, with clk_reg stopped. Shift
+// leaves the state undefined, so both domains are reset before traffic.
+task automatic test_modes();
+  real normal_period;
+
+  // capture
+  reg_clock_run = 1'b0;
+  wait (clk_reg === 1'b0);
+  @(negedge clk);
+  #(period_ns * 0.1);
+  scan_mode = 1'b1;
+  cycles(4);
+  expect_reg(REG_ID, 32'hffff_ffff, ID_VALUE, "ID in capture mode");
+  reg_write_value(REG_MODE, 32'h1);
+  expect_reg(REG_MODE, 32'hffff_ffff, 32'h1, "MODE written in capture mode");
+  reg_write_value(REG_MODE, 32'h0);
+  expect_reg(REG_MODE, 32'hffff_ffff, 32'h0, "MODE cleared in capture mode");
+
+  // shift on the 400 MHz test clock
+  @(negedge clk);
+  #(period_ns * 0.1);
+  scan_window = 1'b1;
+  normal_period = period_ns;
+  period_ns = 2.5;
+  scan_en = 1'b1;
+  for (int k = 0; k < 14; k++) begin
+    if (scan_phase !== 2'(k % 4))
+      fail($sformatf("scan_phase %0d ahead of test clock cycle %0d of a shift, expected %0d", scan_phase, k, k % 4));
+    @(negedge clk);
+  end
+  #(period_ns * 0.1);
+  scan_en = 1'b0;
+  for (int k = 0; k < 3; k++) begin
+    @(negedge clk);
+    if (scan_phase !== 2'd0)
+      fail($sformatf("scan_phase %0d with scan_en low, expected 0", scan_phase));
+  end
+
+  // back to functional mode through a reset of both domains
+  #(period_ns * 0.1);
+  scan_mode = 1'b0;
+  period_ns = normal_period;
+  reg_clock_run = 1'b1;
+  power_on = 1'b1;
+  rst_n = 1'b0;
+  rst_reg_n = 1'b0;
+  cycles(9);
+  scan_window = 1'b0;
+  cycles(3);
+  #(period_ns * 0.3);
+  rst_n = 1'b1;
+  rst_reg_n = 1'b1;
+  cycles(6);
+
+  expect_reg(REG_OPS, 32'hffff_ffff, 32'h0, "OPS after the reset that follows a shift");
+  for (int k = 0; k < 12; k++)
+    add_random_op();
+  wait_idle();
+  expect_reg(REG_OPS, 32'hffff_ffff, 32'(finished_total), "OPS after the test modes");
+  expect_reg(REG_BEATS, 32'hffff_ffff, 32'(beats_total), "BEATS after the test modes");
 endtask
 
 // REFERENCE MODEL VECTORS
