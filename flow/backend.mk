@@ -58,8 +58,19 @@ $(eval $(call final_views,$(BUILD_DIR)/5_route.odb,$(BUILD_DIR),final))
 # A round on the routed database: incremental repair and the block's own
 # edits, then routing, fill and the views again, in a folder of their own.
 ECO_DIR := $(BUILD_DIR)/eco
+TEST_MODES := shift capture
+
+# The round also pads the scan inputs that miss hold in the test modes,
+# which the functional stages never time.
+SCAN_HOLD_LISTS := $(foreach mode,$(TEST_MODES),$(foreach corner,slow fast,$(ECO_DIR)/scan_hold_$(mode)_$(corner).txt))
+
+$(SCAN_HOLD_LISTS): $(ECO_DIR)/scan_hold_%.txt: $(call stamps,$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/final_slow.spef \
+  $(BUILD_DIR)/final_fast.spef $(foreach mode,$(TEST_MODES),constraints/$(mode).sdc) $(BACKEND_COMMON) $(FLOW_LIB)/eco_scan.tcl)
+	export SCAN_MODE_NAME=$(word 1,$(subst _, ,$*)) SCAN_CORNER=$(word 2,$(subst _, ,$*)) \
+	  SCAN_MODE_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc; $(call run_step,eco_scan,eco_scan_$*)
+
 ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef \
-  $(FUNC_SDC) $(BACKEND_COMMON) $(FLOW_LIB)/eco.tcl $(FLOW_BLOCK)/eco.tcl
+  $(SCAN_HOLD_LISTS) $(FUNC_SDC) $(BACKEND_COMMON) $(FLOW_LIB)/eco.tcl $(FLOW_BLOCK)/eco.tcl
 
 $(ECO_DIR)/5_route.odb: $(call stamps,$(ECO_INPUTS))
 	$(call run_step,eco,eco)
@@ -81,11 +92,30 @@ $(REPORT_DIR)/placed_clock.rpt: $(call stamps,$(BUILD_DIR)/3_place.odb $(SCRIPTS
 	  echo "the clock report passed a placed database, whose macros are not clocked ahead"; exit 1; fi
 	grep -q "CLOCK REPORT FAIL" $@
 
-.PHONY: cts route final eco backend_checks
+# FEED POINTS FOR THE DROP ANALYSIS
+# Points on the M9 straps under each bump's pad, as sources for sign-off's
+# [power] table.
+$(CHECK_DIR)/reports/power_sources.toml: $(call stamps,$(CHECK_DIR)/final.odb $(FLOW_COMMON) $(FLOW_LIB)/power_sources.tcl)
+	export ROUTED_STAGE=$(CHECK_DIR)/final.odb POWER_SOURCES=$@; $(call run_step,power_sources,power_sources)
+
+# PICTURE OF THE ROUTED LAYOUT
+$(CHECK_DIR)/reports/final.png: $(call stamps,$(CHECK_DIR)/final.def $(FLOW_LIB)/picture.tcl)
+	mkdir -p $(LOG_DIR)
+	PICTURE_DEF=$(CHECK_DIR)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_VIEWER) $(FLOW_LIB)/picture.tcl > $(LOG_DIR)/final_picture.log 2>&1
+
+# The README's picture, taken from the layout that sign-off reads.
+layout_picture: $(CHECK_DIR)/reports/final.png
+	cp $< doc/layout.png
+
+.PHONY: cts route final eco backend_checks power_sources final_picture layout_picture
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
 final: $(call FINAL_VIEWS,$(BUILD_DIR))
 eco: $(call FINAL_VIEWS,$(ECO_DIR))
+
+power_sources: $(CHECK_DIR)/reports/power_sources.toml
+final_picture: $(CHECK_DIR)/reports/final.png
 
 backend_checks: $(CHECK_DIR)/final.def $(REPORT_DIR)/placed_clock.rpt
 	$(SLVT_SHARE) $(CHECK_DIR)/final.def

@@ -98,14 +98,14 @@ proc write_clock_report {path} {
 
   # PORT REGISTERS
   # A port register may lie 5% of the period or 30 ps from the mean,
-  # whichever is more.
+  # whichever is less.
   puts $report ""
   puts $report "Port registers against the mean arrival"
   puts $report [format "%-10s %-6s %8s %10s %9s  %-6s %s" clock corner registers "offset ps" "limit ps" result register]
   foreach key [lsort [array names port_worst]] {
     lassign [split $key ,] clock corner
     lassign $port_worst($key) offset name
-    set limit [expr {max(0.05 * $period($clock), 30.0)}]
+    set limit [expr {min(0.05 * $period($clock), 30.0)}]
     set result [expr {$offset <= $limit ? "pass" : "FAIL"}]
     if {$result eq "FAIL"} {
       incr failures

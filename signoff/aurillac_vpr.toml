@@ -2,10 +2,14 @@ include = "signoff/aurillac_vpr.limits.toml"
 design = "design.json"
 patience = 3
 
+# The routed block is the ECO stage's output; -D layout=FOLDER judges a copy.
+[vars]
+layout = "build/aurillac_vpr/eco"
+
 [files]
 synth = "build/aurillac_vpr/synth.v"
-def = "build/aurillac_vpr/final.def"
-gds = "build/aurillac_vpr/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # MODES
 [[mode]]

@@ -2,7 +2,7 @@
 set clock_port clk
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_max_skew 40             ;# ps, the tree's own and what routing adds
+set clock_max_skew 20             ;# ps, the tree's own and what routing adds
 set clock_wire_layer M5
 set port_register_ports {lane_* issue_* reg_*}
 
@@ -23,9 +23,14 @@ set hold_margin 10.0              ;# ps
 set macro_clock_pins {rclk wclk}
 set macro_lead_slow {85.0 100.0}  ;# ps
 set macro_lead_fast 45.0          ;# ps, least
+set macro_lead_margin 10.0        ;# ps over the least at FF when the tree is built
 set macro_gate_master ICGx5_ASAP7_75t_L
+
+# The gate's own delay moves the lead by 10 to 20 ps, finer than a trunk level,
+# so each macro tries these gates on every trunk net.
+set macro_gate_masters {ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
 set macro_gate_delay 90.0         ;# ps at SS into 50 fF, to rank the trunk nets
-set macro_gate_clearance 2.5      ;# um from a macro's pin edge to a copied gate
+set macro_gate_clearance 2.5      ;# um from a macro's pin edge to its gate
 set macro_hang_reach 80.0         ;# um from the macro's gate to a tapped net
 set macro_hang_depth 2            ;# trunk levels tried at any distance
 set macro_hang_trials 16
@@ -146,11 +151,30 @@ proc distance_to_net {inst net} {
   return [microns $best]
 }
 
-# How far a lead lies outside the window, in ps; 0 inside it.
+# How far a lead lies from the middle of the window, in ps, with a heavy
+# charge for a lead at FF under the least plus the margin. Repair and routing
+# move the lead by some ps either way, and only FF guards hold.
 proc lead_miss {slow fast} {
   lassign $::macro_lead_slow low high
-  set miss [expr {max(0.0, $low - $slow) + max(0.0, $slow - $high)}]
-  return [expr {$miss + 4.0 * max(0.0, $::macro_lead_fast - $fast)}]
+  set miss [expr {abs($slow - ($low + $high) / 2.0)}]
+  return [expr {$miss + 4.0 * max(0.0, $::macro_lead_fast + $::macro_lead_margin - $fast)}]
+}
+
+# A macro's gate stands just outside its pin edge, level with its clock pin,
+# so that the gated clock has no wire to speak of. The placer may have put
+# the gate beside its enable logic, far from the macro.
+proc place_beside_clock_pin {gate inst clock_iterm} {
+  set pin_box [$clock_iterm getBBox]
+  set macro_box [$inst getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set x [expr {[$macro_box xMin] - [dbu $::macro_gate_clearance] - [[$gate getMaster] getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + [dbu $::macro_gate_clearance]}]
+  }
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
 }
 
 # BEFORE THE TREE
@@ -193,6 +217,7 @@ proc detach_macro_clocks {} {
     if {$others == 0} {
       $gate swapMaster $strong
       [$gate findITerm CLK] disconnect
+      place_beside_clock_pin $gate $inst [lindex $clock_iterms 0]
       set kind own
     } else {
       set name "[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_clock_gate"
@@ -209,17 +234,7 @@ proc detach_macro_clocks {} {
         $iterm disconnect
         $iterm connect $gated
       }
-      set pin_box [[lindex $clock_iterms 0] getBBox]
-      set macro_box [$inst getBBox]
-      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-      set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-      if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
-        set x [expr {[$macro_box xMin] - [dbu $::macro_gate_clearance] - [[$copy getMaster] getWidth]}]
-      } else {
-        set x [expr {[$macro_box xMax] + [dbu $::macro_gate_clearance]}]
-      }
-      $copy setLocation $x $y
-      $copy setPlacementStatus PLACED
+      place_beside_clock_pin $copy $inst [lindex $clock_iterms 0]
       set gate $copy
       set kind copied
     }
@@ -238,7 +253,7 @@ proc hang_macro_clocks {report_file} {
   estimate_parasitics -placement
   set trunk [trunk_nets]
   set report [open $report_file w]
-  puts $report [format "%-36s %-6s %8s %8s %8s  %s" macro gate registers "SS ps" "FF ps" "tapped net"]
+  puts $report [format "%-36s %-6s %8s %8s %8s  %s" macro gate registers "SS ps" "FF ps" "tapped net, gate cell"]
   dict for {name entry} $::macro_gates {
     lassign $entry kind gate
     set inst [$block findInst $name]
@@ -262,27 +277,40 @@ proc hang_macro_clocks {report_file} {
       lappend ranked [list [expr {abs($time + $::macro_gate_delay - $target) + 0.25 * $distance}] $candidate]
     }
 
+    # The shallow trunk nets are always tried, since the prediction of the
+    # gate's delay is rough and they give the largest lead.
+    set candidates [lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$::macro_hang_trials - 1}]] {lindex $entry 1}]
+    foreach entry $trunk {
+      lassign $entry candidate depth
+      if {$depth > 0 && $depth <= $::macro_hang_depth && $candidate ni $candidates} {
+        lappend candidates $candidate
+      }
+    }
+
     set clock_input [$gate findITerm CLK]
     set best ""
-    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$::macro_hang_trials - 1}]] {
-      set candidate [lindex $entry 1]
-      $clock_input connect $candidate
-      estimate_parasitics -placement
-      set slow [expr {$reference_slow - [clock_arrival $clock_pin slow]}]
-      set fast [expr {$reference_fast - [clock_arrival $clock_pin fast]}]
-      set miss [lead_miss $slow $fast]
-      if {$best eq "" || $miss < [lindex $best 0]} {
-        set best [list $miss $candidate $slow $fast]
+    foreach master $::macro_gate_masters {
+      $gate swapMaster [[ord::get_db] findMaster $master]
+      foreach candidate $candidates {
+        $clock_input connect $candidate
+        estimate_parasitics -placement
+        set slow [expr {$reference_slow - [clock_arrival $clock_pin slow]}]
+        set fast [expr {$reference_fast - [clock_arrival $clock_pin fast]}]
+        set miss [lead_miss $slow $fast]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+          set best [list $miss $candidate $slow $fast $master]
+        }
+        $clock_input disconnect
       }
-      $clock_input disconnect
     }
     if {$best eq ""} {
       error "no trunk net within $::macro_hang_reach um of [$gate getName]"
     }
-    lassign $best miss tapped lead_slow lead_fast
+    lassign $best miss tapped lead_slow lead_fast master
+    $gate swapMaster [[ord::get_db] findMaster $master]
     $clock_input connect $tapped
 
-    puts $report [format "%-36s %-6s %8d %8.1f %8.1f  %s" $name $kind [llength $registers] $lead_slow $lead_fast [$tapped getName]]
+    puts $report [format "%-36s %-6s %8d %8.1f %8.1f  %s %s" $name $kind [llength $registers] $lead_slow $lead_fast [$tapped getName] $master]
     puts [format "MACRO CLOCK %s leads its %d registers by %.1f ps at SS and %.1f ps at FF" \
       $name [llength $registers] $lead_slow $lead_fast]
   }

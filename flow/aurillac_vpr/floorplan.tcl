@@ -79,32 +79,123 @@ if {[llength $stage_insts] != 8 || [llength $index_insts] != 2} {
   error "expected 8 staging and 2 index macros, found [llength $stage_insts] and [llength $index_insts]"
 }
 
+# PIN ACCESS
+# The macro pins are 24 nm squares on M4 in one column at the macro's pin
+# edge, and M1 to M3 are blocked over the whole macro. The router therefore
+# joins each pin by a short M4 stub to a via from the nearest M5 track. When
+# that track lies inside the macro, the via pad and its patch reach the
+# macro's own M4 supply bars and break end-of-line spacing. Each macro is
+# moved by less than a track pitch so that the nearest M5 track lies just
+# outside the pin column, between its outer edge and half a pitch from the
+# pins' centre. The M4 tracks must also run through every pin.
+proc pin_centres {inst axis} {
+  set centres {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {$axis eq "x"} {
+      lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    } else {
+      lappend centres [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+  }
+  return [lsort -unique -real $centres]
+}
+
+proc track_grid {layer_name axis} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if {$axis eq "x"} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  return [list $origin $step]
+}
+
+proc track_offset {centre grid} {
+  lassign $grid origin step
+  set offset [expr {fmod($centre - $origin, $step)}]
+  return [expr {$offset < 0 ? $offset + $step : $offset}]
+}
+
+# Places a macro with its lower left corner near x y (um), moved toward the
+# side given (-1 west, 1 east, 0 either). The pin offsets inside the macro are
+# read from a first placement at the core origin.
+proc place_on_tracks {inst x y orientation side lower} {
+  set name [$inst getName]
+  place_macro -macro_name $name -location [list $::core_x0 $::core_y0] -orientation $orientation
+  set box [$inst getBBox]
+  set columns [pin_centres $inst x]
+  if {[llength $columns] != 1} {
+    error "the pins of $name stand in [llength $columns] columns"
+  }
+  set rows [lmap centre [pin_centres $inst y] {expr {$centre - [$box yMin]}}]
+
+  # Access via position relative to the macro's west edge, midway between
+  # the pins' outer edge and half a track pitch out from their centre.
+  set grid [track_grid $::macro_access_layer x]
+  set step [lindex $grid 1]
+  set centre [expr {[lindex $columns 0] - [$box xMin]}]
+  if {$centre < [$box dx] / 2.0} {
+    set outer 0.0
+    set via [expr {($outer + $centre - $step / 2.0) / 2.0}]
+  } else {
+    set outer [$box dx]
+    set via [expr {($outer + $centre + $step / 2.0) / 2.0}]
+  }
+
+  set x [dbu $x]
+  set offset [track_offset [expr {$x + $via}] $grid]
+  if {$side < 0 || ($side == 0 && $offset <= $step / 2.0)} {
+    set x [expr {round($x - $offset)}]
+  } else {
+    set x [expr {round($x + fmod($step - $offset, $step))}]
+  }
+
+  # A macro at the north edge is lowered onto the pin layer's tracks. One
+  # at the south edge stays flush with the core and must already be on them.
+  set y [dbu $y]
+  set grid [track_grid $::macro_pin_layer y]
+  if {$lower} {
+    set y [expr {$y - [track_offset [expr {$y + [lindex $rows 0]}] $grid]}]
+  }
+
+  $inst setPlacementStatus PLACED
+  place_macro -macro_name $name -location [list [microns $x] [microns $y]] -orientation $orientation
+  set box [$inst getBBox]
+  if {[$box xMin] != round($x) || [$box yMin] != round($y)} {
+    error "$name went to [microns [$box xMin]] [microns [$box yMin]], not [microns $x] [microns $y]"
+  }
+  foreach centre [pin_centres $inst y] {
+    if {[track_offset $centre $grid] > 0.5} {
+      error "pin row of $name at [microns $centre] um lies off the $::macro_pin_layer tracks"
+    }
+  }
+  $inst setPlacementStatus FIRM
+}
+
 foreach entry [lsort -integer -index 0 $stage_insts] {
   lassign $entry lane inst
   set width [microns [[$inst getMaster] getWidth]]
   set center [expr {$core_x0 + $core_width * (2 * ($lane / 2) + 1) / 8.0}]
   if {$lane % 2 == 0} {
-    set orientation R0
-    set x [expr {$center - $width}]
+    place_on_tracks $inst [expr {$center - $width}] $core_y0 R0 -1 0
+    set seam [microns [[$inst getBBox] xMax]]
   } else {
-    set orientation MY
-    set x $center
+    place_on_tracks $inst $seam $core_y0 MY 1 0
   }
-  place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation $orientation
-  $inst setPlacementStatus FIRM
 }
 
-# Index macros stand on the north edge at W/4 and 3W/4, pins toward the centre.
-# Their bottom is on the M4 track grid (48 nm from the die origin), so the pins
-# sit on tracks and the macro stays inside the core.
+# Index macros stand on the north edge at W/4 and 3W/4, pins toward the
+# centre, with their top at the core edge before they are snapped.
 foreach entry [lsort -integer -index 0 $index_insts] fraction {0.25 0.75} orientation {MY R0} {
   set inst [lindex $entry 1]
   set width [microns [[$inst getMaster] getWidth]]
   set height [microns [[$inst getMaster] getHeight]]
-  set x [expr {$core_x0 + round(($core_width * $fraction - $width / 2.0) / $site_width) * $site_width}]
-  set y [expr {floor(($core_y1 - $height) / 0.048) * 0.048}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-  $inst setPlacementStatus FIRM
+  place_on_tracks $inst [expr {$core_x0 + $core_width * $fraction - $width / 2.0}] [expr {$core_y1 - $height}] $orientation 0 1
 }
 
 foreach inst [$block getInsts] {

@@ -31,8 +31,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Stacked vias from M5 to M8 pass M7 without straps there. Their V6 and V7
-# cuts would stand closer than the deck allows at the default pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch
+# cuts would stand closer than the deck allows at the default pitch, and an
+# array across the whole M8 strap leaves M6 and M7 pads wider than M6 may be.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_cut_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # MACRO GRIDS
@@ -42,6 +43,6 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells [list $stage_ma
 add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_macro_pitch -offset 0.300
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_cut_rows
 
 pdngen

@@ -43,6 +43,8 @@ set scan_flop_map {
 set stage_macro fakeregfile_64x64
 set index_macro fakeregfile_128x64
 set index_macro_order {*index_low* *index_high*}   ;# lanes 0 to 3 west, 4 to 7 east
+set macro_pin_layer M4
+set macro_access_layer M5         ;# the router drops onto the pins from it
 set macro_halo_pin_side 2.16      ;# room for pin escapes and input buffers
 set macro_halo_row 0.54           ;# above or below, toward the rows
 set tap_master TAPCELL_ASAP7_75t_R
@@ -66,6 +68,7 @@ set m6_width 0.288
 set top_strap_width 2.0           ;# the most that the M8 and M9 width rules allow
 set top_strap_pitch 6.25          ;# a VDD and a VSS strap, an eighth of the bump pitch
 set stack_cut_pitch 0.078         ;# V5 to V7 of the M5 to M8 stacks, for the V6 spacing rule
+set stack_cut_rows 8              ;# a pad of 7 x 78 + 32 + 2 x 11 = 600 nm, under M6's 640 nm
 set m8_m9_cut_pitch 0.114
 set m8_resistance 8.4e-3          ;# kohm per um, which the platform leaves out
 set m9_resistance 8.9e-3
@@ -78,6 +81,7 @@ set supply_layers {M1 M2 M5 M6 M8 M9}
 
 # PLACEMENT
 set place_density 0.55
+set place_padding 1               ;# sites counted right of each cell in global placement
 
 # The functional constraints leave the chains untimed, so the scan input of
 # each chain's first flop is the one endpoint that they do not time.

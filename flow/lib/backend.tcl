@@ -98,7 +98,9 @@ proc extract_corners {prefix} {
 
 # ROUTING, FILL AND EXTRACTION
 set rc_rules $platform_dir/rcx_patterns.rules
-set routing_adjustment 0.25       ;# share of every layer's tracks held back in global routing
+# The block is wire-bound across the macro pairs, where only M6 runs east to
+# west for 28 um of the height, so global routing holds back little.
+set routing_adjustment 0.10       ;# share of every layer's tracks held back in global routing
 set fill_cells {}
 foreach flavour {R L SL} {
   lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour

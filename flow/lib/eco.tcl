@@ -90,12 +90,31 @@ puts "ECO [dict size $touched] nets to route again, $added cells added"
 global_route -end_incremental
 
 # DETAILED ROUTE, ANTENNAS AND FILL
-detailed_route -output_drc $eco_dir/reports/eco_route_drc.rpt \
-  -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max -verbose 1
+# The router stops once its count of violations no longer falls, and a
+# further call goes on from its wires, so it is called again while the count
+# still falls.
+proc route_round {report} {
+  detailed_route -output_drc $report \
+    -bottom_routing_layer $::signal_layer_min -top_routing_layer $::signal_layer_max -verbose 1
+  set fp [open $report]
+  set count [regexp -all {violation type} [read $fp]]
+  close $fp
+  return $count
+}
+
+set report $eco_dir/reports/eco_route_drc.rpt
+set violations [route_round $report]
+for {set round 1} {$violations > 0 && $round < $eco_route_rounds} {incr round} {
+  set before $violations
+  set violations [route_round $report]
+  puts "ECO route round [expr {$round + 1}]: $before violations before, $violations after"
+  if {$violations >= $before} {
+    break
+  }
+}
 if {[check_antennas -report_file $eco_dir/reports/eco_antennas.rpt]} {
   repair_antennas -jumper_only
-  detailed_route -output_drc $eco_dir/reports/eco_route_drc.rpt \
-    -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max -verbose 1
+  route_round $report
   check_antennas -report_file $eco_dir/reports/eco_antennas.rpt
 }
 filler_placement $fill_cells
