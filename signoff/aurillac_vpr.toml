@@ -2,14 +2,15 @@ include = "signoff/aurillac_vpr.limits.toml"
 design = "design.json"
 patience = 3
 
-# The routed block is the ECO stage's output; -D layout=FOLDER judges a copy.
+# The routed block is the ECO stage's output; -D build=FOLDER judges another
+# build of the flow.
 [vars]
-layout = "build/aurillac_vpr/eco"
+build = "build/aurillac_vpr"
 
 [files]
-synth = "build/aurillac_vpr/synth.v"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
+synth = "$build/synth.v"
+def = "$build/eco/final.def"
+gds = "$build/eco/final.gds"
 
 # MODES
 [[mode]]
