@@ -82,7 +82,7 @@ sim:
 # TEST-MODE CHECKS ON THE FINAL NETLIST
 # The simulator runs with its threads pinned so that runs repeat exactly.
 TESTMODE_SIM := $(SIM) --threads 2
-TESTMODE_NETLIST ?= $(BLOCK_DIR)/final.v
+TESTMODE_NETLIST ?= $(BLOCK_DIR)/eco/final.v
 
 .PHONY: scan_shift xprop shift_ir testmode
 scan_shift:
@@ -91,7 +91,10 @@ scan_shift:
 xprop:
 	SIM="$(TESTMODE_SIM)" python3 scripts/xprop_sim.py --netlist $(TESTMODE_NETLIST)
 
+TESTMODE_LAYOUT ?= $(BLOCK_DIR)/eco/final.odb
+TESTMODE_SPEF ?= $(BLOCK_DIR)/eco/final_slow.spef
+
 shift_ir:
-	$(PNR) scripts/shift_ir.tcl
+	SHIFT_IR_LAYOUT=$(TESTMODE_LAYOUT) SHIFT_IR_SPEF=$(TESTMODE_SPEF) $(PNR) scripts/shift_ir.tcl
 
 testmode: scan_shift xprop shift_ir
