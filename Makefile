@@ -100,3 +100,36 @@ test:
 	$(PYTHON) -m unittest discover -s model
 	$(PYTHON) tb/unit/run.py --threads 4
 include flow/backend.mk
+
+# HAND-OFF VIEWS
+# The routed block after the ECO round, under the names of the integration notes.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_SOURCE := $(BUILD_DIR)/eco
+
+.PHONY: handoff
+handoff: eco
+	mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_SOURCE)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(HANDOFF_SOURCE)/final.lef $(HANDOFF_DIR)/$(DESIGN).lef
+	cp $(HANDOFF_SOURCE)/final_slow.lib $(HANDOFF_DIR)/$(DESIGN)_slow.lib
+	cp $(HANDOFF_SOURCE)/final_fast.lib $(HANDOFF_DIR)/$(DESIGN)_fast.lib
+	cp $(HANDOFF_SOURCE)/final.v $(HANDOFF_DIR)/$(DESIGN).v
+	cp $(HANDOFF_SOURCE)/final_slow.spef $(HANDOFF_DIR)/$(DESIGN)_slow.spef
+	cp $(HANDOFF_SOURCE)/final_fast.spef $(HANDOFF_DIR)/$(DESIGN)_fast.spef
+	cp $(HANDOFF_SOURCE)/final.sdc $(HANDOFF_DIR)/$(DESIGN).sdc
+	$(PYTHON) $(SCRIPTS_DIR)/pin_order.py $(HANDOFF_SOURCE)/final.def $(HANDOFF_DIR)/pin_order.csv
+
+# SIGN-OFF
+# Every result from the committed files: the flow to GDS with its ECO round,
+# the bump feed points, the sign-off command, and the project's own checks of
+# what it does not measure. The feed points are rewritten in signoff/power.toml,
+# so a layout change shows there as a diff.
+.PHONY: signoff
+signoff: ci_flow handoff
+	$(MAKE) CHECK_DIR=$(BUILD_DIR)/eco power_sources
+	{ echo "# Written by make power_sources (flow/lib/power_sources.tcl) from the routed"; \
+	  echo "# database: the feed points of the chip's bump array on the block's M9 straps."; \
+	  echo "[power]"; grep -v "^#" $(BUILD_DIR)/eco/reports/power_sources.toml; } > signoff/power.toml
+	$(MAKE) CHECK_DIR=$(BUILD_DIR)/eco backend_checks
+	$(MAKE) TESTMODE_NETLIST=$(BUILD_DIR)/eco/final.v testmode
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j 8
