@@ -76,3 +76,28 @@ hold buffers, share of cell area    6.52 %
 SLVT, share of cells                5.78 %
 power at the workload               97.3 mW
 ================================== =========
+
+Timing sign-off of the third round
+----------------------------------
+
+``signoff run --only slack,electrical,clocks,sdc`` (extracted wires, 5% OCV)
+passed all 60 slack items. The flow's -40.5 ps on the lane_out_data[226]
+path read +0.8 ps at sign-off. The worst slack of each mode and corner:
+
+======== ======== ============ ===========
+mode      corner   setup (ps)   hold (ps)
+======== ======== ============ ===========
+func      SS       +0.8         +18.8
+func      TT       +149.4       +15.0
+func      FF       +231.3       +4.5
+shift     SS       +136.5       +11.2
+shift     TT       +248.6       +11.9
+shift     FF       +311.9       +2.6
+capture   SS       +217.2       +18.6
+capture   TT       +441.5       +15.5
+capture   FF       +560.6       +4.5
+======== ======== ============ ===========
+
+Electrical failed on slew (18 pins at SS, run 07 takes this up). The clocks
+and sdc checks were still in their audit sessions after 15 minutes and were
+stopped to free the machine, so they have no verdict for this database.

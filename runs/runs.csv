@@ -3,4 +3,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 04,3354c91,global route,2.9,0.0,10.0,,,10480.7,"global route stopped (GRT-0116): 2736 nets across x = 205 um against 2166 tracks with 0.25 held back; WNS and hold after the tree with estimated wires, area at placement"
 05,3354c91,route,-33.2,-95.3,2.3,0,81,,"one site of padding in global placement: 81 router violations after 2 minutes, against 1065 without it"
 05,3354c91,eco,1.2,0.0,-20.5,0,0,11867.3,"sign-off timing: func clean; shift and capture miss hold at the register port (-20.5 ps SS, -10.9 ps FF); 16 pins over the slew limit"
-06,3354c91,eco,-40.5,-41.1,9.6,0,0,11875.7,"ECO round 3: 132 delay cells on 74 test-mode hold ends; WNS and hold are the flow's; layout sign-off passes but for VSS drop 2.48 % against 2.4 %"
+06,3354c91,eco,0.8,0.0,2.6,0,0,11875.7,"ECO round 3, sign-off figures: all slack items pass in func, shift and capture at SS, TT and FF; 18 pins over the slew limit; layout passes but for VSS drop 2.48 % against 2.4 %"
+07,f7407f5,eco,-2.8,-2.8,9.1,0,0,11657.4,"sign-off figures: electrical passes; one func SS setup miss on lane_out_ready[4] to an egress entry; all hold met; layout checks not repeated"

@@ -6,6 +6,10 @@ set eco_delay_cell_ff 12.0        ;# ps, least delay of one such cell at FF
 set eco_route_rounds 4            ;# calls of the router at most
 set eco_test_setup_margin 100.0   ;# ps of functional setup slack kept where a test-mode end is padded
 
+# Sign-off's extraction read up to 0.6 ns of slew on nets that the flow's own
+# timed under the 0.32 ns limit, so slew is mended with a margin.
+set eco_slew_margin 30            ;# percent
+
 # Ends that miss hold in a test mode, from that mode's own timing at each
 # corner.
 set eco_scan_misses [glob -nocomplain $build_dir/eco/scan_hold_*.txt]
@@ -77,7 +81,7 @@ proc apply_eco_edits {} {
   # Every port that switches meets a buffer of its own, and the slews that
   # the routed wires brought are mended before timing repair.
   buffer_ports -inputs -outputs
-  repair_design {*}[tool_repair_design_options]
+  repair_design -slew_margin $::eco_slew_margin {*}[tool_repair_design_options]
   repair_timing -setup -setup_margin $::eco_setup_margin
   repair_timing -hold -hold_margin $::eco_hold_margin
   foreach pin [hold_misses] {
@@ -88,6 +92,6 @@ proc apply_eco_edits {} {
   # Timing repair can size a driver down under a long wire, so slew and load
   # are mended once more at the end, and the buffers of that mending can
   # cost setup on a long port path, which a last setup repair takes back.
-  repair_design {*}[tool_repair_design_options]
+  repair_design -slew_margin $::eco_slew_margin {*}[tool_repair_design_options]
   repair_timing -setup -setup_margin $::eco_setup_margin
 }
