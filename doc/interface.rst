@@ -181,7 +181,11 @@ order. For one operation, a lane sends:
    lane_in_ew equal to SEW.
 
 Registers are sent in ascending order and the beats of a register from 0 to
-3. A lane may send the first beat of an operation before that operation is
+3. The unit places every beat by its order within the operation, so
+lane_in_vreg, lane_in_beat and lane_in_index, like issue_vs1 and issue_vs2,
+are carried for the lanes' and the issue stage's own bookkeeping and are not
+used by the unit's logic. A lane that sends out of this order gets wrong
+results. A lane may send the first beat of an operation before that operation is
 issued; the beat then waits with ready low. Beats of one register are
 accepted only once the staging slot that will hold it is free, and index
 beats only once the index memory is free. Lanes are independent: one lane may

@@ -1,4 +1,4 @@
-include = "signoff/aurillac_vpr.limits.toml"
+include = ["signoff/aurillac_vpr.limits.toml", "signoff/power.toml"]
 design = "design.json"
 patience = 3
 
@@ -84,3 +84,57 @@ load_ff = 5.0
 name = ["clk", "clk_reg", "rst_n", "rst_reg_n", "scan_in*", "scan_out*", "scan_phase*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.req_q", "u_regs.core_ack"]
+reason = "the register request enters clk and the core's acknowledge enters clk_reg through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "rst_n asserts asynchronously and is released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_reg_n"]
+to = ["u_reg_reset.stage1", "u_reg_reset.stage2"]
+reason = "rst_reg_n asserts asynchronously and is released through the register-domain reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.write_q", "u_regport.wdata_q", "u_regport.addr_q"]
+reason = "held stable while the request is high; the core samples them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+to = ["u_regport.reg_rdata"]
+reason = "held stable while the core's acknowledge is high; taken when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "static"
+from = ["u_test_clock.phase"]
+reason = "the shift phase counter is held at 0 while scan_en is low, so it never changes in functional or capture mode"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_n", "rst_reg_n"]
+reason = "in the test modes both reset pins bypass their synchronizers, and the tester changes them only between captures"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where the group 3 chains enter the register domain's clock tree"
+
+[[allow]]
+what = "unread_input"
+names = ["issue_vs1", "issue_vs2", "lane_in_vreg", "lane_in_beat", "lane_in_index",
+         "reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the unit places every source beat by its order within the operation, so the register numbers, beat numbers and index flag are for the lanes' and the issue stage's bookkeeping; the writable register fields are one bit wide"
