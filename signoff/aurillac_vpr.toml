@@ -105,6 +105,16 @@ from = ["rst_reg_n"]
 to = ["u_reg_reset.stage1", "u_reg_reset.stage2"]
 reason = "rst_reg_n asserts asynchronously and is released through the register-domain reset synchronizer"
 
+# Assertion of rst_n clears the synchronizer's second stage at once, so the
+# core reset reaches every synchronous reset and clock-gate enable without a
+# clk edge. Each register takes it at its next edge, and rst_n is held low for
+# at least two edges, so a register that samples it late is cleared at the next.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n"]
+reason = "asynchronous assertion through the reset synchronizer's clear; release is synchronous"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_regport.write_q", "u_regport.wdata_q", "u_regport.addr_q"]
