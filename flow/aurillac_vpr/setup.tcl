@@ -63,7 +63,7 @@ set rail_width 0.018
 set m5_width 0.120
 set m5_spacing 0.072
 set m5_pitch 2.70                 ;# denser than the platform's 5.4, for the drop in the rails
-set m5_macro_pitch 2.16
+set m5_macro_pitch 1.08            ;# twice the core density over macros, for the drop at their supply pins
 set m6_width 0.288
 set top_strap_width 2.0           ;# the most that the M8 and M9 width rules allow
 set top_strap_pitch 6.25          ;# a VDD and a VSS strap, an eighth of the bump pitch
