@@ -1,5 +1,5 @@
 # ROUND SETTINGS
-set eco_setup_margin 0.0          ;# ps
+set eco_setup_margin 15.0         ;# ps; sign-off timed a port path 3 ps worse than the flow on extracted wires
 set eco_hold_margin 10.0          ;# ps, as after the tree
 set eco_delay_cell BUFx2_ASAP7_75t_R
 set eco_delay_cell_ff 12.0        ;# ps, least delay of one such cell at FF
