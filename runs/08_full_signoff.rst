@@ -46,13 +46,25 @@ ECO setup margin (ps)             0              15
 static drop VSS, sign-off         2.47 %         2.12 %
 power, sign-off (mW)              95.4           95.7
 setup WNS SS, flow, after ECO     -1.9 ps        -13.5 ps
-setup WNS SS, sign-off            -2.8 ps        see runs.csv
+setup WNS SS, sign-off            -2.8 ps        +9.0 ps
 ================================= ============== ==============
 
-The denser grid clears the drop limit. The setup margin made the ECO round
-worse, not better: its buffers on long port wires cost more once rerouted
-than the repair gained. Only ``power`` and ``ir`` (and ``slack``) ran on
-``build/final2``; the whole sign-off has not run on it.
+The denser grid clears the drop limit. By the flow's own estimate the setup
+margin made the round worse (-13.5 ps), but that figure times the rerouted
+nets on estimated wires. Sign-off, on extracted wires, timed every mode at
+every corner clean on ``build/final2``:
+
+=========== ============ ============ ============
+mode        SS setup     FF hold      TT setup
+=========== ============ ============ ============
+func        +9.0 ps      +12.1 ps     +173.2 ps
+shift       +120.5 ps    +10.3 ps     +241.1 ps
+capture     +239.7 ps    +12.1 ps     +464.4 ps
+=========== ============ ============ ============
+
+So both settings are kept, and the flow of commit cb0f987 rebuilds
+``build/final2`` input for input (the content stamps of every flow file
+match). Run 09 judges that layout.
 
 Other figures of the whole run on ``build/final``: 79,823 placed cells
 (11,657 um2), 54.5% utilization after repair, 0 router violations, DRC and
