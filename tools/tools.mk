@@ -98,3 +98,12 @@ shift_ir:
 	SHIFT_IR_LAYOUT=$(TESTMODE_LAYOUT) SHIFT_IR_SPEF=$(TESTMODE_SPEF) $(PNR) scripts/shift_ir.tcl
 
 testmode: scan_shift xprop shift_ir
+
+# TOOL CHECK
+# CI calls this first, so that a missing tool fails the run at once.
+.PHONY: tools
+tools:
+	@for command in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQUIV)); do \
+	  command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
+	done
+	@echo "synthesis, place-and-route, simulation and equivalence tools found"
