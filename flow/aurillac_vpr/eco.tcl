@@ -9,6 +9,11 @@ set eco_test_setup_margin 100.0   ;# ps of functional setup slack kept where a t
 # Sign-off's extraction read up to 0.6 ns of slew on nets that the flow's own
 # timed under the 0.32 ns limit, so slew is mended with a margin.
 set eco_slew_margin 30            ;# percent
+set eco_slew_rounds 2             ;# rounds on the extracted wires at most
+
+# The functional constraints hold scan_en low, so the slew of its buffer tree
+# to every scan flop is seen only with the port free.
+set eco_free_case_ports {scan_en 0}
 
 # Ends that miss hold in a test mode, from that mode's own timing at each
 # corner.
@@ -81,7 +86,9 @@ proc apply_eco_edits {} {
   # Every port that switches meets a buffer of its own, and the slews that
   # the routed wires brought are mended before timing repair.
   buffer_ports -inputs -outputs
-  repair_design -slew_margin $::eco_slew_margin {*}[tool_repair_design_options]
+  with_free_case_ports {
+    repair_design -slew_margin $::eco_slew_margin {*}[tool_repair_design_options]
+  }
   repair_timing -setup -setup_margin $::eco_setup_margin
   repair_timing -hold -hold_margin $::eco_hold_margin
   foreach pin [hold_misses] {
@@ -92,6 +99,8 @@ proc apply_eco_edits {} {
   # Timing repair can size a driver down under a long wire, so slew and load
   # are mended once more at the end, and the buffers of that mending can
   # cost setup on a long port path, which a last setup repair takes back.
-  repair_design -slew_margin $::eco_slew_margin {*}[tool_repair_design_options]
+  with_free_case_ports {
+    repair_design -slew_margin $::eco_slew_margin {*}[tool_repair_design_options]
+  }
   repair_timing -setup -setup_margin $::eco_setup_margin
 }
