@@ -124,6 +124,9 @@ handoff: eco
 # the bump feed points, the sign-off command, and the project's own checks of
 # what it does not measure. The feed points are rewritten in signoff/power.toml,
 # so a layout change shows there as a diff.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: ci_flow handoff
 	$(MAKE) CHECK_DIR=$(BUILD_DIR)/eco power_sources
@@ -132,4 +135,4 @@ signoff: ci_flow handoff
 	  echo "[power]"; grep -v "^#" $(BUILD_DIR)/eco/reports/power_sources.toml; } > signoff/power.toml
 	$(MAKE) CHECK_DIR=$(BUILD_DIR)/eco backend_checks
 	$(MAKE) TESTMODE_NETLIST=$(BUILD_DIR)/eco/final.v testmode
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j 8
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j 8 $(SIGNOFF_FLAGS)
