@@ -1,0 +1,28 @@
+name,figure,value
+aurillac_vpr,bench_bist_cycles,1327
+aurillac_vpr,bench_compress_first_return_cycles,11
+aurillac_vpr,bench_cycles,590
+aurillac_vpr,bench_first_return_cycles,12
+aurillac_vpr,bench_gather_first_return_cycles,11
+aurillac_vpr,bench_reduce_group_cycles,64
+aurillac_vpr,bench_reduce_group_cycles_1,8
+aurillac_vpr,bench_reduce_group_cycles_2,16
+aurillac_vpr,bench_reduce_result_cycles,14
+aurillac_vpr,bench_slide_group_cycles,32
+aurillac_vpr,bench_slide_group_cycles_1,4
+aurillac_vpr,bench_slide_group_cycles_2,8
+aurillac_vpr,bench_slide_group_cycles_4,16
+aurillac_vpr,bench_slide_group_cycles_far,34
+aurillac_vpr,cell_area_um2,11620.5
+aurillac_vpr,core_area_um2,26051.9
+aurillac_vpr,die_area_um2,27813.4
+aurillac_vpr,excepted_endpoints,12752
+aurillac_vpr,exceptions,20
+aurillac_vpr,hold_slack_ns,0.010282
+aurillac_vpr,max_delays_ns,1
+aurillac_vpr,period_ns,1
+aurillac_vpr,power_mw,95.6953
+aurillac_vpr,setup_slack_ns,0.027129
+aurillac_vpr,synth_cells,60305
+aurillac_vpr,timed_endpoints,93053
+aurillac_vpr,wire_length_um,848745
