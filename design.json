@@ -74,7 +74,7 @@
       "+test=regs_bist",
       "+test=vectors",
       "+test=latency",
-      "+test=random +seed=2"
+      "+test=bist_fault +sram_stuck_bit=37"
     ]
   },
   "spec": "doc/interface.rst",

@@ -306,8 +306,9 @@ address name         kind fields
 
 - busy is high while any operation is in the unit or any return beat is
   buffered.
-- MODE, BIST_CTRL and the counters are in the core domain and are cleared by
-  a core reset.
+- MODE, BIST_CTRL, BIST_STATUS and the counters are in the core domain and
+  are cleared by a core reset. BIST_STATUS is also cleared when a memory
+  test starts.
 - BIST fail flags: bit 16+l for lane ``l``'s staging memory, bits 24 and 25
   for the two index memories.
 

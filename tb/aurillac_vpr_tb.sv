@@ -836,6 +836,7 @@ module aurillac_vpr_tb;
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "regs_bist": test_regs_bist();
+      "bist_fault": test_bist_fault();
       "vectors": test_vectors();
       "latency": test_latency();
       default: fail($sformatf("unknown test %s", test_name));

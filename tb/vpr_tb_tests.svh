@@ -196,7 +196,7 @@ task automatic test_reductions();
 endtask
 
 // MIXED RANDOM TRAFFIC
-task automatic test_random();
+task automatic random_draw();
   ready_mode = READY_RANDOM;
   junk_payload = 1'b1;
   issue_rate = $urandom_range(50, 100);
@@ -225,6 +225,14 @@ task automatic test_random();
     end
   join
   wait_idle();
+endtask
+
+// The run makes a second draw from seed + 1 on the same unit, because the
+// sign-off bench takes at most twelve runs.
+task automatic test_random();
+  random_draw();
+  void'($urandom(seed + 1));
+  random_draw();
 endtask
 
 // LAZY RETURN LANES
@@ -584,6 +592,67 @@ task automatic test_modes();
   wait_idle();
   expect_reg(REG_OPS, 32'hffff_ffff, 32'(finished_total), "OPS after the test modes");
   expect_reg(REG_BEATS, 32'hffff_ffff, 32'(beats_total), "BEATS after the test modes");
+endtask
+
+// MEMORY TEST WITH A STUCK READ BIT
+// The run holds one read data bit of every macro at 1 (+sram_stuck_bit=N), so
+// every macro fails. It sends no lane traffic, because staged data would come
+// back with that bit set.
+task automatic wait_bist_done(input string what, output logic [31:0] value);
+  int polls;
+  polls = 0;
+  do begin
+    reg_read(REG_BIST_STATUS, value);
+    polls++;
+  end while (value[0] !== 1'b1 && polls < 400);
+  if (value[0] !== 1'b1)
+    fail($sformatf("%s: BIST_STATUS.done never rose", what));
+endtask
+
+task automatic expect_bist_failed(input string what);
+  logic [31:0] value;
+  wait_bist_done(what, value);
+  if (value[1] !== 1'b0)
+    fail($sformatf("%s: BIST_STATUS %h reports a pass with a stuck read bit", what, value));
+  if (value[25:16] !== 10'h3ff)
+    fail($sformatf("%s: BIST_STATUS fail flags %b, every macro must be flagged", what, value[25:16]));
+  expect_reg(REG_STATUS, 32'h0000_0006, 32'h0, $sformatf("STATUS after the %s", what));
+endtask
+
+task automatic test_bist_fault();
+  logic [31:0] value;
+  int polls;
+
+  if (!$test$plusargs("sram_stuck_bit="))
+    fail("bist_fault needs a stuck read bit in the macro models (+sram_stuck_bit=N)");
+  expect_reg(REG_BIST_STATUS, 32'hffff_ffff, 32'h0, "BIST_STATUS after reset");
+
+  // first test
+  reg_write_value(REG_BIST_CTRL, 32'h1);
+  expect_bist_failed("first memory test");
+
+  // a core reset clears done, pass and the flags
+  core_reset(4);
+  cycles(4);
+  expect_reg(REG_BIST_STATUS, 32'hffff_ffff, 32'h0, "BIST_STATUS after a core reset");
+  expect_reg(REG_BIST_CTRL, 32'h1, 32'h0, "BIST_CTRL after a core reset");
+
+  // second test after the reset
+  reg_write_value(REG_BIST_CTRL, 32'h1);
+  expect_bist_failed("second memory test");
+
+  // A third test starts with the flags set. Its first element only writes, so
+  // no compare can set a flag again for 128 cycles after done falls.
+  reg_write_value(REG_BIST_CTRL, 32'h1);
+  polls = 0;
+  do begin
+    reg_read(REG_BIST_STATUS, value);
+    polls++;
+  end while (value[0] !== 1'b0 && polls < 20);
+  if (value[0] !== 1'b0)
+    fail("BIST_STATUS.done stays high after the third memory test was requested");
+  expect_reg(REG_BIST_STATUS, 32'hffff_ffff, 32'h0, "BIST_STATUS at the start of the third memory test");
+  expect_bist_failed("third memory test");
 endtask
 
 // REFERENCE MODEL VECTORS

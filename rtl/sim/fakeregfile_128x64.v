@@ -22,11 +22,23 @@ module fakeregfile_128x64 (
   input      [63:0] wmask_in;
 
   reg [63:0] mem [0:127];
+  reg [63:0] stuck_mask;   // read data bits held at 1
+  integer    stuck_bit;
+
+  // STUCK-AT FAULT
+  // +sram_stuck_bit=N holds read data bit N at 1 at every address of every
+  // instance, so a memory test can be seen to fail. A bit outside 0 to 63
+  // leaves the model healthy.
+  initial begin
+    stuck_mask = 64'd0;
+    if ($value$plusargs("sram_stuck_bit=%d", stuck_bit))
+      stuck_mask = 64'd1 << stuck_bit;
+  end
 
   // READ PORT
   always @(posedge rclk) begin
     if (ren_in)
-      rdata_out <= mem[raddr_in];
+      rdata_out <= mem[raddr_in] | stuck_mask;
   end
 
   // WRITE PORT
