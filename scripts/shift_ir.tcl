@@ -13,7 +13,7 @@ if {[info exists ::env(SHIFT_IR_LAYOUT)]} {
   set parasitics $build_dir/final_slow.spef
 }
 set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/shift.sdc"}]
-set report_dir $build_dir/reports/shift_ir
+set report_dir [expr {[info exists ::env(SHIFT_IR_REPORTS)] ? $::env(SHIFT_IR_REPORTS) : "$build_dir/reports/shift_ir"}]
 file mkdir $report_dir
 
 read_libraries
@@ -75,7 +75,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # IR DROP
-# The bump map and pad footprints are those of the functional estimate.
+# The bump map and pad footprints are those of the functional estimate. A
+# file of x,y,net rows in um can stand in for the bump map.
+set sites {}
+if {[info exists ::env(SHIFT_IR_BUMPS)]} {
+  set fp [open $::env(SHIFT_IR_BUMPS)]
+  foreach line [split [read $fp] "\n"] {
+    if {[regexp {^\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*,\s*(VDD|VSS)\s*$} $line -> x y net]} {
+      lappend sites [list $x $y $net]
+    } elseif {[string trim $line] ne "" && ![string match "#*" [string trim $line]]} {
+      error "unreadable bump line: $line"
+    }
+  }
+  close $fp
+} else {
+  set sites [bump_sites]
+}
 set shift_ir_limit_pct 3.0
 set summary [open $report_dir/shift_ir.rpt w]
 set heading [format "shift at %.0f%% chain toggle, %d scan flops, wires %s, slow corner libraries at %.2f V" \
@@ -90,13 +105,18 @@ foreach net {VDD VSS} volts [list $supply_voltage 0.0] {
   set_pdnsim_net_voltage -net $net -voltage $volts
   set sources $report_dir/${net}_bumps.csv
   set fp [open $sources w]
-  foreach site [bump_sites] {
+  set count 0
+  foreach site $sites {
     lassign $site x y bump_net
     if {$bump_net eq $net} {
       puts $fp [format "%.3f,%.3f,%.1f,%.3f" $x $y $bump_pad $volts]
+      incr count
     }
   }
   close $fp
+  if {$count == 0} {
+    error "no $net bump"
+  }
   set voltages $report_dir/${net}_voltage.csv
   analyze_power_grid -net $net -vsrc $sources -voltage_file $voltages
 
