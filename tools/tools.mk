@@ -84,12 +84,24 @@ sim:
 TESTMODE_SIM := $(SIM) --threads 2
 TESTMODE_NETLIST ?= $(BLOCK_DIR)/eco/final.v
 
-.PHONY: scan_shift xprop shift_ir testmode
+.PHONY: scan_shift xprop xprop_bad shift_ir shift_ir_bad testmode
 scan_shift:
 	SIM="$(TESTMODE_SIM)" python3 scripts/scan_shift_sim.py $(TESTMODE_NETLIST)
 
 xprop:
 	SIM="$(TESTMODE_SIM)" python3 scripts/xprop_sim.py --netlist $(TESTMODE_NETLIST)
+
+# A copy of the RTL whose register-port acknowledge has lost its reset must
+# fail the four-state check.
+XPROP_BAD_DIR := $(BLOCK_DIR)/testmode/xprop_bad
+
+xprop_bad:
+	mkdir -p $(XPROP_BAD_DIR)
+	sed '/if (rst) begin/,/end else/{/reg_ack <= 1.b0;/d}' rtl/vpr_regport.sv > $(XPROP_BAD_DIR)/vpr_regport.sv
+	! cmp -s rtl/vpr_regport.sv $(XPROP_BAD_DIR)/vpr_regport.sv
+	if SIM="$(TESTMODE_SIM)" python3 scripts/xprop_sim.py --work $(XPROP_BAD_DIR)/work \
+	  --rtl $(filter-out rtl/vpr_regport.sv,$(RTL_FILES)) $(XPROP_BAD_DIR)/vpr_regport.sv; then \
+	  echo "the four-state check passed an RTL copy without the reset of reg_ack"; exit 1; fi
 
 TESTMODE_LAYOUT ?= $(BLOCK_DIR)/eco/final.odb
 TESTMODE_SPEF ?= $(BLOCK_DIR)/eco/final_slow.spef
@@ -97,7 +109,16 @@ TESTMODE_SPEF ?= $(BLOCK_DIR)/eco/final_slow.spef
 shift_ir:
 	SHIFT_IR_LAYOUT=$(TESTMODE_LAYOUT) SHIFT_IR_SPEF=$(TESTMODE_SPEF) $(PNR) scripts/shift_ir.tcl
 
-testmode: scan_shift xprop shift_ir
+# The same layout fed by one bump a rail at its west end must fail the drop
+# limit.
+shift_ir_bad:
+	if SHIFT_IR_LAYOUT=$(TESTMODE_LAYOUT) SHIFT_IR_SPEF=$(TESTMODE_SPEF) SHIFT_IR_BUMPS=tests/cases/shift_ir_one_bump.csv \
+	  SHIFT_IR_REPORTS=$(BLOCK_DIR)/reports/shift_ir_bad $(PNR) scripts/shift_ir.tcl > $(BLOCK_DIR)/shift_ir_bad.log 2>&1; then \
+	  echo "the shift drop check passed a layout fed by one bump a rail"; exit 1; fi
+	grep "SHIFT IR" $(BLOCK_DIR)/shift_ir_bad.log
+	grep -q "SHIFT IR FAIL" $(BLOCK_DIR)/shift_ir_bad.log
+
+testmode: scan_shift xprop xprop_bad shift_ir shift_ir_bad
 
 # TOOL CHECK
 # CI calls this first, so that a missing tool fails the run at once.
