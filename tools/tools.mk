@@ -100,8 +100,10 @@ xprop_bad:
 	sed '/if (rst) begin/,/end else/{/reg_ack <= 1.b0;/d}' rtl/vpr_regport.sv > $(XPROP_BAD_DIR)/vpr_regport.sv
 	! cmp -s rtl/vpr_regport.sv $(XPROP_BAD_DIR)/vpr_regport.sv
 	if SIM="$(TESTMODE_SIM)" python3 scripts/xprop_sim.py --work $(XPROP_BAD_DIR)/work \
-	  --rtl $(filter-out rtl/vpr_regport.sv,$(RTL_FILES)) $(XPROP_BAD_DIR)/vpr_regport.sv; then \
+	  --rtl $(filter-out rtl/vpr_regport.sv,$(RTL_FILES)) $(XPROP_BAD_DIR)/vpr_regport.sv > $(XPROP_BAD_DIR)/xprop.log 2>&1; then \
 	  echo "the four-state check passed an RTL copy without the reset of reg_ack"; exit 1; fi
+	grep "XPROP FAIL\|samples" $(XPROP_BAD_DIR)/xprop.log
+	grep -q "XPROP reg_ack is" $(XPROP_BAD_DIR)/xprop.log
 
 TESTMODE_LAYOUT ?= $(BLOCK_DIR)/eco/final.odb
 TESTMODE_SPEF ?= $(BLOCK_DIR)/eco/final_slow.spef
