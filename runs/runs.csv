@@ -10,3 +10,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 09,cb0f987,eco,9.0,0.0,10.3,0,0,11618.6,"sign-off --only over the layout checks: slack and ir pass (2.12 %), electrical fails with 27 pins over slew; clocks, sdc, constrained, exceptions not run on this layout"
 10,e119b75,eco,27.1,0.0,10.3,0,0,11620.5,"make signoff from a clean checkout with --record: SIGNOFF PASS, 28 checks passed; slew repair with scan_en free leaves 0 pins over (worst 308 ps at SS); drop 2.12 %"
 11,21e657a,eco,27.1,0.0,10.3,0,0,11620.5,"bench run bist_fault (stuck read bit in every macro): --only design,bench,coverage,mutants,gatesim pass; mutants 29 of 30 and 18 of 20, lines 100 %, branches 99.0 %; layout of run 10"
+12,1c09672,eco,27.1,0.0,10.3,0,0,11620.5,"make signoff from a clean checkout at the hand-off commit: SIGNOFF PASS, 29 checks passed, record within 2 % of run 10 (every figure equal); bad inputs of the shift drop and four-state checks fail as they must"
