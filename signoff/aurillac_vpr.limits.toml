@@ -100,3 +100,13 @@ macro_mw.fakeregfile_128x64 = 2.5
 [[goal]]
 figure = "bench_slide_group_cycles"
 max = 32
+
+# every kind of slide sustains it, far slide-ups among others
+[[goal]]
+figure = "bench_slide_group_cycles_far"
+max = 32
+
+# outline at RTL freeze: 48% starting utilization, about 4:1
+[[goal]]
+figure = "die_area_um2"
+max = 28000
