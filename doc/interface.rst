@@ -53,8 +53,6 @@ issue_sew        in  2     SEW: 0 = 8, 1 = 16, 2 = 32, 3 = 64 bits
 issue_lmul       in  2     group size ``n``: 0 = 1, 1 = 2, 2 = 4, 3 = 8 registers
 issue_vl         in  12    vector length, 0 to VLMAX
 issue_vd         in  5     destination group, aligned to ``n`` (any register for a reduction)
-issue_vs1        in  5     index group (gathers) or mask register (compress)
-issue_vs2        in  5     data group, aligned to ``n``
 issue_scalar     in  64    slide offset, slide1 value, reduction start value, gather base
 issue_tag        in  6     returned on issue_done_tag
 issue_done_valid out 1     one-cycle pulse: an operation has finished
@@ -70,10 +68,7 @@ port          dir width         function
 lane_in_valid in  8 (1 a lane)  a source beat is offered
 lane_in_ready out 8             the unit accepts it at this edge
 lane_in_data  in  512 (64)      the lane's word of the beat
-lane_in_vreg  in  40 (5)        architectural register of the beat
-lane_in_beat  in  16 (2)        beat number in the register, 0 to 3
 lane_in_ew    in  16 (2)        element width of the beat, coded as issue_sew
-lane_in_index in  8 (1)         1 for an index or mask beat, 0 for a data beat
 ============= === ============= ================================================
 
 Lane return ports (clk)
@@ -169,7 +164,7 @@ Sources
 Each lane sends the sources of every operation completely and in issue
 order. For one operation, a lane sends:
 
-1. Index or mask beats, with lane_in_index high: a gather's index registers,
+1. Index or mask beats: a gather's index registers,
    or a compress's mask register vs1. A gather's index group starts at vs1
    and has ``n`` registers for vrgather.vv (four for each half of the split
    case) and ``max(1, n * 16 / SEW)`` for vrgatherei16. lane_in_ew gives the
@@ -177,15 +172,13 @@ order. For one operation, a lane sends:
    ignored on mask beats. Every beat of every index register is sent, even
    where the group is only partly used. vrgatherei16 at SEW 8 with eight
    registers is not a legal combination and is never issued.
-2. Data beats of the group vs2 to vs2+n-1, with lane_in_index low and
-   lane_in_ew equal to SEW.
+2. Data beats of the group vs2 to vs2+n-1, with lane_in_ew equal to SEW.
 
 Registers are sent in ascending order and the beats of a register from 0 to
-3. The unit places every beat by its order within the operation, so
-lane_in_vreg, lane_in_beat and lane_in_index, like issue_vs1 and issue_vs2,
-are carried for the lanes' and the issue stage's own bookkeeping and are not
-used by the unit's logic. A lane that sends out of this order gets wrong
-results. A lane may send the first beat of an operation before that operation is
+3. The unit places every beat by its order within the operation, so the
+port carries no register number, beat number or index flag, and the issue
+port carries no source register numbers. A lane that sends out of this order
+gets wrong results. A lane may send the first beat of an operation before that operation is
 issued; the beat then waits with ready low. Beats of one register are
 accepted only once the staging slot that will hold it is free, and index
 beats only once the index memory is free. Lanes are independent: one lane may

@@ -12,10 +12,7 @@ module vpr_ingress #(
   input  logic          in_valid,
   output logic          in_ready,
   input  logic [63:0]   in_data,
-  input  logic [4:0]    in_vreg,
-  input  logic [1:0]    in_beat,
   input  logic [1:0]    in_ew,
-  input  logic          in_index,
 
   // OPERATION FETCH
   output logic [4:0]    fetch_ptr,
@@ -406,9 +403,6 @@ module vpr_ingress #(
   assign src_idle = !cur_valid;
 
   // ASSERTIONS
-  a_beat_order: assert property (@(posedge clk) disable iff (rst)
-    accept |-> (in_index == pos_index) && (in_beat == pos_count[1:0]));
-
   a_ready_has_op: assert property (@(posedge clk) disable iff (rst)
     ready_q |-> cur_valid);
 

@@ -16,10 +16,7 @@ module aurillac_vpr_smoke_tb #(
   logic [7:0]   lane_in_valid = '0;
   logic [7:0]   lane_in_ready;
   logic [511:0] lane_in_data = '0;
-  logic [39:0]  lane_in_vreg = '0;
-  logic [15:0]  lane_in_beat = '0;
   logic [15:0]  lane_in_ew = '0;
-  logic [7:0]   lane_in_index = '0;
   logic [7:0]   lane_out_valid;
   logic [7:0]   lane_out_ready = '0;
   logic [511:0] lane_out_data;
@@ -34,8 +31,6 @@ module aurillac_vpr_smoke_tb #(
   logic [1:0]   issue_lmul = '0;
   logic [11:0]  issue_vl = '0;
   logic [4:0]   issue_vd = '0;
-  logic [4:0]   issue_vs1 = '0;
-  logic [4:0]   issue_vs2 = '0;
   logic [63:0]  issue_scalar = '0;
   logic [5:0]   issue_tag = '0;
   logic         issue_done_valid;
@@ -55,10 +50,7 @@ module aurillac_vpr_smoke_tb #(
     .lane_in_valid    (lane_in_valid),
     .lane_in_ready    (lane_in_ready),
     .lane_in_data     (lane_in_data),
-    .lane_in_vreg     (lane_in_vreg),
-    .lane_in_beat     (lane_in_beat),
     .lane_in_ew       (lane_in_ew),
-    .lane_in_index    (lane_in_index),
     .lane_out_valid   (lane_out_valid),
     .lane_out_ready   (lane_out_ready),
     .lane_out_data    (lane_out_data),
@@ -73,8 +65,6 @@ module aurillac_vpr_smoke_tb #(
     .issue_lmul       (issue_lmul),
     .issue_vl         (issue_vl),
     .issue_vd         (issue_vd),
-    .issue_vs1        (issue_vs1),
-    .issue_vs2        (issue_vs2),
     .issue_scalar     (issue_scalar),
     .issue_tag        (issue_tag),
     .issue_done_valid (issue_done_valid),
@@ -402,8 +392,6 @@ module aurillac_vpr_smoke_tb #(
     issue_lmul = 2'(o.lmul);
     issue_vl = 12'(o.vl);
     issue_vd = 5'(o.vd);
-    issue_vs1 = 5'(o.vs1);
-    issue_vs2 = 5'(o.vs2);
     issue_scalar = o.scalar;
     issue_tag = 6'(o.tag);
     @(posedge clk);
@@ -427,10 +415,7 @@ module aurillac_vpr_smoke_tb #(
         if (source_queue[l].size() > (lane_in_valid[l] ? 0 : 0) && ($urandom_range(99) >= source_gap_percent)) begin
           lane_in_valid[l] = 1'b1;
           lane_in_data[64*l +: 64] = source_queue[l][0].data;
-          lane_in_vreg[5*l +: 5] = source_queue[l][0].vreg;
-          lane_in_beat[2*l +: 2] = source_queue[l][0].beat;
           lane_in_ew[2*l +: 2] = source_queue[l][0].ew;
-          lane_in_index[l] = source_queue[l][0].index;
         end else begin
           lane_in_valid[l] = 1'b0;
         end
