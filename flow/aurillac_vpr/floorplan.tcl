@@ -24,19 +24,12 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Taps depend on the outline, so the core area is solved for in a few rounds.
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
 set tap [$db findMaster $tap_master]
 set tap_area [expr {[microns [$tap getWidth]] * [microns [$tap getHeight]]}]
-set tap_count 0
-for {set round 0} {$round < 4} {incr round} {
-  set tap_estimate [expr {$tap_count * $tap_area}]
-  set core_area [expr {($cell_area + $scan_growth + $macro_area + $tap_estimate) * 100.0 / $target_utilization}]
-  set rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
-  set core_height [expr {$rows * $row_height}]
-  set sites [expr {round($core_area / $core_height / $site_width)}]
-  set core_width [expr {$sites * $site_width}]
-  set tap_count [expr {$rows * (int($core_width / (2.0 * $tap_distance)) + 3)}]
-}
+set tap_estimate [expr {$core_rows * (int($core_width / (2.0 * $tap_distance)) + 3) * $tap_area}]
+set planned_utilization [expr {100.0 * ($cell_area + $scan_growth + $macro_area + $tap_estimate) / ($core_width * $core_height)}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \
@@ -46,8 +39,8 @@ source $track_script
 
 puts [format "FLOORPLAN cells %.1f um2, scan growth %.1f um2, macros %.1f um2, taps about %.1f um2" \
   $cell_area $scan_growth $macro_area $tap_estimate]
-puts [format "FLOORPLAN core %.3f x %.3f um (%d rows of %d sites), die %.3f x %.3f um" \
-  $core_width $core_height $rows $sites $die_width $die_height]
+puts [format "FLOORPLAN core %.3f x %.3f um (%d rows of %d sites), die %.3f x %.3f um, utilization %.2f %%" \
+  $core_width $core_height $core_rows $core_sites $die_width $die_height $planned_utilization]
 
 # MACROS
 # Staging macros stand back to back at W/8, 3W/8, 5W/8 and 7W/8 on the south

@@ -31,6 +31,10 @@ set row_height 0.270
 set site_width 0.054
 set target_utilization 48.0       ;# cells, taps and macros over the core, percent
 set aspect_ratio 4.0              ;# width over height
+
+# The outline was solved from these two at RTL freeze and is fixed since then.
+set core_rows 299                 ;# 80.730 um
+set core_sites 5976               ;# 322.704 um
 set core_margin 2.16              ;# die edge to core, on the row and the M4 track grid
 
 set scan_flop_map {
