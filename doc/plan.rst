@@ -6,7 +6,8 @@ engine. It sits between the eight vector lanes (VLEN 2048, 64 bits per lane
 per cycle) to the south and the vector issue stage to the north, and executes
 the operations that move data across lanes: slides, gathers, compress and
 reductions. It is one flat block in ASAP7 at a 1.0 GHz core clock, with ten
-SRAM macros and about 50,000 placed cells.
+SRAM macros, about 60,000 synthesized cells and about 79,000 placed cells
+(see Size below).
 
 The ports and the rules that hold at them are in the interface note. The
 units and the signals between them are in the microarchitecture note. This
@@ -203,10 +204,12 @@ Floorplan
 ---------
 
 - Outline: the core area is the cell area after scan insertion plus the
-  macros, divided by 0.48, at an aspect ratio of about 4:1. The plan's
-  estimate, (4,000 um2 of scan flops + 3,450 um2 of other cells + 2,434 um2
-  of macros) / 0.48, gives about 287 x 72 um. The flow computes it again
-  from the synthesized netlist.
+  macros and taps, divided by 0.48, at an aspect ratio of about 4:1. The
+  first estimate, (4,000 um2 of scan flops + 3,450 um2 of other cells +
+  2,434 um2 of macros) / 0.48, gave about 287 x 72 um. At RTL freeze the
+  synthesized netlist gave a core of 322.704 x 80.730 um (299 rows of 5,976
+  sites) and a die of 327.024 x 85.050 um (27,813 um2). This outline is now
+  fixed in the flow's settings, and utilization is measured against it.
 - Eight lane slices of W/8 (about 36 um) along the south edge, lane 0 at
   the west. Each holds its pins, ingress, staging macro, read register and
   egress.
@@ -244,6 +247,41 @@ Power grid and drop budget
   the sign-off limit at the slide workload's own power is 3% / 1.25 = 2.4%.
 - Macros count 2.0 mW (64x64) and 2.5 mW (128x64) at full rate.
 - Shift at 50% chain toggle must also stay under 3%.
+
+Size
+----
+
+The first estimate was about 50,000 placed cells with eight reduction lanes.
+Trial synthesis (run 01) gave 67,059 cells with eight lanes and 58,539 with
+four, so REDUCE_LANES is 4. Most of the excess over the estimate lies in two
+units and in the registers:
+
+- the rotator came out at about 8,600 cells and the crossbar at about 8,900,
+  against 5,500 each in the estimate,
+- the netlist holds 14,088 registers at trial synthesis and 14,735 in the
+  frozen netlist, since synthesis keeps every register of the RTL so that
+  the sign-off equivalence check can follow them.
+
+The frozen RTL synthesizes to 60,305 cells. The flow adds buffers and tie
+cells to these, so the routed block of run 12 holds 78,741 cells, not
+counting 3,424 taps and the ten macros (counted from the instance names of
+its DEF):
+
+=================================== ========
+cells                               count
+=================================== ========
+synthesized cells still in place    59,834
+hold buffers                        8,200
+timing repair buffers               6,663
+clock tree buffers                  1,706
+tie cells                           993
+port buffers                        834
+slew and load buffers               507
+lockup latches                      4
+total                               78,741
+=================================== ========
+
+Repair removed or merged 471 of the synthesized cells.
 
 Budgets held by the flow
 ------------------------
