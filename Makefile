@@ -15,7 +15,6 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 PYTHON ?= python3
-PICTURE_VIEWER ?= openroad -no_init -exit
 
 # A stage runs one flow step in the place-and-route tool and keeps its log.
 run_step = mkdir -p $(LOG_DIR) && $(PNR) $(FLOW_LIB)/$(1).tcl > $(LOG_DIR)/$(2).log 2>&1 \
@@ -70,15 +69,24 @@ $(REPORT_DIR)/3_place_summary.rpt: $(call stamps,$(PLACE_REPORT_INPUTS))
 	$(call run_step,report_place,3_place_report)
 
 # PICTURE
-$(REPORT_DIR)/3_place.png: $(call stamps,$(BUILD_DIR)/3_place.def $(FLOW_LIB)/picture.tcl)
-	PICTURE_DEF=$(BUILD_DIR)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	  $(PICTURE_VIEWER) $(FLOW_LIB)/picture.tcl > $(LOG_DIR)/3_place_picture.log 2>&1
+# The placed cells colored by unit, drawn by flow/lib/picture.py. The LEF
+# list is that of the GDS merge in flow/backend.mk.
+PICTURE = $(PYTHON) $(FLOW_LIB)/picture.py $(addprefix --lef ,$(GDS_LEFS))
+
+$(REPORT_DIR)/3_place.png: $(call stamps,$(BUILD_DIR)/3_place.def $(FLOW_LIB)/picture.py)
+	mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	$(PICTURE) --width 1200 --text 14 --columns 5 $(BUILD_DIR)/3_place.def $@ \
+	  > $(LOG_DIR)/3_place_picture.log 2>&1
+
+# The plan's picture of the placement.
+placement_picture: $(REPORT_DIR)/3_place.png
+	cp $< doc/placement.png
 
 # FLOORPLAN AND SCAN CHECKS
 CHECK_FLOORPLAN := $(PYTHON) $(SCRIPTS_DIR)/check_floorplan.py --setup $(FLOW_BLOCK)/setup.tcl
 
 .DEFAULT_GOAL := ci_flow
-.PHONY: floorplan place_global place place_reports picture check_floorplan ci_flow
+.PHONY: floorplan place_global place place_reports picture placement_picture check_floorplan ci_flow
 floorplan: $(BUILD_DIR)/1_floorplan.odb
 place_global: $(BUILD_DIR)/2_place_global.odb
 place: $(BUILD_DIR)/3_place.odb
@@ -136,3 +144,16 @@ signoff: ci_flow handoff
 	$(MAKE) CHECK_DIR=$(BUILD_DIR)/eco backend_checks
 	$(MAKE) TESTMODE_NETLIST=$(BUILD_DIR)/eco/final.v testmode
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j 8 $(SIGNOFF_FLAGS)
+	$(MAKE) worst_paths
+
+# WORST PATHS
+# The worst setup path at SS and hold path at FF of each mode, as excerpts for
+# the run record, from the sign-off reports. A cut report must fail.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+
+.PHONY: worst_paths
+worst_paths:
+	$(PYTHON) $(SCRIPTS_DIR)/worst_paths.py --expect-failure tests/cases/worst_paths_truncated
+	mkdir -p $(REPORT_DIR)
+	$(PYTHON) $(SCRIPTS_DIR)/worst_paths.py $(SIGNOFF_OUT) > $(REPORT_DIR)/worst_paths.txt
+	cat $(REPORT_DIR)/worst_paths.txt

@@ -231,6 +231,17 @@ buses, tree, broadcast, control) against about 2,100 free tracks on M4 and
 M6. This is the wire-bound region, and its congestion map decides the unit
 positions.
 
+The picture below colors each placed cell by its unit, and synthesized
+logic takes the unit of the registers that it feeds. The lane slices keep
+their ingress, staging and egress along the south edge and the reduction tree
+fills the middle, but the placer put the rotator and crossbar in the east half
+and the scheduler at the west end rather than at the north center.
+
+.. figure:: placement.png
+   :width: 100%
+
+   Placed cells of run 12 by unit (``make placement_picture``).
+
 Power grid and drop budget
 --------------------------
 

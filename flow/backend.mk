@@ -99,10 +99,10 @@ $(CHECK_DIR)/reports/power_sources.toml: $(call stamps,$(CHECK_DIR)/final.odb $(
 	export ROUTED_STAGE=$(CHECK_DIR)/final.odb POWER_SOURCES=$@; $(call run_step,power_sources,power_sources)
 
 # PICTURE OF THE ROUTED LAYOUT
-$(CHECK_DIR)/reports/final.png: $(call stamps,$(CHECK_DIR)/final.def $(FLOW_LIB)/picture.tcl)
-	mkdir -p $(LOG_DIR)
-	PICTURE_DEF=$(CHECK_DIR)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	  $(PICTURE_VIEWER) $(FLOW_LIB)/picture.tcl > $(LOG_DIR)/final_picture.log 2>&1
+# Cells colored by unit and macros outlined, without power grid or wires.
+$(CHECK_DIR)/reports/final.png: $(call stamps,$(CHECK_DIR)/final.def $(FLOW_LIB)/picture.py)
+	mkdir -p $(LOG_DIR) $(@D)
+	$(PICTURE) $(CHECK_DIR)/final.def $@ > $(LOG_DIR)/final_picture.log 2>&1
 
 # The README's picture, taken from the layout that sign-off reads.
 layout_picture: $(CHECK_DIR)/reports/final.png
