@@ -110,22 +110,54 @@ test:
 include flow/backend.mk
 
 # HAND-OFF VIEWS
-# The routed block after the ECO round, under the names of the integration notes.
+# The routed block after the ECO round, under the names of the integration
+# notes, with the SDC and Liberty of every mode.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_SOURCE := $(BUILD_DIR)/eco
+HANDOFF_LEF := $(HANDOFF_DIR)/$(DESIGN).lef
+HANDOFF_PINS := $(HANDOFF_DIR)/pin_order.csv
 
-.PHONY: handoff
-handoff: eco
-	mkdir -p $(HANDOFF_DIR)
+# The abstract check must also fail on two copies of the abstract, one with
+# clk moved to the west edge and one without the M3 obstruction.
+CHECK_ABSTRACT := $(PYTHON) $(SCRIPTS_DIR)/check_abstract.py --setup $(FLOW_BLOCK)/setup.tcl --pin-order $(HANDOFF_PINS)
+ABSTRACT_BAD_DIR := $(BUILD_DIR)/abstract_bad
+
+.PHONY: handoff model_check
+handoff: eco model_check
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR) $(ABSTRACT_BAD_DIR)
 	cp $(HANDOFF_SOURCE)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
-	cp $(HANDOFF_SOURCE)/final.lef $(HANDOFF_DIR)/$(DESIGN).lef
-	cp $(HANDOFF_SOURCE)/final_slow.lib $(HANDOFF_DIR)/$(DESIGN)_slow.lib
-	cp $(HANDOFF_SOURCE)/final_fast.lib $(HANDOFF_DIR)/$(DESIGN)_fast.lib
+	cp $(HANDOFF_SOURCE)/final.lef $(HANDOFF_LEF)
 	cp $(HANDOFF_SOURCE)/final.v $(HANDOFF_DIR)/$(DESIGN).v
-	cp $(HANDOFF_SOURCE)/final_slow.spef $(HANDOFF_DIR)/$(DESIGN)_slow.spef
-	cp $(HANDOFF_SOURCE)/final_fast.spef $(HANDOFF_DIR)/$(DESIGN)_fast.spef
-	cp $(HANDOFF_SOURCE)/final.sdc $(HANDOFF_DIR)/$(DESIGN).sdc
-	$(PYTHON) $(SCRIPTS_DIR)/pin_order.py $(HANDOFF_SOURCE)/final.def $(HANDOFF_DIR)/pin_order.csv
+	for corner in slow fast; do \
+	  cp $(HANDOFF_SOURCE)/final_$$corner.spef $(HANDOFF_DIR)/$(DESIGN)_$$corner.spef; \
+	done
+	for mode in $(VIEW_MODES); do \
+	  cp $(HANDOFF_SOURCE)/final_$$mode.sdc $(HANDOFF_DIR)/$(DESIGN)_$$mode.sdc; \
+	  for corner in slow fast; do \
+	    cp $(HANDOFF_SOURCE)/final_$${mode}_$$corner.lib $(HANDOFF_DIR)/$(DESIGN)_$${mode}_$$corner.lib; \
+	  done; \
+	done
+	$(PYTHON) $(SCRIPTS_DIR)/pin_order.py $(HANDOFF_SOURCE)/final.def $(HANDOFF_PINS)
+	$(CHECK_ABSTRACT) $(HANDOFF_LEF)
+	sed '/^  PIN clk$$/,/^  END clk$$/s/RECT .*/RECT  0 42.512 0.084 42.536 ;/' $(HANDOFF_LEF) > $(ABSTRACT_BAD_DIR)/clk_moved.lef
+	$(CHECK_ABSTRACT) --expect-failure $(ABSTRACT_BAD_DIR)/clk_moved.lef > $(ABSTRACT_BAD_DIR)/clk_moved.log \
+	  || { cat $(ABSTRACT_BAD_DIR)/clk_moved.log; exit 1; }
+	grep "caught pin clk\|PASS" $(ABSTRACT_BAD_DIR)/clk_moved.log
+	grep -q "caught pin clk" $(ABSTRACT_BAD_DIR)/clk_moved.log
+	sed '/^  OBS$$/,/^  END$$/{/^    LAYER M3 ;$$/,+1d}' $(HANDOFF_LEF) > $(ABSTRACT_BAD_DIR)/no_m3_obstruction.lef
+	$(CHECK_ABSTRACT) --expect-failure $(ABSTRACT_BAD_DIR)/no_m3_obstruction.lef > $(ABSTRACT_BAD_DIR)/no_m3_obstruction.log \
+	  || { cat $(ABSTRACT_BAD_DIR)/no_m3_obstruction.log; exit 1; }
+	grep "caught M3\|PASS" $(ABSTRACT_BAD_DIR)/no_m3_obstruction.log
+	grep -q "caught M3" $(ABSTRACT_BAD_DIR)/no_m3_obstruction.log
+
+# A few port paths of each mode and corner, timed on the routed block and
+# through its Liberty model in a wrapper.
+model_check: eco
+	mkdir -p $(REPORT_DIR)
+	$(PYTHON) $(SCRIPTS_DIR)/model_check.py --views $(HANDOFF_SOURCE) --work $(BUILD_DIR)/model_check \
+	  --pnr "$(PNR)" | tee $(REPORT_DIR)/model_check.rpt
+	grep -q "MODEL CHECK PASS" $(REPORT_DIR)/model_check.rpt
 
 # SIGN-OFF
 # Every result from the committed files: the flow to GDS with its ECO round,

@@ -15,9 +15,9 @@ $(BUILD_DIR)/5_route.odb: $(call stamps,$(ROUTE_INPUTS))
 
 # FINAL VIEWS
 # The views of a routed stage go to a folder of their own: the layout, the
-# netlist, the SDC, the abstract, SPEF and Liberty of each corner, and the GDS
-# with the cells drawn from the kit. A Liberty view takes a session of its
-# own, which holds only its corner.
+# netlist, the abstract, SPEF of each corner, the SDC of each mode, Liberty
+# of each mode and corner, and the GDS with the cells drawn from the kit. A
+# Liberty view takes a session of its own, which holds only its corner.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KLAYOUT ?= klayout
 GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -32,6 +32,9 @@ GDS_ALLOW_EMPTY := fakeregfile_.*
 
 FINISH_INPUTS = $(FUNC_SDC) $(BACKEND_COMMON) $(FLOW_LIB)/finish.tcl $(SCRIPTS_DIR)/clock_report.tcl
 
+# Each mode has its own SDC and a Liberty view at each corner.
+VIEW_MODES := func shift capture
+
 # $(1) routed database, $(2) folder of the views, $(3) name of the logs
 define final_views
 $(2)/final.odb: $$(call stamps,$(1) $$(FINISH_INPUTS))
@@ -39,8 +42,17 @@ $(2)/final.odb: $$(call stamps,$(1) $$(FINISH_INPUTS))
 
 $(2)/final.def $(2)/final.v $(2)/final.sdc $(2)/final.lef $(2)/final_slow.spef $(2)/final_fast.spef: $(2)/final.odb ;
 
-$(2)/final_%.lib: $$(call stamps,$(2)/final.odb $(2)/final.sdc $(2)/final_%.spef $$(FINISH_INPUTS))
-	export VIEW_DIR=$(2) VIEW_CORNER=$$*; $$(call run_step,finish,$(3)_$$*_lib)
+$(foreach mode,$(VIEW_MODES),$(2)/final_$(mode).sdc): $(2)/final_%.sdc: $$(call stamps,$(2)/final.odb \
+  constraints/%.sdc constraints/common.tcl $$(FINISH_INPUTS))
+	export VIEW_DIR=$(2) VIEW_MODE=$$* VIEW_SDC=constraints/$$*.sdc; $$(call run_step,finish,$(3)_$$*_sdc)
+
+$(foreach mode,$(VIEW_MODES),$(2)/final_$(mode)_slow.lib): $(2)/final_%_slow.lib: \
+  $$(call stamps,$(2)/final.odb $(2)/final_%.sdc $(2)/final_slow.spef $$(FINISH_INPUTS))
+	export VIEW_DIR=$(2) VIEW_MODE=$$* VIEW_CORNER=slow; $$(call run_step,finish,$(3)_$$*_slow_lib)
+
+$(foreach mode,$(VIEW_MODES),$(2)/final_$(mode)_fast.lib): $(2)/final_%_fast.lib: \
+  $$(call stamps,$(2)/final.odb $(2)/final_%.sdc $(2)/final_fast.spef $$(FINISH_INPUTS))
+	export VIEW_DIR=$(2) VIEW_MODE=$$* VIEW_CORNER=fast; $$(call run_step,finish,$(3)_$$*_fast_lib)
 
 $(2)/final.gds: $$(call stamps,$(2)/final.def $(FLOW_LIB)/stream_gds.py)
 	mkdir -p $(LOG_DIR)
@@ -50,7 +62,7 @@ $(2)/final.gds: $$(call stamps,$(2)/final.def $(FLOW_LIB)/stream_gds.py)
 endef
 
 FINAL_VIEWS = $(addprefix $(1)/,final.odb final.def final.v final.sdc final.lef final_slow.spef \
-  final_fast.spef final_slow.lib final_fast.lib final.gds)
+  final_fast.spef final.gds) $(foreach mode,$(VIEW_MODES),$(addprefix $(1)/final_$(mode),.sdc _slow.lib _fast.lib))
 
 $(eval $(call final_views,$(BUILD_DIR)/5_route.odb,$(BUILD_DIR),final))
 
