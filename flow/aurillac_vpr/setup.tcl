@@ -58,7 +58,7 @@ set min_row_length 14.0           ;# shorter row pieces get no tap, so they are 
 # PINS
 set pin_layer_horizontal_edge M5  ;# north and south edges
 set pin_layer_vertical_edge M4    ;# east and west edges
-set issue_span 60.0               ;# centred on the clock pin
+set issue_span 16.0               ;# centred on the clock pin; the issue pins take about 10 um at the M5 pitch, so they straddle it
 set register_span 32.0            ;# east of the issue pins
 set pin_edge_clearance 1.0        ;# from a lane slice's end and from a macro's keep-out
 
