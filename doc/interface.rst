@@ -181,7 +181,10 @@ port carries no source register numbers. A lane that sends out of this order
 gets wrong results. A lane may send the first beat of an operation before that operation is
 issued; the beat then waits with ready low. Beats of one register are
 accepted only once the staging slot that will hold it is free, and index
-beats only once the index memory is free. Lanes are independent: one lane may
+beats only once the index memory is free. The beats of the registers that a
+slideup never reads (registers ``m`` to ``n-1``, see Resources that requests
+share) take no slot and are accepted once the operation is issued. Lanes are
+independent: one lane may
 run many beats ahead of another.
 
 Returns
@@ -249,13 +252,10 @@ up, where ``t_i`` is the cycle of slide ``i``'s first return beat. It is at
 most 32, for slides in one direction and for mixed directions alike, as long
 as each slide's sources are in by its turn.
 
-A slide-up by more than half of its group reads its lowest register last, and
-its slots are released in ring order, so all of them stay held until its last
-read. The slide two places behind reuses those slots and receives its
-sources late. Each slide still returns within 32 cycles of the one before it
-or within the slide latency of its own last source beat, whichever is later,
-but a stream of such slide-ups alternating with other slides runs at about
-34 cycles a group.
+This holds for slides of every offset, including slideups by more than half
+of their group alternating with other slides. The figure
+``slide_group_cycles_far`` is the same spacing for slideups by 494 elements
+at SEW 32 with eight registers alternating with slidedns by one.
 
 Resources that requests share
 -----------------------------
@@ -263,11 +263,16 @@ Resources that requests share
 =========================== =============================================================
 resource                    outcome
 =========================== =============================================================
-staging slots (16, a ring)  Each operation takes the next ``n`` slots in issue order.
-                            A register's beats wait until its slot is released by the
-                            previous holder. A slot is released at its holder's last read
-                            of it, or at grant for a register that the holder never reads,
-                            in ring order.
+staging slots (16, a ring)  Each operation takes the next ``n`` slots in issue order,
+                            except a slideup (issue_op 0), which takes only the
+                            ``m = n - floor(min(off, VLMAX) * SEW / 2048)`` slots of the
+                            registers that it reads. The beats of its other registers are
+                            accepted without waiting for a slot and dropped. A register's
+                            beats wait until its slot is released by the previous holder.
+                            A slot is released at its holder's last read of it, or at
+                            grant for a register that the holder never reads, in ring
+                            order. An operation wakes only once all beats of its group
+                            have been accepted in all eight lanes.
 index memory                Held by one gather or compress from its first index beat to
                             its last index read. The next holder's index beats wait with
                             ready low, and the data beats behind them on that lane wait

@@ -33,8 +33,8 @@ module            copies function
 aurillac_vpr      1      top: ports, reset synchronizers, wiring, result mux
 vpr_ingress       8      lane port, two-entry skid buffer, staging write, index
                          narrowing, completion flags
-vpr_scoreboard    1      completion bits per lane and slot, slot claim and release
-                         counters
+vpr_scoreboard    1      completion bits per lane and slot, release counter, count
+                         of operations whose sources each lane has taken
 vpr_scheduler     1      16-entry queue, wakeup and select of the oldest waiting
                          operation, read sequencer for slides and reductions,
                          hand-over to the index unit for gathers and compress,
@@ -75,7 +75,8 @@ operation that finds the unit idle.
 edge event
 ==== ======================================================================
 0    final beat in the lane's ingress register
-1    beat written to the staging macro; completion bit at the scoreboard
+1    beat written to the staging macro; completion bit and the lane's source
+     count at the scoreboard
 2    wakeup and select; first read command registered (``Q0``)
 3    read address registered in each lane slice
 4    macro samples the address
@@ -94,21 +95,43 @@ result as a localparam, and the scheduler spaces operations from those.
 Staging slots
 -------------
 
-- Slots are numbered by a running 8-bit sequence. An operation with ``n``
-  registers takes sequence numbers ``P`` to ``P+n-1`` at issue, and register
-  ``r`` lives in physical slot ``(P + r) % 16`` at macro address
-  ``4 * slot + beat``.
+- Slots are numbered by a running 8-bit sequence. An operation claims ``m``
+  sequence numbers ``P`` to ``P+m-1``, and its register ``r < m`` lives in
+  physical slot ``(P + r) % 16`` at macro address ``4 * slot + beat``.
+- ``m`` is ``n`` for every operation except a slideup (issue_op 0), which
+  claims only the registers that it reads. With ``q`` as in the read
+  sequencer, it reads registers 0 to ``n - 1 - floor(q / 4)``, so ``m = n -
+  floor(min(off, VLMAX) * SEW / 2048)``, and ``m`` is 0 when ``off >=
+  VLMAX``. slide1up claims ``n``.
+- The claim is counted one edge after issue, to keep the compare with VLMAX
+  and the adder off the issue port's path. At issue the scheduler registers
+  the offset in whole registers (issue_scalar[11:5] shifted right by ``3 -
+  SEW``) and whether any bit above bit 11 is set. At the next edge it adds
+  ``m`` to the claim counter and writes ``P`` and ``n - m`` into the entry.
+  Only then does the entry reach the lane fetch ports and the candidate (the
+  pointer ``posted``), so both always see the same ``P`` and ``m``.
+- Each lane receives ``n - m`` with the operation (``fetch_drop``). Beats of
+  registers 0 to ``m - 1`` wait for their slot as usual. Beats of registers
+  ``m`` to ``n - 1`` are accepted without a slot, pass the skid buffer like
+  the others and are never written, so they set no completion bit.
 - The scoreboard counts released sequence numbers in ``R``. Releases happen
   in sequence order. Sequence ``k`` may be written when ``(k - R) mod 256 <
   16``.
-- A slot is released at the read of its last beat, or, for a register that
-  the operation never reads, at grant if it lies below the first register
-  read, else right after the last register read. Gathers and compress release
-  their whole group after their last read. Release clears the slot's
-  completion bits in all lanes.
-- An operation wakes when every register of its group is writable and
-  complete in all eight lanes, and, for a gather or compress, its index or
-  mask beats are all written. Operations are granted strictly in issue order.
+- A slot is released at the read of its last beat, or, for a register of a
+  slidedn below its first read, at grant. Gathers and compress release their
+  whole group after their last read. Release clears the slot's completion
+  bits in all lanes.
+- Each lane raises ``src_end`` for one cycle after it accepts the final
+  source beat of an operation, stored or dropped, and the scoreboard keeps a
+  5-bit count of these pulses for each lane (``lane_ops``, with a wrap bit
+  like the queue pointers). The count moves at the same edge as the
+  completion bit of a beat that is written.
+- An operation wakes when its ``m`` registers are writable and complete in
+  all eight lanes, every lane count has passed its queue pointer, and, for a
+  gather or compress, its index or mask beats are all written. Operations
+  are granted strictly in issue order. Since every granted operation has all
+  its sources in every lane, each lane count lies between the candidate and
+  16 ahead of it, and a compare for inequality is enough.
 
 Read sequencer for slides
 -------------------------
@@ -143,8 +166,8 @@ slidedn   beat ``q + k`` if ``q + k < B``  beat         ``X``, ``C0``     ``r``
   slot 1, whose token emits beat 0 with every byte disabled.
 - A slideup emits from registers only and never uses ``X``. A slidedn's emit
   takes zero in place of ``X`` when the token has ``cur_zero``.
-- A slideup's last read is in slot ``B - 1``. Its never-read registers above
-  that beat are released with it.
+- A slideup's last read is in slot ``B - 1``, in register ``m - 1``. It
+  releases that register's slot even when it is not beat 3.
 
 The last slot of a slide and the prime of the next one share a cycle. We
 merge them whenever the younger is granted in the cycle of the elder's last

@@ -22,8 +22,8 @@ Data flow
   beats). Index and mask beats are narrowed in the lane and written, a row a
   cycle, into the two 128x64 index macros.
 - The scheduler keeps a 16-entry queue in issue order. The oldest operation
-  wakes when its whole group is written in all eight lanes (and its indices,
-  for a gather or compress). It then owns the staging read port.
+  wakes when all eight lanes have sent its whole group and every register
+  that it stages is written (and its indices, for a gather or compress). It then owns the staging read port.
 - A 512-bit source bus carries the read beats from the lane slices to the
   center, where the rotator (slides), the crossbar (gathers and compress) or
   the reduction tree works on them.
@@ -37,7 +37,8 @@ current one streams, so slides and reductions sustain one beat a cycle.
 Staging ring
 ~~~~~~~~~~~~
 
-Each operation takes the next ``n`` sequence numbers of the 16-slot ring.
+Each operation takes the next ``n`` sequence numbers of the 16-slot ring,
+except a slide-up, which takes one only for each register that it reads.
 A register's beats are accepted as soon as its own slot has been released by
 the previous holder, not when the whole group is free. Slides and
 reductions read in ascending beat order and release each slot at its last
@@ -52,9 +53,28 @@ rate. This is what holds back-to-back eight-register slides at 32 cycles:
   by about cycle 40, long before B ends.
 
 A slide-down needs two source beats for its first result, so its first read
-slot is a prime with no output. The prime of a slide-down shares its cycle
-with the last, read-free slot of a slide-down before it, which keeps the
-spacing at ``4n`` cycles in both directions.
+slot is a prime with no output. The last slot of every slide only emits, and
+the prime of the next slide shares its cycle. A slide-up that moves by a
+whole beat or more has nothing to read in its first slot and starts without
+a prime. So the spacing is ``4n`` cycles in both directions and in every
+pairing.
+
+A slide-up by ``q`` beats reads source beats 0 to ``4n - 1 - q`` in slots
+``q`` to ``4n - 1``, so it never reads its top ``floor(q / 4)`` registers.
+It claims only the ``m = n - floor(q / 4)`` registers that it reads. The
+lanes still send all ``n`` registers, and the beats of the others are
+accepted at once and dropped. An eight-register slide-up by 28 to 31 beats
+reads only its lowest register, in the last slots of its window, so it
+holds one slot through the window instead of eight, and the two slides
+behind it find their slots free while it is read. If it held all eight
+until that read, the slide two places behind would get its sources only at
+the end of the window, and a train of such slide-ups alternating with
+slide-downs would run at about 34 cycles a group.
+
+An operation still wakes only when every lane has accepted all of its
+source beats, stored or dropped. Each lane counts the operations whose
+final beat it has taken, and the count reaches the wakeup at the same edge
+as a completion bit, so the wakeup latency is unchanged.
 
 Gathers
 ~~~~~~~

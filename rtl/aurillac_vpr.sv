@@ -234,10 +234,12 @@ module aurillac_vpr #(
   logic [15:0]   fetch_lmul;
   logic [63:0]   fetch_base;
   logic [7:0]    fetch_mask;
+  logic [31:0]   fetch_drop;
   logic          ix_owner_valid;
   logic [3:0]    ix_owner_ptr;
   logic [7:0]    release_count;
   logic [15:0]   slot_done;
+  logic [39:0]   lane_ops;
   logic          rel_valid;
   logic [3:0]    rel_count;
   logic [7:0]    done_valid;
@@ -273,6 +275,7 @@ module aurillac_vpr #(
   logic [7:0]    last_taken;
   logic [7:0]    src_last;
   logic [7:0]    src_idle;
+  logic [7:0]    src_end;
 
   // SCHEDULER AND SCOREBOARD
   logic          s0_load;
@@ -329,10 +332,12 @@ module aurillac_vpr #(
     .fetch_lmul       (fetch_lmul),
     .fetch_base       (fetch_base),
     .fetch_mask       (fetch_mask),
+    .fetch_drop       (fetch_drop),
     .ix_owner_valid   (ix_owner_valid),
     .ix_owner_ptr     (ix_owner_ptr),
     .release_count    (release_count),
     .slot_done        (slot_done),
+    .lane_ops         (lane_ops),
     .rel_valid        (rel_valid),
     .rel_count        (rel_count),
     .ix_next_valid    (ix_next_valid),
@@ -379,10 +384,12 @@ module aurillac_vpr #(
     .shift_phase   (shift_phase),
     .done_valid    (done_valid),
     .done_slot     (done_slot),
+    .src_end       (src_end),
     .rel_valid     (rel_valid),
     .rel_count     (rel_count),
     .release_count (release_count),
-    .slot_done     (slot_done)
+    .slot_done     (slot_done),
+    .lane_ops      (lane_ops)
   );
 
   // LANE SLICES
@@ -409,6 +416,7 @@ module aurillac_vpr #(
       .fetch_lmul       (fetch_lmul[2*l +: 2]),
       .fetch_base       (fetch_base[8*l +: 8]),
       .fetch_mask       (fetch_mask[l]),
+      .fetch_drop       (fetch_drop[4*l +: 4]),
       .release_count    (release_count),
       .ix_owner_valid   (ix_owner_valid),
       .ix_owner_ptr     (ix_owner_ptr),
@@ -424,7 +432,8 @@ module aurillac_vpr #(
       .ix_pos           (ix_pos[5*l +: 5]),
       .ix_take          (ix_take),
       .src_last         (src_last[l]),
-      .src_idle         (src_idle[l])
+      .src_idle         (src_idle[l]),
+      .src_end          (src_end[l])
     );
 
     // A gather names its own address in each lane.

@@ -21,6 +21,7 @@ module vpr_ingress #(
   input  logic [1:0]    fetch_lmul,
   input  logic [7:0]    fetch_base,
   input  logic          fetch_mask,
+  input  logic [3:0]    fetch_drop,
 
   // SLOT AND INDEX MEMORY STATE
   input  logic [7:0]    release_count,
@@ -46,7 +47,8 @@ module vpr_ingress #(
 
   // STATUS
   output logic          src_last,
-  output logic          src_idle
+  output logic          src_idle,
+  output logic          src_end
 );
 
   localparam int GROUP = LANE / 2;
@@ -58,12 +60,15 @@ module vpr_ingress #(
   logic [1:0]  cur_lmul;
   logic [7:0]  cur_base;
   logic        cur_mask;
+  logic [3:0]  cur_keep;          // registers stored, the rest are dropped
   logic        next_valid;
   logic [3:0]  next_ptr;
   logic [3:0]  next_index_regs;
   logic [1:0]  next_lmul;
   logic [7:0]  next_base;
   logic        next_mask;
+  logic [3:0]  next_keep;
+  logic [3:0]  fetch_keep;
   logic [4:0]  fetch_count;       // fetch pointer with wrap bit
   logic        fetch_stale;       // the fetch data still shows the previous pointer
 
@@ -80,12 +85,14 @@ module vpr_ingress #(
   logic [5:0]  head_tag;          // staging address, or index position
   logic [1:0]  head_ew;
   logic        head_mask;
+  logic        head_drop;
   logic        tail_valid;
   logic        tail_index;
   logic [63:0] tail_data;
   logic [5:0]  tail_tag;
   logic [1:0]  tail_ew;
   logic        tail_mask;
+  logic        tail_drop;
 
   // BEAT AT THE ACCEPT POSITION
   logic [4:0]  phase_last;
@@ -93,6 +100,7 @@ module vpr_ingress #(
   logic        at_op_end;
   logic [7:0]  beat_seq;
   logic [5:0]  beat_tag;
+  logic        beat_drop;
   logic        accept;
 
   logic [3:0]  index_last;
@@ -106,6 +114,7 @@ module vpr_ingress #(
   assign at_op_end = !pos_index && at_phase_end;
   assign beat_seq = cur_base + {5'd0, pos_count[4:2]};
   assign beat_tag = pos_index ? {1'b0, pos_count} : {beat_seq[3:0], pos_count[1:0]};
+  assign beat_drop = !pos_index && ({1'b0, pos_count[4:2]} >= cur_keep);
   assign accept = in_valid && ready_q;
 
   // DESCRIPTOR UPDATE
@@ -129,6 +138,7 @@ module vpr_ingress #(
   assign load_cur = fetch_to_cur || (switch_op && next_valid);
   assign load_next = fetch_to_next;
   assign fetch_ptr = fetch_count;
+  assign fetch_keep = (4'd1 << fetch_lmul) - fetch_drop;
 
   vpr_clock_gate #(.GROUP(GROUP)) u_cur_gate (
     .clk         (clk),
@@ -145,12 +155,14 @@ module vpr_ingress #(
       cur_lmul <= fetch_lmul;
       cur_base <= fetch_base;
       cur_mask <= fetch_mask;
+      cur_keep <= fetch_keep;
     end else begin
       cur_ptr <= next_ptr;
       cur_index_regs <= next_index_regs;
       cur_lmul <= next_lmul;
       cur_base <= next_base;
       cur_mask <= next_mask;
+      cur_keep <= next_keep;
     end
   end
 
@@ -168,6 +180,7 @@ module vpr_ingress #(
     next_lmul <= fetch_lmul;
     next_base <= fetch_base;
     next_mask <= fetch_mask;
+    next_keep <= fetch_keep;
   end
 
   // ACCEPT POSITION AFTER THIS EDGE
@@ -217,9 +230,11 @@ module vpr_ingress #(
     logic [4:0]  option_count;
     logic [3:0]  option_ptr;
     logic [7:0]  option_base;
+    logic [3:0]  option_keep;
     logic [7:0]  option_seq;
     logic [1:0]  option_fill;
     logic        slot_free;
+    logic        option_drop;
     logic        index_free;
 
     assign option_switch = (a == 1) && at_op_end;
@@ -230,16 +245,19 @@ module vpr_ingress #(
       if (option_fetch) begin
         option_ptr = fetch_count[3:0];
         option_base = fetch_base;
+        option_keep = fetch_keep;
         option_index = fetch_index_regs != 4'd0;
         option_count = 5'd0;
       end else if (option_switch) begin
         option_ptr = next_ptr;
         option_base = next_base;
+        option_keep = next_keep;
         option_index = next_index_regs != 4'd0;
         option_count = 5'd0;
       end else begin
         option_ptr = cur_ptr;
         option_base = cur_base;
+        option_keep = cur_keep;
         option_index = pos_index && !((a == 1) && at_phase_end);
         option_count = (a == 0) ? pos_count : (at_phase_end ? 5'd0 : pos_count + 5'd1);
       end
@@ -248,9 +266,10 @@ module vpr_ingress #(
     assign option_seq = option_base + {5'd0, option_count[4:2]};
     assign option_fill = fill + 2'(a) - {1'b0, head_pop};
     assign slot_free = (option_seq - release_copy) < 8'd16;
+    assign option_drop = {1'b0, option_count[4:2]} >= option_keep;
     assign index_free = ix_owner_valid && (ix_owner_ptr == option_ptr);
     assign ready_option[a] = !hold && (option_cur_valid || option_fetch) && (option_fill < 2'd2)
-      && (option_index ? index_free : slot_free);
+      && (option_index ? index_free : (slot_free || option_drop));
   end
 
   assign ready_next = accept ? ready_option[1] : ready_option[0];
@@ -279,6 +298,7 @@ module vpr_ingress #(
       pos_index <= 1'b0;
       pos_count <= 5'd0;
       ready_q <= 1'b0;
+      src_end <= 1'b0;
     end else begin
       cur_valid <= after_valid;
       next_valid <= next_after_valid || fetch_to_next;
@@ -287,6 +307,7 @@ module vpr_ingress #(
       pos_index <= pos_index_next;
       pos_count <= pos_count_next;
       ready_q <= ready_next;
+      src_end <= accept && at_op_end;
     end
   end
 
@@ -332,12 +353,14 @@ module vpr_ingress #(
       head_tag <= tail_tag;
       head_ew <= tail_ew;
       head_mask <= tail_mask;
+      head_drop <= tail_drop;
     end else begin
       head_index <= pos_index;
       head_data <= in_data;
       head_tag <= beat_tag;
       head_ew <= in_ew;
       head_mask <= cur_mask;
+      head_drop <= beat_drop;
     end
   end
 
@@ -355,10 +378,13 @@ module vpr_ingress #(
     tail_tag <= beat_tag;
     tail_ew <= in_ew;
     tail_mask <= cur_mask;
+    tail_drop <= beat_drop;
   end
 
   // STAGING WRITE AND COMPLETION
-  assign wr_en = head_valid && !head_index;
+  // A beat of a register past the stored ones passes the buffer like any
+  // other, so the fill count stays exact, and is never written.
+  assign wr_en = head_valid && !head_index && !head_drop;
   assign wr_addr = head_tag;
   assign wr_data = head_data;
   assign done_valid = wr_en && (head_tag[1:0] == 2'd3);
@@ -408,5 +434,11 @@ module vpr_ingress #(
 
   a_no_overflow: assert property (@(posedge clk) disable iff (rst)
     accept |-> !(head_valid && tail_valid && !head_pop));
+
+  a_stored_slot_free: assert property (@(posedge clk) disable iff (rst)
+    accept && !pos_index && !beat_drop |-> (beat_seq - release_copy) < 8'd16);
+
+  a_drop_not_written: assert property (@(posedge clk) disable iff (rst)
+    head_valid && head_drop |-> !wr_en && !done_valid && !head_index);
 
 endmodule

@@ -38,6 +38,7 @@ module vpr_scheduler #(
   output logic [15:0]   fetch_lmul,
   output logic [63:0]   fetch_base,
   output logic [7:0]    fetch_mask,
+  output logic [31:0]   fetch_drop,
 
   // INDEX MEMORY OWNER
   output logic          ix_owner_valid,
@@ -46,6 +47,7 @@ module vpr_scheduler #(
   // SCOREBOARD
   input  logic [7:0]    release_count,
   input  logic [15:0]   slot_done,
+  input  logic [39:0]   lane_ops,
   output logic          rel_valid,
   output logic [3:0]    rel_count,
 
@@ -126,12 +128,14 @@ module vpr_scheduler #(
   logic [63:0] q_arg [16];
   logic [5:0]  q_tag [16];
   logic [7:0]  q_base [16];
+  logic [3:0]  q_drop [16];
   logic [3:0]  q_index_regs [16];
   logic        q_half [16];
   logic        q_loaded [16];
 
   // POINTERS, WITH A WRAP BIT
   logic [4:0]  tail;
+  logic [4:0]  posted;            // entries whose slot claim is written
   logic [4:0]  grant_ptr;
   logic [4:0]  index_ptr;
   logic [4:0]  retire_ptr;
@@ -186,10 +190,58 @@ module vpr_scheduler #(
     endcase
   end
 
+  // SLOT CLAIM
+  // A slideup claims only the registers that it reads. The claim is counted
+  // one edge after issue, from the offset in whole registers registered at
+  // issue, which keeps the compare with VLMAX and the adder off the issue
+  // port's path. The entry is posted to the lanes and the candidate with its
+  // base at that edge.
+  logic        pend_gclk;
+  logic        pend_valid;
+  logic        pend_up;
+  logic [3:0]  pend_regs;
+  logic        pend_high;         // offset bits above bit 11 set
+  logic [6:0]  pend_skip;         // registers wholly below the offset
+  logic        pend_past;
+  logic [3:0]  pend_drop;
+  logic [3:0]  pend_keep;
+
+  vpr_clock_gate #(.GROUP(1)) u_pend_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .scan_en     (scan_en),
+    .shift_phase (shift_phase),
+    .gclk        (pend_gclk)
+  );
+
+  always_ff @(posedge pend_gclk) begin
+    pend_up <= issue_op == 4'd0;
+    pend_regs <= new_regs;
+    pend_high <= issue_scalar[63:12] != 52'd0;
+    pend_skip <= issue_scalar[11:5] >> (2'd3 - issue_sew);
+  end
+
+  // An offset at or past VLMAX skips the whole group.
+  assign pend_past = pend_high || (pend_skip >= {3'd0, pend_regs});
+
+  always_comb begin
+    if (!pend_up) begin
+      pend_drop = 4'd0;
+    end else if (pend_past) begin
+      pend_drop = pend_regs;
+    end else begin
+      pend_drop = pend_skip[3:0];
+    end
+  end
+
+  assign pend_keep = pend_regs - pend_drop;
+
   // QUEUE ENTRIES, FOUR TO A GROUP
   for (genvar e = 0; e < 16; e++) begin : g_entry
     logic        write;
+    logic        post;
     logic        entry_gclk;
+    logic        post_gclk;
     logic        loaded_gclk;
     logic        loaded_set;
     logic [3:0]  op;
@@ -200,11 +252,13 @@ module vpr_scheduler #(
     logic [63:0] arg;
     logic [5:0]  tag;
     logic [7:0]  base;
+    logic [3:0]  drop;
     logic [3:0]  index_regs;
     logic        half;
     logic        loaded;
 
     assign write = accept && (tail[3:0] == e[3:0]);
+    assign post = pend_valid && (posted[3:0] == e[3:0]);
     assign loaded_set = ix_loaded && (ix_loaded_ptr == e[3:0]);
 
     vpr_clock_gate #(.GROUP(e / 4)) u_gate (
@@ -223,9 +277,21 @@ module vpr_scheduler #(
       vd <= issue_vd;
       arg <= issue_scalar;
       tag <= issue_tag;
-      base <= claim;
       index_regs <= new_index_regs;
       half <= issue_scalar[10];
+    end
+
+    vpr_clock_gate #(.GROUP(e / 4)) u_post_gate (
+      .clk         (clk),
+      .enable      (post),
+      .scan_en     (scan_en),
+      .shift_phase (shift_phase),
+      .gclk        (post_gclk)
+    );
+
+    always_ff @(posedge post_gclk) begin
+      base <= claim;
+      drop <= pend_drop;
     end
 
     vpr_clock_gate #(.GROUP(e / 4)) u_loaded_gate (
@@ -248,6 +314,7 @@ module vpr_scheduler #(
     assign q_arg[e] = arg;
     assign q_tag[e] = tag;
     assign q_base[e] = base;
+    assign q_drop[e] = drop;
     assign q_index_regs[e] = index_regs;
     assign q_half[e] = half;
     assign q_loaded[e] = loaded;
@@ -261,6 +328,7 @@ module vpr_scheduler #(
     logic [3:0] index_regs_q;
     logic [1:0] lmul_q;
     logic [7:0] base_q;
+    logic [3:0] drop_q;
     logic       mask_q;
 
     assign ptr = fetch_ptr[5*l +: 5];
@@ -277,7 +345,7 @@ module vpr_scheduler #(
       if (rst) begin
         valid_q <= 1'b0;
       end else begin
-        valid_q <= ptr != tail;
+        valid_q <= ptr != posted;
       end
     end
 
@@ -285,6 +353,7 @@ module vpr_scheduler #(
       index_regs_q <= q_index_regs[ptr[3:0]];
       lmul_q <= q_lmul[ptr[3:0]];
       base_q <= q_base[ptr[3:0]];
+      drop_q <= q_drop[ptr[3:0]];
       mask_q <= q_op[ptr[3:0]] == 4'd6;
     end
 
@@ -293,6 +362,7 @@ module vpr_scheduler #(
     assign fetch_lmul[2*l +: 2] = lmul_q;
     assign fetch_base[8*l +: 8] = base_q;
     assign fetch_mask[l] = mask_q;
+    assign fetch_drop[4*l +: 4] = drop_q;
   end
 
   // INDEX LOAD OFFER
@@ -363,33 +433,27 @@ module vpr_scheduler #(
   // ISSUE AND RETIRE
   logic [4:0] count_next;
   logic [7:0] lane_pending;
-  logic [7:0] claim_next;
 
   // A retire in this cycle is left out of issue_ready, which then rises one
   // cycle later on a full queue, so the lane ports' path stays short.
   assign count_next = count + {4'd0, accept};
 
-  always_comb begin
-    case (issue_lmul)
-      2'd0: claim_next = claim + 8'd1;
-      2'd1: claim_next = claim + 8'd2;
-      2'd2: claim_next = claim + 8'd4;
-      default: claim_next = claim + 8'd8;
-    endcase
-  end
-
   always_ff @(posedge ctrl_gclk) begin
     if (rst) begin
       tail <= 5'd0;
+      posted <= 5'd0;
+      pend_valid <= 1'b0;
       retire_ptr <= 5'd0;
       claim <= 8'd0;
       ready_q <= 1'b0;
       issue_done_valid <= 1'b0;
     end else begin
       tail <= tail + {4'd0, accept};
+      posted <= posted + {4'd0, pend_valid};
+      pend_valid <= accept;
       retire_ptr <= retire_ptr + {4'd0, retire};
-      if (accept) begin
-        claim <= claim_next;
+      if (pend_valid) begin
+        claim <= claim + {4'd0, pend_keep};
       end
       ready_q <= !issue_hold && !bist_pending && !bist_running && count_next != 5'd16;
       issue_done_valid <= retire;
@@ -471,6 +535,7 @@ module vpr_scheduler #(
   logic [1:0]  next_sew;
   logic [1:0]  next_lmul;
   logic [7:0]  next_base;
+  logic [3:0]  next_keep;
   logic [63:0] next_arg;
   logic [11:0] next_off;
   logic [14:0] next_bytes;
@@ -484,11 +549,12 @@ module vpr_scheduler #(
   assign next_sew = q_sew[grant_ptr[3:0]];
   assign next_lmul = q_lmul[grant_ptr[3:0]];
   assign next_base = q_base[grant_ptr[3:0]];
+  assign next_keep = (4'd1 << next_lmul) - q_drop[grant_ptr[3:0]];
   assign next_arg = operand(next_op, next_sew, next_lmul, q_arg[grant_ptr[3:0]]);
   assign next_off = (next_op == 4'd2 || next_op == 4'd3) ? 12'd1 : next_arg[11:0];
   assign next_bytes = {3'd0, next_off} << next_sew;
-  assign next_seq_last = next_base + {3'd0, (5'd1 << next_lmul)} - 8'd1;
-  assign next_span = (16'd1 << (5'd1 << next_lmul)) - 16'd1;
+  assign next_seq_last = next_base + {4'd0, next_keep} - 8'd1;
+  assign next_span = (16'd1 << next_keep) - 16'd1;
   assign next_mask_wide = {16'd0, next_span} << next_base[3:0];
 
   always_comb begin
@@ -517,7 +583,7 @@ module vpr_scheduler #(
     if (rst) begin
       cand_valid <= 1'b0;
     end else begin
-      cand_valid <= (grant_ptr != tail) && !grant;
+      cand_valid <= (grant_ptr != posted) && !grant;
     end
   end
 
@@ -527,7 +593,7 @@ module vpr_scheduler #(
     cand_lmul <= next_lmul;
     cand_q <= next_bytes[11:6];
     cand_base4 <= {next_base[3:0], 2'b00};
-    cand_writable <= (next_seq_last - release_count) < 8'd16;
+    cand_writable <= (next_keep == 4'd0) || ((next_seq_last - release_count) < 8'd16);
     cand_mask <= next_mask_wide[15:0] | next_mask_wide[31:16];
     cand_loaded <= q_loaded[grant_ptr[3:0]] || (ix_loaded && ix_loaded_ptr == grant_ptr[3:0]);
   end
@@ -535,6 +601,8 @@ module vpr_scheduler #(
   // WAKEUP
   logic        writable;
   logic        complete;
+  logic [7:0]  lane_behind;
+  logic        arrived;
   logic        index_ready;
   logic [3:0]  space;
   logic [3:0]  cand_latency;
@@ -546,6 +614,15 @@ module vpr_scheduler #(
   // register, off the wakeup path.
   assign writable = cand_writable;
   assign complete = &(slot_done | ~cand_mask);
+
+  // Every lane must also have taken all source beats of the candidate,
+  // including those of registers that are dropped. A valid candidate is at
+  // grant_ptr, and each lane count lies between it and 16 ahead of it.
+  for (genvar l = 0; l < 8; l++) begin : g_arrived
+    assign lane_behind[l] = lane_ops[5*l +: 5] == grant_ptr;
+  end
+
+  assign arrived = lane_behind == 8'd0;
   assign index_ready = (cand_kind != KIND_GX) || cand_loaded;
 
   always_comb begin
@@ -558,7 +635,7 @@ module vpr_scheduler #(
   end
 
   assign spaced = space <= cand_latency;
-  assign wake = cand_valid && writable && complete && index_ready && spaced;
+  assign wake = cand_valid && writable && complete && arrived && index_ready && spaced;
 
   // READ SEQUENCER
   logic        act_valid;
@@ -617,13 +694,7 @@ module vpr_scheduler #(
         t.beat = slot[4:0] - 5'd1;
         t.last = slot == beats;
         t.cur_zero = !t.read;
-        if (none) begin
-          t.rel = t.first ? regs : 4'd0;
-        end else if (t.read && slot == slot_last) begin
-          t.rel = regs - {1'b0, src[4:2]};
-        end else if (t.read && src[1:0] == 2'd3) begin
-          t.rel = 4'd1;
-        end
+        t.rel = {3'd0, t.read && (src[1:0] == 2'd3 || slot == slot_last)};
       end
       KIND_DN: begin
         t.read = src < {1'b0, beats};
@@ -982,5 +1053,14 @@ module vpr_scheduler #(
   // ASSERTIONS
   a_release_in_order: assert property (@(posedge clk) disable iff (rst)
     rel_valid |-> ({4'd0, rel_count} <= 8'(claim - release_count)));
+
+  for (genvar l = 0; l < 8; l++) begin : g_sources_in
+    logic [4:0] lane_lead;
+
+    assign lane_lead = lane_ops[5*l +: 5] - grant_ptr;
+
+    a_wake_after_sources: assert property (@(posedge clk) disable iff (rst)
+      grant |-> (lane_lead != 5'd0) && (lane_lead <= 5'd16));
+  end
 
 endmodule

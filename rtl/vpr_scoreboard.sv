@@ -1,4 +1,4 @@
-// Completion bits of the staging slots and the slot release counter.
+// Completion bits of the staging slots, lane source counts and the slot release counter.
 module vpr_scoreboard (
   input  logic          clk,
   input  logic          rst,
@@ -8,6 +8,7 @@ module vpr_scoreboard (
   // COMPLETION FROM THE LANES
   input  logic [7:0]    done_valid,
   input  logic [31:0]   done_slot,
+  input  logic [7:0]    src_end,
 
   // RELEASE FROM THE READ SEQUENCER
   input  logic          rel_valid,
@@ -15,7 +16,8 @@ module vpr_scoreboard (
 
   // STATE
   output logic [7:0]    release_count,
-  output logic [15:0]   slot_done
+  output logic [15:0]   slot_done,
+  output logic [39:0]   lane_ops
 );
 
   // RELEASE COUNTER
@@ -46,15 +48,20 @@ module vpr_scoreboard (
   assign clear_wide = {16'd0, (16'd1 << rel_span) - 16'd1} << release_count[3:0];
   assign clear_mask = clear_wide[15:0] | clear_wide[31:16];
 
-  // COMPLETION BITS, LANES 2G AND 2G+1 IN GROUP G
+  // COMPLETION BITS AND SOURCE COUNTS, LANES 2G AND 2G+1 IN GROUP G
+  // A lane's count holds the operations whose last source beat it has taken,
+  // stored or dropped, with a wrap bit like the queue pointers.
   logic [15:0] done_bits [8];
 
   for (genvar g = 0; g < 4; g++) begin : g_pair
     logic pair_gclk;
+    logic pair_event;
+
+    assign pair_event = done_valid[2*g] || done_valid[2*g+1] || src_end[2*g] || src_end[2*g+1];
 
     vpr_clock_gate #(.GROUP(g)) u_gate (
       .clk         (clk),
-      .enable      (done_valid[2*g] || done_valid[2*g+1] || rel_valid || rst),
+      .enable      (pair_event || rel_valid || rst),
       .scan_en     (scan_en),
       .shift_phase (shift_phase),
       .gclk        (pair_gclk)
@@ -77,6 +84,18 @@ module vpr_scoreboard (
       end
 
       assign done_bits[L] = bits_q;
+
+      logic [4:0] ops_q;
+
+      always_ff @(posedge pair_gclk) begin
+        if (rst) begin
+          ops_q <= 5'd0;
+        end else begin
+          ops_q <= ops_q + {4'd0, src_end[L]};
+        end
+      end
+
+      assign lane_ops[5*L +: 5] = ops_q;
 
       a_set_clear: assert property (@(posedge clk) disable iff (rst)
         (set_mask & clear_mask) == 16'd0);
