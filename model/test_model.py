@@ -1,3 +1,5 @@
+import dataclasses
+import random
 import unittest
 
 import gen_vectors
@@ -58,6 +60,35 @@ class SlideTest(unittest.TestCase):
 
         self.assertEqual(lanes(beats[0])[0], 0x41_40_AB)
         self.assertEqual(beats[0].be, 0x7)
+
+
+class SlideupReadTest(unittest.TestCase):
+    def offsets(self, operation):
+        per_register = vpr.REGISTER_BYTES // operation.width
+        vlmax = operation.vlmax
+        return [0, 1, per_register - 1, per_register, per_register + 3, vlmax - per_register,
+                vlmax - 1, vlmax, vlmax + 5, 0x1000, 2**63 + 7, 2**64 - 1]
+
+    def test_unread_registers_do_not_matter(self):
+        rng = random.Random(5)
+        for sew in range(4):
+            for lmul in range(4):
+                base = vpr.Operation(vpr.SLIDEUP, sew=sew, lmul=lmul, vl=0, vd=8, vs1=0, vs2=16)
+                for offset in self.offsets(base):
+                    operation = dataclasses.replace(base, vl=base.vlmax, scalar=offset)
+                    read = vpr.registers_read(operation)
+                    staged = operation.group - min(offset, operation.vlmax) * operation.sew_bits // 2048
+                    self.assertEqual(len(read), staged)
+                    self.assertEqual(read, vpr.data_registers(operation)[:staged])
+                    registers = {vreg: rng.getrandbits(2048) for vreg in vpr.data_registers(operation)}
+                    beats = vpr.return_beats(operation, registers)
+                    changed = dict(registers)
+                    for vreg in vpr.data_registers(operation)[staged:]:
+                        changed[vreg] = rng.getrandbits(2048)
+                    self.assertEqual(vpr.return_beats(operation, changed), beats)
+                    if read:
+                        changed[read[-1]] ^= 1 << (operation.sew_bits - 1)
+                        self.assertNotEqual(vpr.return_beats(operation, changed), beats)
 
 
 class GatherTest(unittest.TestCase):

@@ -147,6 +147,19 @@ def data_registers(operation):
     return list(range(operation.vs2, operation.vs2 + operation.group))
 
 
+def registers_read(operation):
+    """Data registers that the result depends on.
+
+    A slide-up by off reads only the lowest n - floor(min(off, VLMAX) * SEW / 2048)
+    registers of its group. The lanes still send the others.
+    """
+    registers = data_registers(operation)
+    if operation.op == SLIDEUP:
+        offset = min(operation.scalar, operation.vlmax)
+        return registers[:operation.group - offset * operation.sew_bits // 2048]
+    return registers
+
+
 def register_bytes(registers, vreg):
     value = registers[vreg]
     if isinstance(value, int):

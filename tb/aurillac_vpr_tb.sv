@@ -404,6 +404,9 @@ module aurillac_vpr_tb;
       if (lane_in_valid[l] && s_in_ready[l] === 1'b1) begin
         int position;
         position = lane_source_position[l];
+        if (source_owner[position] >= issue_position)
+          fail($sformatf("lane %0d: a source beat of %s was accepted before the operation was issued", l,
+                         all_ops[source_owner[position]].describe()));
         if (source_last[position]) begin
           source_lanes[source_owner[position]]++;
           if (source_lanes[source_owner[position]] == 8)
@@ -424,6 +427,19 @@ module aurillac_vpr_tb;
       end
       out_held[l] = (s_out_valid[l] === 1'b1) && !lane_out_ready[l];
       held_payload[l] = lane_payload(l);
+
+      // Wake rule: a return beat may be offered only after every lane has
+      // had all source beats of its operation accepted, including the
+      // registers that a slide-up never reads.
+      if (s_out_valid[l] === 1'b1 && lane_return_position[l] < expect_list.size()) begin
+        vpr_op owner;
+        owner = all_ops[expect_owner[lane_return_position[l]]];
+        if ((owner.source_done_edge < 0 || owner.source_done_edge >= edge_count) && !owner.woke_early) begin
+          owner.woke_early = 1'b1;
+          fail($sformatf("lane %0d offers a return beat of %s with %0d of 8 lanes through its sources", l,
+                         owner.describe(), source_lanes[expect_owner[lane_return_position[l]]]));
+        end
+      end
 
       if (s_out_valid[l] === 1'b1 && lane_out_ready[l]) begin
         int position;
@@ -712,6 +728,48 @@ module aurillac_vpr_tb;
       5: return 64'(vlmax + $urandom_range(1, 300));
       default: return ($urandom_range(1) != 0) ? 64'hffff_ffff_ffff_ffff : {1'b1, 31'($urandom()), 32'($urandom())};
     endcase
+  endfunction
+
+  // Slide-up offsets by the number of group registers read, m = n -
+  // floor(min(off, VLMAX) * SEW / 2048). Class 0 and 3 give m = 1, class 1
+  // and 2 give m = 0, class 4 and 5 give m = n - 1, class 6 gives m = n, and
+  // class 7 is a random multiple of the register length.
+  function automatic logic [63:0] slideup_offset(int offset_class, int sew, int lmul);
+    int per_register;
+    int registers;
+    per_register = 256 >> sew;
+    registers = 1 << lmul;
+    case (offset_class % 8)
+      0: return 64'(registers * per_register - 1);
+      1: return 64'(registers * per_register);
+      2: return ($urandom_range(1) != 0) ? {32'($urandom()) | 32'h1, 32'($urandom())} : 64'(4096 + $urandom_range(4095));
+      3: return 64'((registers - 1) * per_register);
+      4: return 64'(per_register);
+      5: return 64'(per_register + $urandom_range(per_register - 1));
+      6: return 64'($urandom_range(1, per_register - 1));
+      default: return 64'(per_register * $urandom_range(1, registers));
+    endcase
+  endfunction
+
+  function automatic int registers_read(vpr_op o);
+    logic [63:0] offset;
+    offset = (o.scalar < 64'(o.vlmax())) ? o.scalar : 64'(o.vlmax());
+    return o.registers() - int'(offset * 64'(8 << o.sew) / 64'd2048);
+  endfunction
+
+  // Each slide of a train returns one beat a cycle once its sources are in:
+  // within 4n cycles of the slide before it, or within the slide latency of
+  // its own last source beat, whichever is later.
+  function automatic void check_slide_train(int first, int count, string what);
+    for (int k = first + 1; k < first + count; k++) begin
+      longint due;
+      due = all_ops[k - 1].first_return_edge + 4 * all_ops[k - 1].registers();
+      if (all_ops[k].source_done_edge + 12 > due)
+        due = all_ops[k].source_done_edge + 12;
+      if (all_ops[k].first_return_edge > due)
+        fail($sformatf("%s: slide %0d (%s) returned at edge %0d, due by %0d", what, k - first,
+                       all_ops[k].describe(), all_ops[k].first_return_edge, due));
+    end
   endfunction
 
   function automatic int random_vl(int vlmax);

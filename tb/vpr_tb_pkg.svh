@@ -116,6 +116,7 @@ package vpr_tb_pkg;
     longint source_done_edge;
     longint first_return_edge;
     longint done_edge;
+    bit woke_early;
 
     function new(int id);
       this.id = id;

@@ -25,7 +25,6 @@ task automatic test_slides();
   int vlmax;
   int first;
   int group_cycles;
-  vpr_op tail;
 
   // every kind, SEW, group size and offset class
   for (int op = OP_SLIDEUP; op <= OP_SLIDEDN; op++)
@@ -47,28 +46,21 @@ task automatic test_slides();
   // A slide-down by seven registers never reads six of its slots, which are
   // released at grant. The operation behind it must still wake.
   add(OP_SLIDEDN, 3, 3, 256, 64'd224);
-  tail = add(OP_SLIDEUP, 0, 0, 256, 64'd3);
+  add(OP_SLIDEUP, 0, 0, 256, 64'd3);
   wait_idle();
 
-  // A slide-up by more than seven registers reads its first slot last, and
-  // the slide two places behind it needs that slot, so its sources arrive
-  // late. Each slide must still return within 32 cycles of the one before
-  // it, or within the slide latency of its own last source beat.
+  // Slide-ups by more than seven registers alternating with slide-downs by
+  // one. The spacing is the figure slide_group_cycles_far, and slides of
+  // every offset must sustain 32 cycles a group.
   first = all_ops.size();
   for (int k = 0; k < 10; k++)
     add((k % 2 == 0) ? OP_SLIDEUP : OP_SLIDEDN, 2, 3, 512, (k % 2 == 0) ? 64'd494 : 64'd1);
   wait_idle();
   group_cycles = spacing(first, 10);
   $display("FIGURE slide_group_cycles_far %0d", group_cycles);
-  for (int k = first + 2; k < first + 10; k++) begin
-    longint due;
-    due = all_ops[k - 1].first_return_edge + 32;
-    if (all_ops[k].source_done_edge + 12 > due)
-      due = all_ops[k].source_done_edge + 12;
-    if (all_ops[k].first_return_edge > due)
-      fail($sformatf("slide %0d behind a far slide-up returned at edge %0d, due by %0d",
-                     k - first, all_ops[k].first_return_edge, due));
-  end
+  if (group_cycles > 32)
+    fail($sformatf("slide_group_cycles_far %0d is above 32", group_cycles));
+  check_slide_train(first, 10, "far slide-up train");
 
   // back-to-back rate at one, two and four registers
   for (int lmul = 0; lmul < 3; lmul++) begin
@@ -81,6 +73,94 @@ task automatic test_slides();
     if (group_cycles > 4 << lmul)
       fail($sformatf("back-to-back %0d-register slides return a group every %0d cycles, above %0d",
                      1 << lmul, group_cycles, 4 << lmul));
+  end
+
+  test_far_trains();
+  test_lanes_apart();
+endtask
+
+// FAR AND NEAR SLIDES BACK TO BACK
+// Slide-ups of every offset class alternate with slide-downs, near
+// slide-ups, slide1up and slide1dn, at every group size. A far slide-up
+// stages only the registers that it reads, so these trains cover m = 0, 1,
+// n - 1 and n staged registers.
+task automatic test_far_trains();
+  int first;
+  int count;
+  int group_cycles;
+  bit [8:0] staged_counts;
+  vpr_op o;
+
+  count = 16;
+  for (int lmul = 0; lmul < 4; lmul++) begin
+    first = all_ops.size();
+    staged_counts = '0;
+    for (int k = 0; k < count; k++) begin
+      int sew;
+      int vlmax;
+      int per_register;
+      int vl;
+      sew = (k + lmul) % 4;
+      vlmax = (256 << lmul) >> sew;
+      per_register = 256 >> sew;
+      vl = (k % 5 == 4) ? $urandom_range(1, vlmax) : vlmax;
+      if (k % 2 == 0) begin
+        o = add(OP_SLIDEUP, sew, lmul, vl, slideup_offset(k / 2, sew, lmul));
+        staged_counts[registers_read(o)] = 1'b1;
+      end
+      else begin
+        case ((k / 2) % 4)
+          0: add(OP_SLIDEDN, sew, lmul, vl, 64'($urandom_range(0, vlmax + 2)));
+          1: add(OP_SLIDEUP, sew, lmul, vl, 64'($urandom_range(0, per_register - 1)));
+          2: add(OP_SLIDE1UP, sew, lmul, vl, random_word());
+          default: add(OP_SLIDE1DN, sew, lmul, vl, random_word());
+        endcase
+      end
+    end
+    if (!staged_counts[0] || !staged_counts[1] || !staged_counts[(1 << lmul) - 1] || !staged_counts[1 << lmul])
+      fail($sformatf("bench: the %0d-register train stages %b registers, it must cover 0, 1, n - 1 and n",
+                     1 << lmul, staged_counts));
+    wait_idle();
+    group_cycles = spacing(first, count);
+    $display("FIGURE slide_group_cycles_mixed_%0d %0d", 1 << lmul, group_cycles);
+    if (group_cycles > 4 << lmul)
+      fail($sformatf("far and near %0d-register slides return a group every %0d cycles, above %0d",
+                     1 << lmul, group_cycles, 4 << lmul));
+    check_slide_train(first, count, $sformatf("%0d-register train", 1 << lmul));
+  end
+endtask
+
+// LANES FAR APART
+// One lane runs ahead across a far slide-up while another is held, first
+// lane 0 ahead of lane 7, then lane 7 ahead of lane 0. Nothing may return
+// before the late lane has sent its sources.
+task automatic test_lanes_apart();
+  int lead;
+  int late;
+  int last;
+  int gap;
+
+  for (int pass = 0; pass < 2; pass++) begin
+    lead = (pass == 0) ? 0 : 7;
+    late = 7 - lead;
+    lane_hold[late] = 1'b1;
+    add(OP_SLIDEUP, 2, 3, 512, 64'd511);
+    add(OP_SLIDEDN, 1, 3, 1024, 64'd3);
+    add(OP_SLIDEUP, 0, 2, 1024, 64'd1000);
+    add(OP_SLIDE1UP, 3, 1, 64, random_word());
+    add(OP_SLIDEUP, 3, 3, 256, 64'd256);
+    add(OP_SLIDEUP, 1, 0, 128, 64'd2);
+    do begin
+      last = lane_source_position[lead];
+      cycles(12);
+    end while (lane_source_position[lead] != last);
+    gap = lane_source_position[lead] - lane_source_position[late];
+    if (gap < 32)
+      fail($sformatf("bench: lane %0d ran only %0d beats ahead of lane %0d", lead, gap, late));
+    if (verbose)
+      $display("lanes apart: lane %0d is %0d beats ahead of lane %0d", lead, gap, late);
+    lane_hold[late] = 1'b0;
+    wait_idle();
   end
 endtask
 
@@ -134,6 +214,34 @@ task automatic test_gathers();
       vlmax = (256 << lmul) >> sew;
       add(OP_COMPRESS, sew, lmul, vl_of_class(pattern + sew + 2, vlmax), 64'h0, INDEX_RANDOM, mask_pattern_t'(pattern));
     end
+  wait_idle();
+
+  // Gathers, compress and reductions right behind a far slide-up, first with
+  // the sources running ahead of a slow issue, then with each operation's
+  // sources sent only after it is issued.
+  for (int pass = 0; pass < 2; pass++) begin
+    issue_rate = (pass == 0) ? 10 : 100;
+    sources_after_issue = pass != 0;
+    for (lmul = 0; lmul < 4; lmul++) begin
+      int sew;
+      sew = (lmul + pass) % 4;
+      vlmax = (256 << lmul) >> sew;
+      add(OP_SLIDEUP, sew, lmul, vlmax, slideup_offset(lmul + pass, sew, lmul));
+      if (sew == 0 && lmul == 3)
+        add_split_gather(vlmax, INDEX_RANDOM);
+      else
+        add(OP_GATHER, sew, lmul, vlmax, 64'h0, INDEX_RANDOM);
+      add(OP_SLIDEUP, sew, lmul, vlmax, slideup_offset(lmul + pass + 1, sew, lmul));
+      add(OP_COMPRESS, sew, lmul, vlmax, 64'h0, INDEX_RANDOM, MASK_RANDOM);
+      add(OP_SLIDEUP, sew, lmul, vlmax, slideup_offset(lmul + pass + 2, sew, lmul));
+      add(OP_SUM + 2 * lmul + pass, sew, lmul, $urandom_range(1, vlmax), random_word());
+      add(OP_SLIDEUP, (sew + 1) % 4, lmul, vlmax >> 1, slideup_offset(lmul + pass + 3, (sew + 1) % 4, lmul));
+      add(OP_GATHEREI, 1, (lmul == 3) ? 2 : lmul, (256 << ((lmul == 3) ? 2 : lmul)) >> 1, 64'h0, INDEX_REVERSE);
+    end
+    wait_idle();
+  end
+  issue_rate = 100;
+  sources_after_issue = 1'b0;
 endtask
 
 // REDUCTIONS
@@ -357,6 +465,38 @@ task automatic test_reset_core();
     end
     wait_idle();
   end
+
+  // Core reset in the middle of a train of far slide-ups, with lanes 0 to 3
+  // stopped halfway through the sources of the fourth, and a far slide-up
+  // offered on every port in the first cycle after the reset ends
+  core_reset(2);
+  cycles(6);
+  for (int k = 0; k < 8; k++) begin
+    vpr_op slide;
+    slide = add(OP_SLIDEUP, k % 4, 3, 2048 >> (k % 4), slideup_offset(k, k % 4, 3));
+    if (k == 3)
+      for (int l = 0; l < 4; l++)
+        source_stop[l] = source_list.size() - 14;
+  end
+  for (int l = 0; l < 4; l++)
+    while (lane_source_position[l] < source_stop[l])
+      @(posedge clk);
+  wait (done_position >= 2);
+  if (lane_source_position[0] != source_stop[0] || source_owner[source_stop[0] - 1] != 3 ||
+      source_owner[source_stop[0]] != 3)
+    fail("bench: the core reset did not fall halfway through the sources of the fourth slide-up");
+  for (int l = 0; l < 8; l++)
+    source_stop[l] = -1;
+  core_reset(3);
+  release_edge = edge_count;
+  first = add(OP_SLIDEUP, 2, 3, 512, 64'd400);
+  add(OP_SLIDEUP, 0, 3, 2048, 64'hffff_ffff_ffff_ffff);
+  add(OP_SLIDE1UP, 1, 3, 1024, random_word());
+  add(OP_SLIDEDN, 3, 3, 256, 64'd5);
+  wait_idle();
+  if (first.issue_edge != release_edge + 4)
+    fail($sformatf("far slide-up offered in the first cycle after a core reset was taken at edge %0d, expected %0d",
+                   first.issue_edge, release_edge + 4));
 
   // normal operation again
   core_reset(3);

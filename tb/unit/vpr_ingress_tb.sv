@@ -6,10 +6,7 @@ module vpr_ingress_tb;
   logic         in_valid = 1'b0;
   logic         in_ready;
   logic [63:0]  in_data = '0;
-  logic [4:0]   in_vreg = '0;
-  logic [1:0]   in_beat = '0;
   logic [1:0]   in_ew = '0;
-  logic         in_index = 1'b0;
   logic [4:0]   fetch_ptr;
   logic         fetch_valid;
   logic [3:0]   fetch_index_regs;
@@ -45,10 +42,7 @@ module vpr_ingress_tb;
     .in_valid         (in_valid),
     .in_ready         (in_ready),
     .in_data          (in_data),
-    .in_vreg          (in_vreg),
-    .in_beat          (in_beat),
     .in_ew            (in_ew),
-    .in_index         (in_index),
     .fetch_ptr        (fetch_ptr),
     .fetch_valid      (fetch_valid),
     .fetch_index_regs (fetch_index_regs),
@@ -118,14 +112,12 @@ module vpr_ingress_tb;
 
   // Offer one beat and wait for it to be taken, failing if it is taken before
   // the given edge count.
-  task automatic send(input logic [63:0] data, input int beat, input bit index, input int ew,
+  task automatic send(input logic [63:0] data, input int ew,
                       input int hold_cycles, input string what);
     int waited = 0;
     @(negedge clk);
     in_valid = 1'b1;
     in_data = data;
-    in_beat = 2'(beat);
-    in_index = index;
     in_ew = 2'(ew);
     @(posedge clk);
     while (!in_ready) begin
@@ -143,14 +135,14 @@ module vpr_ingress_tb;
 
     // A beat waits with ready low until its operation is issued
     fork
-      send(64'h11, 0, 0, 2, 20, "beat before issue");
+      send(64'h11, 2, 20, "beat before issue");
       begin
         repeat (20) @(posedge clk);
         if (!src_idle) fail("src_idle low with no operation");
         issue(0, 0, 0, 0);
       end
     join
-    for (int b = 1; b < 4; b++) send(64'h11 + b, b, 0, 2, 0, "later beat");
+    for (int b = 1; b < 4; b++) send(64'h11 + b, 2, 0, "later beat");
     repeat (3) @(posedge clk);
     if (written[3] !== 64'h14 || written[0] !== 64'h11) fail("slot 0 not written at 4 * slot + beat");
     if (completions.size() != 1 || completions[0] != 0) fail("slot 0 not reported complete once");
@@ -158,13 +150,13 @@ module vpr_ingress_tb;
     // A register whose slot is still held by the previous owner waits
     issue(0, 0, 17, 0);
     fork
-      send(64'h21, 0, 0, 2, 15, "beat of a held slot");
+      send(64'h21, 2, 15, "beat of a held slot");
       begin
         repeat (15) @(posedge clk);
         release_count = 8'd2;
       end
     join
-    for (int b = 1; b < 4; b++) send(64'h21 + b, b, 0, 2, 0, "later beat");
+    for (int b = 1; b < 4; b++) send(64'h21 + b, 2, 0, "later beat");
     repeat (3) @(posedge clk);
     if (written[4 * 1 + 2] !== 64'h23) fail("slot 1 beat 2 not written");
     if (completions.size() != 2 || completions[1] != 1) fail("slot 1 not reported complete");
@@ -173,7 +165,7 @@ module vpr_ingress_tb;
     release_count = 8'd3;
     issue(1, 0, 18, 0);
     fork
-      send(64'h0001_0005_0000_0007, 0, 1, 2, 10, "index beat before the memory is owned");
+      send(64'h0001_0005_0000_0007, 2, 10, "index beat before the memory is owned");
       begin
         repeat (10) @(posedge clk);
         ix_owner_ptr = 4'd2;
@@ -186,13 +178,13 @@ module vpr_ingress_tb;
     ix_take = 1'b1;
     @(negedge clk);
     ix_take = 1'b0;
-    send(64'hFFFF_FFFF_0000_0001, 1, 1, 2, 0, "second index beat");
+    send(64'hFFFF_FFFF_0000_0001, 2, 0, "second index beat");
     @(negedge clk);
     if (ix_word[31:0] !== 32'hFFFF_0001) fail($sformatf("large index narrowed to %h", ix_word[31:0]));
     fork
       begin
-        send(64'h7, 2, 1, 2, 0, "third index beat");
-        send(64'h7, 3, 1, 2, 0, "fourth index beat");
+        send(64'h7, 2, 0, "third index beat");
+        send(64'h7, 2, 0, "fourth index beat");
       end
       begin
         repeat (4) begin
@@ -203,7 +195,7 @@ module vpr_ingress_tb;
         end
       end
     join
-    for (int b = 0; b < 4; b++) send(64'h31 + b, b, 0, 2, 0, "data beat after indices");
+    for (int b = 0; b < 4; b++) send(64'h31 + b, 2, 0, "data beat after indices");
     repeat (3) @(posedge clk);
     if (written[4 * 2 + 3] !== 64'h34) fail("slot 2 not written after the index beats");
     if (writes != 12) fail($sformatf("%0d staging writes, expected 12", writes));
