@@ -54,6 +54,40 @@ proc port_register_cells {patterns} {
   return [lsort -unique [lmap cell $cells {get_full_name $cell}]]
 }
 
+# The cell behind a pin, through any buffers on the way, and how many of
+# those buffers hold repair put in.
+proc source_through_buffers {iterm} {
+  set hold_buffers 0
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return [list "" $hold_buffers]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return [list "" $hold_buffers]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [list $inst $hold_buffers]
+    }
+    if {[string match *hold* [$inst getName]]} {
+      incr hold_buffers
+    }
+    set iterm [$inst findITerm A]
+  }
+}
+
+proc clock_gate_name {inst} {
+  lassign [source_through_buffers [$inst findITerm CLK]] gate
+  return [expr {$gate eq "" ? "" : [$gate getName]}]
+}
+
 proc write_clock_report {path} {
   set report [open $path w]
   set failures 0
@@ -85,6 +119,7 @@ proc write_clock_report {path} {
       puts $report [format "%-10s %-6s %8d %9.1f %9.1f %9.1f %8.1f" $clock $corner [llength $times] $low $mean $high [expr {$high - $low}]]
       foreach entry $arrival($clock) {
         lassign $entry name time
+        set sink_time($name,$corner) $time
         if {[lsearch -exact -sorted $at_ports [file dirname $name]] >= 0} {
           set offset [expr {abs($time - $mean)}]
           if {![info exists port_worst($clock,$corner)] || $offset > [lindex $port_worst($clock,$corner) 0]} {
@@ -94,6 +129,48 @@ proc write_clock_report {path} {
         }
       }
     }
+  }
+
+  # SCAN HOPS
+  # A hop from one flop's output to the next flop's scan input is timed for
+  # hold. Within one clock gate the two clock paths share nearly all their
+  # cells, so the derates cancel, and between gates they do not.
+  set hops [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set scan_input [$inst findITerm SI]
+    if {$scan_input eq "NULL"} {
+      continue
+    }
+    lassign [source_through_buffers $scan_input] launch hold_buffers
+    if {$launch eq "" || [$launch findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set kind [expr {[clock_gate_name $launch] eq [clock_gate_name $inst] ? "within a gate" : "between gates"}]
+    set launch_pin "[string map {\\ {}} [$launch getName]]/CLK"
+    set capture_pin "[string map {\\ {}} [$inst getName]]/CLK"
+    dict update hops $kind entry {
+      dict incr entry count
+      dict incr entry buffers $hold_buffers
+      foreach corner $corners {
+        if {![info exists sink_time($launch_pin,$corner)] || ![info exists sink_time($capture_pin,$corner)]} {
+          continue
+        }
+        set late [expr {$sink_time($capture_pin,$corner) - $sink_time($launch_pin,$corner)}]
+        if {![dict exists $entry $corner] || $late > [dict get $entry $corner]} {
+          dict set entry $corner $late
+        }
+      }
+    }
+  }
+  puts $report ""
+  puts $report "Scan hops: largest capture clock arrival after the launch's, and the hold buffers on the hops"
+  puts $report [format "%-14s %8s %9s %9s %13s" hops count "SS ps" "FF ps" "hold buffers"]
+  dict for {kind entry} $hops {
+    set late {}
+    foreach corner {slow fast} {
+      lappend late [expr {[dict exists $entry $corner] ? [format %.1f [dict get $entry $corner]] : "-"}]
+    }
+    puts $report [format "%-14s %8d %9s %9s %13d" $kind [dict get $entry count] {*}$late [dict get $entry buffers]]
   }
 
   # PORT REGISTERS
