@@ -65,10 +65,10 @@ write_sdc $view_dir/final.sdc
 # and the supply layers too. Signals use M1 to M7 alone, so the abstract
 # blocks only those, and the supply pins, which hold the M9 straps, get the
 # M8 straps as well.
-write_abstract_lef -bloat_occupied_layers $view_dir/final_occupied.lef
+write_abstract_lef -bloat_occupied_layers $view_dir/reports/final_occupied.lef
 set blocked_layers {M1 M2 M3 M4 M5 M6 M7}
 set block [ord::get_db_block]
-set source [open $view_dir/final_occupied.lef]
+set source [open $view_dir/reports/final_occupied.lef]
 set abstract [open $view_dir/final.lef w]
 set pin ""
 set layer ""
