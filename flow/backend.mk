@@ -69,23 +69,29 @@ $(eval $(call final_views,$(BUILD_DIR)/5_route.odb,$(BUILD_DIR),final))
 # ECO
 # A round on the routed database: incremental repair and the block's own
 # edits, then routing, fill and the views again, in a folder of their own.
+# After each round every mode is timed at every corner on the extracted
+# wires, one corner to a session, and a further round mends what misses.
 ECO_DIR := $(BUILD_DIR)/eco
 TEST_MODES := shift capture
 
-# The round also pads the scan inputs that miss hold in the test modes,
-# which the functional stages never time.
-SCAN_HOLD_LISTS := $(foreach mode,$(TEST_MODES),$(foreach corner,slow fast,$(ECO_DIR)/scan_hold_$(mode)_$(corner).txt))
+# The round also pads the ends that miss hold in the test modes on the
+# routed stage, which the functional stages never time.
+ROUTED_TIMING := $(foreach mode,$(TEST_MODES),$(foreach corner,slow fast,$(ECO_DIR)/timing_routed_$(mode)_$(corner).txt))
 
-$(SCAN_HOLD_LISTS): $(ECO_DIR)/scan_hold_%.txt: $(call stamps,$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/final_slow.spef \
-  $(BUILD_DIR)/final_fast.spef $(foreach mode,$(TEST_MODES),constraints/$(mode).sdc) $(BACKEND_COMMON) $(FLOW_LIB)/eco_scan.tcl)
-	export SCAN_MODE_NAME=$(word 1,$(subst _, ,$*)) SCAN_CORNER=$(word 2,$(subst _, ,$*)) \
-	  SCAN_MODE_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc; $(call run_step,eco_scan,eco_scan_$*)
+$(ROUTED_TIMING): $(ECO_DIR)/timing_routed_%.txt: $(call stamps,$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/final_slow.spef \
+  $(BUILD_DIR)/final_fast.spef $(foreach mode,$(TEST_MODES),constraints/$(mode).sdc) $(BACKEND_COMMON) \
+  $(FLOW_LIB)/eco_scan.tcl $(FLOW_BLOCK)/eco.tcl)
+	export TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
+	  TIMING_DB=$(BUILD_DIR)/5_route.odb TIMING_SPEF=$(BUILD_DIR)/final_$(word 2,$(subst _, ,$*)).spef \
+	  TIMING_RESULT=$@; $(call run_step,eco_scan,eco_timing_routed_$*)
 
 ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef \
-  $(SCAN_HOLD_LISTS) $(FUNC_SDC) $(BACKEND_COMMON) $(FLOW_LIB)/eco.tcl $(FLOW_BLOCK)/eco.tcl
+  $(ROUTED_TIMING) $(FUNC_SDC) $(foreach mode,$(TEST_MODES),constraints/$(mode).sdc) $(BACKEND_COMMON) \
+  $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_scan.tcl $(FLOW_BLOCK)/eco.tcl
 
+# The round starts its timing sessions with the same command as the stages.
 $(ECO_DIR)/5_route.odb: $(call stamps,$(ECO_INPUTS))
-	$(call run_step,eco,eco)
+	export TIMING_SESSION="$(PNR)"; $(call run_step,eco,eco)
 
 $(eval $(call final_views,$(ECO_DIR)/5_route.odb,$(ECO_DIR),eco_final))
 

@@ -1,23 +1,40 @@
 # ROUND SETTINGS
-set eco_setup_margin 15.0         ;# ps; sign-off timed a port path 3 ps worse than the flow on extracted wires
-set eco_hold_margin 10.0          ;# ps, as after the tree
 set eco_delay_cell BUFx2_ASAP7_75t_R
 set eco_delay_cell_ff 12.0        ;# ps, least delay of one such cell at FF
 set eco_route_rounds 4            ;# calls of the router at most
-set eco_test_setup_margin 100.0   ;# ps of functional setup slack kept where a test-mode end is padded
+set eco_test_setup_margin 100.0   ;# ps of functional setup slack kept where an end is padded
 
-# Sign-off's extraction read up to 0.6 ns of slew on nets that the flow's own
-# timed under the 0.32 ns limit, so slew is mended with a margin.
-set eco_slew_margin 30            ;# percent
-set eco_slew_rounds 2             ;# rounds on the extracted wires at most
+# MARGINS
+# Each margin is what the flow's timing of a mode and corner on its own
+# extracted wires needs so that sign-off's timing of the same layout passes,
+# as measured end by end on two layouts (run 13).
 
-# The functional constraints hold scan_en low, so the slew of its buffer tree
-# to every scan flop is seen only with the port free.
-set eco_free_case_ports {scan_en 0}
+# No setup end within 40 ps of zero read more than 0.2 ps better in the flow
+# than at sign-off, and the worst figures at SS differed by at most 1.7 ps.
+set eco_setup_margin 2.0          ;# ps
 
-# Ends that miss hold in a test mode, from that mode's own timing at each
-# corner.
-set eco_scan_misses [glob -nocomplain $build_dir/eco/scan_hold_*.txt]
+# Hold ends within 20 ps of zero read at most 3.0 ps better in the flow. The
+# other 6 ps are kept for flat timing at the top, which reads hold inside a
+# block some ps worse than the block alone.
+set eco_hold_margin 9.0           ;# ps
+
+# The flow read the worst slew of each corner 1.8 to 4.7% above sign-off,
+# so slew repair aims at the limit itself.
+set eco_slew_margin 0             ;# percent
+
+# After each round every mode is timed at every corner on the extracted
+# wires, and a further round mends what misses the margins.
+set eco_modes {func shift capture}
+set eco_corners {slow typical fast}
+set eco_mend_rounds 2             ;# rounds after the first at most
+
+# The functional constraints hold scan_en and scan_mode low, so the slew of
+# the nets behind them is seen only with the ports free.
+set eco_free_case_ports {scan_en 0 scan_mode 0}
+
+# Ends within the hold margin in a test mode, from that mode's own timing
+# of the routed stage at each corner.
+set eco_routed_timing [glob -nocomplain $build_dir/eco/timing_routed_*.txt]
 
 # Hold endpoints that repair leaves behind at either corner, from the
 # timer's endpoint report.
@@ -35,53 +52,66 @@ proc hold_misses {} {
   return [lsort -unique $pins]
 }
 
-# Delay cells in front of each end that misses hold in a test mode, enough
-# for the hold margin at their least delay. A scan input is never timed in
-# the functional mode. Any other end takes them only where its functional
-# setup slack at SS covers twice their delay and the setup margin, because a
-# cell is about twice as slow there as at FF.
-proc pad_test_mode_misses {} {
+# Hold ends of the timing lists, with the worst slack of each over all the
+# lists.
+proc listed_hold_ends {paths} {
   set worst [dict create]
-  foreach path $::eco_scan_misses {
+  foreach path $paths {
     set fp [open $path]
     foreach line [split [read $fp] "\n"] {
-      if {[llength $line] != 2} {
+      if {[lindex $line 0] ne "hold"} {
         continue
       }
-      lassign $line pin slack
+      lassign $line side pin slack
       if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
         dict set worst $pin $slack
       }
     }
     close $fp
   }
+  return $worst
+}
+
+# Delay cells in front of each listed end, enough for the hold margin at
+# their least delay. A scan input is never timed for setup. Any other end
+# takes them only where its functional setup slack at SS covers twice their
+# delay and the test setup margin, because a cell is about twice as slow
+# there as at FF. Ports are left to hold repair.
+proc pad_hold_ends {worst} {
   set pads 0
   set padded 0
   dict for {pin slack} $worst {
     set count [expr {int(ceil(($::eco_hold_margin - $slack) / $::eco_delay_cell_ff))}]
+    if {$count < 1} {
+      continue
+    }
+    if {[get_pins -quiet $pin] eq ""} {
+      puts "ECO $pin has $slack ps of hold slack and is left to hold repair"
+      continue
+    }
     if {![string match */SI $pin]} {
       set setup [get_property [get_pins $pin] slack_max]
       if {$setup eq "" || $setup < 2.0 * $count * $::eco_delay_cell_ff + $::eco_test_setup_margin} {
-        puts "ECO $pin misses hold by $slack ps in a test mode, and its setup slack of $setup ps leaves no room"
+        puts "ECO $pin has $slack ps of hold slack, and its setup slack of $setup ps leaves no room"
         continue
       }
     }
     for {set cell 0} {$cell < $count} {incr cell} {
       insert_buffer -buffer_cell $::eco_delay_cell -load_pins [get_pins $pin] \
-        -buffer_name test_hold_eco -net_name test_hold_eco_net
+        -buffer_name hold_pad_eco -net_name hold_pad_eco_net
       incr pads
     }
     incr padded
   }
-  puts "ECO $pads delay cells in front of $padded of [dict size $worst] ends that miss hold in a test mode"
+  puts "ECO $pads delay cells in front of $padded of [dict size $worst] listed hold ends"
 }
 
-# EDITS OF THIS ROUND
+# EDITS OF THE FIRST ROUND
 # The frozen design takes incremental repair at both corners. Repair can
 # leave a few hold endpoints in every round, so each one left gets a delay
 # cell in front of its pin.
 proc apply_eco_edits {} {
-  pad_test_mode_misses
+  pad_hold_ends [listed_hold_ends $::eco_routed_timing]
 
   # Every port that switches meets a buffer of its own, and the slews that
   # the routed wires brought are mended before timing repair.
@@ -103,4 +133,24 @@ proc apply_eco_edits {} {
     repair_design -slew_margin $::eco_slew_margin {*}[tool_repair_design_options]
   }
   repair_timing -setup -setup_margin $::eco_setup_margin
+}
+
+# EDITS OF A FURTHER ROUND
+# Only what the timing of the modes found is mended: hold ends get delay
+# cells, and slew and setup get repair. The repair session times the
+# functional mode with both corners loaded, which can read the worst setup
+# path a few ps better than that corner's own session, so setup repair aims
+# past the margin by that difference.
+proc mend_misses {misses} {
+  pad_hold_ends [dict get $misses hold_ends]
+  if {[dict get $misses slew]} {
+    with_free_case_ports {
+      repair_design -slew_margin $::eco_slew_margin {*}[tool_repair_design_options]
+    }
+  }
+  set setup [dict get $misses setup]
+  if {$setup ne ""} {
+    set offset [expr {max(0.0, [sta::worst_slack -max] - $setup)}]
+    repair_timing -setup -setup_margin [expr {$::eco_setup_margin + $offset}]
+  }
 }

@@ -103,6 +103,7 @@ proc clear_changed_wires {} {
     }
   }
   puts "ECO [dict size $touched] nets to route again, $added cells added"
+  return [dict size $touched]
 }
 
 # DETAILED ROUTE, ANTENNAS AND FILL
@@ -139,49 +140,105 @@ proc route_changes {} {
   check_placement -verbose
 }
 
-# Pins over the slew or load limit at either corner, with the case ports free.
-proc slew_violators {} {
-  with_free_case_ports {
-    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
-  }
-  return [regexp -all {\(VIOLATED\)} $text]
-}
-
-# EDITS
-take_snapshot
-remove_fillers
-global_route -start_incremental
-apply_eco_edits
-legalize_changed_cells
-clear_changed_wires
-global_route -end_incremental
-route_changes
-extract_corners $eco_dir/5_route
-report_stage_slack eco_edits $eco_dir/reports/eco_edits_summary.rpt
-
-# SLEW ROUNDS ON THE EXTRACTED WIRES
-# Repair during the edits prices new and changed nets from global routing,
-# which can read a long wire low, so the slews are counted again on the
-# extracted wires and mended there while any pin is over.
-for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
-  set count [slew_violators]
-  puts "ECO slew round $round: $count pins over the slew or load limit on the extracted wires"
-  if {!$count} {
-    break
-  }
+# ONE ROUND
+# The edits, then legalization and routing of what they changed, and the
+# extraction of the routed wires, which the repair session then times on.
+proc eco_round {edits} {
   take_snapshot
   remove_fillers
   global_route -start_incremental
-  with_free_case_ports {
-    repair_design -slew_margin $eco_slew_margin {*}[tool_repair_design_options]
-  }
+  uplevel #0 $edits
   legalize_changed_cells
-  clear_changed_wires
+  set touched [clear_changed_wires]
   global_route -end_incremental
   route_changes
-  extract_corners $eco_dir/5_route
+  extract_corners $::eco_dir/5_route
+  return $touched
 }
-puts "ECO after the slew rounds: [slew_violators] pins over the slew or load limit on the extracted wires"
+
+# TIMING OF EVERY MODE AND CORNER
+# Each mode and corner is timed in a session of its own on the round's
+# database and extraction. Returns what misses the margins: the listed hold
+# ends, whether slew is over the limit less its margin anywhere, and the
+# functional setup slack at SS where it is under the margin.
+proc time_every_mode {round} {
+  write_db $::eco_dir/5_route.odb
+  set ::eco_figures [dict create]
+  set lists {}
+  set slew 0
+  foreach mode $::eco_modes {
+    foreach corner $::eco_corners {
+      set name ${mode}_$corner
+      set result $::eco_dir/timing_eco_$name.txt
+      set parasitics $::eco_dir/5_route_[expr {$corner eq "typical" ? "slow" : $corner}].spef
+      set ::env(TIMING_MODE) $mode
+      set ::env(TIMING_CORNER) $corner
+      set ::env(TIMING_DB) $::eco_dir/5_route.odb
+      set ::env(TIMING_SPEF) $parasitics
+      set ::env(TIMING_RESULT) $result
+      set log $::build_dir/logs/eco_timing_${round}_$name.log
+      if {[catch {exec {*}$::env(TIMING_SESSION) $::flow_dir/lib/eco_scan.tcl > $log 2>@1}]} {
+        error "the timing of $mode at $corner failed, see $log"
+      }
+      set fp [open $result]
+      set figures [lrange [gets $fp] 1 end]
+      close $fp
+      dict set ::eco_figures $mode $corner $figures
+      lappend lists $result
+      lassign $figures setup hold pins worst limit
+      if {$pins > 0 || $worst > $limit * (1.0 - $::eco_slew_margin / 100.0)} {
+        set slew 1
+      }
+    }
+  }
+  set setup [lindex [dict get $::eco_figures func slow] 0]
+  return [dict create hold_ends [listed_hold_ends $lists] slew $slew \
+    setup [expr {$setup < $::eco_setup_margin ? $setup : ""}]]
+}
+
+# Worst slack and slew of every mode and corner, into the log and a report.
+proc report_mode_table {round path} {
+  set lines [list [format "%-8s %-8s %10s %10s %14s %10s" mode corner "setup ps" "hold ps" "slew ps" "slew pins"]]
+  dict for {mode corners} $::eco_figures {
+    dict for {corner figures} $corners {
+      lassign $figures setup hold pins worst limit
+      lappend lines [format "%-8s %-8s %10.1f %10.1f %14s %10d" $mode $corner $setup $hold \
+        [format "%.1f of %.0f" $worst $limit] $pins]
+    }
+  }
+  set table [open $path w]
+  foreach line $lines {
+    puts $table $line
+    puts "ECO TIMING $round $line"
+  }
+  close $table
+}
+
+# FIRST ROUND
+eco_round apply_eco_edits
+report_stage_slack eco_edits $eco_dir/reports/eco_edits_summary.rpt
+
+# FURTHER ROUNDS
+for {set round 1} {1} {incr round} {
+  set misses [time_every_mode $round]
+  report_mode_table $round $eco_dir/reports/eco_timing.rpt
+  set hold_count [dict size [dict get $misses hold_ends]]
+  set slew_state [expr {[dict get $misses slew] ? "over" : "within"}]
+  set setup_state [expr {[dict get $misses setup] eq "" ? "within" : "under"}]
+  puts "ECO after round $round: $hold_count hold ends within $eco_hold_margin ps, slew $slew_state its margin,\
+    functional setup $setup_state its margin"
+  if {!$hold_count && ![dict get $misses slew] && [dict get $misses setup] eq ""} {
+    break
+  }
+  if {$round > $eco_mend_rounds} {
+    puts "ECO the last round leaves misses"
+    break
+  }
+  if {![eco_round [list mend_misses $misses]]} {
+    puts "ECO the misses left take no edit"
+    break
+  }
+}
 
 write_db $eco_dir/5_route.odb
 write_def $eco_dir/5_route.def
