@@ -152,6 +152,85 @@ a shared machine. The second run, with the files as they now stand but
 for a slew report that the timing sessions now also write, gave the same
 DEF and netlist as the first, which sign-off judged.
 
+Worst paths
+-----------
+
+The worst setup path at SS and hold path at FF of each mode at sign-off
+(``scripts/worst_paths.py`` on the sign-off folder of this run):
+
+::
+
+  func setup at SS, group clk: slack +26.3 ps (MET)
+    start     issue_lmul[1] (input port, clk)
+    end       u_scheduler.claim[7]$_SDFFE_PP0P_/D (flop, clk)
+    launch    376.1 ps clock arrival
+    stages    450.0 ps  input external delay
+               51.1 ps  hold20203/Y (BUFx2_ASAP7_75t_R)
+               50.3 ps  _086418_/Y (AND4x1_ASAP7_75t_L)
+               58.9 ps  _086444_/Y (AO32x1_ASAP7_75t_R)
+    arrival   1244.8 ps, required 1271.2 ps
+
+  func hold at FF, group clk: slack +12.1 ps (MET)
+    start     g_lane[1].u_ingress.tail_data[38]$_DFF_P_ (flop, clk)
+    end       g_lane[1].u_ingress.head_data[50]$_DFF_P_/SI (flop, clk)
+    launch    194.3 ps clock arrival
+    stages    35.5 ps  g_lane[1].u_ingress.tail_data[38]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+               0.1 ps  g_lane[1].u_ingress.head_data[50]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+    arrival   229.9 ps, required 217.8 ps
+
+  shift setup at SS, group clk: slack +120.6 ps (MET)
+    start     u_regport.reg_rdata[21]$_DFF_P_ (flop, clk_shift3)
+    end       reg_rdata[21] (output port, clk)
+    launch    7867.0 ps clock arrival
+    stages    93.9 ps  u_regport.reg_rdata[21]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+              83.1 ps  rebuffer4116/Y (INVx1_ASAP7_75t_R)
+              77.5 ps  rebuffer4117/Y (INVx2_ASAP7_75t_R)
+              43.3 ps  output19854/Y (BUFx3_ASAP7_75t_SL)
+    arrival   8204.2 ps, required 8324.8 ps
+
+  shift hold at FF, group clk_shift3: slack +10.7 ps (MET)
+    start     reg_req (input port, clk)
+    end       u_regport.req_q$_DFF_P_/D (flop, clk_shift3)
+    launch    178.7 ps clock arrival
+    stages     1.4 ps  reg_req (in)
+              12.0 ps  input19168/Y (BUFx3_ASAP7_75t_SL)
+              28.8 ps  _090439_/Y (AND2x2_ASAP7_75t_R)
+              12.4 ps  hold_pad_eco19019/Y (BUFx2_ASAP7_75t_R)
+    arrival   7733.4 ps, required 7722.7 ps
+
+  capture setup at SS, group path delay: slack +242.5 ps (MET)
+    start     rst_n (input port)
+    end       u_scheduler.claim[7]$_SDFFE_PP0P_/D (flop, clk)
+    launch    0.0 ps clock arrival
+    stages    97.5 ps  rebuffer5639/Y (BUFx4_ASAP7_75t_R)
+              70.1 ps  rebuffer5635/Y (BUFx2_ASAP7_75t_R)
+              77.5 ps  rebuffer7159/Y (BUFx2_ASAP7_75t_R)
+              59.7 ps  _086418_/Y (AND4x1_ASAP7_75t_L)
+    arrival   732.4 ps, required 974.9 ps
+
+  capture hold at FF, group clk: slack +12.1 ps (MET)
+    start     g_lane[1].u_ingress.tail_data[38]$_DFF_P_ (flop, clk)
+    end       g_lane[1].u_ingress.head_data[50]$_DFF_P_/SI (flop, clk)
+    launch    194.3 ps clock arrival
+    stages    35.5 ps  g_lane[1].u_ingress.tail_data[38]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+               0.1 ps  g_lane[1].u_ingress.head_data[50]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+    arrival   229.9 ps, required 217.8 ps
+
+What would be tried next on them:
+
+- func setup: the path runs from issue_lmul through the slot claim adder,
+  with a hold buffer on the port. The staging ring change of commit c233ee4
+  registers the claim one edge after issue, which takes this port off the
+  adder.
+- func and capture hold: a scan hop between neighbouring ingress registers
+  with no wire delay, held at the margin by the ECO round. Nothing to do
+  unless the margin changes.
+- shift setup and hold: the register port's read data and request against
+  the group 3 test clock, with 120 ps and the ECO's pad respectively.
+  Nothing to do.
+- capture setup: rst_n into the claim counter through repair buffers, 242 ps
+  spare. Nothing to do.
+
 Not checked
 -----------
 
