@@ -9,6 +9,14 @@ set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max $routing
 global_route -congestion_report_file $build_dir/reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read. Read before any wires, they
+# pick it on an unloaded tree, and repair pads port paths for hold against
+# that reference. So they are read again on the global routes, as sign-off
+# reads them after its parasitics.
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+
 # REPAIR ON GLOBAL ROUTES
 repair_design
 global_route -start_incremental
