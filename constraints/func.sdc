@@ -55,6 +55,12 @@ set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
 # phase counter holds 0, so they are bounded like asynchronous pins to one
 # core period, with hold cut.
 set_max_delay 1000 -from [get_ports scan_in*]
-set_max_delay 1000 -to [get_ports {scan_out* scan_phase*}]
+set_max_delay 1000 -to [get_ports scan_out*]
 set_false_path -hold -from [get_ports scan_in*]
 set_false_path -hold -to [get_ports {scan_out* scan_phase*}]
+
+# In shift the phase outputs must be valid 500 ps after the 400 MHz test
+# clock's edge at the mean arrival, about 750 ps after the clock pin at SS.
+# They are bounded here to 700 ps from the clock pin, so that repair on the
+# functional constraints keeps the path within the shift budget.
+set_max_delay 700 -to [get_ports scan_phase*]
