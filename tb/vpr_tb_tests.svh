@@ -77,6 +77,7 @@ task automatic test_slides();
 
   test_far_trains();
   test_lanes_apart();
+  test_held_ring();
 endtask
 
 // FAR AND NEAR SLIDES BACK TO BACK
@@ -160,6 +161,95 @@ task automatic test_lanes_apart();
     if (verbose)
       $display("lanes apart: lane %0d is %0d beats ahead of lane %0d", lead, gap, late);
     lane_hold[late] = 1'b0;
+    wait_idle();
+  end
+endtask
+
+// SLIDE-UP BEHIND A HELD RING
+// Operation B keeps eight slots because one lane holds back its sources. The
+// other lanes send B, then registers of C that fill the rest of the ring,
+// then a slide-up S that stores m registers, then D. S takes 8 - m fewer
+// slots than its group, so those lanes must take every beat of S and stop
+// exactly at D's first beat, whose slot is still B's. S takes every issue
+// position modulo 16 with m = 0, then stores 1, 4 and 7 registers.
+task automatic test_held_ring();
+  int extra_stored[3];
+  extra_stored = '{1, 4, 7};
+
+  for (int pass = 0; pass < 19; pass++) begin
+    int stored;
+    int entry;
+    int late;
+    int sew;
+    int per_register;
+    int fill_sizes[$];
+    int remaining;
+    int padding;
+    int hold_position;
+    int stop_position;
+    int last[8];
+    bit moved;
+    logic [63:0] offset;
+    vpr_op slide;
+
+    stored = (pass < 16) ? 0 : extra_stored[pass - 16];
+    late = (pass + 7) % 8;
+    sew = pass % 4;
+    per_register = 256 >> sew;
+
+    // C as slides of 8, 4, 2 and 1 registers making 8 - m
+    remaining = 8 - stored;
+    for (int size = 8; size >= 1; size /= 2)
+      if (remaining >= size) begin
+        fill_sizes.push_back(size);
+        remaining -= size;
+      end
+
+    // single-register slides until S falls in the wanted queue entry, which
+    // steps by five to cover all sixteen
+    entry = (pass < 16) ? (3 + 5 * pass) % 16 : (all_ops.size() + 1 + fill_sizes.size()) % 16;
+    padding = (entry - (all_ops.size() + 1 + fill_sizes.size())) % 16;
+    if (padding < 0)
+      padding += 16;
+    for (int k = 0; k < padding; k++)
+      add(OP_SLIDEDN, k % 4, 0, 256 >> (k % 4), 64'(k));
+    wait_idle();
+
+    hold_position = source_list.size();
+    add(OP_SLIDE1UP, sew, 3, 8 * per_register, random_word());
+    foreach (fill_sizes[k])
+      add(OP_SLIDEDN, (sew + k + 1) % 4, $clog2(fill_sizes[k]), (256 * fill_sizes[k]) >> ((sew + k + 1) % 4),
+          64'($urandom_range(0, 9)));
+    if (stored == 0)
+      offset = slideup_offset(1 + pass % 2, sew, 3);
+    else
+      offset = 64'((8 - stored) * per_register + $urandom_range(per_register - 1));
+    slide = add(OP_SLIDEUP, sew, 3, 8 * per_register, offset);
+    if (registers_read(slide) != stored || all_ops.size() % 16 != (entry + 1) % 16)
+      fail($sformatf("bench: %s stores %0d registers in entry %0d, expected %0d in entry %0d", slide.describe(),
+                     registers_read(slide), (all_ops.size() - 1) % 16, stored, entry));
+    stop_position = source_list.size();
+    add(OP_SLIDEDN, (sew + 2) % 4, 0, 256 >> ((sew + 2) % 4), 64'd1);
+    source_stop[late] = hold_position;
+
+    wait (issue_position == all_ops.size());
+    do begin
+      for (int l = 0; l < 8; l++)
+        last[l] = lane_source_position[l];
+      cycles(16);
+      moved = 1'b0;
+      for (int l = 0; l < 8; l++)
+        moved |= lane_source_position[l] != last[l];
+    end while (moved);
+
+    for (int l = 0; l < 8; l++)
+      if (l != late && lane_source_position[l] != stop_position)
+        fail($sformatf("held ring: lane %0d stopped at source beat %0d, expected %0d (the first beat of the op behind %s) with lane %0d holding back",
+                       l, lane_source_position[l] - hold_position, stop_position - hold_position, slide.describe(), late));
+    if (verbose)
+      $display("held ring: %s in entry %0d, lanes stopped %0d beats ahead of lane %0d", slide.describe(), entry,
+               stop_position - hold_position, late);
+    source_stop[late] = -1;
     wait_idle();
   end
 endtask
