@@ -152,12 +152,23 @@ handoff: eco model_check
 	grep -q "caught M3" $(ABSTRACT_BAD_DIR)/no_m3_obstruction.log
 
 # A few port paths of each mode and corner, timed on the routed block and
-# through its Liberty model in a wrapper.
+# through its Liberty model in a wrapper. The check must also fail with the
+# fast functional model in place of the slow one.
+MODEL_BAD_DIR := $(BUILD_DIR)/model_check_bad
+
 model_check: eco
 	mkdir -p $(REPORT_DIR)
 	$(PYTHON) $(SCRIPTS_DIR)/model_check.py --views $(HANDOFF_SOURCE) --work $(BUILD_DIR)/model_check \
 	  --pnr "$(PNR)" | tee $(REPORT_DIR)/model_check.rpt
 	grep -q "MODEL CHECK PASS" $(REPORT_DIR)/model_check.rpt
+	rm -rf $(MODEL_BAD_DIR) && mkdir -p $(MODEL_BAD_DIR)/views
+	for view in $(HANDOFF_SOURCE)/final*; do ln -s $$(realpath $$view) $(MODEL_BAD_DIR)/views/; done
+	ln -sf $$(realpath $(HANDOFF_SOURCE)/final_func_fast.lib) $(MODEL_BAD_DIR)/views/final_func_slow.lib
+	if $(PYTHON) $(SCRIPTS_DIR)/model_check.py --views $(MODEL_BAD_DIR)/views --work $(MODEL_BAD_DIR)/work \
+	  --pnr "$(PNR)" > $(MODEL_BAD_DIR)/model_check.rpt 2>&1; then \
+	  echo "the model check passed the fast functional model in place of the slow one"; exit 1; fi
+	grep "MODEL CHECK" $(MODEL_BAD_DIR)/model_check.rpt
+	grep -q "^func    slow .*outside" $(MODEL_BAD_DIR)/model_check.rpt
 
 # SIGN-OFF
 # Every result from the committed files: the flow to GDS with its ECO round,

@@ -68,12 +68,15 @@ Models against the block
 ``make model_check`` (scripts/model_check.py, which ``make handoff`` runs)
 times a few port paths in each mode and corner twice: on the routed block
 with its SPEF and the model's SDC, and through the Liberty model in a
-wrapper netlist whose ports take the same budgets from the clock port. It
-fails where a model reads more than 1 ps above the block or more than 25 ps
-below it. The block credits clock reconvergence between the launching
-register and the budget's reference register, which the model cannot, so
-the model reads up to that credit short (20.3 ps on lane_out_data[511] at
-SS) and never over.
+wrapper netlist whose ports take the same budgets from the clock port. The
+block credits clock reconvergence between the launching register and the
+budget's reference register, which the model cannot, so a model may read
+short by up to that credit but never over. The credit is at most the
+early-late spread of the reference register's clock path, so the check
+fails where a model reads more than 1 ps above the block, or further below
+it than that spread (about 49 ps at SS and 28 ps at FF) and 0.5 ps of
+rounding. It must also fail with the fast functional model in place of the
+slow one, which it does.
 
 The figures below come from the routed block of run 12 (commit 1c09672),
 whose views were written again by the current finish step. Slack in ps,

@@ -120,7 +120,7 @@ def main():
     parser.add_argument("--work", required=True, help="scratch folder")
     parser.add_argument("--pnr", default=os.environ.get("PNR"), help="command line of the place-and-route tool")
     parser.add_argument("--optimism", type=float, default=1.0, help="most that a model's slack may exceed the block's, ps")
-    parser.add_argument("--pessimism", type=float, default=25.0, help="most that a model's slack may fall short, ps")
+    parser.add_argument("--rounding", type=float, default=0.5, help="allowance for the reports' rounding, ps")
     args = parser.parse_args()
     if not args.pnr:
         sys.exit("no place-and-route command: give --pnr or PNR")
@@ -136,6 +136,7 @@ def main():
     group_of = {port: group for group, members in PORTS.items() for port in members}
 
     rows = []
+    spread = {}
     for mode in MODES:
         for corner in CORNERS:
             view = f"{mode}_{corner}"
@@ -155,6 +156,7 @@ def main():
             )
             run_side(args.pnr, script, environment, work / f"{view}_block.log")
             latencies, block = read_result(block_result)
+            spread[(mode, corner)] = max(late - early for early, late in latencies.values())
 
             wrapper_sdc = work / f"{view}_wrapper.sdc"
             write_wrapper_sdc(model_sdc, design, latencies, wrapper_sdc)
@@ -183,15 +185,20 @@ def main():
             continue
         # The block credits clock reconvergence between a launching register
         # and the reference register of its port budget, which the model
-        # can't, so the model may read some ps short but never over.
+        # can't. That credit is at most the early-late spread of the
+        # reference register's clock path, so the model may read that much
+        # short but never over.
+        pessimism = spread[(mode, corner)] + args.rounding
         difference = model_slack - block_slack
         worst = max(worst, abs(difference))
-        if not -args.pessimism <= difference <= args.optimism:
-            failures += 1
-        print(f"{mode:8s}{corner:7s}{port:20s}{check:6s}{block_slack:10.1f}{model_slack:10.1f}{difference:9.1f}")
+        outside = not -pessimism <= difference <= args.optimism
+        failures += outside
+        print(f"{mode:8s}{corner:7s}{port:20s}{check:6s}{block_slack:10.1f}{model_slack:10.1f}{difference:9.1f}"
+              f"{'   outside -' + format(pessimism, '.1f') + ' to +' + format(args.optimism, '.1f') if outside else ''}")
     passed = failures == 0
-    print(f"MODEL CHECK {'PASS' if passed else 'FAIL'}: largest difference {worst:.1f} ps "
-          f"(from -{args.pessimism:.1f} to +{args.optimism:.1f}), {failures} paths outside or unmatched")
+    bounds = ", ".join(f"{mode} {corner} -{value + args.rounding:.1f}" for (mode, corner), value in spread.items())
+    print(f"MODEL CHECK {'PASS' if passed else 'FAIL'}: largest difference {worst:.1f} ps, "
+          f"{failures} paths outside or unmatched; most a model may read short: {bounds}; over: +{args.optimism:.1f}")
     return 0 if passed else 1
 
 
