@@ -84,9 +84,23 @@ sim:
 TESTMODE_SIM := $(SIM) --threads 2
 TESTMODE_NETLIST ?= $(BLOCK_DIR)/eco/final.v
 
-.PHONY: scan_shift xprop xprop_bad shift_ir shift_ir_bad testmode
+.PHONY: scan_shift scan_shift_bad xprop xprop_bad shift_ir shift_ir_bad testmode
 scan_shift:
 	SIM="$(TESTMODE_SIM)" python3 scripts/scan_shift_sim.py $(TESTMODE_NETLIST)
+
+# A copy of the netlist whose first scan input is tied low must fail the scan
+# shift simulation.
+SCAN_BAD_DIR := $(BLOCK_DIR)/testmode/scan_shift_bad
+
+scan_shift_bad:
+	mkdir -p $(SCAN_BAD_DIR)
+	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(TESTMODE_NETLIST) > $(SCAN_BAD_DIR)/final.v
+	! cmp -s $(TESTMODE_NETLIST) $(SCAN_BAD_DIR)/final.v
+	if SIM="$(TESTMODE_SIM)" python3 scripts/scan_shift_sim.py --work $(SCAN_BAD_DIR)/work $(SCAN_BAD_DIR)/final.v \
+	  > $(SCAN_BAD_DIR)/scan_shift.log 2>&1; then \
+	  echo "the scan shift simulation passed a netlist with a scan input tied low"; exit 1; fi
+	grep "SCAN problem\|SCAN SHIFT FAIL" $(SCAN_BAD_DIR)/scan_shift.log
+	grep -q "SCAN problem: chain .* is cut" $(SCAN_BAD_DIR)/scan_shift.log
 
 xprop:
 	SIM="$(TESTMODE_SIM)" python3 scripts/xprop_sim.py --netlist $(TESTMODE_NETLIST)
@@ -120,7 +134,7 @@ shift_ir_bad:
 	grep "SHIFT IR" $(BLOCK_DIR)/shift_ir_bad.log
 	grep -q "SHIFT IR FAIL" $(BLOCK_DIR)/shift_ir_bad.log
 
-testmode: scan_shift xprop xprop_bad shift_ir shift_ir_bad
+testmode: scan_shift scan_shift_bad xprop xprop_bad shift_ir shift_ir_bad
 
 # TOOL CHECK
 # CI calls this first, so that a missing tool fails the run at once.
