@@ -6,7 +6,7 @@ engine. It sits between the eight vector lanes (VLEN 2048, 64 bits per lane
 per cycle) to the south and the vector issue stage to the north, and executes
 the operations that move data across lanes: slides, gathers, compress and
 reductions. It is one flat block in ASAP7 at a 1.0 GHz core clock, with ten
-SRAM macros, about 60,000 synthesized cells and about 79,000 placed cells
+SRAM macros, about 63,000 synthesized cells and about 81,000 placed cells
 (see Size below).
 
 The ports and the rules that hold at them are in the interface note. The
@@ -253,14 +253,15 @@ positions.
 
 The picture below colors each placed cell by its unit, and synthesized
 logic takes the unit of the registers that it feeds. The lane slices keep
-their ingress, staging and egress along the south edge and the reduction tree
-fills the middle, but the placer put the rotator and crossbar in the east half
-and the scheduler at the west end rather than at the north center.
+their ingress, staging and egress along the south edge. The rotator and
+crossbar fill the middle, as planned, but the placer split the reduction
+tree between the middle and the east end, and put the scheduler at the west
+end rather than at the north center.
 
 .. figure:: placement.png
    :width: 100%
 
-   Placed cells of run 12 by unit (``make placement_picture``).
+   Placed cells of run 17 by unit (``make placement_picture``).
 
 Power grid and drop budget
 --------------------------
@@ -289,30 +290,32 @@ units and in the registers:
 
 - the rotator came out at about 8,600 cells and the crossbar at about 8,900,
   against 5,500 each in the estimate,
-- the netlist holds 14,088 registers at trial synthesis and 14,735 in the
-  frozen netlist, since synthesis keeps every register of the RTL so that
-  the sign-off equivalence check can follow them.
+- the netlist holds 14,088 registers at trial synthesis, 14,735 at RTL
+  freeze and 14,978 in release 1.0, since synthesis keeps every register
+  of the RTL so that the sign-off equivalence check can follow them.
 
-The frozen RTL synthesizes to 60,305 cells. The flow adds buffers and tie
-cells to these, so the routed block of run 12 holds 78,741 cells, not
-counting 3,424 taps and the ten macros (counted from the instance names of
-its DEF):
+The RTL of release 1.0 synthesizes to 62,686 cells (60,305 at RTL freeze;
+the staging ring change of run 15 added about 1,460 cells and 243
+registers). The flow adds buffers and tie cells to these, so the routed
+block of run 17 holds 80,970 cells, not counting 3,424 taps and the ten
+macros (counted from the instance names of its DEF):
 
 =================================== ========
 cells                               count
 =================================== ========
-synthesized cells still in place    59,834
-hold buffers                        8,200
-timing repair buffers               6,663
-clock tree buffers                  1,706
-tie cells                           993
-port buffers                        834
-slew and load buffers               507
+synthesized cells still in place    61,528
+hold buffers                        7,956
+timing repair buffers               6,785
+clock tree buffers                  1,660
+port buffers                        1,033
+tie cells                           1,010
+gates that timing repair added      561
+slew and load buffers               433
 lockup latches                      4
-total                               78,741
+total                               80,970
 =================================== ========
 
-Repair removed or merged 471 of the synthesized cells.
+Repair removed or replaced 1,158 of the synthesized cells.
 
 Budgets held by the flow
 ------------------------

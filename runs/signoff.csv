@@ -1,7 +1,7 @@
 name,figure,value
 aurillac_vpr,bench_bist_cycles,1327
 aurillac_vpr,bench_compress_first_return_cycles,11
-aurillac_vpr,bench_cycles,590
+aurillac_vpr,bench_cycles,591
 aurillac_vpr,bench_first_return_cycles,12
 aurillac_vpr,bench_gather_first_return_cycles,11
 aurillac_vpr,bench_reduce_group_cycles,64
@@ -12,17 +12,21 @@ aurillac_vpr,bench_slide_group_cycles,32
 aurillac_vpr,bench_slide_group_cycles_1,4
 aurillac_vpr,bench_slide_group_cycles_2,8
 aurillac_vpr,bench_slide_group_cycles_4,16
-aurillac_vpr,bench_slide_group_cycles_far,34
-aurillac_vpr,cell_area_um2,11620.5
+aurillac_vpr,bench_slide_group_cycles_far,32
+aurillac_vpr,bench_slide_group_cycles_mixed_1,4
+aurillac_vpr,bench_slide_group_cycles_mixed_2,8
+aurillac_vpr,bench_slide_group_cycles_mixed_4,16
+aurillac_vpr,bench_slide_group_cycles_mixed_8,32
+aurillac_vpr,cell_area_um2,11867.4
 aurillac_vpr,core_area_um2,26051.9
 aurillac_vpr,die_area_um2,27813.4
-aurillac_vpr,excepted_endpoints,12752
-aurillac_vpr,exceptions,20
-aurillac_vpr,hold_slack_ns,0.010282
-aurillac_vpr,max_delays_ns,1
+aurillac_vpr,excepted_endpoints,13078
+aurillac_vpr,exceptions,21
+aurillac_vpr,hold_slack_ns,0.010254
+aurillac_vpr,max_delays_ns,1.7
 aurillac_vpr,period_ns,1
-aurillac_vpr,power_mw,95.6953
-aurillac_vpr,setup_slack_ns,0.027129
-aurillac_vpr,synth_cells,60305
-aurillac_vpr,timed_endpoints,93053
-aurillac_vpr,wire_length_um,848745
+aurillac_vpr,power_mw,95.8362
+aurillac_vpr,setup_slack_ns,0.028831
+aurillac_vpr,synth_cells,62686
+aurillac_vpr,timed_endpoints,94567
+aurillac_vpr,wire_length_um,861550
