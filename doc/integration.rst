@@ -4,7 +4,8 @@ Aurillac-VPR integration notes
 Aurillac-VPR is delivered as one hard block, placed between the lanes'
 register-file slices to the south and the issue and load-store logic to the
 north. These notes give what chip integration needs to place, connect, time
-and test it. The ports and their rules are in the interface note.
+and test it. The ports and their rules are in the interface note. Figures
+are those of run 17, the sign-off of commit 17f7021.
 
 Views
 -----
@@ -20,12 +21,13 @@ aurillac_vpr.lef                abstract: outline, pins, obstructions on M1 to M
                                 and M9 straps as shapes of VDD and VSS
 aurillac_vpr_MODE_CORNER.lib    timing model of each mode (func, shift, capture) at SS (slow)
                                 and FF (fast), six in all
-aurillac_vpr_MODE.sdc           constraints of each mode as sign-off times the block
+aurillac_vpr_MODE.sdc           constraints of each mode as sign-off times the block, three
+                                in all
 aurillac_vpr.v                  final netlist
 aurillac_vpr_slow.spef,         extracted parasitics
 aurillac_vpr_fast.spef
 pin_order.csv                   every pin with its edge, layer and position, in order along
-                                each edge
+                                each edge (1,417 pins in run 17)
 =============================== ==============================================================
 
 Each SDC is the mode's constraint file read into the routed block after its
@@ -52,15 +54,31 @@ The chip uses the models as follows:
   the chip times them as multicycle paths of four test clock cycles (setup
   4, hold 3).
 - The models count every arc from the block's clk pin, while the SDC's
-  port budgets count from a register near the mean clock arrival, 347.6 ps
-  after the clk pin at SS and 203.4 ps at FF in run 12. A chip that times
-  the block through its models needs no such offset.
-- The models leave out the exceptions with ``-to`` (the bound on scan_out
-  and scan_phase in func), which the chip gives again.
+  port budgets count from a register near the mean clock arrival. In run 17
+  the mean arrival of clk in func was 315.5 ps after the clk pin at SS and
+  187.7 ps at FF. A chip that times the block through its models needs no
+  such offset.
+- The models leave out the exceptions with ``-to``, which the chip gives
+  again. In func these are the 1.0 ns bound on scan_out and the 700 ps
+  bound on scan_phase, both from the clk pin.
 
-The fakeregfile macros have no layout in the kit, so the GDS holds them as
-empty instances of their LEF outline. A chip that uses real memories must
-replace them.
+Memory macros
+~~~~~~~~~~~~~
+
+The ten memories are the kit's fakeregfile_64x64 and fakeregfile_128x64
+macros. They have no layout in the kit, so the GDS holds them as empty
+instances of their LEF outline, and DRC and LVS take them as black boxes.
+Their Liberty is typical only, and sign-off times them with a 10% derate
+each way. Timing through the macros is therefore an estimate. Power and IR
+drop are estimates too, because the macros' power is only what that Liberty
+and the specification's 2.0 mW (64x64) and 2.5 mW (128x64) give.
+
+A chip that uses real memories must replace the macros, run DRC and LVS
+with their layout, and time the block and check its drop again. Hold at the
+macro inputs is met by clocking each macro ahead of its registers, by at
+least 45 ps at FF for the kit's 50 ps hold requirement. In run 17 the lead
+was 56.8 to 66.9 ps at FF and 88.0 to 105.1 ps at SS (the flow's final
+clock report). A real memory's hold requirement must be checked against it.
 
 Models against the block
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -74,58 +92,59 @@ budget's reference register, which the model cannot, so a model may read
 short by up to that credit but never over. The credit is at most the
 early-late spread of the reference register's clock path, so the check
 fails where a model reads more than 1 ps above the block, or further below
-it than that spread (about 49 ps at SS and 28 ps at FF) and 0.5 ps of
-rounding. It must also fail with the fast functional model in place of the
-slow one, which it does.
+it than that spread and 0.5 ps of rounding. In run 17 the spread was
+48.6 ps at SS and 27.0 ps at FF in func and capture, and 51.1 ps and
+28.0 ps in shift. The check must also fail with the fast functional model
+in place of the slow one, which it did in run 17 (14 paths outside or unmatched).
 
-The figures below come from the routed block of run 12 (commit 1c09672),
-whose views were written again by the current finish step. Slack in ps,
-func, without port drivers:
+The figures below are those of the model check in run 17 (commit 17f7021),
+which passed with a largest difference of 35.1 ps. Slack in ps, func,
+without port drivers:
 
 ==================== ====== ======== ======== ======== ========
 port                 check  block SS model SS block FF model FF
 ==================== ====== ======== ======== ======== ========
-lane_in_data[0]      setup  347.7    347.7    485.5    485.5
-lane_in_data[0]      hold   78.6     78.6     33.5     33.5
-lane_out_data[511]   setup  412.8    392.3    517.7    504.8
-lane_out_data[511]   hold   110.5    90.2     52.5     39.7
-issue_lmul[1]        setup  75.8     75.8     278.3    278.3
-issue_lmul[1]        hold   34.7     34.7     20.6     20.6
-issue_ready          setup  252.6    245.0    395.9    391.1
-issue_ready          hold   139.1    131.7    55.9     51.4
-reg_addr[0]          setup  1749.1   1749.1   1860.3   1860.3
-reg_addr[0]          hold   112.8    112.8    49.5     49.5
-reg_rdata[0]         setup  1618.3   1609.0   1809.1   1804.0
-reg_rdata[0]         hold   261.7    252.9    118.4    113.5
-scan_in[4]           setup  977.2    977.2    1011.5   1011.5
-scan_out[12]         setup  611.8    611.3    793.5    793.3
-scan_phase[0]        setup  410.2    409.6    676.4    675.9
+lane_in_data[0]      setup  360.7    360.7    492.1    492.1
+lane_in_data[0]      hold   67.8     67.8     23.4     23.4
+lane_out_data[511]   setup  401.7    399.5    510.1    509.0
+lane_out_data[511]   hold   88.7     86.7     38.1     36.9
+issue_lmul[1]        setup  137.7    137.7    299.8    299.8
+issue_lmul[1]        hold   35.4     35.4     16.8     16.8
+issue_ready          setup  238.9    232.7    387.2    383.5
+issue_ready          hold   152.8    147.0    62.3     58.9
+reg_addr[0]          setup  1823.1   1823.1   1896.6   1896.6
+reg_addr[0]          hold   53.7     53.7     20.4     20.4
+reg_rdata[0]         setup  1737.8   1713.2   1861.6   1849.5
+reg_rdata[0]         hold   192.3    168.1    86.8     74.9
+scan_in[4]           setup  1097.9   1098.0   1064.6   1064.6
+scan_out[12]         setup  510.9    510.5    744.6    744.3
+scan_phase[0]        setup  157.7    157.2    390.0    389.5
 ==================== ====== ======== ======== ======== ========
 
-Model slack minus block slack in every mode, in ps (the scan ports have no
-hold check in func):
+Model slack minus block slack in every mode, in ps, run 17 (the scan ports
+have no hold check in func):
 
 ==================== ====== ======= ======= ======== ======== ========== ==========
 port                 check  func SS func FF shift SS shift FF capture SS capture FF
 ==================== ====== ======= ======= ======== ======== ========== ==========
 lane_in_data[0]      setup  0.0     0.0     0.0      0.0      0.0        0.0
 lane_in_data[0]      hold   0.0     0.0     0.0      0.0      0.0        0.0
-lane_out_data[511]   setup  -20.5   -12.9   -7.5     -4.6     -20.5      -12.9
-lane_out_data[511]   hold   -20.3   -12.8   -7.4     -4.5     -20.3      -12.8
-issue_lmul[1]        setup  0.0     0.0     0.0      0.0      0.0        0.0
-issue_lmul[1]        hold   0.0     0.0     0.0      0.0      0.0        0.0
-issue_ready          setup  -7.6    -4.8    -7.6     -4.8     -7.6       -4.8
-issue_ready          hold   -7.4    -4.5    -7.4     -4.5     -7.4       -4.5
+lane_out_data[511]   setup  -2.2    -1.2    -6.0     -3.5     -2.2       -1.2
+lane_out_data[511]   hold   -2.1    -1.1    -5.8     -3.5     -2.1       -1.1
+issue_lmul[1]        setup  0.0     0.0     0.0      -3.1     0.0        0.0
+issue_lmul[1]        hold   0.0     0.0     -6.9     -12.1    0.0        0.0
+issue_ready          setup  -6.2    -3.7    -2.5     -1.4     -6.2       -3.7
+issue_ready          hold   -5.7    -3.4    -2.0     -1.1     -5.7       -3.4
 reg_addr[0]          setup  0.0     0.0     0.0      0.0      0.0        0.0
 reg_addr[0]          hold   0.0     0.0     0.0      0.0      0.0        0.0
-reg_rdata[0]         setup  -9.3    -5.1    -18.5    -11.0    -8.2       -5.0
-reg_rdata[0]         hold   -8.8    -4.9    -18.1    -10.8    -7.8       -4.8
+reg_rdata[0]         setup  -24.6   -12.1   -35.1    -20.8    -2.5       -1.4
+reg_rdata[0]         hold   -24.2   -11.9   -35.1    -20.6    -2.5       -1.1
 scan_in[4]           setup  0.0     0.0     0.0      0.0      0.0        0.0
 scan_in[4]           hold                   0.0      0.0      0.0        0.0
-scan_out[12]         setup  -0.5    -0.2    -13.5    -8.2     -7.9       -5.0
-scan_out[12]         hold                   -12.9    -7.7     -7.4       -4.5
-scan_phase[0]        setup  -0.6    -0.5    -8.0     -5.0     -8.0       -5.0
-scan_phase[0]        hold                   -7.8     -4.7     -7.8       -4.7
+scan_out[12]         setup  -0.4    -0.2    -16.0    -9.9     -2.4       -1.6
+scan_out[12]         hold                   -15.6    -9.5     -2.1       -1.2
+scan_phase[0]        setup  -0.5    -0.5    -2.5     -1.7     -26.7      -16.0
+scan_phase[0]        hold                   -2.0     -1.1     -26.2      -15.5
 ==================== ====== ======= ======= ======== ======== ========== ==========
 
 Abstract check
@@ -139,18 +158,50 @@ south edges, M4 on the east and west edges), at the position and in the
 order along its edge that pin_order.csv gives from the DEF. The same target
 makes two bad copies of the LEF, one with clk moved to the west edge and
 one without the M3 obstruction, and fails unless the check rejects both.
+In run 17 the abstract held the 181 north, 1,200 south and 36 west pins of
+the pin order with no finding, and both bad copies were rejected.
 
 Placement and pins
 ------------------
 
 - The block is 327.0 x 85.1 um (die), about 4:1, with its lane ports on the
-  south edge in lane order, lane 0 at the west end. Each lane's sources and
-  returns lie within that lane's eighth of the edge, so the lane slices below
-  connect straight up.
+  south edge in lane order, lane 0 at the west end. Each lane's 150 source
+  and return pins lie within that lane's eighth of the core width, so the
+  lane slices below connect straight up.
 - The issue port, the register port, the clocks and the resets are on the
-  north edge. clk is at the center of the north edge, the issue port around
-  it, and clk_reg, rst_reg_n and the register port to its east.
+  north edge. clk is at the center of the north edge, and the issue port's
+  104 pins lie within 16 um around it. rst_n is just west of the issue
+  port, and clk_reg, rst_reg_n and the register port are to its east.
 - Scan ports are on the west edge.
+- Pins are on M5 on the north and south edges and on M4 on the west edge.
+  The east edge has none.
+
+Pin positions in the final DEF of run 17, in um from the block origin (x
+along the north and south edges, y along the west edge):
+
+=========================== ====== ================
+pins                        edge   position (um)
+=========================== ====== ================
+lane 0 ports                south  16.6 to 30.9
+lane 1 ports                south  54.3 to 81.8
+lane 2 ports                south  83.9 to 111.6
+lane 3 ports                south  134.7 to 162.4
+lane 4 ports                south  164.6 to 192.3
+lane 5 ports                south  215.4 to 243.2
+lane 6 ports                south  245.2 to 272.4
+lane 7 ports                south  296.1 to 310.4
+rst_n                       north  152.7
+issue port                  north  155.5 to 165.5
+clk                         north  163.5
+clk_reg, rst_reg_n          north  172.0 and 172.1
+register port               north  175.0 to 207.0
+scan_in                     west   2.0 to 83.0
+scan_phase                  west   35.4 and 35.5
+scan_en                     west   40.5
+scan_out                    west   47.6 to 49.8
+scan_mode                   west   79.9
+=========================== ====== ================
+
 - The lane ports carry no register, beat or index tag on the way in, and the
   issue port carries no source register numbers. The lanes send the beats of
   every operation in the order that the interface note gives, and the block
@@ -167,22 +218,85 @@ Placement and pins
 Clocks and constraints
 ----------------------
 
-================ ============ =====================================================
-clock            period       notes
-================ ============ =====================================================
-clk              1.0 ns       core clock; the 400 MHz test clock in shift, 100 MHz
-                              in capture
-clk_reg          4.0 ns       register port clock, asynchronous to clk
-================ ============ =====================================================
+================ ============================== ======= ======= =======
+clock            source                         func    shift   capture
+================ ============================== ======= ======= =======
+clk              clk pin                        1.0 ns  2.5 ns  10.0 ns
+clk_reg          clk_reg pin, asynchronous to   4.0 ns  unused  unused
+                 clk
+clk_shift0 to 3  group clock gates, generated   none    10.0 ns none
+                 from clk
+================ ============================== ======= ======= =======
 
-- Port budgets: lane ports 350 ps, issue ports 450 ps and register port
-  2.0 ns outside the block, in and out, each counted from the mean clock
-  arrival at the block's registers. The chip must deliver clk so that its
-  own launching and capturing registers meet these.
+- In func, clk is the 1.0 GHz core clock and clk_reg the register port's
+  250 MHz clock. In both test modes a clock mux selected by scan_mode puts
+  the register domain on clk, so clk_reg is not used and the register port
+  is timed to clk.
+- In shift, clk carries the 400 MHz test clock. The gates of group ``g``
+  pass only test clock cycle ``g`` of every four, which gives each group its
+  own 10 ns clock, and no two groups share an edge. The phase counter that
+  drives scan_phase runs on the ungated clk.
+- In capture, clk runs at 100 MHz and every register takes the same edge.
+
+Port budgets are the time left outside the block, for inputs and outputs
+alike, counted from the mean clock arrival at the block's registers on the
+port's clock. The hold budget is 0 everywhere. Every input is driven by a
+BUFx2_ASAP7_75t_R and every output loaded with 5 fF.
+
+================= ======================= ======================= =======================
+ports             func                    shift                   capture
+================= ======================= ======================= =======================
+lane ports        350 ps, clk             350 ps, clk             350 ps, clk
+issue port        450 ps, clk             450 ps, clk             450 ps, clk
+register port     2.0 ns, clk_reg         2.0 ns, clk             2.0 ns, clk
+scan_in, scan_out static, within 1.0 ns   2.0 ns, clock of the    2.0 ns, clk
+                  inside the block        chain's group
+scan_phase        static, within 700 ps   2.0 ns, clk             2.0 ns, clk
+                  of the clk pin
+rst_n, rst_reg_n  within 1.0 ns inside    within 1.0 ns inside    within 1.0 ns inside
+                  the block               the block               the block
+================= ======================= ======================= =======================
+
+- The chip must deliver clk so that its own launching and capturing
+  registers meet these budgets.
 - Register-port crossings are synchronized inside the block. The chip needs
   no timing relation between clk and clk_reg.
-- rst_n and rst_reg_n may be asserted asynchronously. Each is released inside
-  the block after two edges of its own clock.
+- scan_mode and scan_en are constants in each mode's constraints, so no
+  path from them is timed.
+
+Resets
+~~~~~~
+
+rst_n resets the core domain and rst_reg_n the register port domain. Either
+may be asserted asynchronously. In func each is released inside the block at
+the second edge of its own clock after the pin rises. In both test modes
+the synchronizers are bypassed, and each pin reaches its registers directly.
+A reset of one domain alone clears that domain only, and its ports behave
+as follows:
+
+===================== ========================================================
+reset                 at the ports
+===================== ========================================================
+rst_n alone           From the first clk edge with rst_n low, lane_in_ready,
+                      issue_ready, lane_out_valid and issue_done_valid are
+                      low. Queued operations, buffered beats, MODE, BIST_CTRL,
+                      BIST_STATUS and the counters are dropped. The register
+                      port keeps its handshake but withholds reg_ack while the
+                      core is in reset. A request still pending then is
+                      performed once when the core leaves reset, and an access
+                      acknowledged before the reset is not repeated.
+rst_n rising          The core leaves reset at the second clk edge after
+                      rst_n rises. issue_ready is high after the third edge,
+                      and lane_in_ready from then on once the beat's operation
+                      is issued. A transfer offered from the first cycle is
+                      held by the sender and taken then.
+rst_reg_n alone       reg_ack is low from the first clk_reg edge. A request
+                      in progress is dropped, and the core completes or
+                      abandons its side of the handshake without a second
+                      access. The lane and issue ports carry on.
+rst_reg_n rising      reg_ack can rise from the third clk_reg edge after
+                      rst_reg_n rises.
+===================== ========================================================
 
 Power
 -----
@@ -191,10 +305,13 @@ Power
   over the block. The block was closed with two rows of seven bumps, VDD and
   VSS alternating along rows and columns, centred on the die, at the
   positions below (pad centres from the block origin, for the 327.0 x 85.1 um
-  die of the final build). Each bump is a 16 um pad on the M9 straps. The
-  chip's bump plan must put bumps of the same nets at these places, or the
-  static drop must be checked again. The placement report also gives the
-  drop with the array shifted by half a pitch, as a sensitivity.
+  die of the final build). Each bump is a 16 um pad on the M9 straps, and
+  sign-off feeds each rail at the 105 points where its seven pads meet its
+  straps. The chip's bump plan must put bumps of the same nets at these
+  places, or the static drop must be checked again. The placement report
+  also gives the drop with the array shifted by half a pitch, as a
+  sensitivity. In run 17, at the placement's power estimate of 63.6 mW, it
+  was 0.96% (VDD) and 0.94% (VSS) aligned and 1.04% and 1.29% shifted.
 
 ======== ========= ======
 x (um)   y (um)    net
@@ -215,9 +332,16 @@ x (um)   y (um)    net
 313.5    67.5      VSS
 ======== ========= ======
 
-- The static drop limit of 3% per rail at 1.25 times the slide workload's
-  power is the block's whole share. A chip that adds its own drop above the
-  M9 straps must take it out of this budget.
+- The specification's limit of 3% per rail at 1.25 times the slide
+  workload's power covers the whole drop, and the chip's drop above the
+  bumps adds to the block's. Sign-off measured the block from ideal supplies
+  at the bumps. At 1.25 times the slide power the block took 2.07% (VDD) and
+  2.59% (VSS) in run 17, so the chip's own drop must stay within 0.93% and
+  0.41% of the supply at that power. The scaled drops and these shares are
+  our arithmetic from the drops under Results, and they are estimates, since
+  the macros' power is.
+- In shift at 50% chain toggle the block took 0.16% on each rail in run 17,
+  which leaves the chip 2.84% of the 3% limit (our arithmetic).
 
 Test
 ----
@@ -225,134 +349,190 @@ Test
 - scan_in[15:0] and scan_out[15:0] carry sixteen chains, chain ``c`` in group
   ``c / 4``. In shift (scan_mode and scan_en high) a 400 MHz test clock on
   clk shifts group ``g`` on test clock cycles ``g``, ``g+4``, and so on,
-  starting with group 0 at every load. The tester changes scan_in[4g+3:4g]
-  after group ``g``'s edge and samples scan_out[4g+3:4g] before it; scan_phase
-  gives the group that takes the next edge.
-- Chains invert, since the scan flops have only an inverted output.
+  starting with group 0 at every load. scan_phase gives the group that
+  takes the next edge.
+- The scan flops have only an inverted output, so a chain of odd length
+  inverts its data.
 - Capture is at 100 MHz with scan_en low, every group on the same edge.
-- Memory BIST is run through the register port (BIST_CTRL and BIST_STATUS in
-  the interface note). The unit must be idle; the test takes about 1,300
-  cycles of clk.
+
+The tester times the scan ports in shift as below. Each edge is the edge at
+the block's mean clock arrival on that clock, which was 314.0 to 317.3 ps
+after the clk pin at SS and 186.6 to 189.7 ps at FF for the group clocks in
+run 17, and 308.5 ps and 186.7 ps for the test clock.
+
+================== =========== ==========================================================
+port               clock       tester
+================== =========== ==========================================================
+scan_in[4g+3:4g]   group ``g`` changes after group ``g``'s edge and is valid by 2.0 ns
+                               after it, then held until the group's next edge
+scan_out[4g+3:4g]  group ``g`` sampled in the 2.0 ns before group ``g``'s next edge, the
+                               value holding until that edge
+scan_phase[1:0]    clk         valid 500 ps after each test clock edge, sampled in the
+                               2.0 ns before the next edge
+================== =========== ==========================================================
+
+The functional constraints bound scan_phase to 700 ps from the clk pin, so
+that repair in func keeps it within its shift budget, which ends about
+810 ps after the clk pin at SS (our sum of the 308.5 ps mean arrival and
+500 ps). In
+run 17 scan_phase met the bound with 137.5 ps to spare at SS, and its shift
+budget with 239.9 ps.
+
+In capture the scan ports, like the register port, have 2.0 ns of the
+10 ns clk period from the mean arrival, and the lane and issue ports keep
+their functional budgets.
+
+Memory BIST is run through the register port (BIST_CTRL and BIST_STATUS in
+the interface note). A request waits until the unit is idle, holding
+issue_ready low from the edge after the write, and lane_in_ready is low
+while the test runs. The test takes 1,327 cycles
+of clk (run 17), sets BIST_STATUS done and pass and a fail flag for each
+macro, and loses the memories' contents.
 
 Results
 -------
 
-The figures below are those of run 12, the whole sign-off of commit 1c09672
-(the sign-off report, its timing and drop reports, runs/signoff.csv and the
-run 12 record). They will be replaced by those of the final run. Times are
-in ps.
+Run 17 is ``make signoff`` of commit 17f7021 from a clean checkout. It
+rebuilt the block to GDS, ran the sign-off command, which gave SIGNOFF PASS
+with 28 checks passed (frozen, antenna, rebuilt, levels, faults and record
+were not applicable), and ran the project's own checks: the model check,
+the abstract check, the placed-design check, the clock report, the SLVT
+share and hold buffer counts, the scan
+shift simulation, the four-state check (409 samples of the control outputs,
+none unknown) and the shift drop. Every one of them passed, and each bad
+input that they are given failed as it must. The DRC deck ran on 60 of the
+die's 297 windows, as the command samples them. Times are in ps.
 
 Timing
 ~~~~~~
 
-Worst slack at every endpoint with extracted parasitics and 5% OCV, run 12.
-No endpoint has negative slack in any mode or corner, so every TNS is 0.
+Worst slack at every endpoint with extracted parasitics and 5% OCV, run 17.
+Paths through the macros are estimates. Sign-off reports no TNS. Every TNS
+below is 0 by our arithmetic, because no endpoint has negative slack in any
+mode or corner. The flow's own final report gives a setup TNS of 0.00 ps.
 
 ======= ====== =========== ========== ========== =========
 mode    corner setup WNS   setup TNS  hold WNS   hold TNS
 ======= ====== =========== ========== ========== =========
-func    SS     27.1        0          30.8       0
-func    TT     173.2       0          22.2       0
-func    FF     251.5       0          12.2       0
-shift   SS     120.6       0          13.9       0
-shift   TT     241.2       0          15.3       0
-shift   FF     308.7       0          10.3       0
-capture SS     239.1       0          29.7       0
-capture TT     465.3       0          22.2       0
-capture FF     586.7       0          12.2       0
+func    SS     28.8        0          37.6       0
+func    TT     178.4       0          22.9       0
+func    FF     246.8       0          11.3       0
+shift   SS     204.3       0          34.8       0
+shift   TT     298.8       0          17.2       0
+shift   FF     351.0       0          10.5       0
+capture SS     261.9       0          37.6       0
+capture TT     486.4       0          18.1       0
+capture FF     598.8       0          10.3       0
 ======= ====== =========== ========== ========== =========
 
-Port budgets (lane ports 350 ps, issue ports 450 ps, register port 2.0 ns,
-from the mean clock arrival), worst slack at the output ports, run 12. The
-input ports are part of the table above, whose worst setup path at SS starts
-at issue_lmul[1].
+Port budgets (above, from the mean clock arrival), worst slack at the output
+ports, run 17. The input ports are part of the table above, whose worst func
+setup paths at TT and FF start at issue_sew[0].
 
-======= ====== ================= ================
-mode    corner output setup      output hold
-======= ====== ================= ================
-func    SS     128.2             83.6
-func    TT     330.2             53.9
-func    FF     399.4             36.8
-shift   SS     120.6             100.5
-shift   TT     241.2             66.1
-shift   FF     308.7             45.9
-capture SS     7473.6            83.5
-capture TT     7610.3            53.8
-capture FF     7687.2            36.2
-======= ====== ================= ================
+======= ====== ============ ================= =========== ==================
+mode    corner output setup at                output hold at
+======= ====== ============ ================= =========== ==================
+func    SS     137.5        scan_phase[1]     107.5       lane_out_data[413]
+func    TT     292.4        scan_phase[1]     70.8        lane_out_vreg[22]
+func    FF     380.7        scan_phase[1]     48.4        lane_out_vreg[22]
+shift   SS     204.3        reg_rdata[5]      111.3       lane_out_data[413]
+shift   TT     298.8        reg_rdata[5]      71.8        lane_out_vreg[22]
+shift   FF     351.0        reg_rdata[5]      47.3        lane_out_vreg[22]
+capture SS     7521.9       scan_out[11]      107.1       lane_out_data[413]
+capture TT     7657.2       scan_out[11]      70.8        lane_out_vreg[22]
+capture FF     7716.3       scan_out[3]       47.6        lane_out_vreg[22]
+======= ====== ============ ================= =========== ==================
+
+In func the worst output setup is scan_phase against its 700 ps bound.
+Against the lane and issue budgets alone it is 184.2 ps at lane_in_ready[4]
+at SS, from sign-off's table of endpoints.
 
 Distance of the port registers' clock arrival from the mean arrival of
-their clock, largest at each corner, run 12:
+their clock, largest at each corner, run 17:
 
 ======= ============= ====== ====== ====== =====
 mode    clock         SS     TT     FF     limit
 ======= ============= ====== ====== ====== =====
-func    clk           21.1   18.0   15.7   50
-func    clk_reg       4.4    3.5    3.0    200
-shift   clk_shift0    22.9   18.4   15.3   500
-shift   clk_shift1    19.2   14.9   16.7   500
-shift   clk_shift2    17.3   14.2   15.6   500
-shift   clk_shift3    17.7   14.0   14.1   500
-shift   clk           18.5   13.5   10.4   125
-capture clk           21.0   18.0   16.1   500
+func    clk           22.7   22.4   22.2   50
+func    clk_reg       8.4    5.3    3.8    200
+shift   clk_shift0    16.7   10.6   8.9    500
+shift   clk_shift1    18.5   13.9   11.3   500
+shift   clk_shift2    16.3   12.9   11.8   500
+shift   clk_shift3    20.9   20.4   20.2   500
+shift   clk           2.4    1.3    0.7    125
+capture clk           22.7   22.4   22.2   500
 ======= ============= ====== ====== ====== =====
 
 IR drop
 ~~~~~~~
 
-Static drop per rail, fed from the bump positions above, run 12. The slide
+Static drop per rail, fed from the bump positions above, run 17. The slide
 workload is held to 2.4% at its own power, which is 3% at 1.25 times that
-power because static drop scales with current. The 1.25 column scales the
-measured drop by that factor.
+power because static drop scales with current. The 1.25x columns are our
+arithmetic, the measured drop times 1.25. The slide power is sign-off's
+(test=workload at TT) and the drop is taken at 0.7 V. Both are estimates,
+as the macros' power is.
 
-======================= ========= =========== =========== ============ ============
-workload                power     VDD drop    VSS drop    at 1.25x     limit
-======================= ========= =========== =========== ============ ============
-back-to-back slides     95.7 mW   1.67%       2.12%       2.65% (VSS)  2.4% (3.0%
-                        (TT)                                           at 1.25x)
-shift, 50% chain toggle 10.14 mW  0.17%       0.20%                    3.0%
-======================= ========= =========== =========== ============ ============
+======================= ========= ======== ======== ============ ============ ============
+workload                power     VDD      VSS      VDD at 1.25x VSS at 1.25x limit
+======================= ========= ======== ======== ============ ============ ============
+back-to-back slides     95.84 mW  1.65%    2.07%    2.07%        2.59%        3.0% at
+                                  11.6 mV  14.5 mV                            1.25x
+shift, 50% chain toggle 10.54 mW  0.16%    0.16%                              3.0%
+                                  1.0 mV   1.0 mV
+======================= ========= ======== ======== ============ ============ ============
 
-The slide figures are sign-off's; the shift figures come from
-scripts/shift_ir.tcl (``make shift_ir``) at the slow corner.
+The worst VDD point is at lane 1's staging macro and the worst VSS point at
+lane 5's. The shift figures come from scripts/shift_ir.tcl (``make
+shift_ir``) at the slow corner, 0.63 V, with 14,972 scan flops toggling.
 
 Scan
 ~~~~
 
 From the scan shift simulation of the final netlist
 (scripts/scan_shift_sim.py, ``make scan_shift``) and the placed-design
-check (scripts/check_floorplan.py), run 12:
+check (scripts/check_floorplan.py), run 17:
 
 ================================ =========================================
 item                             result
 ================================ =========================================
-chains                           16, from 919 to 922 flops, longest over
-                                 shortest 1.0033 (limit 1.02)
-groups                           4, of 3,678, 3,685, 3,683 and 3,683 flops,
-                                 largest over smallest 1.0019 (limit 1.015)
+chains                           16, from 934 to 939 flops, longest over
+                                 shortest 1.0054 (limit 1.02)
+groups                           4, of 3,740, 3,754, 3,739 and 3,739 flops,
+                                 largest over smallest 1.0040 (limit 1.015)
 lockup latches                   4, one on each chain of group 3 (12 to 15)
-shift cycles per load            922 edges of each group (the longest
-                                 chain), so 4 x 922 = 3,688 test clock
-                                 cycles at 400 MHz
-scan_phase                       0 phase errors in the simulation
-shift simulation, final netlist  every chain shifted, 0 wrong bits, 0 clock
+inverting chains                 12, those of odd length (0 to 5, 8 to 10,
+                                 12 to 14)
+shift cycles per load            939 edges of each group (the longest
+                                 chain), so 4 x 939 = 3,756 test clock
+                                 cycles at 400 MHz (our arithmetic)
+scan_phase                       0 phase errors in the simulation, 1,886
+                                 clock pulses to each group as expected
+shift simulation, final netlist  every chain shifted, 947 to 952 bits
+                                 compared on each, 0 wrong bits, 0 clock
                                  errors, SCAN SHIFT PASS
 ================================ =========================================
 
 Memory test
 ~~~~~~~~~~~
 
+Sign-off's gate-level check runs every bench run, regs_bist and bist_fault
+included, on the synthesized and on the final netlist, each from four start
+states (three seeds and all ones). In run 17 all of them passed.
+
 ================================ =========================================
 item                             result
 ================================ =========================================
-BIST on the final netlist        passes over all ten macros (sign-off's
-                                 gate-level run of test=regs_bist, four
-                                 start states), run 12
-cycles                           1,327 (bench_bist_cycles, RTL bench), run
-                                 12; on the final netlist to be filled from
-                                 the final run (tb/aurillac_vpr_tb.sv,
-                                 test=regs_bist)
-fault run                        a stuck read bit in every macro is flagged
-                                 (test=bist_fault, sram_stuck_bit=37, final
-                                 netlist), run 12
+BIST on the final netlist        passes over all ten macros (test=regs_bist,
+                                 four start states), run 17
+cycles                           1,327 on the final netlist from every start
+                                 state, and 1,327 in the RTL bench
+                                 (bench_bist_cycles), run 17
+fault run                        test=bist_fault, sram_stuck_bit=37, final
+                                 netlist, four start states, run 17. Each of
+                                 its three memory tests ends with pass low
+                                 and the fail flags of all ten macros set
+                                 (BIST_STATUS[25:16] = 0x3FF), which the
+                                 test requires in order to pass. The log
+                                 gives the pass, not the flag values.
 ================================ =========================================
