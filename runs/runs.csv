@@ -15,4 +15,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 14,1c09672,route,-30.6,,-19.4,0,,,"chains ordered by clock gate on run 12's netlist: scan hops between gates 5,306 to 441, but the tree read 116 ps of skew on global routes and the route stage added 4,301 hold buffers; 8,682 after the ECO (6.12%); dropped"
 15,0f313a6,bench,,,,,,,"slideups claim only the registers they read: slide_group_cycles_far 34 to 32, mixed_8 33 to 32, latencies unchanged; sign-off bench, coverage (100 %, 99.0 %) and mutants (27 of 30, 19 of 20) pass; synthesis 62,688 cells"
 16,de57853,eco,28.8,0.0,10.3,0,0,11867.4,"three builds of the new RTL: shift setup at SS missed by 57.7 and 49.9 ps on scan_phase (A, B), met with a 700 ps functional bound (C); hold buffers after route 8,131 / 7,921 / 6,845, final 9,291 / 9,302 / 7,956; C's figures are sign-off's of run 17, whose layout is C's"
-17,17f7021,eco,28.8,0.0,10.3,0,0,11867.4,"release 1.0: make signoff --record from a clean checkout, SIGNOFF PASS, 28 checks passed; 31 figures recorded"
+17,17f7021,eco,28.8,0.0,10.3,0,0,11867.4,"release 1.0: make signoff --record from a clean checkout, SIGNOFF PASS, 28 checks passed, 31 figures recorded; then signoff --release on that checkout, SIGNOFF PASS, 29 checks with the record"
