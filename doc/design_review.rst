@@ -99,3 +99,60 @@ T6   minor    issue_vs1, issue_vs2, lane_in_vreg, lane_in_beat and     Removed f
                                                                        not hold already and would cost the pins and a compare
                                                                        in each lane.
 ==== ======== ======================================================== ======================================================== ========================================
+
+Fourth review: serial mode by ECO
+---------------------------------
+
+MODE[1] (serial) and the plan to add it as an ECO on release 1.0's routed
+block were reviewed before anything was built, by one reviewer who had only
+the requirements, the interface note, the plan, the RTL change and release
+1.0's netlist. The reviewer ran the change in the simulator with an own
+bench (mode set and cleared under traffic with a slow lane, a core reset
+and a memory test in serial mode, mixed traffic with four seeds), traced the
+scan chains of the netlist and timed the candidate's paths on run 17's
+layout.
+
+==== ======== ======================================================== ======================================================== ========================================
+id   severity failing case                                             fix                                                      covered by
+==== ======== ======================================================== ======================================================== ========================================
+U1   serious  Mode set under traffic with lane 7 ready 10% of the      The rule is stated at the ports: it binds operations     test=vectors (port rule assertion, mode
+              time: the write is done at edge 109, reg_ack by 140, a   accepted after reg_ack of the write that sets the bit,   set and cleared in the train)
+              younger slide granted before it returns at 213, ahead of until reg_req of the write that clears it.
+              its elder's done at 225. The rule as first written
+              ("operations that start later") can't be seen at the
+              ports.
+U2   minor    Mode cleared while an operation waits: it is granted at  The note gives one cycle for both: the second clk edge   test=vectors (overlap resumes after the
+              W+2, where the note said the next edge.                  after the write is performed.                            clear)
+U3   serious  No bench run sets MODE[1]: an RTL copy without the       The vectors, regs_bist and reset_core runs set and clear test=vectors, test=regs_bist,
+              serial term passes every run.                            it and check the port rule on every operation in the     test=reset_core; mutants of sign-off
+                                                                       window. The copy without the term is the rule's failing
+                                                                       input.
+U4   serious  The unit bench of vpr_regs writes all ones to MODE and   The unit bench expects 0x3 and checks the new output.    make test (unit bench regs)
+              expects 0x1, so it fails. Software that wrote all ones   The register table marks bit 1 as new in release 1.1
+              on release 1.0 now sets serial mode.                     and bits 31 to 2 as ignored, and the integration notes
+                                                                       say so.
+U5   serious  The RTL is changed in place, so the checkout's own flow  Release 1.0's RTL, scripts and configuration stay as     make signoff from a clean checkout (run
+              builds release 1.1; the requirements ask that the frozen they are in its commit, which make takes into a folder   18): release 1.0 rebuilt and compared,
+              design's files stay as they are so that make rebuilds    of its own and builds unchanged. The change is one RTL   then the ECO and its frozen check
+              its database.                                            commit, and release 1.1's configuration holds the
+                                                                       frozen table with release 1.0 as its start.
+U6   minor    The plan compares the rebuilt start with a DEF checksum  The checksum is in run 17's sign-off report (the inputs  make release_1.0 (fails on a different
+              that no run record holds.                                of report.json). The make rule compares it, and the run  DEF), run 18
+                                                                       records give it.
+U7   serious  serial ahead of issue_hold lands in chain 5, already the serial goes into chain 6 (938 flops, group 1) through a  scan shift simulation and chain count on
+              longest (939): loads grow to 940 edges, and chains 5 and flop 10 um from issue_hold, and wdata_q[1] into chain   the ECO netlist, integration notes
+              15 change polarity, so a tester program of release 1.0   15 ahead of wdata_q[0]. An inverter on each new hop
+              misreads them.                                           keeps every chain's polarity, and the longest chain
+                                                                       stays at 939.
+U8   minor    Repair in later rounds may resize, move or remove cells  In later rounds every cell of release 1.0 is don't-touch frozen check of sign-off (placement,
+              of release 1.0, which the frozen placement forbids.      for repair, so only new cells are padded, buffered or    clock tree)
+                                                                       sized.
+U9   minor    reg_wdata[1] stays on the unread-input list, and has no  Taken off the list. The ECO adds the port's buffer;      structure and electrical checks of
+              port buffer in release 1.0.                              hold pads come from the repair round.                    sign-off, hold at FF
+==== ======== ======================================================== ======================================================== ========================================
+
+The reviewer found the serial term itself sound: no candidate woke while an
+elder was in flight in any run, the bit cleared with a core reset and held
+through a register-domain reset and a memory test, no deadlock arose with a
+full staging ring or a held index memory, and the grant to cand_valid path
+had 314.8 ps of setup slack at SS on run 17's layout.

@@ -293,7 +293,9 @@ ignored.
 address name         kind fields
 ======= ============ ==== ===============================================================
 0x00    ID           RO   0x56505231
-0x01    MODE         RW   [0] issue_hold: issue_ready is held low
+0x01    MODE         RW   [0] issue_hold: issue_ready is held low,
+                          [1] serial: one operation at a time (from
+                          release 1.1), [31:2] ignored
 0x02    STATUS       RO   [0] busy, [1] bist_pending, [2] bist_running,
                           [12:8] operations in the unit
 0x03    OPS          RO   operations finished since core reset, wraps at 2^32
@@ -327,6 +329,36 @@ operations already issued, and the test starts when the unit is idle. While
 it runs, lane_in_ready and issue_ready are low. It takes about 1,300 cycles
 and sets BIST_STATUS.done, with pass and the fail flags. The memories' contents
 are lost. A request while a test runs is ignored.
+
+Serial mode
+-----------
+
+MODE[1] (serial) is for bring-up, where a fault in the overlap of operations
+must be isolated without losing the unit. Its reset value is 0, and with 0
+the unit behaves exactly as without the bit, cycle for cycle. With 1 an
+operation wakes only after every elder operation has retired, so its first
+staged read follows the last return beat of the elder. Results are the same
+in both modes. Only the overlap of operations changes.
+
+- Rule at the ports: an operation accepted at the issue port after reg_ack
+  rises for a write that sets MODE[1] offers no return beat before the
+  cycle after its elder's issue_done_valid pulse. The rule holds until
+  reg_req rises for a write that clears the bit. The first staged read
+  comes at least two clk edges after that pulse, so in practice the gap is
+  a slide's latency or more.
+- A write of MODE[1] governs every wakeup from the second clk edge after
+  the core performs the write, which is before reg_ack rises for it.
+- Setting the bit while operations are queued or in flight: an operation
+  that woke before that edge goes on and may overlap its elder. Every
+  operation that wakes later waits until all of its elders have retired.
+- Clearing the bit while operations wait: from that edge the oldest waiting
+  operation wakes as in the other mode, and overlap resumes.
+- issue_ready, the lane source ports and the staging slots are not affected.
+  Sources of queued operations keep arriving while an elder runs, until the
+  staging ring is full.
+- A core reset clears the bit, as it clears the rest of MODE.
+- A memory test is requested and run as in the other mode. The bit keeps its
+  value through the test.
 
 Resets
 ------

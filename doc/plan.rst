@@ -145,6 +145,17 @@ Wakeup and select is the only loop that must close in one cycle. Completion
 bits of lanes 0 and 7 travel about 140 um to the scheduler, so they are
 registered at the scoreboard before the wakeup term.
 
+Serial mode (MODE[1]) holds the candidate back while an elder operation is
+granted and not yet retired, which is ``grant_ptr != retire_ptr``. The test
+is made one cycle ahead from registers (the mode bit and the two pointers)
+and taken into the candidate's valid register, so it reaches the wakeup
+term from a flop and stays off the completion-bit path. The candidate is
+already reloaded every cycle and held invalid for a cycle after a grant, so
+the early test can't let a candidate wake while an elder is in flight. The
+price is one cycle: a candidate wakes at the second edge after the elder's
+retire, where a test on the wakeup term itself would wake it at the first.
+That cycle is spent only in serial mode.
+
 Clocks, modes and resets
 ------------------------
 
@@ -316,6 +327,52 @@ total                               80,970
 =================================== ========
 
 Repair removed or replaced 1,158 of the synthesized cells.
+
+Release 1.1: serial mode by ECO
+-------------------------------
+
+Release 1.1 adds MODE[1] (serial, see the interface note) as a functional
+ECO on the routed database of release 1.0, with the least disturbance. The
+RTL change is three lines of logic and two registers:
+
+- ``u_regs.serial``, written from ``wdata_q[1]`` with issue_hold and read
+  back in MODE, cleared by the core reset,
+- ``u_regport.wdata_q[1]``, which release 1.0's synthesis removed because no
+  logic read it, and
+- the serial term in the D input of ``u_scheduler.cand_valid``.
+
+Release 1.0's routed database is rebuilt by make from the files of its own
+commit in a folder of its own, and must equal run 17's layout (the
+checksum of its DEF among the inputs of run 17's sign-off report). The ECO
+stage then runs these steps on it:
+
+- Add the two scan flops under the names that synthesis gives the RTL's
+  registers, the port's buffer and the gates of the three terms (18 cells
+  in all with the scan inverters below), by name.
+  The gates tap nets that release 1.0 already has: the write enable and
+  reset terms of issue_hold, the inverted outputs of addr_q, grant_ptr and
+  retire_ptr, and the present D inputs of cand_valid and core_rdata[1].
+- Place each new cell at the centre of its pins and legalize it into free
+  sites, with every cell of release 1.0 locked, so that none moves.
+- Clock each flop from the leaf net of its neighbour in the same unit and
+  scan group: serial from issue_hold's leaf (group 1), wdata_q[1] from
+  wdata_q[0]'s leaf (group 3, register port).
+- Stitch serial into chain 6 (group 1, 938 flops) ahead of a flop 10 um
+  from issue_hold, and wdata_q[1] into chain 15 ahead of wdata_q[0]. An
+  inverter on each new hop keeps the chain's polarity. The longest chain
+  stays at 939 flops, so a load still takes 939 edges.
+- Route the touched nets incrementally, and time every mode at SS, TT and
+  FF on extracted wires. Only what misses is mended: delay cells at hold
+  ends, and slew or setup repair where needed. Every cell of release 1.0 is
+  don't-touch for that repair.
+
+The frozen table of the sign-off configuration keeps pins, pin order,
+outline and the placement of every cell of release 1.0, and lists only the
+cells that the ECO adds. The ECO netlist is proved against the synthesized
+RTL of release 1.1 and against the RTL itself.
+
+If the ECO can't hold a mode or corner after well-founded attempts, release
+1.1 is built by the whole flow from the new RTL instead.
 
 Budgets held by the flow
 ------------------------

@@ -212,5 +212,18 @@ class VectorFileTest(unittest.TestCase):
         self.assertEqual(position, len(words))
 
 
+class SerialOrderTest(unittest.TestCase):
+    def test_spaced_operations_pass(self):
+        self.assertEqual(vpr.serial_order_misses([(10, 42), (54, 86), (98, 99)]), [])
+
+    def test_overlapped_operations_fail(self):
+        # Back to back, the younger's first beat comes in the cycle of the
+        # elder's issue_done pulse.
+        self.assertEqual(vpr.serial_order_misses([(10, 42), (42, 74), (80, 90)]), [1])
+
+    def test_mode_bits(self):
+        self.assertEqual((vpr.MODE_ISSUE_HOLD, vpr.MODE_SERIAL), (0, 1))
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -323,3 +323,25 @@ def return_beats(operation, registers):
             data = int.from_bytes(chunk, "little")
             beats.append(ReturnBeat(operation.vd + register, beat, data, be, False))
     return beats
+
+
+# MODE REGISTER
+MODE_ISSUE_HOLD = 0
+MODE_SERIAL = 1
+
+
+def serial_order_misses(operations):
+    """Operations that break the serial rule at the ports.
+
+    Each entry is (first_return_cycle, done_cycle) in issue order, for a run
+    with MODE.serial set throughout. An operation's first return beat must
+    come after the cycle of the elder's issue_done pulse. Returns the
+    positions of the operations that break it.
+    """
+    misses = []
+    for position in range(1, len(operations)):
+        first_return, _ = operations[position]
+        _, elder_done = operations[position - 1]
+        if first_return <= elder_done:
+            misses.append(position)
+    return misses
