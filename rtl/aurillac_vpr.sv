@@ -144,6 +144,7 @@ module aurillac_vpr #(
   logic         busy;
   logic [4:0]   queue_count;
   logic         issue_hold;
+  logic         serial;
   logic         bist_pending;
   logic         bist_start;
   logic         bist_running;
@@ -186,6 +187,7 @@ module aurillac_vpr #(
     .op_done      (issue_done_valid),
     .beat_done    (beat_done),
     .issue_hold   (issue_hold),
+    .serial       (serial),
     .bist_pending (bist_pending),
     .bist_start   (bist_start),
     .bist_running (bist_running),
@@ -322,6 +324,7 @@ module aurillac_vpr #(
     .issue_done_valid (issue_done_valid),
     .issue_done_tag   (issue_done_tag),
     .issue_hold       (issue_hold),
+    .serial           (serial),
     .bist_pending     (bist_pending),
     .bist_running     (bist_running),
     .busy             (busy),

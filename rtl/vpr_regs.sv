@@ -15,6 +15,7 @@ module vpr_regs (
   input  logic        op_done,
   input  logic        beat_done,
   output logic        issue_hold,
+  output logic        serial,
   output logic        bist_pending,
   output logic        bist_start,
   input  logic        bist_running,
@@ -114,7 +115,10 @@ module vpr_regs (
     read_value = 32'd0;
     case (addr_q)
       AddrId: read_value = IdValue;
-      AddrMode: read_value[0] = issue_hold;
+      AddrMode: begin
+        read_value[0] = issue_hold;
+        read_value[1] = serial;
+      end
       AddrStatus: begin
         read_value[0] = busy;
         read_value[1] = bist_pending;
@@ -141,8 +145,10 @@ module vpr_regs (
   always_ff @(posedge ctrl_clk) begin
     if (rst) begin
       issue_hold <= 1'b0;
+      serial <= 1'b0;
     end else if (write_access && addr_q == AddrMode) begin
       issue_hold <= wdata_q[0];
+      serial <= wdata_q[1];
     end
   end
 

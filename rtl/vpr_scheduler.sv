@@ -26,6 +26,7 @@ module vpr_scheduler #(
 
   // REGISTERS
   input  logic          issue_hold,
+  input  logic          serial,
   input  logic          bist_pending,
   input  logic          bist_running,
   output logic          busy,
@@ -578,12 +579,14 @@ module vpr_scheduler #(
   );
 
   // The candidate is reloaded every cycle and is stale for one cycle after
-  // a grant, so it is marked invalid then.
+  // a grant, so it is marked invalid then. In serial mode it is also held
+  // invalid while an elder is granted and not retired. That test is made a
+  // cycle early from registers, so it reaches the wakeup from this flop.
   always_ff @(posedge cand_gclk) begin
     if (rst) begin
       cand_valid <= 1'b0;
     end else begin
-      cand_valid <= (grant_ptr != posted) && !grant;
+      cand_valid <= (grant_ptr != posted) && !grant && !(serial && grant_ptr != retire_ptr);
     end
   end
 
