@@ -24,6 +24,7 @@ module vpr_regs_tb;
   logic        op_done;
   logic        beat_done;
   logic        issue_hold;
+  logic        serial;
   logic        bist_pending;
   logic        bist_start;
   logic        bist_running;
@@ -85,6 +86,7 @@ module vpr_regs_tb;
     .op_done      (op_done),
     .beat_done    (beat_done),
     .issue_hold   (issue_hold),
+    .serial       (serial),
     .bist_pending (bist_pending),
     .bist_start   (bist_start),
     .bist_running (bist_running),
@@ -236,19 +238,40 @@ module vpr_regs_tb;
     accesses = 0;
     monitor_on = 1'b1;
     check(reg_ack === 1'b0 && core_ack === 1'b0, "acknowledge not low after reset");
-    check(issue_hold === 1'b0 && bist_pending === 1'b0 && bist_start === 1'b0, "control outputs not cleared by reset");
+    check(issue_hold === 1'b0 && serial === 1'b0 && bist_pending === 1'b0 && bist_start === 1'b0, "control outputs not cleared by reset");
 
     // Register map
     expect_reg(6'h00, IdValue, "ID");
     expect_reg(6'h01, 32'd0, "MODE");
     write_reg(6'h01, 32'hffff_ffff);
     check(issue_hold === 1'b1, "MODE write did not set issue_hold");
-    expect_reg(6'h01, 32'd1, "MODE");
+    check(serial === 1'b1, "MODE write did not set serial");
+    expect_reg(6'h01, 32'd3, "MODE");
     write_reg(6'h00, 32'd0);
+    check(issue_hold === 1'b1 && serial === 1'b1, "write to ID changed MODE");
     expect_reg(6'h00, IdValue, "ID after a write");
-    write_reg(6'h3f, 32'd7);
+    write_reg(6'h3f, 32'hffff_fffc);
+    check(issue_hold === 1'b1 && serial === 1'b1, "write to an unlisted address changed MODE");
     expect_reg(6'h3f, 32'd0, "unlisted address");
     expect_reg(6'h05, 32'd0, "unlisted address");
+    expect_reg(6'h01, 32'd3, "MODE after writes elsewhere");
+
+    // Serial mode bit, apart from issue_hold
+    write_reg(6'h01, 32'hffff_fffe);
+    check(issue_hold === 1'b0 && serial === 1'b1, "clearing issue_hold changed serial");
+    expect_reg(6'h01, 32'd2, "MODE with serial alone");
+    write_reg(6'h01, 32'd0);
+    check(issue_hold === 1'b0 && serial === 1'b0, "serial not cleared with issue_hold low");
+    expect_reg(6'h01, 32'd0, "MODE after a write of 0");
+    write_reg(6'h01, 32'd2);
+    check(issue_hold === 1'b0 && serial === 1'b1, "serial not set with issue_hold low");
+    write_reg(6'h01, 32'd3);
+    check(issue_hold === 1'b1 && serial === 1'b1, "setting issue_hold changed serial");
+    write_reg(6'h01, 32'd1);
+    check(issue_hold === 1'b1 && serial === 1'b0, "serial not cleared with issue_hold high");
+    expect_reg(6'h01, 32'd1, "MODE with issue_hold alone");
+    write_reg(6'h01, 32'd3);
+    check(issue_hold === 1'b1 && serial === 1'b1, "serial not set with issue_hold high");
 
     busy = 1'b1;
     queue_count = 5'd13;
@@ -299,6 +322,7 @@ module vpr_regs_tb;
     bist_done = 1'b0;
     bist_running = 1'b0;
     expect_reg(6'h09, 32'h0000_0003, "BIST_STATUS after a passing test");
+    check(serial === 1'b1, "serial did not keep its value through memory tests");
 
     // Core reset during an acknowledged read: not repeated, data held
     pulse(op_done, 3);
@@ -316,6 +340,8 @@ module vpr_regs_tb;
     finish_request();
     check(accesses == count_before + 1, $sformatf("acknowledged read performed %0d times", accesses - count_before));
     check(issue_hold === 1'b0, "core reset did not clear MODE");
+    check(serial === 1'b0, "core reset did not clear serial");
+    expect_reg(6'h01, 32'd0, "MODE after a core reset");
     expect_reg(6'h03, 32'd0, "OPS after a core reset");
 
     // Request held through a core reset is performed once when it ends
@@ -364,7 +390,7 @@ module vpr_regs_tb;
     finish_request();
     check(accesses == count_before + 2, $sformatf("write and read across a register reset gave %0d accesses", accesses - count_before));
 
-    // Register reset count_before the core saw the request
+    // Register reset before the core saw the request
     count_before = accesses;
     @(negedge clk_reg);
     start_request(1'b1, 6'h01, 32'd1);
@@ -398,7 +424,7 @@ module vpr_regs_tb;
     // next request arrives, and must not answer it.
     core_half_period = 2.0;
     expect_reg(6'h01, 32'd0, "MODE at equal clock rates");
-    write_reg(6'h01, 32'd1);
+    write_reg(6'h01, 32'd3);
     count_before = accesses;
     @(negedge clk_reg);
     start_request(1'b0, 6'h00, 32'd0);
@@ -408,7 +434,7 @@ module vpr_regs_tb;
     rst_reg_n = 1'b1;
     start_request(1'b0, 6'h01, 32'd0);
     wait_ack(1'b1);
-    check(reg_rdata === 32'd1, $sformatf("read after a register reset returned %h from the dropped read", reg_rdata));
+    check(reg_rdata === 32'd3, $sformatf("read after a register reset returned %h from the dropped read", reg_rdata));
     finish_request();
     check(accesses == count_before + 2, $sformatf("reads across a register reset at equal rates gave %0d accesses", accesses - count_before));
     core_half_period = 0.5;
