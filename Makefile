@@ -109,11 +109,17 @@ test:
 	$(PYTHON) tb/unit/run.py --threads 4
 include flow/backend.mk
 
+# RELEASED LAYOUT
+# Release 1.1 is the serial mode ECO on the routed block of release 1.0.
+# Sign-off, the hand-off views and the project's own checks read it.
+LAYOUT_DIR := $(SERIAL_DIR)
+LAYOUT_VIEWS := eco_serial
+
 # HAND-OFF VIEWS
-# The routed block after the ECO round, under the names of the integration
-# notes, with the SDC and Liberty of every mode.
+# The released layout under the names of the integration notes, with the
+# SDC and Liberty of every mode.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
-HANDOFF_SOURCE := $(BUILD_DIR)/eco
+HANDOFF_SOURCE := $(LAYOUT_DIR)
 HANDOFF_LEF := $(HANDOFF_DIR)/$(DESIGN).lef
 HANDOFF_PINS := $(HANDOFF_DIR)/pin_order.csv
 
@@ -123,7 +129,7 @@ CHECK_ABSTRACT := $(PYTHON) $(SCRIPTS_DIR)/check_abstract.py --setup $(FLOW_BLOC
 ABSTRACT_BAD_DIR := $(BUILD_DIR)/abstract_bad
 
 .PHONY: handoff model_check
-handoff: eco model_check
+handoff: $(LAYOUT_VIEWS) model_check
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR) $(ABSTRACT_BAD_DIR)
 	cp $(HANDOFF_SOURCE)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
@@ -156,7 +162,7 @@ handoff: eco model_check
 # fast functional model in place of the slow one.
 MODEL_BAD_DIR := $(BUILD_DIR)/model_check_bad
 
-model_check: eco
+model_check: $(LAYOUT_VIEWS)
 	mkdir -p $(REPORT_DIR)
 	$(PYTHON) $(SCRIPTS_DIR)/model_check.py --views $(HANDOFF_SOURCE) --work $(BUILD_DIR)/model_check \
 	  --pnr "$(PNR)" | tee $(REPORT_DIR)/model_check.rpt
@@ -171,8 +177,9 @@ model_check: eco
 	grep -q "^func    slow .*outside" $(MODEL_BAD_DIR)/model_check.rpt
 
 # SIGN-OFF
-# Every result from the committed files: the flow to GDS with its ECO round,
-# the bump feed points, the sign-off command, and the project's own checks of
+# Every result from the committed files: release 1.0 rebuilt from its
+# commit, the serial mode ECO on it, the flow of the new RTL through
+# placement, the bump feed points, the sign-off command, and the project's own checks of
 # what it does not measure. The feed points are rewritten in signoff/power.toml,
 # so a layout change shows there as a diff.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
@@ -180,12 +187,13 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: ci_flow handoff
-	$(MAKE) CHECK_DIR=$(BUILD_DIR)/eco power_sources
+	$(MAKE) CHECK_DIR=$(LAYOUT_DIR) power_sources
 	{ echo "# Written by make power_sources (flow/lib/power_sources.tcl) from the routed"; \
 	  echo "# database: the feed points of the chip's bump array on the block's M9 straps."; \
-	  echo "[power]"; grep -v "^#" $(BUILD_DIR)/eco/reports/power_sources.toml; } > signoff/power.toml
-	$(MAKE) CHECK_DIR=$(BUILD_DIR)/eco backend_checks
-	$(MAKE) TESTMODE_NETLIST=$(BUILD_DIR)/eco/final.v testmode
+	  echo "[power]"; grep -v "^#" $(LAYOUT_DIR)/reports/power_sources.toml; } > signoff/power.toml
+	$(MAKE) CHECK_DIR=$(LAYOUT_DIR) backend_checks
+	$(MAKE) TESTMODE_NETLIST=$(LAYOUT_DIR)/final.v TESTMODE_LAYOUT=$(LAYOUT_DIR)/final.odb \
+	  TESTMODE_SPEF=$(LAYOUT_DIR)/final_slow.spef testmode
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) worst_paths
 

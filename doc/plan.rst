@@ -347,8 +347,9 @@ checksum of its DEF among the inputs of run 17's sign-off report). The ECO
 stage then runs these steps on it:
 
 - Add the two scan flops under the names that synthesis gives the RTL's
-  registers, the port's buffer and the gates of the three terms (18 cells
-  in all with the scan inverters below), by name.
+  registers, the port's buffer and the gates of the three terms (19 cells
+  in all, with the scan inverters below and a buffer on the long branch
+  to the scheduler), by name.
   The gates tap nets that release 1.0 already has: the write enable and
   reset terms of issue_hold, the inverted outputs of addr_q, grant_ptr and
   retire_ptr, and the present D inputs of cand_valid and core_rdata[1].

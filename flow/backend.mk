@@ -95,6 +95,58 @@ $(ECO_DIR)/5_route.odb: $(call stamps,$(ECO_INPUTS))
 
 $(eval $(call final_views,$(ECO_DIR)/5_route.odb,$(ECO_DIR),eco_final))
 
+# RELEASE 1.0
+# Release 1.1 is a functional ECO on the routed database of release 1.0.
+# Routed databases are not committed, so release 1.0 is rebuilt from the
+# files of its own commit, in a folder of its own, and its layout must equal
+# that of run 17, whose sign-off recorded the checksum of its DEF.
+RELEASE_1_0 := 17f7021ae7ba4fe4bbb01454085a1df138b0c59a
+RELEASE_1_0_DEF_SHA256 := c0854c45747c890bef1407c9439aa9a724cb60880fee6bea44c41d8d7e2b32c5
+START_DIR := build/release_1.0
+START_BUILD := $(START_DIR)/build/$(DESIGN)
+START_VIEWS := $(addprefix $(START_BUILD)/eco/,final.odb final.def final_slow.spef final_fast.spef)
+
+# The sources are taken once, so that their dates never start the release's
+# own flow again.
+$(START_DIR)/commit:
+	git cat-file -e $(RELEASE_1_0)^{commit} 2>/dev/null \
+	  || { echo "release 1.0 (commit $(RELEASE_1_0)) is not in this checkout"; exit 1; }
+	rm -rf $(START_DIR) && mkdir -p $(START_DIR)
+	git archive $(RELEASE_1_0) | tar -x -C $(START_DIR)
+	echo $(RELEASE_1_0) > $@
+
+# The release's own make runs in a clean environment, so that no setting of
+# this one reaches it.
+$(START_BUILD)/eco/final.odb: | $(START_DIR)/commit
+	cd $(START_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u DESIGN -u BUILD_DIR -u NETLIST -u FUNC_SDC \
+	  -u SCRIPTS_DIR $(MAKE) $(patsubst $(START_DIR)/%,%,$(START_VIEWS)) > $(abspath $(START_DIR))/make.log 2>&1 \
+	  || { tail -n 25 $(START_DIR)/make.log; exit 1; }
+	echo "$(RELEASE_1_0_DEF_SHA256)  $(START_BUILD)/eco/final.def" | sha256sum --check \
+	  || { echo "the rebuilt release 1.0 differs from run 17's layout"; exit 1; }
+
+$(filter-out %.odb,$(START_VIEWS)): $(START_BUILD)/eco/final.odb ;
+
+.PHONY: release_1.0
+release_1.0: $(START_BUILD)/eco/final.odb
+
+# SERIAL MODE ECO
+# MODE[1] is added by name to release 1.0's routed block, and the round then
+# mends only what the timing of every mode finds.
+SERIAL_DIR := $(BUILD_DIR)/eco_serial
+SERIAL_INPUTS := $(START_VIEWS) $(FUNC_SDC) $(foreach mode,$(TEST_MODES),constraints/$(mode).sdc) \
+  $(BACKEND_COMMON) $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_scan.tcl $(FLOW_BLOCK)/eco.tcl $(FLOW_BLOCK)/eco_serial.tcl
+
+$(SERIAL_DIR)/5_route.odb: $(call stamps,$(SERIAL_INPUTS))
+	export TIMING_SESSION="$(PNR)" ECO_START=$(START_BUILD)/eco/final.odb ECO_START_PARASITICS=$(START_BUILD)/eco/final \
+	  ECO_DIR=$(SERIAL_DIR) ECO_SCRIPT=$(FLOW_BLOCK)/eco_serial.tcl ECO_EDITS=apply_serial_edits \
+	  ECO_MEND=mend_serial_misses; \
+	  $(call run_step,eco,eco_serial)
+
+$(eval $(call final_views,$(SERIAL_DIR)/5_route.odb,$(SERIAL_DIR),eco_serial_final))
+
+.PHONY: eco_serial
+eco_serial: $(call FINAL_VIEWS,$(SERIAL_DIR))
+
 # BACK-END CHECKS
 # Each check also runs on an input that must fail it: two small layouts of
 # the project's own, and the placed database, whose macros are not yet

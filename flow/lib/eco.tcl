@@ -1,6 +1,17 @@
 source [file join [file dirname [info script]] backend.tcl]
 
-set eco_dir $build_dir/eco
+# A round starts from this build's routed stage and its extraction, or from
+# another routed database that a functional ECO names, with the edits of its
+# first round and a folder of its own.
+proc env_or {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set eco_start [env_or ECO_START $build_dir/5_route.odb]
+set eco_start_parasitics [env_or ECO_START_PARASITICS $build_dir/final]
+set eco_dir [env_or ECO_DIR $build_dir/eco]
+set eco_first_edits [env_or ECO_EDITS apply_eco_edits]
+set eco_mend [env_or ECO_MEND mend_misses]
+set eco_name [file tail $eco_dir]
 file mkdir $eco_dir $eco_dir/reports
 
 # The functional constraints hold some ports by case analysis, which leaves
@@ -18,13 +29,16 @@ proc with_free_case_ports {script} {
   return -code $code $result
 }
 
-open_built_stage $build_dir/5_route.odb
+open_built_stage $eco_start
 source $flow_dir/$design/clock.tcl
 source $flow_dir/$design/eco.tcl
+if {[info exists ::env(ECO_SCRIPT)]} {
+  source $::env(ECO_SCRIPT)
+}
 
 # The round times on the extraction of the routed views, one file a corner.
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/final_${corner}.spef
+  read_spef -corner $corner ${eco_start_parasitics}_${corner}.spef
 }
 report_stage_slack eco_start $eco_dir/reports/eco_start_summary.rpt
 
@@ -176,7 +190,7 @@ proc time_every_mode {round} {
       set ::env(TIMING_DB) $::eco_dir/5_route.odb
       set ::env(TIMING_SPEF) $parasitics
       set ::env(TIMING_RESULT) $result
-      set log $::build_dir/logs/eco_timing_${round}_$name.log
+      set log $::build_dir/logs/${::eco_name}_timing_${round}_$name.log
       if {[catch {exec {*}$::env(TIMING_SESSION) $::flow_dir/lib/eco_scan.tcl > $log 2>@1}]} {
         error "the timing of $mode at $corner failed, see $log"
       }
@@ -215,7 +229,7 @@ proc report_mode_table {round path} {
 }
 
 # FIRST ROUND
-eco_round apply_eco_edits
+eco_round $eco_first_edits
 report_stage_slack eco_edits $eco_dir/reports/eco_edits_summary.rpt
 
 # FURTHER ROUNDS
@@ -234,7 +248,7 @@ for {set round 1} {1} {incr round} {
     puts "ECO the last round leaves misses"
     break
   }
-  if {![eco_round [list mend_misses $misses]]} {
+  if {![eco_round [list $eco_mend $misses]]} {
     puts "ECO the misses left take no edit"
     break
   }
