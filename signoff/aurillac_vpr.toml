@@ -2,15 +2,27 @@ include = ["signoff/aurillac_vpr.limits.toml", "signoff/power.toml"]
 design = "design.json"
 patience = 3
 
-# The routed block is the ECO stage's output; -D build=FOLDER judges another
-# build of the flow.
+# The routed block is release 1.1, the serial mode ECO on release 1.0's
+# routed block, which make rebuilds from its commit. -D build=FOLDER judges
+# another build of the flow, and -D start=FOLDER another start.
 [vars]
 build = "build/aurillac_vpr"
+start = "build/release_1.0/build/aurillac_vpr"
 
 [files]
 synth = "$build/synth.v"
-def = "$build/eco/final.def"
-gds = "$build/eco/final.gds"
+def = "$build/eco_serial/final.def"
+gds = "$build/eco_serial/final.gds"
+
+# RELEASE 1.0 AS THE START
+# The ECO adds two registers and the gates of MODE[1] in free sites and
+# leaves every cell of release 1.0 in place. The new flops join the clock
+# tree as sinks.
+[frozen]
+start = "$start/eco/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_regs.serial$_SDFFE_PP0P_", "u_regport.wdata_q[1]$_DFF_P_"]
+reason = "the serial mode flops are new sinks of the clock tree"
 
 # MODES
 [[mode]]
@@ -145,5 +157,5 @@ reason = "lockup latches where the group 3 chains enter the register domain's cl
 
 [[allow]]
 what = "unread_input"
-names = ["reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "the writable fields of the register map are one bit wide, and the upper bits of a write are ignored"
+names = ["reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the writable fields of the register map are at most two bits wide, and the upper bits of a write are ignored"
