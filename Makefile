@@ -194,8 +194,22 @@ signoff: ci_flow handoff
 	$(MAKE) CHECK_DIR=$(LAYOUT_DIR) backend_checks
 	$(MAKE) TESTMODE_NETLIST=$(LAYOUT_DIR)/final.v TESTMODE_LAYOUT=$(LAYOUT_DIR)/final.odb \
 	  TESTMODE_SPEF=$(LAYOUT_DIR)/final_slow.spef testmode
+	$(MAKE) wake_path
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) worst_paths
+
+# WAKEUP PATHS
+# Worst setup slack of the all-lane wakeup at SS, on release 1.0's layout
+# and on the released one, for the run record.
+wake_report = WAKE_LAYOUT=$(1)/final.odb WAKE_SPEF=$(1)/final_slow.spef WAKE_REPORT=$(REPORT_DIR)/wake_path_$(2).rpt \
+  $(PNR) $(SCRIPTS_DIR)/wake_path.tcl > $(LOG_DIR)/wake_path_$(2).log 2>&1 || { tail -n 25 $(LOG_DIR)/wake_path_$(2).log; exit 1; }
+
+.PHONY: wake_path
+wake_path: $(START_VIEWS) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final_slow.spef
+	mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	$(call wake_report,$(START_BUILD)/eco,release_1.0)
+	$(call wake_report,$(LAYOUT_DIR),release_1.1)
+	grep -h "^layout\|^WAKE" $(REPORT_DIR)/wake_path_release_1.0.rpt $(REPORT_DIR)/wake_path_release_1.1.rpt
 
 # WORST PATHS
 # The worst setup path at SS and hold path at FF of each mode, as excerpts for
