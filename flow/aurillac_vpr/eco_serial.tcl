@@ -3,7 +3,8 @@
 # Every name that is not made here is a cell or net of that database. The two
 # registers take the names that synthesis gives the RTL's, so that the
 # equivalence checks pair them. The database keeps a bus bit of such a name
-# with its brackets escaped.
+# with its brackets escaped. No new net takes the name of a cell, which a
+# netlist reader refuses.
 
 set serial_flop SDFHx1_ASAP7_75t_R
 
@@ -72,8 +73,8 @@ proc stitch_ahead {inst neighbour inverter} {
   join_pin [pin_net $neighbour SE] $inst SE
   add_cell $inverter INVx1_ASAP7_75t_R
   join_pin [pin_net $inst QN] $inverter A
-  join_pin $inverter $inverter Y
-  join_pin $inverter $neighbour SI
+  join_pin ${inverter}_hop $inverter Y
+  join_pin ${inverter}_hop $neighbour SI
 }
 
 proc apply_serial_edits {} {
@@ -178,16 +179,16 @@ proc apply_serial_edits {} {
     add_cell eco_serial_same_$bit XNOR2x1_ASAP7_75t_R
     join_pin [pin_net $grant QN] eco_serial_same_$bit A
     join_pin [pin_net $retire QN] eco_serial_same_$bit B
-    join_pin eco_serial_same_$bit eco_serial_same_$bit Y
+    join_pin eco_serial_equal_$bit eco_serial_same_$bit Y
     place_between eco_serial_same_$bit [list $grant $retire]
     lappend pointers $grant $retire
   }
   add_cell eco_serial_drained AND5x1_ASAP7_75t_R
   add_cell eco_serial_wait OA21x2_ASAP7_75t_R
   foreach bit {0 1 2 3 4} pin {A B C D E} {
-    join_pin eco_serial_same_$bit eco_serial_drained $pin
+    join_pin eco_serial_equal_$bit eco_serial_drained $pin
   }
-  join_pin eco_serial_drained eco_serial_drained Y
+  join_pin eco_serial_elders_retired eco_serial_drained Y
 
   # The scheduler lies about 95 um west of MODE, which is too far for the
   # flop's own output, so a buffer beside the flop drives that branch.
@@ -196,7 +197,7 @@ proc apply_serial_edits {} {
   join_pin eco_serial_far_n eco_serial_far Y
   join_pin eco_serial_far_n eco_serial_wait A1
   place_between eco_serial_far [list $serial]
-  join_pin eco_serial_drained eco_serial_wait A2
+  join_pin eco_serial_elders_retired eco_serial_wait A2
   disconnect_pin $candidate_next $candidate/D
   join_pin $candidate_next eco_serial_wait B
   join_pin eco_serial_candidate_next eco_serial_wait Y
