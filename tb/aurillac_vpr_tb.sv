@@ -217,6 +217,16 @@ module aurillac_vpr_tb;
   int ready_low_run = 0;
   int ready_low_longest = 0;
 
+  // Serial mode as the bench tracks it
+  bit serial_on = 1'b0;
+  bit serial_used = 1'b0;
+  longint serial_on_edge = -1;
+  longint serial_off_edge = -1;        // clearing write acknowledged, or the last core reset
+  longint core_reset_edge = -1;
+  int serial_checked = 0;
+  longint serial_gap = -1;             // smallest, elder's issue_done to the first beat offered
+  int overlap_count = 0;               // pairs that overlapped since serial_off_edge
+
   function automatic logic [148:0] lane_payload(int lane);
     return {s_out_data[64*lane +: 64], s_out_vreg[5*lane +: 5], s_out_beat[2*lane +: 2],
             s_out_be[8*lane +: 8], s_out_scalar[lane]};
@@ -270,6 +280,75 @@ module aurillac_vpr_tb;
   function automatic string beat_text(return_beat_t b, int lane);
     return $sformatf("vreg %0d beat %0d scalar %0b be %h data %h", b.vreg, b.beat, b.scalar,
                      b.be[8*lane +: 8], b.data[64*lane +: 64]);
+  endfunction
+
+  // SERIAL MODE
+  // The bit is taken to be in effect from the edge at which the bench sees
+  // reg_ack for the write that sets it, and only for operations whose
+  // sources were complete after that edge, since no earlier wakeup is
+  // possible. It is taken to be off from the edge at which the request that
+  // clears it is raised. A write whose request met a core reset may or may
+  // not have landed, so it is ignored.
+  function automatic void mode_requested(logic [31:0] data);
+    if (!data[1]) begin
+      serial_on = 1'b0;
+      serial_off_edge = -1;
+    end
+  endfunction
+
+  function automatic void mode_acknowledged(logic [31:0] data, longint request_edge);
+    if (core_reset_edge >= request_edge)
+      return;
+    if (data[1]) begin
+      if (!serial_on)
+        serial_on_edge = edge_count;
+      serial_on = 1'b1;
+      serial_used = 1'b1;
+    end
+    else begin
+      serial_off_edge = edge_count;
+      overlap_count = 0;
+    end
+  endfunction
+
+  // Judged at the first return beat that an operation offers on any lane
+  function automatic void check_order(int position);
+    vpr_op younger;
+    vpr_op elder;
+    bit overlapped;
+    if (position == 0)
+      return;
+    younger = all_ops[position];
+    elder = all_ops[position - 1];
+    overlapped = elder.done_edge < 0 || elder.done_edge >= edge_count;
+    if (serial_on && younger.source_done_edge > serial_on_edge) begin
+      serial_checked++;
+      if (overlapped)
+        fail($sformatf("serial mode: a return beat of %s offered before the cycle after issue_done of %s (%s)",
+                       younger.describe(), elder.describe(),
+                       (elder.done_edge < 0) ? "not yet done" : $sformatf("done at edge %0d", elder.done_edge)));
+      else if (serial_gap < 0 || edge_count - elder.done_edge < serial_gap)
+        serial_gap = edge_count - elder.done_edge;
+    end
+    if (!serial_on && serial_off_edge >= 0 && younger.source_done_edge > serial_off_edge && overlapped)
+      overlap_count++;
+  endfunction
+
+  function automatic void expect_overlap(string what);
+    if (overlap_count == 0)
+      fail($sformatf("%s: no operation overlapped its elder after serial mode was cleared", what));
+  endfunction
+
+  // The vectors run gives the plain figures, the others add their names.
+  function automatic void report_serial();
+    string suffix;
+    if (!serial_used)
+      return;
+    suffix = (test_name == "vectors") ? "" : {"_", test_name};
+    $display("FIGURE serial_ops%s %0d", suffix, serial_checked);
+    $display("FIGURE serial_gap_cycles%s %0d", suffix, serial_gap);
+    if (serial_checked == 0)
+      fail("serial mode was set, but no operation was checked under its rule");
   endfunction
 
   // PORT ENGINE
@@ -330,6 +409,10 @@ module aurillac_vpr_tb;
     if (!rst_n) begin
       if (!reset_active || release_edges > 0)
         flush_state();
+      serial_on = 1'b0;
+      serial_off_edge = edge_count;
+      core_reset_edge = edge_count;
+      overlap_count = 0;
       reset_active = 1'b1;
       reset_edges++;
       release_edges = 0;
@@ -438,6 +521,10 @@ module aurillac_vpr_tb;
           owner.woke_early = 1'b1;
           fail($sformatf("lane %0d offers a return beat of %s with %0d of 8 lanes through its sources", l,
                          owner.describe(), source_lanes[expect_owner[lane_return_position[l]]]));
+        end
+        if (owner.offer_edge < 0) begin
+          owner.offer_edge = edge_count;
+          check_order(expect_owner[lane_return_position[l]]);
         end
       end
 
@@ -598,6 +685,8 @@ module aurillac_vpr_tb;
   task automatic reg_access(input bit write, input logic [5:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit completed, input bit immediate = 1'b0);
     int waited;
+    longint request_edge;
+    bit mode_write;
     completed = 1'b0;
     read_data = 'x;
     if (!immediate) begin
@@ -608,6 +697,10 @@ module aurillac_vpr_tb;
     reg_addr = address;
     reg_wdata = data;
     reg_req = 1'b1;
+    request_edge = edge_count;
+    mode_write = write && address == REG_MODE;
+    if (mode_write)
+      mode_requested(data);
     waited = 0;
     do begin
       @(negedge reg_port_clk);
@@ -623,6 +716,8 @@ module aurillac_vpr_tb;
       end
     end while (reg_ack !== 1'b1);
     read_data = reg_rdata;
+    if (mode_write)
+      mode_acknowledged(data, request_edge);
     @(posedge reg_port_clk);
     #(reg_skew());
     reg_req = 1'b0;
@@ -883,6 +978,7 @@ module aurillac_vpr_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
+    report_serial();
     finish_run();
   end
 

@@ -115,6 +115,7 @@ package vpr_tb_pkg;
     longint issue_edge;
     longint source_done_edge;
     longint first_return_edge;
+    longint offer_edge;           // first return beat offered on any lane
     longint done_edge;
     bit woke_early;
 
@@ -123,6 +124,7 @@ package vpr_tb_pkg;
       issue_edge = -1;
       source_done_edge = -1;
       first_return_edge = -1;
+      offer_edge = -1;
       done_edge = -1;
     endfunction
 

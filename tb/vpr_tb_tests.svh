@@ -452,7 +452,8 @@ task automatic test_reset_core();
   longint release_edge;
   vpr_op first;
 
-  // mid-traffic, with sources and returns in flight
+  // mid-traffic in serial mode, with sources and returns in flight
+  reg_write_value(REG_MODE, 32'h2);
   ready_mode = READY_RANDOM;
   for (int l = 0; l < 8; l++) begin
     ready_rate[l] = 70;
@@ -483,6 +484,11 @@ task automatic test_reset_core();
                    first.issue_edge, release_edge + 4));
   expect_reg(REG_OPS, 32'hffff_ffff, 32'd2, "OPS after a core reset");
   expect_reg(REG_BEATS, 32'hffff_ffff, 32'(beats_total), "BEATS after a core reset");
+  expect_reg(REG_MODE, 32'hffff_ffff, 32'h0, "MODE after a core reset in serial mode");
+  for (int k = 0; k < 4; k++)
+    add(OP_SLIDEDN, k % 4, 1, 512 >> (k % 4), 64'(k + 1));
+  wait_idle();
+  expect_overlap("after a core reset in serial mode");
 
   // a request pending through a core reset is performed once afterwards
   check_ready_rise = 1'b0;
@@ -652,6 +658,7 @@ task automatic test_regs_bist();
   longint request_edge;
   longint done_edge;
   int polls;
+  int checked;
 
   expect_reg(REG_ID, 32'hffff_ffff, ID_VALUE, "ID");
   reg_write_value(REG_ID, 32'h0);
@@ -679,6 +686,26 @@ task automatic test_regs_bist();
   reg_write_value(REG_MODE, 32'h0);
   wait_idle();
 
+  // MODE fields apart
+  for (int k = 0; k < 4; k++) begin
+    reg_write_value(REG_MODE, 32'(k));
+    expect_reg(REG_MODE, 32'hffff_ffff, 32'(k), "MODE");
+  end
+  held = add(OP_SLIDEDN, 1, 2, 512, 64'd9);
+  add(OP_SLIDEUP, 0, 1, 512, 64'd40);
+  add(OP_SLIDE1DN, 3, 0, 32, random_word());
+  add(OP_SUM, 2, 1, 128, random_word());
+  add(OP_SLIDEDN, 2, 2, 256, 64'd1);
+  cycles(60);
+  if (held.issue_edge >= 0)
+    fail("an operation was issued with MODE at 3");
+  checked = serial_checked;
+  reg_write_value(REG_MODE, 32'h2);
+  wait_idle();
+  if (serial_checked - checked != 5)
+    fail($sformatf("bench: %0d of 5 operations checked under the serial rule with MODE at 2", serial_checked - checked));
+  reg_write_value(REG_MODE, 32'h0);
+
   // STATUS with three operations waiting for their sources
   for (int l = 0; l < 8; l++)
     lane_hold[l] = 1'b1;
@@ -698,8 +725,11 @@ task automatic test_regs_bist();
   expect_reg(REG_OPS, 32'hffff_ffff, 32'(finished_total), "OPS");
   expect_reg(REG_BEATS, 32'hffff_ffff, 32'(beats_total), "BEATS");
   expect_reg(REG_STATUS, 32'h0000_1f07, 32'h0, "STATUS when idle");
+  expect_overlap("regs_bist, MODE at 0");
 
-  // memory test requested while an operation waits for half its lanes
+  // memory test requested in serial mode while an operation waits for half
+  // its lanes
+  reg_write_value(REG_MODE, 32'h2);
   sources_after_issue = 1'b1;
   for (int l = 4; l < 8; l++)
     lane_hold[l] = 1'b1;
@@ -749,14 +779,20 @@ task automatic test_regs_bist();
     fail($sformatf("issue_ready high at edge %0d while the memory test was pending or running", issue_high_edge));
   expect_reg(REG_BIST_CTRL, 32'h1, 32'h0, "BIST_CTRL after the memory test");
   expect_reg(REG_STATUS, 32'h0000_0006, 32'h0, "STATUS after the memory test");
+  expect_reg(REG_MODE, 32'hffff_ffff, 32'h2, "MODE after the memory test");
 
-  // traffic again
+  // traffic again, still in serial mode
   sources_after_issue = 1'b0;
   wait_idle();
+  checked = serial_checked;
   for (int k = 0; k < 16; k++)
     add_random_op();
   wait_idle();
+  if (serial_checked - checked < 16)
+    fail($sformatf("bench: %0d operations after the memory test checked under the serial rule, expected at least 16",
+                   serial_checked - checked));
   expect_reg(REG_OPS, 32'hffff_ffff, 32'(finished_total), "OPS after the memory test");
+  reg_write_value(REG_MODE, 32'h0);
 
   test_modes();
 endtask
@@ -1028,6 +1064,21 @@ task automatic test_vectors();
     push_op(o);
   end
   $display("vectors: %0d operations, %0d differ between the model and the predictor", count, mismatches);
+
+  // Serial mode over the second quarter of the train. Both writes are made
+  // with operations queued and in flight, which a short file can't give.
+  if (count < 16)
+    return;
+  wait (done_position >= count / 4);
+  if (issue_position - done_position < 2)
+    fail("bench: serial mode was set with fewer than two operations in the unit");
+  reg_write_value(REG_MODE, 32'h2);
+  wait (done_position >= count / 2);
+  if (issue_position - done_position < 2)
+    fail("bench: serial mode was cleared with fewer than two operations in the unit");
+  reg_write_value(REG_MODE, 32'h0);
+  wait_idle();
+  expect_overlap("vectors");
 endtask
 
 // LATENCY ON AN IDLE UNIT
