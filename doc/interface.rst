@@ -295,7 +295,8 @@ address name         kind fields
 0x00    ID           RO   0x56505231
 0x01    MODE         RW   [0] issue_hold: issue_ready is held low,
                           [1] serial: one operation at a time (from
-                          release 1.1), [31:2] ignored
+                          release 1.1), [31:2] read as 0 and ignored on
+                          write
 0x02    STATUS       RO   [0] busy, [1] bist_pending, [2] bist_running,
                           [12:8] operations in the unit
 0x03    OPS          RO   operations finished since core reset, wraps at 2^32
@@ -336,8 +337,9 @@ Serial mode
 MODE[1] (serial) is for bring-up, where a fault in the overlap of operations
 must be isolated without losing the unit. Its reset value is 0, and with 0
 the unit behaves exactly as without the bit, cycle for cycle. With 1 an
-operation wakes only after every elder operation has retired, so its first
-staged read follows the last return beat of the elder. Results are the same
+operation wakes only after every elder operation has retired (its
+issue_done_valid has pulsed), so its first staged read follows the last
+return beat of the elder. Results are the same
 in both modes. Only the overlap of operations changes.
 
 - Rule at the ports: an operation accepted at the issue port after reg_ack
