@@ -400,7 +400,9 @@ reaches group ``g`` on test clock cycles ``g, g+4, g+8`` and so on. The
 phase counter is held at 0 while scan_en is low, so every load starts with
 group 0, and scan_phase gives the group that takes the next clk edge. Chains
 invert data (the scan flops have only an inverted output), so a chain of odd
-length inverts. In capture mode (scan_mode high, scan_en low) every register
-takes the clk edge as in functional mode. In both test modes the register
+length inverts, except that chains 6 and 15 each hold one inverter (since
+release 1.1), so that each inverts as it did with one flop fewer. In
+capture mode (scan_mode high, scan_en low) every register takes the clk
+edge as in functional mode. In both test modes the register
 port runs on clk, and clk_reg is not used: a register access in capture mode
 is sampled and acknowledged on clk edges.
