@@ -89,9 +89,11 @@ The worst path into cand_valid is the reset's 1.0 ns bound from rst_n,
 which now passes the new OA21 as well. The wakeup itself keeps its cycle
 and its slack.
 
-Every other figure of the sign-off report equals run 17's to the printed
-digit: setup +28.8 ps at SS and hold +11.3 ps at FF in func, skew 45.8 ps,
-drop 2.07% (VSS), power 95.8 mW. The scan shift simulation of the ECO
+The other figures of the sign-off report stay close to run 17's. Setup at
+SS is +28.8 ps in func (unchanged), skew 45.8 ps (45.7), drop 2.07% (VSS,
+unchanged) and power 95.8 mW (unchanged). Hold at FF is +11.3 ps in every
+mode, where run 17 had +10.5 ps in shift and +10.3 ps in capture: the
+delay cells in front of addr_q lifted the register port's worst hold ends. The scan shift simulation of the ECO
 netlist passed, with chain 6 at 939 flops and chain 15 at 935.
 
 Not run here: the bench, coverage, mutants and gate-level checks (the
