@@ -211,6 +211,41 @@ wake_path: $(START_VIEWS) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final_slow.spef
 	$(call wake_report,$(LAYOUT_DIR),release_1.1)
 	grep -h "^layout\|^WAKE" $(REPORT_DIR)/wake_path_release_1.0.rpt $(REPORT_DIR)/wake_path_release_1.1.rpt
 
+# BEYOND SIGN-OFF
+# Figures of what sign-off does not judge, for the integration notes: the
+# drop with each macro at the specification's figure alone (the sign-off
+# command on a variant configuration whose macros have no Liberty power),
+# supply current density by layer, a bound on crosstalk delay in each mode
+# and the metal density. The crosstalk bound and the density are listed
+# misses, so their verdicts are reported and make goes on, but a script that
+# ends without its verdict line fails.
+SPEC_MACRO_DIR := $(BUILD_DIR)/spec_macros
+SPEC_MACRO_OUT := build/signoff/$(DESIGN)_spec_macros
+BEYOND_DIR := $(REPORT_DIR)/beyond_signoff
+
+.PHONY: beyond_signoff
+beyond_signoff:
+	mkdir -p $(BEYOND_DIR) $(LOG_DIR)
+	$(PYTHON) $(SCRIPTS_DIR)/spec_macro_libs.py $(SPEC_MACRO_DIR)
+	signoff run signoff/$(DESIGN)_spec_macros.toml --only ir -D build=$(BUILD_DIR) -D macro_views=$(SPEC_MACRO_DIR) \
+	  --out $(SPEC_MACRO_OUT) -j 4 | tee $(BEYOND_DIR)/spec_macro_ir.txt
+	grep -q "^SIGNOFF PARTIAL" $(BEYOND_DIR)/spec_macro_ir.txt
+	$(PYTHON) $(SCRIPTS_DIR)/supply_em.py --def $(LAYOUT_DIR)/final.def $(SIGNOFF_OUT)/ir/VDD.current.csv \
+	  $(SIGNOFF_OUT)/ir/VSS.current.csv > $(BEYOND_DIR)/supply_em.txt
+	$(PYTHON) $(SCRIPTS_DIR)/supply_em.py --def $(LAYOUT_DIR)/final.def --scale 1.25 $(SPEC_MACRO_OUT)/ir/VDD.current.csv \
+	  $(SPEC_MACRO_OUT)/ir/VSS.current.csv > $(BEYOND_DIR)/supply_em_spec_macros_125.txt
+	rm -f $(BEYOND_DIR)/coupling.txt
+	for mode in $(VIEW_MODES); do \
+	  COUPLING_LAYOUT=$(LAYOUT_DIR)/final.odb COUPLING_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef COUPLING_SDC=constraints/$$mode.sdc \
+	    COUPLING_REPORTS=$(BEYOND_DIR)/coupling $(PNR) $(SCRIPTS_DIR)/coupling_bound.tcl > $(LOG_DIR)/coupling_$$mode.log 2>&1; \
+	  grep -q "^COUPLING BOUND" $(LOG_DIR)/coupling_$$mode.log || { tail -n 25 $(LOG_DIR)/coupling_$$mode.log; exit 1; }; \
+	  grep "^COUPLING" $(LOG_DIR)/coupling_$$mode.log >> $(BEYOND_DIR)/coupling.txt; \
+	done
+	cat $(BEYOND_DIR)/coupling.txt
+	$(PYTHON) $(SCRIPTS_DIR)/metal_density.py $(LAYOUT_DIR)/final.gds > $(BEYOND_DIR)/metal_density.txt || true
+	grep -q "^METAL DENSITY" $(BEYOND_DIR)/metal_density.txt
+	grep -h "SUPPLY EM\|METAL DENSITY" $(BEYOND_DIR)/*.txt
+
 # WORST PATHS
 # The worst setup path at SS and hold path at FF of each mode, as excerpts for
 # the run record, from the sign-off reports. A cut report must fail.
