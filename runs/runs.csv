@@ -17,3 +17,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 16,de57853,eco,28.8,0.0,10.3,0,0,11867.4,"three builds of the new RTL: shift setup at SS missed by 57.7 and 49.9 ps on scan_phase (A, B), met with a 700 ps functional bound (C); hold buffers after route 8,131 / 7,921 / 6,845, final 9,291 / 9,302 / 7,956; C's figures are sign-off's of run 17, whose layout is C's"
 17,17f7021,eco,28.8,0.0,10.3,0,0,11867.4,"release 1.0: make signoff --record from a clean checkout, SIGNOFF PASS, 28 checks passed, 31 figures recorded; then signoff --release on that checkout, SIGNOFF PASS, 29 checks with the record"
 18,a190bb3,eco,28.8,0.0,11.3,0,0,11870.4,"serial mode ECO on release 1.0 rebuilt from its commit (DEF equal to run 17's): 19 cells and 4 delay cells, frozen 23 added / 0 moved / 0 removed / 0 resized / 114 nets rerouted; sign-off --only of 23 checks all pass; wakeup term 184.7 to 184.6 ps at SS"
+19,b63b914,eco,28.8,0.0,11.3,0,0,11870.4,"release 1.1 (serial mode ECO on release 1.0): make signoff --record from a clean checkout, SIGNOFF PASS, 29 checks passed with frozen (23 added, 0 moved, removed or resized, 114 nets routed), 37 figures recorded; then signoff --release, SIGNOFF PASS, 30 checks with the record"
