@@ -5,7 +5,44 @@ Aurillac-VPR is delivered as one hard block, placed between the lanes'
 register-file slices to the south and the issue and load-store logic to the
 north. These notes give what chip integration needs to place, connect, time
 and test it. The ports and their rules are in the interface note. Figures
-are those of run 17, the sign-off of commit 17f7021.
+are those of run 19, the sign-off of release 1.1 (commit b63b914).
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds one register bit for bring-up and is otherwise release
+1.0's block. It was built as a functional ECO on release 1.0's routed
+database, so the outline, the pins and every cell of release 1.0 are where
+they were.
+
+- Register map: MODE[1] (serial) runs one operation at a time (see the
+  interface note). Its reset value is 0, and with 0 the block behaves as
+  release 1.0, cycle for cycle. This rests on the bench, whose figures of
+  run 17 all recur in run 19, and is not proved. MODE[31:2] read as 0 and
+  are ignored. Note that software which wrote all ones to MODE on release
+  1.0 now also sets serial mode.
+- Pins: unchanged. The ports, pin shapes, pin order and outline equal
+  release 1.0's (sign-off's frozen check, run 19), and the supply straps in
+  the two DEFs that the check compares are identical. reg_wdata[1] is now
+  read, where release 1.0 left it unconnected inside the block.
+- Layout: 23 cells added (two scan flops, a port buffer, 16 gates and four
+  delay cells), none moved, resized or removed, 114 nets routed again.
+- Scan: chain 6 (group 1) and chain 15 (group 3) each gain one flop, to 939
+  and 935 flops, and one inverter, so every chain inverts as it did. The
+  longest chain is still 939 flops, so a load still takes 939 edges of each
+  group. The order of the flops in chains 6 and 15 changes, and test
+  patterns must be generated again from the delivered netlist.
+- Views: every view is delivered again from the ECO's layout (GDS, LEF,
+  netlist, SPEF, the three SDCs and the six Liberty models).
+- Port timing: the delay cells sit on reg_wdata[1], reg_addr[0],
+  reg_addr[1] and reg_addr[3]. The three address inputs lose up to 29.7 ps
+  of setup slack at SS and gain up to 26.1 ps of hold slack, as the model
+  check shows at reg_addr[0]. issue_vl[11], whose net was routed again,
+  loses 40.3 ps of setup slack at SS (192.0 ps left in func). rst_n's path
+  to the scheduler's cand_valid, which now passes the serial term, loses
+  34.1 ps (320.2 ps left). Every other port path moved by at most 11.4 ps,
+  and no worst slack under Results by more than 1.7 ps (sign-off, run 19
+  against run 17).
 
 Views
 -----
@@ -27,7 +64,7 @@ aurillac_vpr.v                  final netlist
 aurillac_vpr_slow.spef,         extracted parasitics
 aurillac_vpr_fast.spef
 pin_order.csv                   every pin with its edge, layer and position, in order along
-                                each edge (1,417 pins in run 17)
+                                each edge (1,417 pins in run 19)
 =============================== ==============================================================
 
 Each SDC is the mode's constraint file read into the routed block after its
@@ -54,8 +91,8 @@ The chip uses the models as follows:
   the chip times them as multicycle paths of four test clock cycles (setup
   4, hold 3).
 - The models count every arc from the block's clk pin, while the SDC's
-  port budgets count from a register near the mean clock arrival. In run 17
-  the mean arrival of clk in func was 315.5 ps after the clk pin at SS and
+  port budgets count from a register near the mean clock arrival. In run 19
+  the mean arrival of clk in func was 315.6 ps after the clk pin at SS and
   187.7 ps at FF. A chip that times the block through its models needs no
   such offset.
 - The models leave out the exceptions with ``-to``, which the chip gives
@@ -76,9 +113,10 @@ and the specification's 2.0 mW (64x64) and 2.5 mW (128x64) give.
 A chip that uses real memories must replace the macros, run DRC and LVS
 with their layout, and time the block and check its drop again. Hold at the
 macro inputs is met by clocking each macro ahead of its registers, by at
-least 45 ps at FF for the kit's 50 ps hold requirement. In run 17 the lead
-was 56.8 to 66.9 ps at FF and 88.0 to 105.1 ps at SS (the flow's final
-clock report). A real memory's hold requirement must be checked against it.
+least 45 ps at FF for the kit's 50 ps hold requirement. In run 19 the lead
+was 56.8 to 66.9 ps at FF and 88.0 to 105.2 ps at SS (the flow's final
+clock report of the ECO's layout). A real memory's hold requirement must be
+checked against it.
 
 Models against the block
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -92,12 +130,13 @@ budget's reference register, which the model cannot, so a model may read
 short by up to that credit but never over. The credit is at most the
 early-late spread of the reference register's clock path, so the check
 fails where a model reads more than 1 ps above the block, or further below
-it than that spread and 0.5 ps of rounding. In run 17 the spread was
+it than that spread and 0.5 ps of rounding. In run 19 the spread was
 48.6 ps at SS and 27.0 ps at FF in func and capture, and 51.1 ps and
 28.0 ps in shift. The check must also fail with the fast functional model
-in place of the slow one, which it did in run 17 (14 paths outside or unmatched).
+in place of the slow one, which it did in run 19 (14 paths outside or
+unmatched).
 
-The figures below are those of the model check in run 17 (commit 17f7021),
+The figures below are those of the model check in run 19 (commit b63b914),
 which passed with a largest difference of 35.1 ps. Slack in ps, func,
 without port drivers:
 
@@ -105,23 +144,23 @@ without port drivers:
 port                 check  block SS model SS block FF model FF
 ==================== ====== ======== ======== ======== ========
 lane_in_data[0]      setup  360.7    360.7    492.1    492.1
-lane_in_data[0]      hold   67.8     67.8     23.4     23.4
-lane_out_data[511]   setup  401.7    399.5    510.1    509.0
-lane_out_data[511]   hold   88.7     86.7     38.1     36.9
-issue_lmul[1]        setup  137.7    137.7    299.8    299.8
-issue_lmul[1]        hold   35.4     35.4     16.8     16.8
-issue_ready          setup  238.9    232.7    387.2    383.5
-issue_ready          hold   152.8    147.0    62.3     58.9
-reg_addr[0]          setup  1823.1   1823.1   1896.6   1896.6
-reg_addr[0]          hold   53.7     53.7     20.4     20.4
-reg_rdata[0]         setup  1737.8   1713.2   1861.6   1849.5
-reg_rdata[0]         hold   192.3    168.1    86.8     74.9
-scan_in[4]           setup  1097.9   1098.0   1064.6   1064.6
-scan_out[12]         setup  510.9    510.5    744.6    744.3
-scan_phase[0]        setup  157.7    157.2    390.0    389.5
+lane_in_data[0]      hold   67.8     67.8     23.3     23.3
+lane_out_data[511]   setup  401.7    399.5    510.1    508.9
+lane_out_data[511]   hold   88.8     86.7     38.1     37.0
+issue_lmul[1]        setup  137.8    137.8    299.8    299.8
+issue_lmul[1]        hold   35.3     35.3     16.7     16.7
+issue_ready          setup  238.2    232.0    386.8    383.1
+issue_ready          hold   153.4    147.7    62.7     59.3
+reg_addr[0]          setup  1795.4   1795.4   1884.4   1884.4
+reg_addr[0]          hold   77.2     77.1     31.4     31.4
+reg_rdata[0]         setup  1738.2   1713.6   1861.8   1849.7
+reg_rdata[0]         hold   191.9    167.7    86.6     74.7
+scan_in[4]           setup  1098.0   1098.0   1064.7   1064.7
+scan_out[12]         setup  508.7    508.3    743.7    743.5
+scan_phase[0]        setup  157.7    157.2    390.0    389.4
 ==================== ====== ======== ======== ======== ========
 
-Model slack minus block slack in every mode, in ps, run 17 (the scan ports
+Model slack minus block slack in every mode, in ps, run 19 (the scan ports
 have no hold check in func):
 
 ==================== ====== ======= ======= ======== ======== ========== ==========
@@ -132,7 +171,7 @@ lane_in_data[0]      hold   0.0     0.0     0.0      0.0      0.0        0.0
 lane_out_data[511]   setup  -2.2    -1.2    -6.0     -3.5     -2.2       -1.2
 lane_out_data[511]   hold   -2.1    -1.1    -5.8     -3.5     -2.1       -1.1
 issue_lmul[1]        setup  0.0     0.0     0.0      -3.1     0.0        0.0
-issue_lmul[1]        hold   0.0     0.0     -6.9     -12.1    0.0        0.0
+issue_lmul[1]        hold   0.0     0.0     -7.0     -12.1    0.0        0.0
 issue_ready          setup  -6.2    -3.7    -2.5     -1.4     -6.2       -3.7
 issue_ready          hold   -5.7    -3.4    -2.0     -1.1     -5.7       -3.4
 reg_addr[0]          setup  0.0     0.0     0.0      0.0      0.0        0.0
@@ -141,9 +180,9 @@ reg_rdata[0]         setup  -24.6   -12.1   -35.1    -20.8    -2.5       -1.4
 reg_rdata[0]         hold   -24.2   -11.9   -35.1    -20.6    -2.5       -1.1
 scan_in[4]           setup  0.0     0.0     0.0      0.0      0.0        0.0
 scan_in[4]           hold                   0.0      0.0      0.0        0.0
-scan_out[12]         setup  -0.4    -0.2    -16.0    -9.9     -2.4       -1.6
+scan_out[12]         setup  -0.4    -0.2    -16.0    -9.9     -2.5       -1.6
 scan_out[12]         hold                   -15.6    -9.5     -2.1       -1.2
-scan_phase[0]        setup  -0.5    -0.5    -2.5     -1.7     -26.7      -16.0
+scan_phase[0]        setup  -0.5    -0.5    -2.5     -1.6     -26.7      -16.0
 scan_phase[0]        hold                   -2.0     -1.1     -26.2      -15.5
 ==================== ====== ======= ======= ======== ======== ========== ==========
 
@@ -158,7 +197,7 @@ south edges, M4 on the east and west edges), at the position and in the
 order along its edge that pin_order.csv gives from the DEF. The same target
 makes two bad copies of the LEF, one with clk moved to the west edge and
 one without the M3 obstruction, and fails unless the check rejects both.
-In run 17 the abstract held the 181 north, 1,200 south and 36 west pins of
+In run 19 the abstract held the 181 north, 1,200 south and 36 west pins of
 the pin order with no finding, and both bad copies were rejected.
 
 Placement and pins
@@ -176,7 +215,7 @@ Placement and pins
 - Pins are on M5 on the north and south edges and on M4 on the west edge.
   The east edge has none.
 
-Pin positions in the final DEF of run 17, in um from the block origin (x
+Pin positions in the final DEF of run 19, in um from the block origin (x
 along the north and south edges, y along the west edge):
 
 =========================== ====== ================
@@ -310,8 +349,11 @@ Power
   straps. The chip's bump plan must put bumps of the same nets at these
   places, or the static drop must be checked again. The placement report
   also gives the drop with the array shifted by half a pitch, as a
-  sensitivity. In run 17, at the placement's power estimate of 63.6 mW, it
-  was 0.96% (VDD) and 0.94% (VSS) aligned and 1.04% and 1.29% shifted.
+  sensitivity. At the placement's power estimate of 63.6 mW it was 0.96%
+  (VDD) and 0.94% (VSS) aligned and 1.04% and 1.29% shifted. These figures
+  are run 17's, on release 1.0's placement, which release 1.1 keeps. The
+  placement report of run 19 covers a new placement that the block does not
+  use.
 
 ======== ========= ======
 x (um)   y (um)    net
@@ -336,11 +378,12 @@ x (um)   y (um)    net
   workload's power covers the whole drop, and the chip's drop above the
   bumps adds to the block's. Sign-off measured the block from ideal supplies
   at the bumps. At 1.25 times the slide power the block took 2.07% (VDD) and
-  2.59% (VSS) in run 17, so the chip's own drop must stay within 0.93% and
+  2.59% (VSS) in run 19, so the chip's own drop must stay within 0.93% and
   0.41% of the supply at that power. The scaled drops and these shares are
   our arithmetic from the drops under Results, and they are estimates, since
-  the macros' power is.
-- In shift at 50% chain toggle the block took 0.16% on each rail in run 17,
+  the macros' power is. If the macros draw only the specification's figures,
+  the chip's shares are larger (Not analysed below).
+- In shift at 50% chain toggle the block took 0.16% on each rail in run 19,
   which leaves the chip 2.84% of the 3% limit (our arithmetic).
 
 Test
@@ -352,13 +395,14 @@ Test
   starting with group 0 at every load. scan_phase gives the group that
   takes the next edge.
 - The scan flops have only an inverted output, so a chain of odd length
-  inverts its data.
+  inverts its data. Chains 6 and 15 each hold one inverter as well, so
+  neither inverts, although both are of odd length.
 - Capture is at 100 MHz with scan_en low, every group on the same edge.
 
 The tester times the scan ports in shift as below. Each edge is the edge at
-the block's mean clock arrival on that clock, which was 314.0 to 317.3 ps
+the block's mean clock arrival on that clock, which was 314.1 to 317.4 ps
 after the clk pin at SS and 186.6 to 189.7 ps at FF for the group clocks in
-run 17, and 308.5 ps and 186.7 ps for the test clock.
+run 19, and 308.7 ps and 186.8 ps for the test clock.
 
 ================== =========== ==========================================================
 port               clock       tester
@@ -373,10 +417,9 @@ scan_phase[1:0]    clk         valid 500 ps after each test clock edge, sampled 
 
 The functional constraints bound scan_phase to 700 ps from the clk pin, so
 that repair in func keeps it within its shift budget, which ends about
-810 ps after the clk pin at SS (our sum of the 308.5 ps mean arrival and
-500 ps). In
-run 17 scan_phase met the bound with 137.5 ps to spare at SS, and its shift
-budget with 239.9 ps.
+809 ps after the clk pin at SS (our sum of the 308.7 ps mean arrival and
+500 ps). In run 19 scan_phase met the bound with 137.4 ps to spare at SS,
+and its shift budget with 240.1 ps.
 
 In capture the scan ports, like the register port, have 2.0 ns of the
 10 ns clk period from the mean arrival, and the lane and issue ports keep
@@ -386,87 +429,94 @@ Memory BIST is run through the register port (BIST_CTRL and BIST_STATUS in
 the interface note). A request waits until the unit is idle, holding
 issue_ready low from the edge after the write, and lane_in_ready is low
 while the test runs. The test takes 1,327 cycles
-of clk (run 17), sets BIST_STATUS done and pass and a fail flag for each
+of clk (run 19), sets BIST_STATUS done and pass and a fail flag for each
 macro, and loses the memories' contents.
 
 Results
 -------
 
-Run 17 is ``make signoff`` of commit 17f7021 from a clean checkout. It
-rebuilt the block to GDS, ran the sign-off command, which gave SIGNOFF PASS
-with 28 checks passed (frozen, antenna, rebuilt, levels, faults and record
-were not applicable), and ran the project's own checks: the model check,
-the abstract check, the placed-design check, the clock report, the SLVT
-share and hold buffer counts, the scan
-shift simulation, the four-state check (409 samples of the control outputs,
-none unknown) and the shift drop. Every one of them passed, and each bad
-input that they are given failed as it must. The DRC deck ran on 60 of the
-die's 297 windows, as the command samples them. Times are in ps.
+Run 19 is ``make signoff SIGNOFF_FLAGS=--record`` of commit b63b914 from a
+clean checkout. It rebuilt release 1.0's routed block from commit 17f7021,
+whose DEF matched run 17's checksum, ran the ECO on it and wrote the views
+from the ECO's layout. The sign-off command gave SIGNOFF PASS with 29 checks
+passed (antenna, rebuilt, levels, faults and record were not applicable),
+and the project's own checks were run: the model check, the abstract check,
+the placed-design check, the clock report, the SLVT share and hold buffer
+counts, the scan shift simulation, the four-state check (409 samples of the
+control outputs, none unknown) and the shift drop. Every one of them
+passed, and each bad input that they are given failed as it must. The DRC
+deck ran on 60 of the die's 297 windows, as the command samples them.
+Times are in ps.
+
+Note that the placed-design check of run 19 ran on a new placement of
+release 1.1's RTL, which the delivered block does not use. The scan figures
+below therefore come from the scan shift simulation of the ECO's netlist.
 
 Timing
 ~~~~~~
 
-Worst slack at every endpoint with extracted parasitics and 5% OCV, run 17.
+Worst slack at every endpoint with extracted parasitics and 5% OCV, run 19.
 Paths through the macros are estimates. Sign-off reports no TNS. Every TNS
 below is 0 by our arithmetic, because no endpoint has negative slack in any
-mode or corner. The flow's own final report gives a setup TNS of 0.00 ps.
+mode or corner. The flow's final report of the ECO's layout gives a setup
+TNS of 0.00 ps.
 
 ======= ====== =========== ========== ========== =========
 mode    corner setup WNS   setup TNS  hold WNS   hold TNS
 ======= ====== =========== ========== ========== =========
 func    SS     28.8        0          37.6       0
-func    TT     178.4       0          22.9       0
-func    FF     246.8       0          11.3       0
-shift   SS     204.3       0          34.8       0
-shift   TT     298.8       0          17.2       0
-shift   FF     351.0       0          10.5       0
+func    TT     178.3       0          22.9       0
+func    FF     247.3       0          11.3       0
+shift   SS     203.9       0          35.4       0
+shift   TT     298.5       0          18.9       0
+shift   FF     350.8       0          11.3       0
 capture SS     261.9       0          37.6       0
-capture TT     486.4       0          18.1       0
-capture FF     598.8       0          10.3       0
+capture TT     486.4       0          19.2       0
+capture FF     598.8       0          11.3       0
 ======= ====== =========== ========== ========== =========
 
 Port budgets (above, from the mean clock arrival), worst slack at the output
-ports, run 17. The input ports are part of the table above, whose worst func
+ports, run 19. The input ports are part of the table above, whose worst func
 setup paths at TT and FF start at issue_sew[0].
 
 ======= ====== ============ ================= =========== ==================
 mode    corner output setup at                output hold at
 ======= ====== ============ ================= =========== ==================
-func    SS     137.5        scan_phase[1]     107.5       lane_out_data[413]
-func    TT     292.4        scan_phase[1]     70.8        lane_out_vreg[22]
-func    FF     380.7        scan_phase[1]     48.4        lane_out_vreg[22]
-shift   SS     204.3        reg_rdata[5]      111.3       lane_out_data[413]
-shift   TT     298.8        reg_rdata[5]      71.8        lane_out_vreg[22]
-shift   FF     351.0        reg_rdata[5]      47.3        lane_out_vreg[22]
-capture SS     7521.9       scan_out[11]      107.1       lane_out_data[413]
-capture TT     7657.2       scan_out[11]      70.8        lane_out_vreg[22]
-capture FF     7716.3       scan_out[3]       47.6        lane_out_vreg[22]
+func    SS     137.4        scan_phase[1]     107.2       lane_out_data[413]
+func    TT     292.3        scan_phase[1]     70.5        lane_out_vreg[22]
+func    FF     380.6        scan_phase[1]     47.5        lane_out_vreg[22]
+shift   SS     203.9        reg_rdata[5]      111.1       lane_out_data[413]
+shift   TT     298.5        reg_rdata[5]      71.6        lane_out_vreg[22]
+shift   FF     350.8        reg_rdata[5]      47.2        lane_out_vreg[22]
+capture SS     7521.4       scan_out[11]      106.6       lane_out_data[413]
+capture TT     7657.7       scan_out[11]      71.2        lane_out_vreg[22]
+capture FF     7716.2       scan_out[3]       47.6        lane_out_vreg[22]
 ======= ====== ============ ================= =========== ==================
 
 In func the worst output setup is scan_phase against its 700 ps bound.
-Against the lane and issue budgets alone it is 184.2 ps at lane_in_ready[4]
+Against the lane and issue budgets alone it is 184.0 ps at lane_in_ready[4]
 at SS, from sign-off's table of endpoints.
 
 Distance of the port registers' clock arrival from the mean arrival of
-their clock, largest at each corner, run 17:
+their clock, largest at each corner, run 19:
 
 ======= ============= ====== ====== ====== =====
 mode    clock         SS     TT     FF     limit
 ======= ============= ====== ====== ====== =====
-func    clk           22.7   22.4   22.2   50
+func    clk           22.6   22.3   22.2   50
 func    clk_reg       8.4    5.3    3.8    200
 shift   clk_shift0    16.7   10.6   8.9    500
-shift   clk_shift1    18.5   13.9   11.3   500
-shift   clk_shift2    16.3   12.9   11.8   500
-shift   clk_shift3    20.9   20.4   20.2   500
-shift   clk           2.4    1.3    0.7    125
+shift   clk_shift1    18.4   13.9   11.2   500
+shift   clk_shift2    16.2   12.9   11.8   500
+shift   clk_shift3    20.8   20.4   20.2   500
+shift   clk           2.3    1.2    0.7    125
 capture clk           22.7   22.4   22.2   500
 ======= ============= ====== ====== ====== =====
 
 IR drop
 ~~~~~~~
 
-Static drop per rail, fed from the bump positions above, run 17. The slide
+Static drop per rail, fed from the bump positions above, run 19. The slide
 workload is held to 2.4% at its own power, which is 3% at 1.25 times that
 power because static drop scales with current. The 1.25x columns are our
 arithmetic, the measured drop times 1.25. The slide power is sign-off's
@@ -484,25 +534,27 @@ shift, 50% chain toggle 10.54 mW  0.16%    0.16%                              3.
 
 The worst VDD point is at lane 1's staging macro and the worst VSS point at
 lane 5's. The shift figures come from scripts/shift_ir.tcl (``make
-shift_ir``) at the slow corner, 0.63 V, with 14,972 scan flops toggling.
+shift_ir``) at the slow corner, 0.63 V, with 14,974 scan flops toggling.
 
 Scan
 ~~~~
 
 From the scan shift simulation of the final netlist
-(scripts/scan_shift_sim.py, ``make scan_shift``) and the placed-design
-check (scripts/check_floorplan.py), run 17:
+(scripts/scan_shift_sim.py, ``make scan_shift``), run 19:
 
 ================================ =========================================
 item                             result
 ================================ =========================================
 chains                           16, from 934 to 939 flops, longest over
                                  shortest 1.0054 (limit 1.02)
-groups                           4, of 3,740, 3,754, 3,739 and 3,739 flops,
-                                 largest over smallest 1.0040 (limit 1.015)
+groups                           4, of 3,740, 3,755, 3,739 and 3,740 flops,
+                                 largest over smallest 1.0043 (limit 1.015),
+                                 the sums of the chains (our arithmetic)
 lockup latches                   4, one on each chain of group 3 (12 to 15)
-inverting chains                 12, those of odd length (0 to 5, 8 to 10,
-                                 12 to 14)
+inverting chains                 12 (0 to 5, 8 to 10, 12 to 14). Chains 7
+                                 and 11 are of even length, and chains 6
+                                 and 15 of odd length with one inverter
+                                 each.
 shift cycles per load            939 edges of each group (the longest
                                  chain), so 4 x 939 = 3,756 test clock
                                  cycles at 400 MHz (our arithmetic)
@@ -518,21 +570,176 @@ Memory test
 
 Sign-off's gate-level check runs every bench run, regs_bist and bist_fault
 included, on the synthesized and on the final netlist, each from four start
-states (three seeds and all ones). In run 17 all of them passed.
+states (three seeds and all ones). In run 19 all of them passed.
 
 ================================ =========================================
 item                             result
 ================================ =========================================
 BIST on the final netlist        passes over all ten macros (test=regs_bist,
-                                 four start states), run 17
+                                 four start states), run 19
 cycles                           1,327 on the final netlist from every start
                                  state, and 1,327 in the RTL bench
-                                 (bench_bist_cycles), run 17
+                                 (bench_bist_cycles), run 19
 fault run                        test=bist_fault, sram_stuck_bit=37, final
-                                 netlist, four start states, run 17. Each of
+                                 netlist, four start states, run 19. Each of
                                  its three memory tests ends with pass low
                                  and the fail flags of all ten macros set
                                  (BIST_STATUS[25:16] = 0x3FF), which the
                                  test requires in order to pass. The log
                                  gives the pass, not the flag values.
 ================================ =========================================
+
+Not analysed
+------------
+
+Sign-off times the block with every coupling capacitance grounded, solves
+the grid for static drop and checks the rules that the kit supplies. The
+checks below are commonly expected of a hard block, and none of them is part
+of sign-off. Where a tool here could measure part of one, we ran our own
+script on run 19's layout with ``make beyond_signoff``, which reads the
+ECO's final DEF, GDS and database and the parasitics and supply currents of
+run 19's sign-off. Figures of the macros rest on the kit's typical-only
+fakeregfile views and are estimates.
+
+Crosstalk
+~~~~~~~~~
+
+No installed timer has a sign-off analysis of crosstalk delay or noise, and
+the kit's Liberty carries no noise immunity data. Glitches on signal nets
+were therefore not checked at all. The router's timer only carries a
+crosstalk estimate that steers its own repair.
+
+We bounded the crosstalk delay with scripts/coupling_bound.tcl. It times the
+layout in the router at the slow and fast corners with sign-off's extracted
+parasitics, read once as extracted and then again with every coupling
+capacitance scaled, up on late paths and down on early paths. A factor of 2
+late and 0 early is the Miller bound, in which every neighbour switches
+against or with its net at the same time, clock nets included. The bound is
+not met. Slack in ps, worst over both corners, run 19:
+
+======= ============= ================ ============= ===============
+mode    setup as      setup, coupling  hold as       hold, coupling
+        extracted     x2               extracted     x0
+======= ============= ================ ============= ===============
+func    28.4          -136.6           11.3          -71.7
+shift   194.8         75.5             11.3          -70.9
+capture 261.5         75.5             11.3          -71.7
+======= ============= ================ ============= ===============
+
+The slack as extracted is within 0.4 ps of sign-off's, except shift setup,
+which is 9.1 ps below it at reg_rdata[5]. Under the bound the worst setup
+endpoints are the gather index write registers (u_index.write_slices[0]),
+whose worst paths as extracted start at lane 7's ingress
+(u_ingress.head_data) and cross the die through long repeated wires. The worst hold paths are lane 7's
+source inputs (lane_in_data into u_ingress.tail_data), whose capturing clock
+arrives late against the budget's reference register, since the clock nets
+couple too.
+
+Smaller factors (COUPLING_LATE_FACTOR and COUPLING_EARLY_FACTOR) were tried
+on run 17's layout and not repeated on run 19's. There func setup was met
+at 1.2 (4.9 ps) and missed at 1.3 (-6.5 ps), and hold was met at 0.7 in
+every mode (0.6 ps) and missed at 0.5 (-10.5 ps). The block absorbed up to
+20% more coupling on late paths and 30% less on early paths. A chip with a
+crosstalk analysis must run it on the block's netlist and SPEF, and the
+func setup paths at 1 GHz are the ones at risk.
+
+Electromigration
+~~~~~~~~~~~~~~~~
+
+Neither the kit's technology LEF nor its design rule manual gives a
+current-density limit for any layer, so no electromigration limit could be
+judged. Signal wires were not analysed, because no installed tool computes
+their currents.
+
+Supply currents were measured. Sign-off's drop analysis writes the current
+in every piece of the grid, and scripts/supply_em.py divides the largest
+current in each layer by the layer's narrowest rail, strap or macro supply
+pin. The table gives the worse of VDD and VSS, in mA per um of width, on
+run 19's layout. The first column is sign-off's load, with the locked macro
+power added to the Liberty's. The second has each macro at the
+specification's figure alone, scaled to 1.25 times the slide workload's
+power, because currents scale with power in a static solve.
+
+================== ========= ====================== ==========================
+layer              width um  sign-off load,         specification's macro
+                             95.84 mW               figures at 1.25x, 68.61 mW
+================== ========= ====================== ==========================
+M1 rails           0.018     0.98                   1.23
+M2 rails           0.018     1.35                   1.69
+M4 macro pins      0.096     5.16                   1.90
+M5 straps          0.120     2.73                   1.10
+M6 straps          0.288     0.85                   0.51
+M8 straps          2.000     2.26                   1.14
+M9 straps          2.000     1.19                   0.79
+================== ========= ====================== ==========================
+
+The largest via array current in run 19 was 0.85 mA (M8 to M9) with
+sign-off's load and 0.43 mA with the specification's figures at 1.25x. A
+real memory's supply pins and a process with current limits need this
+checked again.
+
+Dynamic drop
+~~~~~~~~~~~~
+
+The drop analysis here is static, and the power analysis gives average
+power over the workload, not power over time. No vector or vectorless
+dynamic drop was run, and the block has no decap cells. This covers the
+functional clock edge, the capture edge (every register on one edge at
+100 MHz) and the shift edges, where the four staggered group clocks keep
+no two groups on one edge. A chip that checks dynamic drop must include the
+block, and may need to add decap in its own grid.
+
+Other items
+~~~~~~~~~~~
+
+- Timing with the block's own drop. The slow corner is characterized at
+  0.63 V only, with no library at a lower supply, so the drop was not taken
+  into timing. The chip's corner voltage must cover it.
+- Statistical on-chip variation. The kit has no LVF or AOCV tables, so
+  sign-off derates every cell and net by a flat 5% (10% on the macros).
+- Power at the slow and fast corners. Sign-off gives power at the typical
+  corner only, so leakage at 100 C is not given.
+- Antenna. The kit has no antenna rules, so the check had nothing to judge.
+- Metal density. No fill is inserted. The kit's design rules and the DRC
+  deck have no density rule, but the technology LEF sets 15% to 90% on M5
+  in 20 um windows at a 10 um step. scripts/metal_density.py measures it on
+  the GDS. In run 19, 64 of 256 windows are below 15% (lowest 10.1%, at
+  307, 0 um) and none is above 90% (highest 35.3%). The macros have no
+  layout, so windows over them count only the block's own M5. The chip's
+  fill must bring M5 up.
+
+Drop at the specification's macro figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off adds the locked macro power (2.0 mW per 64x64 macro and 2.5 mW per
+128x64 macro) to each macro's own Liberty power, so in run 19 the macros
+drew 62.37 of 95.84 mW. The specification takes the 2.0 and 2.5 mW figures
+as the macros' whole power at full rate. We measured the drop that these
+figures alone give with the sign-off command itself. A variant
+configuration (signoff/aurillac_vpr_spec_macros.toml) reads the macros'
+timing from a copy of the kit's Liberty without its power groups, which
+scripts/spec_macro_libs.py writes into the build folder. ``make
+beyond_signoff`` runs it with ``--only ir`` on run 19's build. Every input
+that both runs record is equal, and every cell other than the ten macros
+draws the same power in both, so the two runs differ only in the macros.
+
+============================= ======== ======== ======== ============ ============
+run                           power    VDD      VSS      VDD at 1.25x VSS at 1.25x
+============================= ======== ======== ======== ============ ============
+run 19, locked macro power    95.84 mW 1.65%    2.07%    2.07%        2.59%
+added to the Liberty's                 11.6 mV  14.5 mV
+specification's macro         54.89 mW 0.65%    0.89%    0.81%        1.11%
+figures alone, run 19's                4.56 mV  6.24 mV
+layout
+============================= ======== ======== ======== ============ ============
+
+The macros then draw 21.42 mW, the 21.0 mW of the specification and
+0.42 mW of switching on their output nets. The worst points leave the
+macros. The worst VDD point is a clock buffer (clkbuf_0__015654_, at 273.4,
+21.9 um) and the worst VSS point a repair buffer (rebuffer15913, at 214.6,
+2.7 um). The second row's power is our sum of the command's power of each
+instance and the 21.0 mW, and the 1.25x columns are our arithmetic. If the chip
+takes the macros at the specification's figures, the block leaves it 2.19%
+(VDD) and 1.89% (VSS) of the 3% limit (our arithmetic). These figures hold
+only as long as the real memories draw no more than the specification's
+figures.
