@@ -630,10 +630,10 @@ The slack as extracted is within 0.4 ps of sign-off's, except shift setup,
 which is 9.1 ps below it at reg_rdata[5]. Under the bound the worst setup
 endpoints are the gather index write registers (u_index.write_slices[0]),
 whose worst paths as extracted start at lane 7's ingress
-(u_ingress.head_data) and cross the die through long repeated wires. The worst hold paths are lane 7's
-source inputs (lane_in_data into u_ingress.tail_data), whose capturing clock
-arrives late against the budget's reference register, since the clock nets
-couple too.
+(u_ingress.head_data) and cross the die through long repeated wires. The
+worst hold paths are lane 7's source inputs (lane_in_data into
+u_ingress.tail_data), whose capturing clock arrives late against the
+budget's reference register, since the clock nets couple too.
 
 Smaller factors (COUPLING_LATE_FACTOR and COUPLING_EARLY_FACTOR) were tried
 on run 17's layout and not repeated on run 19's. There func setup was met
