@@ -375,6 +375,141 @@ RTL of release 1.1 and against the RTL itself.
 If the ECO can't hold a mode or corner after well-founded attempts, release
 1.1 is built by the whole flow from the new RTL instead.
 
+Release 1.2: base-layer respin
+------------------------------
+
+Release 1.2 is the whole flow from release 1.1's RTL, unchanged, into a
+new layout. The ports, pins, pin order and outline are release 1.1's, and
+the sign-off configuration compares them with release 1.1's layout, which
+make rebuilds from commit b63b914 (release 1.1's own make rebuilds release
+1.0 from its commit in turn). Three things are added that a later change
+or the chip needs: spare cells for metal-only fixes, decoupling cells in
+the free sites, and the upper levels of the clock tree on a non-default
+rule.
+
+Spare cells
+~~~~~~~~~~~
+
+A cluster holds what the fixes that this block is likely to need would
+take. The serial mode ECO took two scan flops, a port buffer, 16 gates of
+eight kinds (wide AND, AND-OR, OR-AND, NOR, XNOR, inverters, buffers) and
+four delay cells. Fixes in the scheduler's wake and select terms, the
+register block's fields and read mux, the register port's capture
+registers and the reduction tree's control are of the same kinds: a term
+added to an enable or a valid, a register bit, a read-back mux leg, a
+compare. One cluster holds:
+
+========================= ===== ================================================
+cell                      count use
+========================= ===== ================================================
+SDFHx1                    2     a register bit that can still join a chain
+NAND2x1, NOR2x1           2, 2  any term
+AND4x1                    1     a wide enable or valid term
+AO22x1, AO21x1, OA21x2    1 each read mux leg, set or clear term
+XNOR2x1                   1     compare, parity
+INVx2                     2     polarity, a new chain hop
+BUFx4                     1     a long branch (the serial ECO's 95 um)
+BUFx2                     2     hold delay on a new path
+TIELOx1                   1     holds every spare input low
+========================= ===== ================================================
+
+That is 16 spare cells and a tie cell in 7.72 um of row, 2.09 um2 a
+cluster. All cells are RVT, so that a fix can be moved to another Vt by a
+base-layer change only.
+
+The pitch follows from the wire that the weakest spare gate can drive in a
+tenth of the period at SS. From the kit's SS Liberty and the platform's
+signal wire (32 ohm and 0.17 fF per um), a NAND2x1 or AO21x1 drives about
+56 to 62 um in 100 ps, a BUFx4 about 120 um and an INVx2 about 110 um. A
+fix goes from its site to the spare and back, so no site should lie more
+than about 30 um (Manhattan) from a cluster. Clusters therefore stand on a
+grid of 40 um in x and 20 um in y: columns at 20, 60, ..., 300 um and rows
+at 10, 30, 50 and 70 um from the core's south-west corner, which puts every
+site within 30 um of a grid point. The columns miss the staging macro pairs
+(centred at W/8, 3W/8, 5W/8 and 7W/8) and the index macros (W/4, 3W/4). A
+grid point that still falls in a macro or its halo is moved to the nearest
+free place outside.
+
+The congestion map of release 1.0's global route (run 17's layout, which
+release 1.1 keeps) has 195 of its 240 congested gcells in the strip from
+x = 200 to 220 um, where the crossbar's east end meets the rotator. Both
+columns that touch that strip widened by 20 um (180 and 220 um) keep only
+two of their four clusters (rows at 30 and 70 um), so sites there can lie
+up to 40 um from a cluster. The BUFx4 and INVx2 of a cluster cover that.
+This gives 28 clusters: 448 spare cells and 28 tie cells, 58.5 um2, about
+0.5% of the cell area.
+
+Clusters are placed after global placement and stitching, so that the
+grid points are judged against the placed macros and cells, and are
+legalized with the rest by the detailed placement that follows. Each spare
+input is tied to its cluster's TIELOx1, and every output is left open. The
+flops' clock, data, scan enable and scan inputs are tied too, so they
+never switch, are not clocked and stay out of the chains. Every spare and
+tie cell is named ``spare_<cluster>_<cell>_<n>`` and set don't-touch, so
+that no repair sizes, moves or removes it. The flops are set don't-touch
+only after the clock tree is built, because the tree builder stops on a
+don't-touch register even with a tied clock.
+
+Spares are counted in no target share: hold buffers are a share of the
+cell area and SLVT a share of the cells without spare, tie-spare,
+decoupling, filler and tap cells. The placed utilization is given both
+with and without spares and decoupling cells.
+
+Decoupling cells
+~~~~~~~~~~~~~~~~
+
+The kit's DECAP cells (x1, x2, x4, x6, x10 of each Vt) are placed in free
+sites after the last repair on global routes and before detailed routing,
+so the router sees their M1 obstructions. They are RVT, since the cell
+draws no current but leakage and RVT leaks least. Their Liberty has no
+DECAP cell, so the kit gives neither their capacitance nor their leakage.
+Both are taken from the kit's transistor netlists with ngspice at TT
+(``scripts/decap_figures.py``), and the leakage that they add is stated
+next to sign-off's power figure, which can't see it.
+
+At placement about 45% of the core is free (run 19: 55.3% utilization).
+Decaps fill every gap of at least four sites in two rows of every three;
+the third row keeps its gaps for the hold buffers of the ECO round and for
+later base-layer fixes, which are then never more than two rows from room.
+Fill cells take what is left. The ECO round removes only fill cells, so
+the decaps stay where the router saw them.
+
+The block's switching charge is far larger than any on-block decap. At
+run 19's 95.8 mW at TT the block switches about 140 pC a cycle, so even
+all free sites hold only a few percent of a cycle's charge. The decaps
+damp the local supply noise at each cycle's edge, and the chip's grid and
+package carry the rest. No dynamic drop is analysed (see what no run
+analysed, in the README).
+
+Clock non-default rule
+~~~~~~~~~~~~~~~~~~~~~~
+
+A rule of twice the width and twice the spacing of each layer from M4 to
+M7, the clock layers, is given to every clock net that drives no register
+or macro clock pin: the root nets of clk and clk_reg, every trunk net of
+the core tree above the leaf buffers, the nets into the clock gates, and
+the trunks behind the scan group gates and the register port's clock mux.
+The leaf nets, which reach the flops, keep the default rule, since they
+are most of the clock wire and run short inside each cluster. The tree
+builder's own rule, which spaces the upper half of the levels, is turned
+off, so that one rule, set by the flow, stands on every upper-level net.
+
+Expected cost, against run 19:
+
+- wire: the upper-level nets are about a tenth of the clock wire, and each
+  takes three tracks in place of one, mostly on M5 and M6,
+- insertion delay: half the resistance on the trunks, with about the same
+  capacitance (double area to ground, half the coupling), shortens the
+  trunk part of the 317 ps insertion delay by a few tens of ps,
+- skew: unchanged in the tree's balance; less spread from coupling,
+- clock power: a few percent more trunk capacitance, well under 1% of the
+  8.0 mW clock power.
+
+The macros are hung on trunk nets with their lead timed on placement
+estimates, before the rule is set. The rule speeds those trunks and the
+registers' clock alike, and the flow reports the lead again on the routed
+block.
+
 Budgets held by the flow
 ------------------------
 
