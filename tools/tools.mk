@@ -70,6 +70,82 @@ equiv-netlist: $(BLOCK_DIR)/synth.v $(EQUIV_NETLIST) | equiv-rtl
 	sed "s|@LIBS@|$(quoted_libs)|" tools/eqcheck/netlist.yaml.in > $(EQUIV_DIR)/netlist/job.yaml
 	$(call run_equiv,$(EQUIV_DIR)/netlist)
 
+# RELEASE 1.1 AGAINST RELEASE 1.0
+# With MODE[1] at its reset value, release 1.1 must act as release 1.0. A
+# copy of the RTL has the serial flop replaced by its reset value, since a
+# flop that only reloads 0 has no partner in release 1.0. Release 1.0 is
+# taken from its commit. Both releases are proved against the netlist of the
+# held copy, flop by flop through the design as read that synthesis writes
+# with the netlist's flop names, and as references. A copy whose scheduler
+# always applies the serial term must fail at cand_valid. These netlists have
+# no scan, so scan_out stays on.
+RELEASE_1_0_COMMIT := 17f7021ae7ba4fe4bbb01454085a1df138b0c59a
+RELEASE_EQUIV_DIR := $(EQUIV_DIR)/release_1.0
+
+# synthesis of rtl_NAME with the design as read
+define release_synth
+mkdir -p $(RELEASE_EQUIV_DIR)/synth_$(1)
+$(SYNTH) $(RELEASE_EQUIV_DIR)/synth_words.tcl $(RELEASE_EQUIV_DIR)/synth_$(1) $(SDC_FUNC) \
+  $(RELEASE_EQUIV_DIR)/rtl_$(1)/*.sv > $(RELEASE_EQUIV_DIR)/synth_$(1)/synth.log 2>&1 \
+  || { tail -20 $(RELEASE_EQUIV_DIR)/synth_$(1)/synth.log; exit 1; }
+endef
+
+# paired job: name, golden design as read, candidate netlist
+define release_paired_job
+mkdir -p $(RELEASE_EQUIV_DIR)/$(1)/in
+cp $(2) $(RELEASE_EQUIV_DIR)/$(1)/in/words.v
+cp $(3) $(RELEASE_EQUIV_DIR)/$(1)/in/synth.v
+sed "s|@LIBS@|$(quoted_libs)|" tools/eqcheck/release_1_0.yaml.in > $(RELEASE_EQUIV_DIR)/$(1)/job.yaml
+endef
+
+# reference of rtl_NAME against the held netlist
+define release_ref_job
+mkdir -p $(RELEASE_EQUIV_DIR)/ref_$(1)/in
+$(SYNTH) ref --top aurillac_vpr $(addprefix --lib ,$(EQUIV_LIBS)) --findings $(RELEASE_EQUIV_DIR)/ref_$(1)/in/ref.found \
+  -o $(RELEASE_EQUIV_DIR)/ref_$(1)/in/ref.v $(RELEASE_EQUIV_DIR)/rtl_$(1)/*.sv > $(RELEASE_EQUIV_DIR)/ref_$(1)/ref.log 2>&1 \
+  || { tail -20 $(RELEASE_EQUIV_DIR)/ref_$(1)/ref.log; exit 1; }
+cp $(RELEASE_EQUIV_DIR)/synth_held/synth.v $(RELEASE_EQUIV_DIR)/ref_$(1)/in/synth.v
+cp -r $(RELEASE_EQUIV_DIR)/synth_held/synth_stages $(RELEASE_EQUIV_DIR)/ref_$(1)/in/stages
+sed "s|@LIBS@|$(quoted_libs)|" tools/eqcheck/rtl.yaml.in > $(RELEASE_EQUIV_DIR)/ref_$(1)/job.yaml
+endef
+
+.PHONY: equiv-release-1.0
+equiv-release-1.0:
+	git cat-file -e $(RELEASE_1_0_COMMIT)^{commit} 2>/dev/null \
+	  || { echo "release 1.0 (commit $(RELEASE_1_0_COMMIT)) is not in this checkout"; exit 1; }
+	rm -rf $(RELEASE_EQUIV_DIR)
+	mkdir -p $(RELEASE_EQUIV_DIR)/rtl_1.0 $(RELEASE_EQUIV_DIR)/rtl_held $(RELEASE_EQUIV_DIR)/rtl_term
+	git archive $(RELEASE_1_0_COMMIT) rtl | tar -x -C $(RELEASE_EQUIV_DIR)/rtl_1.0 --strip-components 1
+	cp $(RTL_FILES) $(RELEASE_EQUIV_DIR)/rtl_held
+	test $$(grep -c '^ *serial <= ' rtl/vpr_regs.sv) -eq 2
+	sed -e '/^ *serial <= /d' -e "s/^endmodule/  assign serial = 1'b0;\n\nendmodule/" rtl/vpr_regs.sv \
+	  > $(RELEASE_EQUIV_DIR)/rtl_held/vpr_regs.sv
+	grep -q "assign serial = 1'b0;" $(RELEASE_EQUIV_DIR)/rtl_held/vpr_regs.sv
+	cp $(RELEASE_EQUIV_DIR)/rtl_held/*.sv $(RELEASE_EQUIV_DIR)/rtl_term
+	sed 's/!(serial && grant_ptr != retire_ptr)/!(grant_ptr != retire_ptr)/' rtl/vpr_scheduler.sv \
+	  > $(RELEASE_EQUIV_DIR)/rtl_term/vpr_scheduler.sv
+	! cmp -s rtl/vpr_scheduler.sv $(RELEASE_EQUIV_DIR)/rtl_term/vpr_scheduler.sv
+	sed 's|^synthesize -stages .*|& -words $$out_dir/words.v|' tools/synth.tcl > $(RELEASE_EQUIV_DIR)/synth_words.tcl
+	grep -q -- "-words" $(RELEASE_EQUIV_DIR)/synth_words.tcl
+	$(call release_synth,1.0)
+	$(call release_synth,held)
+	$(call release_synth,term)
+	$(call release_paired_job,words_1.0,$(RELEASE_EQUIV_DIR)/synth_1.0/words.v,$(RELEASE_EQUIV_DIR)/synth_held/synth.v)
+	$(call release_paired_job,words_held,$(RELEASE_EQUIV_DIR)/synth_held/words.v,$(RELEASE_EQUIV_DIR)/synth_held/synth.v)
+	$(call release_ref_job,1.0)
+	$(call release_ref_job,held)
+	$(call release_paired_job,term,$(RELEASE_EQUIV_DIR)/synth_1.0/words.v,$(RELEASE_EQUIV_DIR)/synth_term/synth.v)
+	$(call run_equiv,$(RELEASE_EQUIV_DIR)/words_1.0)
+	grep '^"registers"' $(RELEASE_EQUIV_DIR)/words_1.0/report.json
+	$(call run_equiv,$(RELEASE_EQUIV_DIR)/words_held)
+	grep '^"registers"' $(RELEASE_EQUIV_DIR)/words_held/report.json
+	$(call run_equiv,$(RELEASE_EQUIV_DIR)/ref_1.0)
+	$(call run_equiv,$(RELEASE_EQUIV_DIR)/ref_held)
+	cd $$(realpath $(RELEASE_EQUIV_DIR)/term) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -h "Found difference for\|Verdict" run.log; test $$status -eq 1 \
+	  || { echo "the checker did not refute the copy with the serial term always on"; exit 1; }
+	grep -q "Found difference for PO: u_scheduler.cand_valid" $(RELEASE_EQUIV_DIR)/term/run.log
+
 # SIMULATION
 SIM_SEED ?= 1
 SIM_ARGS ?= +test=workload
