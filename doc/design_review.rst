@@ -100,6 +100,75 @@ T6   minor    issue_vs1, issue_vs2, lane_in_vreg, lane_in_beat and     Removed f
                                                                        in each lane.
 ==== ======== ======================================================== ======================================================== ========================================
 
+Fifth review: release 1.2 base-layer respin
+--------------------------------------------
+
+The plan of release 1.2 (spare cells, decoupling cells and a clock
+non-default rule in a new layout of release 1.1's RTL) was reviewed before
+anything was built, by one reviewer who had only the requirements, the plan
+and run 19's record. The reviewer read the flow scripts, the project's
+checks and the sign-off configuration, recomputed the plan's figures from
+the kit's LEF, Liberty and KLayout deck and from run 17's and run 19's
+layouts, and tried two tool behaviours in small sessions (fill removal on
+decap cells, and the timer's setup check on a flop with a tied clock). No
+flow was run. The reviewer also found the spare arithmetic, the switching
+charge, sign-off's view of the spares, the static and shift drop and the
+worst setup path sound against the plan.
+
+==== ======== ======================================================== ======================================================== ========================================
+id   severity failing case                                             fix                                                      covered by
+==== ======== ======================================================== ======================================================== ========================================
+V1   serious  The floorplan placed the pins afresh with the pin        The floorplan places every pin from a table of release   check_floorplan in CI; frozen pins and
+              placer, whose result follows the netlist. On release     1.1's pins (layer, centre, size), written from its       pin_order in run 20 and the release run
+              1.1's RTL the floorplan DEF of run 19's build and        layout by scripts/pin_table.py. The CI floorplan check
+              release 1.1's layout differ in 1,068 of 1,419 pins, by   compares the floorplan's pins with the table; it finds
+              up to 27.07 um (reg_wdata[1]), and the order differs on  the 1,068 moves in run 19's floorplan DEF.
+              every edge, so the frozen pins and pin order checks
+              fail.
+V2   serious  Every ECO round starts with remove_fillers, which        Decaps are placed locked, and the ECO round removes only decap counts of run 20 (route stage
+              deletes each CORE SPACER instance that is not locked.    the fill cells by name. The run record gives the decap   against the released DEF)
+              The kit's DECAP cells are CORE SPACER, so the first      count of the route stage and of the released layout.
+              round would delete every decap and put only fill back.
+V3   minor    With decaps kept, new ECO cells find room only in every  No decaps in the rows within 10 um of the south edge.    legalization of run 20's ECO round;
+              third row. Run 17's ECO round added 2,169 cells; in 12                                                            router violations 0
+              of 33 stretches of 10 um along the south edge (lane
+              ports) they took more sites than the third rows hold,
+              1,166 sites short in all.
+V4   serious  The 56 spare SDFHx1 flops, with tied clock and out of    Both checks, and the scan group count, leave out flops   check_floorplan in CI; make testmode in
+              the chains, fail the floorplan check (scan flops on no   with the spare prefix only after checking that CLK, D,   run 20 and the release run
+              chain) and the scan shift simulation (flops behind no    SE and SI are on a tie cell's net, and fail a spare flop
+              group clock gate), so CI and make signoff stop.          on a chain or with a live input. Each was shown to fail
+                                                                       on such copies.
+V5   serious  Twice the width is not a legal width on M4 to M7. The    The rule keeps the least width and takes three times the sign-off drc and routing of the release
+              technology LEF's width table allows 0.024, 0.120, 0.216  spacing on M4 to M7. On the track grid that costs three  run; make beyond_signoff before and
+              um on M4 and M5 and 0.032, 0.160, 0.288 um on M6 and M7, tracks, as twice the spacing does, and keeps every       after
+              and the kit's deck flags any piece of an even multiple   neighbour an empty track away. The plan no longer claims
+              (M4.W.3 to M7.W.3), which stock blocks don't break, so   an insertion delay gain.
+              drc would fail.
+V6   serious  The rule's nets (every clock net that drives no register The rule stays on every upper-level net, the trunks      global route congestion of run 20
+              or macro clock pin) are 769 nets and 21.2 mm in run 19's behind the gates too, since those carry most of the      against run 17's; router violations 0
+              layout, 48% of the clock wire, not a tenth. The trunks   crosstalk bound's clock part (lane 7's gated trunks).
+              behind the group gates cross the wire-bound strip: 65    The plan states the cost, and the global route's
+              passages through run 17's 240 congested gcells, about    congestion over the strip is judged before detailed
+              130 tracks more at three tracks a net.                   routing.
+V7   minor    The rule speeds the registers' behind-gate trunks and    With spacing only, the gain is a few ps. The routed      final clock report (CLOCK REPORT PASS)
+              not a macro's own gated net. By an Elmore estimate the   clock report fails a lead at FF under 45 ps, and the ECO and sign-off hold at FF of run 20 and
+              staging macros' registers gain 4 to 10 ps more than      round mends hold at the macro inputs, which sign-off     the release run
+              their macro, which takes lane 4's lead at FF from 58.9   times at FF.
+              to about 49 ps against the 45 ps least.
+V8   minor    The grid of columns at 20 to 300 um and rows at 10 to 70 Clusters stand at the centres of an 8 by 4 grid over the spare check (make backend_checks) of run
+              um does not put every site within 30 um: the north-east  core (W/16 + kW/8, H/8 + kH/4), every site within 30.3   20 and the release run
+              corner is 33.4 um from the cluster at (300, 70), and in  um of a grid point. Only the column that touches the
+              the thinned columns the farthest site is 41.0 um away,   strip (221.9 um) is thinned. The spare check measures
+              at (191.0, 0.0).                                         every row site against the placed clusters and allows 45
+                                                                       um.
+V9   minor    The plan leaves spares out of every target share, but    Both checks leave out cells with the spare prefix and    make backend_checks of run 20 and the
+              the SLVT and hold buffer checks left out only taps, fill say so in their output.                                  release run
+              and decaps, so 476 spare and tie cells lower both
+              shares, the wrong way for a limit.
+==== ======== ======================================================== ======================================================== ========================================
+
+
 Fourth review: serial mode by ECO
 ---------------------------------
 
@@ -140,13 +209,13 @@ U6   minor    The plan compares the rebuilt start with a DEF checksum  The check
               that no run record holds.                                of report.json). The make rule compares it, and the run  DEF), run 18
                                                                        records give it.
 U7   serious  serial ahead of issue_hold lands in chain 5, already the serial goes into chain 6 (938 flops, group 1) through a  scan shift simulation and chain count on
-              longest (939): loads grow to 940 edges, and chains 5 and flop 10 um from issue_hold, and wdata_q[1] into chain   the ECO netlist, integration notes
-              15 change polarity, so a tester program of release 1.0   15 ahead of wdata_q[0]. An inverter on each new hop
-              misreads them.                                           keeps every chain's polarity, and the longest chain
-                                                                       stays at 939.
-U8   minor    Repair in later rounds may resize, move or remove cells  In later rounds every cell of release 1.0 is don't-touch frozen check of sign-off (placement,
-              of release 1.0, which the frozen placement forbids.      for repair, so only new cells are padded, buffered or    clock tree)
-                                                                       sized.
+              longest (939): loads grow to 940 edges, and chains 5 and flop 10 um from issue_hold, and wdata_q[1] into chain 15 the ECO netlist, integration notes
+              15 change polarity, so a tester program of release 1.0   ahead of wdata_q[0]. An inverter on each new hop keeps
+              misreads them.                                           every chain's polarity, and the longest chain stays at
+                                                                       939.
+U8   minor    Repair in later rounds may resize, move or remove cells  In later rounds every cell of release 1.0 is             frozen check of sign-off (placement,
+              of release 1.0, which the frozen placement forbids.      don't-touch for repair, so only new cells are padded,    clock tree)
+                                                                       buffered or sized.
 U9   minor    reg_wdata[1] stays on the unread-input list, and has no  Taken off the list. The ECO adds the port's buffer;      structure and electrical checks of
               port buffer in release 1.0.                              hold pads come from the repair round.                    sign-off, hold at FF
 ==== ======== ======================================================== ======================================================== ========================================

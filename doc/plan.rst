@@ -382,7 +382,11 @@ Release 1.2 is the whole flow from release 1.1's RTL, unchanged, into a
 new layout. The ports, pins, pin order and outline are release 1.1's, and
 the sign-off configuration compares them with release 1.1's layout, which
 make rebuilds from commit b63b914 (release 1.1's own make rebuilds release
-1.0 from its commit in turn). Three things are added that a later change
+1.0 from its commit in turn). The pin placer puts pins by the wire to the
+logic behind them, so a new netlist moves them. The floorplan therefore
+places every pin from a table of release 1.1's pins (layer, centre and
+size), written from its layout by ``scripts/pin_table.py``, and the CI
+floorplan check compares the floorplan's pins with that table. Three things are added that a later change
 or the chip needs: spare cells for metal-only fixes, decoupling cells in
 the free sites, and the upper levels of the clock tree on a non-default
 rule.
@@ -399,19 +403,19 @@ registers and the reduction tree's control are of the same kinds: a term
 added to an enable or a valid, a register bit, a read-back mux leg, a
 compare. One cluster holds:
 
-========================= ===== ================================================
-cell                      count use
-========================= ===== ================================================
-SDFHx1                    2     a register bit that can still join a chain
-NAND2x1, NOR2x1           2, 2  any term
-AND4x1                    1     a wide enable or valid term
-AO22x1, AO21x1, OA21x2    1 each read mux leg, set or clear term
-XNOR2x1                   1     compare, parity
-INVx2                     2     polarity, a new chain hop
-BUFx4                     1     a long branch (the serial ECO's 95 um)
-BUFx2                     2     hold delay on a new path
-TIELOx1                   1     holds every spare input low
-========================= ===== ================================================
+========================= ====== ================================================
+cell                      count  use
+========================= ====== ================================================
+SDFHx1                    2      a register bit that can still join a chain
+NAND2x1, NOR2x1           2, 2   any term
+AND4x1                    1      a wide enable or valid term
+AO22x1, AO21x1, OA21x2    1 each  read mux leg, set or clear term
+XNOR2x1                   1      compare, parity
+INVx2                     2      polarity, a new chain hop
+BUFx4                     1      a long branch (the serial ECO's 95 um)
+BUFx2                     2      hold delay on a new path
+TIELOx1                   1      holds every spare input low
+========================= ====== ================================================
 
 That is 16 spare cells and a tie cell in 7.72 um of row, 2.09 um2 a
 cluster. All cells are RVT, so that a fix can be moved to another Vt by a
@@ -422,21 +426,22 @@ tenth of the period at SS. From the kit's SS Liberty and the platform's
 signal wire (32 ohm and 0.17 fF per um), a NAND2x1 or AO21x1 drives about
 56 to 62 um in 100 ps, a BUFx4 about 120 um and an INVx2 about 110 um. A
 fix goes from its site to the spare and back, so no site should lie more
-than about 30 um (Manhattan) from a cluster. Clusters therefore stand on a
-grid of 40 um in x and 20 um in y: columns at 20, 60, ..., 300 um and rows
-at 10, 30, 50 and 70 um from the core's south-west corner, which puts every
-site within 30 um of a grid point. The columns miss the staging macro pairs
+than about 30 um (Manhattan) from a cluster. Clusters therefore stand at
+the centres of an 8 by 4 grid over the core, W/16 + kW/8 in x (20.2 to
+302.6 um) and H/8 + kH/4 in y (10.1 to 70.6 um), which puts every site
+within 30.3 um of a grid point. The columns miss the staging macro pairs
 (centred at W/8, 3W/8, 5W/8 and 7W/8) and the index macros (W/4, 3W/4). A
 grid point that still falls in a macro or its halo is moved to the nearest
 free place outside.
 
 The congestion map of release 1.0's global route (run 17's layout, which
 release 1.1 keeps) has 195 of its 240 congested gcells in the strip from
-x = 200 to 220 um, where the crossbar's east end meets the rotator. Both
-columns that touch that strip widened by 20 um (180 and 220 um) keep only
-two of their four clusters (rows at 30 and 70 um), so sites there can lie
-up to 40 um from a cluster. The BUFx4 and INVx2 of a cluster cover that.
-This gives 28 clusters: 448 spare cells and 28 tie cells, 58.5 um2, about
+x = 200 to 220 um, where the crossbar's east end meets the rotator. The
+column at 221.9 um, which touches that strip, keeps only two of its four
+clusters (the second and fourth rows), so sites near it can lie up to
+about 40 um from a cluster. The BUFx4 and INVx2 of a cluster cover that. The flow's
+spare check allows 45 um, since legalization moves a cluster by a few um.
+This gives 30 clusters: 480 spare cells and 30 tie cells, 62.6 um2, about
 0.5% of the cell area.
 
 Clusters are placed after global placement and stitching, so that the
@@ -452,7 +457,10 @@ don't-touch register even with a tied clock.
 
 Spares are counted in no target share: hold buffers are a share of the
 cell area and SLVT a share of the cells without spare, tie-spare,
-decoupling, filler and tap cells. The placed utilization is given both
+decoupling, filler and tap cells. The project's floorplan, chain and scan
+shift checks leave the spare flops out of the chains only after checking
+that their clock, data, scan enable and scan input are on their cluster's
+tie cell. The placed utilization is given both
 with and without spares and decoupling cells.
 
 Decoupling cells
@@ -471,8 +479,23 @@ At placement about 45% of the core is free (run 19: 55.3% utilization).
 Decaps fill every gap of at least four sites in two rows of every three;
 the third row keeps its gaps for the hold buffers of the ECO round and for
 later base-layer fixes, which are then never more than two rows from room.
-Fill cells take what is left. The ECO round removes only fill cells, so
-the decaps stay where the router saw them.
+The band of rows within 10 um of the south edge gets no decaps at all,
+since the lane ports' buffers and their hold cells need more room there
+than every third row holds (in run 17's ECO round they took up to twice
+the free sites of the third rows in some 10 um stretches of that band).
+Fill cells take what is left. The decaps are locked, because the fill
+removal of an ECO round takes every spacer cell that is not, and the ECO
+round removes only fill cells, so the decaps stay where the router saw
+them.
+
+The kit's netlists give (``scripts/decap_figures.py``, ngspice at TT,
+0.70 V and 25 C, extracted cell netlists) 0.56 fF for DECAPx1 to 5.36 fF
+for DECAPx10, 9.6 to 16.7 fF per um2, and 28 to 51 pW per um2 of leakage,
+against about 810 pW per um2 for an RVT INVx1. About 6,000 um2 of decaps
+then hold roughly 90 pF and leak well under 1 uW. These are estimates: the
+installed device model is a later version than the kit's model cards, and
+the same deck puts an inverter's leakage at 0.56 to 0.66 times its
+Liberty figure.
 
 The block's switching charge is far larger than any on-block decap. At
 run 19's 95.8 mW at TT the block switches about 140 pC a cycle, so even
@@ -484,31 +507,49 @@ analysed, in the README).
 Clock non-default rule
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A rule of twice the width and twice the spacing of each layer from M4 to
-M7, the clock layers, is given to every clock net that drives no register
-or macro clock pin: the root nets of clk and clk_reg, every trunk net of
+A rule of three times the spacing of each layer from M4 to M7, the clock
+layers, at the least width, is given to every clock net that drives no
+register or macro clock pin: the root nets of clk and clk_reg, every trunk net of
 the core tree above the leaf buffers, the nets into the clock gates, and
 the trunks behind the scan group gates and the register port's clock mux.
 The leaf nets, which reach the flops, keep the default rule, since they
-are most of the clock wire and run short inside each cluster. The tree
+are half the clock wire, in over a thousand short nets among the cells. The tree
 builder's own rule, which spaces the upper half of the levels, is turned
 off, so that one rule, set by the flow, stands on every upper-level net.
+Twice the width is not a legal width on these layers: the technology
+LEF's width table allows only odd multiples of the least width (0.024,
+0.120, 0.216 um on M4), and the kit's deck flags the rest. A wire of five
+times the width would take five tracks. On the track grid three times the
+spacing takes three tracks, as twice does, and keeps every neighbour at
+least one empty track away, so the rule buys crosstalk and not
+resistance.
 
-Expected cost, against run 19:
+Expected cost, against run 19, whose layout has 21.2 mm of upper-level
+clock wire on 769 nets (11.5 mm of it on M6, 4.5 on M7, 2.6 on M5 and 2.0
+on M4) and 24.0 mm of leaf wire on 1,247 nets (``scripts/clock_wires.tcl``
+on release 1.1's layout). The tree builder's rule there spaced only 55 of
+the upper nets (2.2 mm):
 
-- wire: the upper-level nets are about a tenth of the clock wire, and each
-  takes three tracks in place of one, mostly on M5 and M6,
-- insertion delay: half the resistance on the trunks, with about the same
-  capacitance (double area to ground, half the coupling), shortens the
-  trunk part of the 317 ps insertion delay by a few tens of ps,
-- skew: unchanged in the tree's balance; less spread from coupling,
-- clock power: a few percent more trunk capacitance, well under 1% of the
-  8.0 mW clock power.
+- wire: each upper-level wire takes three tracks in place of one, about
+  42 mm of track more, 23 mm of it on M6 (a sixth more than M6's 139 mm of
+  signal and clock wire). The middle cut's horizontal wires run on M4 and
+  M6, so the global route's congestion over the rotator and crossbar is
+  judged before the layout goes on to detailed routing,
+- insertion delay: the same resistance with less coupling capacitance on
+  the trunks, a few ps off the 317 ps insertion delay,
+- skew: unchanged in the tree's balance, with less spread from coupling.
+  On release 1.1's layout the crosstalk bound's worst functional setup
+  path takes 46.8 of its 209.7 ps change on clock nets, and the worst hold
+  path 59.5 of 125.3 ps, most of it on two gated trunks of lane 7's ingress
+  that had no rule,
+- clock power: a little less trunk capacitance, well under 1% of the 8.0
+  mW clock power.
 
 The macros are hung on trunk nets with their lead timed on placement
-estimates, before the rule is set. The rule speeds those trunks and the
-registers' clock alike, and the flow reports the lead again on the routed
-block.
+estimates, before the rule is set. The rule speeds the registers'
+behind-gate trunks and not a macro's own gated net, so the lead at FF can
+fall by a few ps. The flow reports the lead again on the routed block and
+fails it under 45 ps, and the ECO round mends hold at the macro inputs.
 
 Budgets held by the flow
 ------------------------
