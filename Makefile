@@ -37,14 +37,14 @@ FLOW_COMMON := $(FLOW_LIB)/common.tcl $(FLOW_BLOCK)/setup.tcl
 
 # FLOORPLAN, MACROS, PINS, SCAN FLOPS AND POWER GRID
 FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_COMMON) $(FLOW_LIB)/floorplan.tcl \
-  $(FLOW_BLOCK)/floorplan.tcl $(FLOW_BLOCK)/pdn.tcl $(SCRIPTS_DIR)/scan_swap.tcl
+  $(FLOW_BLOCK)/floorplan.tcl $(FLOW_BLOCK)/pins.csv $(FLOW_BLOCK)/pdn.tcl $(SCRIPTS_DIR)/scan_swap.tcl
 
 $(BUILD_DIR)/1_floorplan.odb: $(call stamps,$(FLOORPLAN_INPUTS))
 	$(call run_step,floorplan,1_floorplan)
 
 # GLOBAL PLACEMENT AND SCAN STITCHING
 PLACE_GLOBAL_INPUTS := $(BUILD_DIR)/1_floorplan.odb $(FUNC_SDC) $(FLOW_COMMON) \
-  $(FLOW_LIB)/place_global.tcl $(SCRIPTS_DIR)/scan_stitch.tcl
+  $(FLOW_LIB)/place_global.tcl $(SCRIPTS_DIR)/scan_stitch.tcl $(FLOW_BLOCK)/spares.tcl
 
 $(BUILD_DIR)/2_place_global.odb: $(call stamps,$(PLACE_GLOBAL_INPUTS))
 	$(call run_step,place_global,2_place_global)
@@ -83,7 +83,7 @@ placement_picture: $(REPORT_DIR)/3_place.png
 	cp $< doc/placement.png
 
 # FLOORPLAN AND SCAN CHECKS
-CHECK_FLOORPLAN := $(PYTHON) $(SCRIPTS_DIR)/check_floorplan.py --setup $(FLOW_BLOCK)/setup.tcl
+CHECK_FLOORPLAN := $(PYTHON) $(SCRIPTS_DIR)/check_floorplan.py --setup $(FLOW_BLOCK)/setup.tcl --pin-table $(FLOW_BLOCK)/pins.csv
 
 .DEFAULT_GOAL := ci_flow
 .PHONY: floorplan place_global place place_reports picture placement_picture check_floorplan ci_flow
@@ -110,10 +110,10 @@ test:
 include flow/backend.mk
 
 # RELEASED LAYOUT
-# Release 1.1 is the serial mode ECO on the routed block of release 1.0.
-# Sign-off, the hand-off views and the project's own checks read it.
-LAYOUT_DIR := $(SERIAL_DIR)
-LAYOUT_VIEWS := eco_serial
+# Release 1.2 is the whole flow of the RTL through the ECO round. Sign-off,
+# the hand-off views and the project's own checks read it.
+LAYOUT_DIR := $(ECO_DIR)
+LAYOUT_VIEWS := eco
 
 # HAND-OFF VIEWS
 # The released layout under the names of the integration notes, with the
@@ -177,11 +177,11 @@ model_check: $(LAYOUT_VIEWS)
 	grep -q "^func    slow .*outside" $(MODEL_BAD_DIR)/model_check.rpt
 
 # SIGN-OFF
-# Every result from the committed files: release 1.0 rebuilt from its
-# commit, the serial mode ECO on it, the flow of the new RTL through
-# placement, the bump feed points, the sign-off command, and the project's own checks of
-# what it does not measure. The feed points are rewritten in signoff/power.toml,
-# so a layout change shows there as a diff.
+# Every result from the committed files: the flow of the RTL to the routed
+# block and its ECO round, release 1.1 rebuilt from its commit for the
+# frozen table, the bump feed points, the sign-off command, and the
+# project's own checks of what it does not measure. The feed points are
+# rewritten in signoff/power.toml, so a layout change shows there as a diff.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -199,7 +199,7 @@ signoff: ci_flow handoff
 	$(MAKE) worst_paths
 
 # WAKEUP PATHS
-# Worst setup slack of the all-lane wakeup at SS, on release 1.0's layout
+# Worst setup slack of the all-lane wakeup at SS, on release 1.1's layout
 # and on the released one, for the run record.
 wake_report = WAKE_LAYOUT=$(1)/final.odb WAKE_SPEF=$(1)/final_slow.spef WAKE_REPORT=$(REPORT_DIR)/wake_path_$(2).rpt \
   $(PNR) $(SCRIPTS_DIR)/wake_path.tcl > $(LOG_DIR)/wake_path_$(2).log 2>&1 || { tail -n 25 $(LOG_DIR)/wake_path_$(2).log; exit 1; }
@@ -207,9 +207,9 @@ wake_report = WAKE_LAYOUT=$(1)/final.odb WAKE_SPEF=$(1)/final_slow.spef WAKE_REP
 .PHONY: wake_path
 wake_path: $(START_VIEWS) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final_slow.spef
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	$(call wake_report,$(START_BUILD)/eco,release_1.0)
-	$(call wake_report,$(LAYOUT_DIR),release_1.1)
-	grep -h "^layout\|^WAKE" $(REPORT_DIR)/wake_path_release_1.0.rpt $(REPORT_DIR)/wake_path_release_1.1.rpt
+	$(call wake_report,$(START_BUILD)/eco_serial,release_1.1)
+	$(call wake_report,$(LAYOUT_DIR),release_1.2)
+	grep -h "^layout\|^WAKE" $(REPORT_DIR)/wake_path_release_1.1.rpt $(REPORT_DIR)/wake_path_release_1.2.rpt
 
 # BEYOND SIGN-OFF
 # Figures of what sign-off does not judge, for the integration notes: the

@@ -1,8 +1,9 @@
-BACKEND_COMMON := $(FLOW_COMMON) $(FLOW_LIB)/backend.tcl $(FLOW_BLOCK)/clock.tcl tools/backend_hooks.tcl
+BACKEND_COMMON := $(FLOW_COMMON) $(FLOW_LIB)/backend.tcl $(FLOW_LIB)/decaps.tcl $(FLOW_BLOCK)/clock.tcl \
+  tools/backend_hooks.tcl
 
 # CLOCK TREE, REPAIR AND MACRO CLOCKS
 CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(FUNC_SDC) $(BACKEND_COMMON) $(FLOW_LIB)/cts.tcl \
-  $(SCRIPTS_DIR)/clock_report.tcl
+  $(FLOW_BLOCK)/spares.tcl $(SCRIPTS_DIR)/clock_report.tcl
 
 $(BUILD_DIR)/4_cts.odb: $(call stamps,$(CTS_INPUTS))
 	$(call run_step,cts,4_cts)
@@ -95,65 +96,58 @@ $(ECO_DIR)/5_route.odb: $(call stamps,$(ECO_INPUTS))
 
 $(eval $(call final_views,$(ECO_DIR)/5_route.odb,$(ECO_DIR),eco_final))
 
-# RELEASE 1.0
-# Release 1.1 is a functional ECO on the routed database of release 1.0.
-# Routed databases are not committed, so release 1.0 is rebuilt from the
-# files of its own commit, in a folder of its own, and its layout must equal
-# that of run 17, whose sign-off recorded the checksum of its DEF.
-RELEASE_1_0 := 17f7021ae7ba4fe4bbb01454085a1df138b0c59a
-RELEASE_1_0_DEF_SHA256 := c0854c45747c890bef1407c9439aa9a724cb60880fee6bea44c41d8d7e2b32c5
-START_DIR := build/release_1.0
+# RELEASE 1.1
+# Release 1.2 keeps the ports, pins, pin order and outline of release 1.1,
+# and sign-off compares the two layouts. Routed databases are not
+# committed, so release 1.1 is rebuilt from the files of its own commit, in
+# a folder of its own, and its layout must equal that of run 19, whose
+# sign-off read a DEF with this checksum. Its make rebuilds release 1.0 from
+# that commit in turn, through the repository's object store.
+RELEASE_1_1 := b63b914c1d670501ce6c779c7b449144d5e16390
+RELEASE_1_1_DEF_SHA256 := 5468d4037d28a697075509ae763ad2ebad935acc89f4b55a41ef4d4abd25c388
+START_DIR := build/release_1.1
 START_BUILD := $(START_DIR)/build/$(DESIGN)
-START_VIEWS := $(addprefix $(START_BUILD)/eco/,final.odb final.def final_slow.spef final_fast.spef)
+START_VIEWS := $(addprefix $(START_BUILD)/eco_serial/,final.odb final.def final_slow.spef final_fast.spef)
 
 # The sources are taken once, so that their dates never start the release's
 # own flow again.
 $(START_DIR)/commit:
-	git cat-file -e $(RELEASE_1_0)^{commit} 2>/dev/null \
-	  || { echo "release 1.0 (commit $(RELEASE_1_0)) is not in this checkout"; exit 1; }
+	git cat-file -e $(RELEASE_1_1)^{commit} 2>/dev/null \
+	  || { echo "release 1.1 (commit $(RELEASE_1_1)) is not in this checkout"; exit 1; }
 	rm -rf $(START_DIR) && mkdir -p $(START_DIR)
-	git archive $(RELEASE_1_0) | tar -x -C $(START_DIR)
-	echo $(RELEASE_1_0) > $@
+	git archive $(RELEASE_1_1) | tar -x -C $(START_DIR)
+	echo $(RELEASE_1_1) > $@
 
 # The release's own make runs in a clean environment, so that no setting of
-# this one reaches it.
-$(START_BUILD)/eco/final.odb: | $(START_DIR)/commit
+# this one reaches it. Its folder is no work tree, so git is pointed at this
+# checkout's object store, where the commit of release 1.0 lies.
+GIT_STORE := $(shell git rev-parse --absolute-git-dir)
+
+$(START_BUILD)/eco_serial/final.odb: | $(START_DIR)/commit
 	cd $(START_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u DESIGN -u BUILD_DIR -u NETLIST -u FUNC_SDC \
-	  -u SCRIPTS_DIR $(MAKE) $(patsubst $(START_DIR)/%,%,$(START_VIEWS)) > $(abspath $(START_DIR))/make.log 2>&1 \
-	  || { tail -n 25 $(START_DIR)/make.log; exit 1; }
-	echo "$(RELEASE_1_0_DEF_SHA256)  $(START_BUILD)/eco/final.def" | sha256sum --check \
-	  || { echo "the rebuilt release 1.0 differs from run 17's layout"; exit 1; }
+	  -u SCRIPTS_DIR GIT_DIR=$(GIT_STORE) $(MAKE) $(patsubst $(START_DIR)/%,%,$(START_VIEWS)) \
+	  > $(abspath $(START_DIR))/make.log 2>&1 || { tail -n 25 $(START_DIR)/make.log; exit 1; }
+	echo "$(RELEASE_1_1_DEF_SHA256)  $(START_BUILD)/eco_serial/final.def" | sha256sum --check \
+	  || { echo "the rebuilt release 1.1 differs from run 19's layout"; exit 1; }
 
-$(filter-out %.odb,$(START_VIEWS)): $(START_BUILD)/eco/final.odb ;
+$(filter-out %.odb,$(START_VIEWS)): $(START_BUILD)/eco_serial/final.odb ;
 
-.PHONY: release_1.0
-release_1.0: $(START_BUILD)/eco/final.odb
-
-# SERIAL MODE ECO
-# MODE[1] is added by name to release 1.0's routed block, and the round then
-# mends only what the timing of every mode finds.
-SERIAL_DIR := $(BUILD_DIR)/eco_serial
-SERIAL_INPUTS := $(START_VIEWS) $(FUNC_SDC) $(foreach mode,$(TEST_MODES),constraints/$(mode).sdc) \
-  $(BACKEND_COMMON) $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_scan.tcl $(FLOW_BLOCK)/eco.tcl $(FLOW_BLOCK)/eco_serial.tcl
-
-$(SERIAL_DIR)/5_route.odb: $(call stamps,$(SERIAL_INPUTS))
-	export TIMING_SESSION="$(PNR)" ECO_START=$(START_BUILD)/eco/final.odb ECO_START_PARASITICS=$(START_BUILD)/eco/final \
-	  ECO_DIR=$(SERIAL_DIR) ECO_SCRIPT=$(FLOW_BLOCK)/eco_serial.tcl ECO_EDITS=apply_serial_edits \
-	  ECO_MEND=mend_serial_misses; \
-	  $(call run_step,eco,eco_serial)
-
-$(eval $(call final_views,$(SERIAL_DIR)/5_route.odb,$(SERIAL_DIR),eco_serial_final))
-
-.PHONY: eco_serial
-eco_serial: $(call FINAL_VIEWS,$(SERIAL_DIR))
+.PHONY: release_1.1
+release_1.1: $(START_BUILD)/eco_serial/final.odb
 
 # BACK-END CHECKS
 # Each check also runs on an input that must fail it: two small layouts of
-# the project's own, and the placed database, whose macros are not yet
-# clocked ahead of their registers.
+# the project's own, a cut copy of the final layout, and the placed
+# database, whose macros are not yet clocked ahead of their registers.
 CHECK_DIR ?= $(BUILD_DIR)
 HOLD_BUFFERS := $(PYTHON) $(SCRIPTS_DIR)/hold_buffers.py $(addprefix --lef ,$(GDS_LEFS))
 SLVT_SHARE := $(PYTHON) $(SCRIPTS_DIR)/slvt_share.py
+SPARE_CELLS := $(PYTHON) $(SCRIPTS_DIR)/spare_cells.py --setup $(FLOW_BLOCK)/setup.tcl $(addprefix --lef ,$(GDS_LEFS))
+
+# The spare report must also fail on a copy of the layout without the
+# cells of the first cluster, which leaves one cluster short and the
+# south-west corner out of reach.
+SPARE_BAD_DIR := $(BUILD_DIR)/spare_cells_bad
 
 $(REPORT_DIR)/placed_clock.rpt: $(call stamps,$(BUILD_DIR)/3_place.odb $(SCRIPTS_DIR)/clock_report.tcl $(BACKEND_COMMON))
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)
@@ -194,4 +188,14 @@ backend_checks: $(CHECK_DIR)/final.def $(REPORT_DIR)/placed_clock.rpt
 	$(HOLD_BUFFERS) --expect-failure tests/cases/hold_buffers_bad.def
 	grep -H "CLOCK REPORT" $(CHECK_DIR)/reports/final_clock.rpt $(REPORT_DIR)/placed_clock.rpt
 	grep -q "CLOCK REPORT PASS" $(CHECK_DIR)/reports/final_clock.rpt
+	mkdir -p $(CHECK_DIR)/reports $(SPARE_BAD_DIR)
+	set -o pipefail; $(SPARE_CELLS) $(CHECK_DIR)/final.def | tee $(CHECK_DIR)/reports/spare_cells.rpt
+	awk '/^COMPONENTS /{inside = 1} /^END COMPONENTS/{inside = 0} !(inside && $$2 ~ /^spare_00_/)' \
+	  $(CHECK_DIR)/final.def > $(SPARE_BAD_DIR)/no_cluster_00.def
+	! cmp -s $(CHECK_DIR)/final.def $(SPARE_BAD_DIR)/no_cluster_00.def
+	$(SPARE_CELLS) --expect-failure $(SPARE_BAD_DIR)/no_cluster_00.def > $(SPARE_BAD_DIR)/no_cluster_00.log \
+	  || { cat $(SPARE_BAD_DIR)/no_cluster_00.log; exit 1; }
+	grep "SPARE CELLS FAIL" $(SPARE_BAD_DIR)/no_cluster_00.log
+	grep -q "SPARE CELLS FAIL: .* clusters, the setup's grid gives" $(SPARE_BAD_DIR)/no_cluster_00.log
+	grep -q "SPARE CELLS FAIL: a row site lies" $(SPARE_BAD_DIR)/no_cluster_00.log
 .PRECIOUS: $(HASH_DIR)/%.sha256

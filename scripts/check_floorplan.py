@@ -55,6 +55,7 @@ def items(settings, name):
 def read_lefs(paths):
     sizes = {}
     outputs = defaultdict(set)
+    inputs = defaultdict(set)
     for path in paths:
         macro = None
         pin = None
@@ -75,7 +76,9 @@ def read_lefs(paths):
                     pin = None
                 elif macro and pin and words[0] == "DIRECTION" and words[1] == "OUTPUT":
                     outputs[macro].add(pin)
-    return sizes, outputs
+                elif macro and pin and words[0] == "DIRECTION" and words[1] == "INPUT":
+                    inputs[macro].add(pin)
+    return sizes, outputs, inputs
 
 
 def unescape(name):
@@ -146,11 +149,12 @@ def read_def(path):
 
 
 class Checker:
-    def __init__(self, settings, design, lef_sizes, lef_outputs):
+    def __init__(self, settings, design, lef_sizes, lef_outputs, lef_inputs):
         self.settings = settings
         self.design = design
         self.sizes = lef_sizes
         self.outputs = lef_outputs
+        self.inputs = lef_inputs
         self.failures = []
         self.dbu = design["dbu"]
         die = design["die"]
@@ -316,6 +320,26 @@ class Checker:
         if issue and register and min(register) <= max(issue):
             self.fail("register port pins are not all east of the issue pins")
 
+    # The pins of the release that this layout must keep, from its table.
+    def check_pin_table(self, path):
+        pins = self.design["pins"]
+        listed = set()
+        with open(path) as table:
+            for line in table:
+                if not line.strip() or line.startswith("#"):
+                    continue
+                name, layer, x, y, _width, _height = line.strip().split(",")
+                listed.add(name)
+                pin = pins.get(name)
+                if pin is None or pin["x"] is None:
+                    self.fail(f"pin {name} of the pin table is missing or not placed")
+                    continue
+                if pin["layer"] != layer or abs(pin["x"] / self.dbu - float(x)) > 0.0005 or abs(pin["y"] / self.dbu - float(y)) > 0.0005:
+                    self.fail(f"pin {name} is at {pin['x'] / self.dbu:.3f} {pin['y'] / self.dbu:.3f} on {pin['layer']}, the table has {x} {y} on {layer}")
+        for name, pin in pins.items():
+            if name not in listed and pin.get("layer") is not None and name not in ("VDD", "VSS"):
+                self.fail(f"pin {name} is not in the pin table")
+
     # ROUTING LAYERS
     def check_layers(self):
         low = value(self.settings, "signal_layer_min")
@@ -392,6 +416,7 @@ class Checker:
         gate_pattern = re.compile(value(self.settings, "scan_gate_pattern"))
         first_stage = re.compile(value(self.settings, "sync_first_stage"))
         scan_flops = {name for name, (master, *_rest) in self.design["components"].items() if master.startswith("SDFH")}
+        spare_flops = {name for name in scan_flops if name.startswith(value(self.settings, "spare_prefix") + "_")}
         visited = set()
         lengths = []
         group_sizes = defaultdict(int)
@@ -440,7 +465,17 @@ class Checker:
             lengths.append(length)
             group_sizes[chain // per_group] += length
             print(f"chain {chain}: {length} flops, {latches} lockup latch")
-        missing = scan_flops - visited
+        # Spare flops stay off the chains with every input on a tie cell.
+        for name in sorted(spare_flops & visited):
+            self.fail(f"spare flop {name} is on a chain")
+        for name in sorted(spare_flops):
+            for pin in sorted(self.inputs.get(self.design["components"][name][0], ())):
+                net = self.net_of(name, pin)
+                source = self.driver(net) if net else None
+                if not source or source[0] == "PIN" or not self.design["components"][source[0]][0].startswith("TIE"):
+                    self.fail(f"spare flop {name} has {pin} on {net or 'no net'}, which no tie cell drives")
+        print(f"{len(spare_flops - visited)} of {len(spare_flops)} spare flops off the chains")
+        missing = scan_flops - visited - spare_flops
         if missing:
             self.fail(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
         if lengths and min(lengths) > 0:
@@ -466,18 +501,21 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--setup", required=True, help="the block's flow settings (setup.tcl)")
     parser.add_argument("--stage", choices=["floorplan", "placed"], required=True)
+    parser.add_argument("--pin-table", help="pins that the layout must keep (scripts/pin_table.py)")
     parser.add_argument("--expect-failure", action="store_true", help="pass only if the check fails")
     args = parser.parse_args()
 
     settings = read_setup(args.setup)
     lefs = [value(settings, "tech_lef")] + items(settings, "cell_lefs") + items(settings, "macro_lefs")
-    sizes, outputs = read_lefs(lefs)
+    sizes, outputs, inputs = read_lefs(lefs)
     design = read_def(args.def_file)
-    checker = Checker(settings, design, sizes, outputs)
+    checker = Checker(settings, design, sizes, outputs, inputs)
 
     checker.check_layers()
     checker.check_macros()
     checker.check_pins()
+    if args.pin_table:
+        checker.check_pin_table(args.pin_table)
     if args.stage == "floorplan":
         checker.check_utilization()
     else:

@@ -15,6 +15,7 @@ FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|CKBUF|HB)")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L", "rdata_out"}
 GATE = re.compile(r"group(\d)\.u_icg$")
+TIE = re.compile(r"^TIE")
 LIMIT = 1.015
 
 
@@ -59,8 +60,9 @@ def read_def(text):
     return instances, {}
 
 
-def count(instances, aliases):
-    """Flops by group, and flops whose clock comes from no group gate."""
+def count(instances, aliases, spare_prefix):
+    """Flops by group, flops whose clock comes from no group gate, and spare
+    flops with their clock on a tie cell or not."""
     drivers = {}
     for name, (master, pins) in instances.items():
         for pin, net in pins.items():
@@ -82,16 +84,24 @@ def count(instances, aliases):
             net = instances[name][1].get("A")
         return None
 
+    def tied(net):
+        while net in aliases and net not in drivers:
+            net = aliases[net]
+        return net in drivers and TIE.match(drivers[net][1]) is not None
+
     groups, units, loose = collections.Counter(), collections.defaultdict(collections.Counter), []
+    spares, clocked_spares = [], []
     for name, (master, pins) in sorted(instances.items()):
-        if FLOP.match(master):
+        if FLOP.match(master) and name.startswith(spare_prefix):
+            (spares if tied(pins.get("CLK")) else clocked_spares).append(name)
+        elif FLOP.match(master):
             group = group_of(pins.get("CLK"))
             if group is None:
                 loose.append(name)
             else:
                 groups[group] += 1
                 units[re.sub(r"\[\d+\]", "[*]", name.split(".")[0])][group] += 1
-    return groups, units, loose
+    return groups, units, loose, spares, clocked_spares
 
 
 def main():
@@ -99,13 +109,15 @@ def main():
     parser.add_argument("netlist", help="structural Verilog, or DEF (by the suffix .def)")
     parser.add_argument("--unscanned", action="append", default=[], metavar="PATTERN",
                         help="flops that stay out of the chains, by instance name (glob)")
+    parser.add_argument("--spare-prefix", default="spare_",
+                        help="start of the names of spare flops, which are counted apart and must have a tied clock")
     parser.add_argument("--by-unit", action="store_true", help="also count by top-level instance")
     args = parser.parse_args()
 
     with open(args.netlist) as source:
         text = source.read()
     instances, aliases = (read_def if args.netlist.endswith(".def") else read_verilog)(text)
-    groups, units, loose = count(instances, aliases)
+    groups, units, loose, spares, clocked_spares = count(instances, aliases, args.spare_prefix)
     unscanned = [name for name in loose if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.unscanned)]
     stray = [name for name in loose if name not in unscanned]
 
@@ -114,6 +126,7 @@ def main():
         print(f"{group:<10}{groups[group]:>8}")
     print(f"{'total':<10}{sum(groups.values()):>8}")
     print(f"{'unscanned':<10}{len(unscanned):>8}")
+    print(f"{'spare':<10}{len(spares) + len(clocked_spares):>8}")
     if args.by_unit:
         print(f"\n{'unit':<28}" + "".join(f"{group:>8}" for group in range(4)))
         for unit, counts in sorted(units.items()):
@@ -129,6 +142,10 @@ def main():
         if ratio > LIMIT:
             print("FAIL: scan groups are unbalanced")
             failed = True
+    if clocked_spares:
+        print(f"FAIL: {len(clocked_spares)} spare flops have a clock that no tie cell drives: "
+              f"{', '.join(clocked_spares[:5])}{' ...' if len(clocked_spares) > 5 else ''}")
+        failed = True
     if stray:
         print(f"FAIL: {len(stray)} flops have no scan group: {', '.join(stray[:5])}{' ...' if len(stray) > 5 else ''}")
         failed = True

@@ -188,6 +188,7 @@ def main():
     parser.add_argument("--port", action="append", help="ports whose registers are port registers, as a pattern; "
                         "repeat for each (default: lane_*, issue_* and reg_*)")
     parser.add_argument("--ends", help="write each hold buffer's timing ends and their class to this file")
+    parser.add_argument("--spare-prefix", default="spare_", help="start of the names of spare cells and their tie cells")
     parser.add_argument("--limit", type=float, default=8.0, help="highest hold buffer area, percent of cell area")
     parser.add_argument("--expect-failure", action="store_true", help="pass only if the limit is missed")
     args = parser.parse_args()
@@ -199,13 +200,16 @@ def main():
     components, ports, nets = read_def(args.def_file)
     cell_area = 0.0
     hold_area = 0.0
+    left_out = collections.Counter()
     hold_masters = collections.Counter()
     buffers = []
     for name, master in components.items():
         if master not in cells:
             sys.exit(f"{master} of {name} is in none of the LEF files")
         area, block, _ = cells[master]
-        if block or PHYSICAL.match(master):
+        physical = PHYSICAL.match(master)
+        if block or physical or name.lstrip("\\").startswith(args.spare_prefix):
+            left_out["macro" if block else physical.group(1).lower() if physical else "spare"] += 1
             continue
         cell_area += area
         if name.lstrip("\\").startswith(prefixes):
@@ -249,6 +253,8 @@ def main():
             print(f"{name:24s} {count[name]:7d} {area_by_class[name]:9.2f} "
                   f"{100.0 * area_by_class[name] / cell_area:8.2f} {mixed[name]:6d}")
     share = 100.0 * hold_area / cell_area
+    print(f"cell area without {left_out['macro']} macros, {left_out['spare']} spare and spare tie, "
+          f"{left_out['decap']} decap, {left_out['filler']} filler and {left_out['tapcell']} tap cells")
     passed = share < args.limit
     print(f"hold buffers {sum(hold_masters.values())}, {hold_area:.1f} um2, {share:.2f} % of "
           f"{cell_area:.1f} um2 of cells, limit {args.limit:.1f} %: {'PASS' if passed else 'FAIL'}")

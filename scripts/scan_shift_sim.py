@@ -14,6 +14,7 @@ PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|CKBUF|HB)")
 INVERTING = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 SCAN_FLOP = re.compile(r"^SDF")
+TIE_CELL = re.compile(r"^TIE")
 MACRO_CLOCK_PINS = ("rclk", "wclk")
 VOLTAGE_FLAVORS = ("L", "SL")
 
@@ -22,7 +23,7 @@ VOLTAGE_FLAVORS = ("L", "SL")
 def read_setup(path):
     script = (
         f"source {{{path}}}\n"
-        "foreach name {scan_chains scan_groups scan_gate_pattern lockup_master} {\n"
+        "foreach name {scan_chains scan_groups scan_gate_pattern lockup_master spare_prefix} {\n"
         "  puts \"$name=[set $name]\"\n"
         "}\n"
     )
@@ -30,16 +31,16 @@ def read_setup(path):
     return dict(line.split("=", 1) for line in output.splitlines() if "=" in line)
 
 
-def output_pins(paths):
-    """Output pins of every module in the given model files."""
-    outputs = {}
+def module_pins(paths, direction="output"):
+    """Pins of one direction of every module in the given model files."""
+    pins = {}
     for path in paths:
         text = re.sub(r"//[^\n]*|/\*.*?\*/", "", Path(path).read_text(errors="replace"), flags=re.S)
         for name, body in re.findall(r"\bmodule\s+(\w+)\b(.*?)\bendmodule\b", text, re.S):
-            outputs[name] = set()
-            for names in re.findall(r"\boutput\b\s*(?:reg|wire|logic)?\s*(?:\[[^\]]*\])?([^;]*);", body):
-                outputs[name].update(pin.strip() for pin in names.split(",") if pin.strip())
-    return outputs
+            pins[name] = set()
+            for names in re.findall(r"\b" + direction + r"\b\s*(?:reg|wire|logic)?\s*(?:\[[^\]]*\])?([^;]*);", body):
+                pins[name].update(pin.strip() for pin in names.split(",") if pin.strip())
+    return pins
 
 
 class Netlist:
@@ -239,14 +240,32 @@ def trace_chain(netlist, chain, setup, problems):
     return {"flops": flops, "lockups": lockups, "inverts": inversions % 2}
 
 
-def group_clock_nets(netlist, setup, macro_masters, problems):
+def spare_flops(netlist, prefix, inputs, chained, problems):
+    """Spare flops, which stay off the chains with every input on a tie cell."""
+    spares = set()
+    for name, (master, connections) in netlist.instances.items():
+        if not SCAN_FLOP.match(master) or not plain(name).startswith(prefix):
+            continue
+        spares.add(name)
+        if name in chained:
+            problems.append(f"spare flop {plain(name)} is on a chain")
+        for pin in sorted(inputs.get(master, ())):
+            net = netlist.pin_net(name, pin)
+            driver = netlist.drivers.get(net) if net else None
+            if driver is None or driver[0] == "port" or not TIE_CELL.match(netlist.master(driver[0])):
+                problems.append(f"spare flop {plain(name)} has {pin} on {plain(net or 'no net')}, "
+                                "which no tie cell drives")
+    return spares
+
+
+def group_clock_nets(netlist, setup, macro_masters, spares, problems):
     """Clock nets of the scan flops of each group, and of the macros."""
     gate_pattern = re.compile(setup["scan_gate_pattern"])
     groups = defaultdict(set)
     macros = set()
     ungrouped = []
     for name, (master, connections) in netlist.instances.items():
-        if SCAN_FLOP.match(master):
+        if SCAN_FLOP.match(master) and name not in spares:
             root = clock_root(netlist, name, "CLK")
             match = gate_pattern.search(plain(root[1])) if root and root[0] == "gate" else None
             if match:
@@ -341,14 +360,16 @@ def main():
     # STRUCTURE
     macro_models = [Path(path).resolve() for path in args.macros]
     models = flavor_models(args.cells, work) + macro_models
-    outputs = output_pins(models)
+    outputs = module_pins(models)
     netlist = Netlist(args.netlist, args.top)
     netlist.connect(outputs)
     problems = []
     chains = [trace_chain(netlist, chain, setup, problems) for chain in range(chain_count)]
-    groups, macros = group_clock_nets(netlist, setup, set(output_pins(macro_models)), problems)
     chained = {flop for traced in chains if traced for flop in traced["flops"]}
-    unchained = sorted(name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master) and name not in chained)
+    spares = spare_flops(netlist, setup["spare_prefix"] + "_", module_pins(models, "input"), chained, problems)
+    groups, macros = group_clock_nets(netlist, setup, set(module_pins(macro_models)), spares, problems)
+    unchained = sorted(name for name, (master, _) in netlist.instances.items()
+                       if SCAN_FLOP.match(master) and name not in chained and name not in spares)
     if unchained and all(chains):
         problems.append(f"{len(unchained)} scan flops are on no chain, such as {plain(unchained[0])}")
 
@@ -363,6 +384,7 @@ def main():
     for group in range(group_count):
         print(f"SCAN group {group}: {len(groups.get(group, []))} clock nets at its scan flops")
     print(f"SCAN macros: {len(macros)} clock nets")
+    print(f"SCAN spare flops: {len(spares - chained)} of {len(spares)} off the chains")
     lengths = [len(traced["flops"]) for traced in chains if traced]
     if lengths:
         print(f"SCAN chains from {min(lengths)} to {max(lengths)} flops, ratio {max(lengths) / min(lengths):.4f}")

@@ -2,27 +2,25 @@ include = ["signoff/aurillac_vpr.limits.toml", "signoff/power.toml"]
 design = "design.json"
 patience = 3
 
-# The routed block is release 1.1, the serial mode ECO on release 1.0's
-# routed block, which make rebuilds from its commit. -D build=FOLDER judges
-# another build of the flow, and -D start=FOLDER another start.
+# The routed block is release 1.2, the whole flow of the RTL through its ECO
+# round. Release 1.1, whose ports, pins and outline it keeps, is rebuilt by
+# make from its commit. -D build=FOLDER judges another build of the flow,
+# and -D start=FOLDER another start.
 [vars]
 build = "build/aurillac_vpr"
-start = "build/release_1.0/build/aurillac_vpr"
+start = "build/release_1.1/build/aurillac_vpr"
 
 [files]
 synth = "$build/synth.v"
-def = "$build/eco_serial/final.def"
-gds = "$build/eco_serial/final.gds"
+def = "$build/eco/final.def"
+gds = "$build/eco/final.gds"
 
-# RELEASE 1.0 AS THE START
-# The ECO adds two registers and the gates of MODE[1] in free sites and
-# leaves every cell of release 1.0 in place. The new flops join the clock
-# tree as sinks.
+# RELEASE 1.1 AS THE START
+# The respin keeps the ports, pins, pin order and outline of release 1.1, so
+# that the chip takes it without a change at its boundary.
 [frozen]
-start = "$start/eco/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.serial$_SDFFE_PP0P_", "u_regport.wdata_q[1]$_DFF_P_"]
-reason = "the serial mode flops are new sinks of the clock tree"
+start = "$start/eco_serial/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # MODES
 [[mode]]

@@ -6,6 +6,99 @@ set clock_max_skew 20             ;# ps, the tree's own and what routing adds
 set clock_wire_layer M5
 set port_register_ports {lane_* issue_* reg_*}
 
+# CLOCK RULE
+# The tree builder puts its own rule, twice the spacing at the least width,
+# on every level above the registers, and balances the tree with it. The
+# width stays the least, because the width table of M4 to M7 allows only
+# odd multiples of it (0.024, 0.120, 0.216 um on M4), and a five-fold wire
+# would take five tracks. Twice the spacing takes three tracks on the grid.
+# Every other clock net that reaches no register or macro clock pin, such as
+# a port's net into its first buffer, gets the same rule here.
+proc upper_clock_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isOutputSignal] && ([$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]]))} {
+        set leaf 1
+        break
+      }
+    }
+    if {!$leaf} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc assign_clock_rule {} {
+  set nets [upper_clock_nets]
+  set rule ""
+  foreach net $nets {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      set rule [$net getNonDefaultRule]
+      break
+    }
+  }
+  if {$rule eq ""} {
+    error "the tree builder set no rule on any upper-level clock net"
+  }
+  set added 0
+  foreach net $nets {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      assign_ndr -ndr [$rule getName] -net [$net getName]
+      incr added
+    }
+  }
+  puts "CLOCK RULE [$rule getName] on [llength $nets] upper-level clock nets, $added of them set by the flow"
+}
+
+# A ruled net that the router drives into a detour of over twice its span
+# and 20 um is routed again without the rule. In run 20 two of 811 nets in
+# the lane ports' band went up to the north edge and back (206 um for a span
+# of 59 um), and the registers behind them took their clock 50 ps after the
+# mean.
+set clock_detour_ratio 2.0
+set clock_detour_extra 20.0       ;# um
+
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc clock_detours {} {
+  set detours {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net getNonDefaultRule] eq "NULL" || $wire eq "NULL"} {
+      continue
+    }
+    set length [microns [$wire getLength]]
+    set span [net_span $net]
+    if {$length > $::clock_detour_ratio * $span + $::clock_detour_extra} {
+      puts [format "CLOCK DETOUR %s routed %.1f um for a span of %.1f um" [$net getName] $length $span]
+      lappend detours $net
+    }
+  }
+  return $detours
+}
+
 # SCAN ENABLE
 # scan_en reaches every scan flop, and gets its buffer tree with the repair
 # after the clock tree.

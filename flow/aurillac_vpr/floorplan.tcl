@@ -216,62 +216,18 @@ foreach row [$block getRows] {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
 
 # PINS
-# Lane l's ports go in its eighth of the south edge, clear of the staging
-# macro and its keep-out, so the lanes keep their order from the west.
-set pins_by_lane [dict create]
-set bus_width [dict create]
-foreach bterm [$block getBTerms] {
-  if {[regexp {^(lane_\w+)\[(\d+)\]$} [$bterm getName] -> bus bit]} {
-    if {![dict exists $bus_width $bus] || [dict get $bus_width $bus] <= $bit} {
-      dict set bus_width $bus [expr {$bit + 1}]
-    }
+# The pins are release 1.1's, shape for shape, so that the chip takes the
+# block without a change at its edge. The table was written from release
+# 1.1's layout, whose pins the first release's floorplan placed from the
+# data flow (lane ports in lane order on the south edge, clk at the centre
+# of the north edge with the issue and register ports beside it, scan on
+# the west edge).
+set table [open $pin_table]
+foreach line [split [read $table] "\n"] {
+  if {$line eq "" || [string match "#*" $line]} {
+    continue
   }
+  lassign [split $line ,] name layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
 }
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[regexp {^(lane_\w+)\[(\d+)\]$} $name -> bus bit]} {
-    set lane [expr {$bit / ([dict get $bus_width $bus] / 8)}]
-    dict lappend pins_by_lane $lane $name
-  }
-}
-set stage_width [microns [[$db findMaster $stage_macro] getWidth]]
-for {set lane 0} {$lane < 8} {incr lane} {
-  set slice_start [expr {$core_x0 + $core_width * $lane / 8.0}]
-  set slice_end [expr {$core_x0 + $core_width * ($lane + 1) / 8.0}]
-  set pair_center [expr {$core_x0 + $core_width * (2 * ($lane / 2) + 1) / 8.0}]
-  if {$lane % 2 == 0} {
-    set low [expr {$slice_start + $pin_edge_clearance}]
-    set high [expr {$pair_center - $stage_width - $macro_halo_pin_side - $pin_edge_clearance}]
-  } else {
-    set low [expr {$pair_center + $stage_width + $macro_halo_pin_side + $pin_edge_clearance}]
-    set high [expr {$slice_end - $pin_edge_clearance}]
-  }
-  set_io_pin_constraint -pin_names [dict get $pins_by_lane $lane] -region [format "bottom:%.3f-%.3f" $low $high]
-}
-
-# The clock pin is at the centre of the north edge, the issue port around
-# it, and the register port with its clock and reset east of the issue port.
-set center [expr {$die_width / 2.0}]
-place_pin -pin_name clk -layer $pin_layer_horizontal_edge -location [list $center $die_height] -force_to_die_boundary
-set issue_low [expr {$center - $issue_span / 2.0}]
-set issue_high [expr {$center + $issue_span / 2.0}]
-set issue_pins {}
-set register_pins {}
-set scan_pins {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[string match issue_* $name]} {
-    lappend issue_pins $name
-  } elseif {[string match reg_* $name]} {
-    lappend register_pins $name
-  } elseif {[string match scan_* $name]} {
-    lappend scan_pins $name
-  }
-}
-set_io_pin_constraint -pin_names $issue_pins -region [format "top:%.3f-%.3f" $issue_low $issue_high]
-set_io_pin_constraint -pin_names rst_n -region [format "top:%.3f-%.3f" [expr {$issue_low - 3.0}] [expr {$issue_low - 0.5}]]
-set_io_pin_constraint -pin_names {clk_reg rst_reg_n} -region [format "top:%.3f-%.3f" [expr {$issue_high + 0.5}] [expr {$issue_high + 3.0}]]
-set_io_pin_constraint -pin_names $register_pins -region [format "top:%.3f-%.3f" [expr {$issue_high + 3.5}] [expr {$issue_high + 3.5 + $register_span}]]
-set_io_pin_constraint -pin_names $scan_pins -region left:*
-
-place_pins -hor_layers $pin_layer_vertical_edge -ver_layers $pin_layer_horizontal_edge -corner_avoidance 2.0
+close $table

@@ -58,9 +58,7 @@ set min_row_length 14.0           ;# shorter row pieces get no tap, so they are 
 # PINS
 set pin_layer_horizontal_edge M5  ;# north and south edges
 set pin_layer_vertical_edge M4    ;# east and west edges
-set issue_span 16.0               ;# centred on the clock pin; the issue pins take about 10 um at the M5 pitch, so they straddle it
-set register_span 32.0            ;# east of the issue pins
-set pin_edge_clearance 1.0        ;# from a lane slice's end and from a macro's keep-out
+set pin_table [file join [file dirname [info script]] pins.csv]   ;# release 1.1's pins, from scripts/pin_table.py
 
 # POWER GRID
 set rail_width 0.018
@@ -90,6 +88,41 @@ set place_padding 1               ;# sites counted right of each cell in global 
 # The functional constraints leave the chains untimed, so the scan input of
 # each chain's first flop is the one endpoint that they do not time.
 set func_untimed_endpoints {*/SI}
+
+# SPARE CELLS
+# A cluster of each kind and count, on a grid that splits the core into
+# equal cells with a cluster at the centre of each. A column that touches
+# the congested strip keeps only the listed rows (counted from 0 at the
+# south).
+set spare_prefix spare
+set spare_cluster {
+  SDFHx1_ASAP7_75t_R 2
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R 2
+  AND4x1_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 1
+  AO21x1_ASAP7_75t_R 1
+  OA21x2_ASAP7_75t_R 1
+  XNOR2x1_ASAP7_75t_R 1
+  INVx2_ASAP7_75t_R 2
+  BUFx4_ASAP7_75t_R 1
+  BUFx2_ASAP7_75t_R 2
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_columns 8                                   ;# 40.3 um apart
+set spare_rows 4                                      ;# 20.2 um apart
+set spare_congested_strip {200 220}                   ;# um, x range of run 17's congested gcells
+set spare_congested_rows {1 3}
+set spare_strip_reach 10                              ;# um, a column this close to the strip is thinned
+set spare_reach 45.0                                  ;# um, farthest row site from a cluster centre
+
+# DECOUPLING CELLS
+# Gaps of two rows in every three take decap cells, largest first; the third
+# row keeps its gaps for the ECO round and later base-layer fixes.
+set decap_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
+set decap_prefix DECAP_
+set decap_free_row 3              ;# every third row is left free
+set decap_clear_south 10.0        ;# um, the lane ports' buffers and hold cells need the room
 
 # SCAN
 set scan_chains 16

@@ -105,4 +105,5 @@ set fill_cells {}
 foreach flavour {R L SL} {
   lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
-set physical_cells [concat $tap_master $fill_cells]
+set physical_cells [concat $tap_master $fill_cells $decap_cells]
+source [file join [file dirname [info script]] decaps.tcl]

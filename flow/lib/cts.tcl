@@ -12,7 +12,7 @@ source $flow_dir/$design/clock.tcl
 # and above, so it is built with M5's values.
 set_wire_rc -clock -layer $clock_wire_layer
 detach_macro_clocks
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr full \
   {*}[tool_clock_tree_options $clock_max_skew]
 hang_macro_clocks $build_dir/reports/4_cts_macro_clocks.rpt
 
@@ -33,6 +33,11 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+
+# SPARE FLOPS AND CLOCK RULE
+source $flow_dir/$design/spares.tcl
+protect_spare_flops
+assign_clock_rule
 
 # REPORTS
 estimate_parasitics -placement

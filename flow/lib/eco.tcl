@@ -159,7 +159,7 @@ proc route_changes {} {
 # extraction of the routed wires, which the repair session then times on.
 proc eco_round {edits} {
   take_snapshot
-  remove_fillers
+  remove_fill_cells
   global_route -start_incremental
   uplevel #0 $edits
   legalize_changed_cells

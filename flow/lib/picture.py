@@ -40,6 +40,8 @@ IGNORED_PINS = {"SI", "SE", "CLK"}
 # Staging macros carry their lane number.
 LANE_MACRO = re.compile(r"g_lane\[(\d+)\]\.u_stage_ram\.")
 
+SPARE_LABEL = "spare cells"
+
 BACKGROUND = numpy.array([255, 255, 255], float)
 DIE_FILL = numpy.array([246, 246, 246], float)
 INK = numpy.array([20, 20, 20], float)
@@ -249,6 +251,7 @@ def main():
     parser.add_argument("--width", type=int, default=800, help="picture width in pixels")
     parser.add_argument("--text", type=int, default=12, help="text height in pixels")
     parser.add_argument("--columns", type=int, default=4, help="legend columns")
+    parser.add_argument("--spare-prefix", default="spare_", help="start of the names of spare cells and their tie cells")
     args = parser.parse_args()
 
     masters = read_lefs(args.lef)
@@ -257,12 +260,20 @@ def main():
     if missing:
         sys.exit(f"{args.def_file}: no LEF for {', '.join(missing[:5])}")
 
+    # Decap, fill and tap cells are physical only and are not drawn. Spare
+    # cells are drawn as one mark at the centre of each cluster.
+    spare_cluster = re.compile(re.escape(args.spare_prefix) + r"(\d+)_")
     cell_masters = {}
     logic_cells = []
     macros = []
+    spare_centres = collections.defaultdict(list)
     for name, master, x, y, orient in cells:
         kind = masters[master][2]
-        if kind.startswith("BLOCK"):
+        spare = spare_cluster.match(name)
+        if spare:
+            box = cell_box(masters[master], x, y, orient, units)
+            spare_centres[spare.group(1)].append((box.center().x, box.center().y))
+        elif kind.startswith("BLOCK"):
             macros.append((name, cell_box(masters[master], x, y, orient, units)))
         elif kind == "CORE" or kind.startswith("CORE TIE"):
             cell_masters[name] = master
@@ -278,7 +289,8 @@ def main():
     block_height = round(die_height / pixel)
     text = args.text
     label_band = text + 8
-    rows = -(-len(UNITS) // args.columns)
+    legend = [(label, color) for label, _, color in UNITS] + ([(SPARE_LABEL, None)] if spare_centres else [])
+    rows = -(-len(legend) // args.columns)
     legend_top = margin + block_height + label_band + 4
     height = legend_top + rows * (text + 7) + 2 * margin
     canvas = Canvas(args.width, height)
@@ -308,6 +320,16 @@ def main():
         block.paint(block.coverage(db.Region(box), origin, step), tint)
     outline = macro_region - macro_region.sized(-round(1.2 * pixel))
     block.paint(block.coverage(outline, origin, step), INK)
+
+    # SPARE CLUSTERS
+    mark = 0.75 * text * pixel
+    marks = db.Region()
+    for points in spare_centres.values():
+        centre_x, centre_y = numpy.mean(points, axis=0)
+        marks.insert(db.Box(round(centre_x - mark / 2), round(centre_y - mark / 2),
+                            round(centre_x + mark / 2), round(centre_y + mark / 2)))
+    block.paint(block.coverage(marks - marks.sized(-round(1.5 * pixel)), origin, step), INK)
+
     frame = db.Region(db.Box(*die)) - db.Region(db.Box(*die)).sized(-round(pixel))
     block.paint(block.coverage(frame, origin, step), INK)
     canvas.rgb[margin:margin + block_height, margin:margin + block.width] = block.rgb
@@ -334,18 +356,23 @@ def main():
 
     # LEGEND
     column_width = (args.width - 2 * margin) // args.columns
-    for index, (label, _, color) in enumerate(UNITS):
+    for index, (label, color) in enumerate(legend):
         row, column = divmod(index, args.columns)
         x = margin + column * column_width
         y = legend_top + row * (text + 7)
         swatch = db.Region(pixel_box(x, y, x + text, y + text))
-        canvas.paint(canvas.pixel_coverage(swatch), hex_color(color))
+        if color is None:
+            outline = swatch - db.Region(pixel_box(x + 1.5, y + 1.5, x + text - 1.5, y + text - 1.5))
+            canvas.paint(canvas.pixel_coverage(outline), INK)
+        else:
+            canvas.paint(canvas.pixel_coverage(swatch), hex_color(color))
         labels += text_region(label, text - 2, x + text + 5, y + 1)
     canvas.paint(canvas.pixel_coverage(labels), INK)
 
     canvas.save(args.output)
     counts = collections.Counter(unit_by_cell.values())
-    print(f"{args.output}: {len(logic_cells)} cells and {len(macros)} macros, {args.width} x {height} pixels")
+    print(f"{args.output}: {len(logic_cells)} cells, {len(macros)} macros and {len(spare_centres)} spare clusters, "
+          f"{args.width} x {height} pixels")
     for index, (label, _, _) in enumerate(UNITS):
         print(f"  {label:22s} {counts[index]:6d}")
 

@@ -12,6 +12,11 @@ set_dont_use $dont_use_cells
 set_placement_padding -global -right $place_padding
 global_placement -timing_driven -routability_driven -density $place_density
 source $::env(SCRIPTS_DIR)/scan_stitch.tcl
+
+# SPARE CELLS
+# Placed after stitching, so that no spare flop joins a chain.
+source $flow_dir/$design/spares.tcl
+place_spare_cells
 global_connect
 check_endpoints $func_untimed_endpoints
 

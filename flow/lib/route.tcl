@@ -32,9 +32,37 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_stage_slack 5_global_route $build_dir/reports/5_global_route_summary.rpt
 
+# DECOUPLING CELLS
+place_decap_cells
+global_connect
+check_placement -verbose
+
 # DETAILED ROUTE
 detailed_route -output_drc $build_dir/reports/5_route_drc.rpt \
   -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max -verbose 1
+
+# CLOCK DETOURS
+# A ruled clock net that took a long detour loses the rule and is routed
+# again. Reconnecting a load marks the net for the incremental global route.
+set detours [clock_detours]
+if {[llength $detours]} {
+  global_route -start_incremental
+  foreach net $detours {
+    $net setNonDefaultRule NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+        break
+      }
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/5_route_drc.rpt \
+    -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max -verbose 1
+  puts "CLOCK DETOURS [llength $detours] nets routed again without the rule, [llength [clock_detours]] detours left"
+}
 
 # ANTENNAS
 # The router cures what it can. What is left gets bridges and another route.
@@ -46,8 +74,7 @@ if {[check_antennas -report_file $build_dir/reports/5_route_antennas.rpt]} {
 }
 
 # FILL
-# Every gap in every row is filled, taps stay. Decap cells are left out,
-# because their metal can break spacing to wires that are already routed.
+# Every gap that the decap cells left is filled, taps stay.
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
