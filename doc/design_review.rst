@@ -139,12 +139,13 @@ V4   serious  The 56 spare SDFHx1 flops, with tied clock and out of    Both chec
               chain) and the scan shift simulation (flops behind no    SE and SI are on a tie cell's net, and fail a spare flop
               group clock gate), so CI and make signoff stop.          on a chain or with a live input. Each was shown to fail
                                                                        on such copies.
-V5   serious  Twice the width is not a legal width on M4 to M7. The    The rule keeps the least width and takes three times the sign-off drc and routing of the release
-              technology LEF's width table allows 0.024, 0.120, 0.216  spacing on M4 to M7. On the track grid that costs three  run; make beyond_signoff before and
-              um on M4 and M5 and 0.032, 0.160, 0.288 um on M6 and M7, tracks, as twice the spacing does, and keeps every       after
-              and the kit's deck flags any piece of an even multiple   neighbour an empty track away. The plan no longer claims
-              (M4.W.3 to M7.W.3), which stock blocks don't break, so   an insertion delay gain.
-              drc would fail.
+V5   serious  Twice the width is not a legal width on M4 to M7. The    The rule keeps the least width and takes twice the       sign-off drc and routing of the release
+              technology LEF's width table allows 0.024, 0.120, 0.216  spacing, which costs three tracks on the grid and keeps  run; make beyond_signoff before and
+              um on M4 and M5 and 0.032, 0.160, 0.288 um on M6 and M7, every neighbour an empty track away. The plan no longer  after
+              and the kit's deck flags any piece of an even multiple   claims an insertion delay gain. (A first build with
+              (M4.W.3 to M7.W.3), which stock blocks don't break, so   three times the spacing set after the tree took 13,734
+              drc would fail.                                          hold buffers, 8.95% of cell area; the tree builder's own
+                                                                       rule, set while it balances, took 9,387, run 20.)
 V6   serious  The rule's nets (every clock net that drives no register The rule stays on every upper-level net, the trunks      global route congestion of run 20
               or macro clock pin) are 769 nets and 21.2 mm in run 19's behind the gates too, since those carry most of the      against run 17's; router violations 0
               layout, 48% of the clock wire, not a tenth. The trunks   crosstalk bound's clock part (lane 7's gated trunks).
@@ -167,7 +168,6 @@ V9   minor    The plan leaves spares out of every target share, but    Both chec
               and decaps, so 476 spare and tie cells lower both
               shares, the wrong way for a limit.
 ==== ======== ======================================================== ======================================================== ========================================
-
 
 Fourth review: serial mode by ECO
 ---------------------------------

@@ -507,22 +507,29 @@ analysed, in the README).
 Clock non-default rule
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A rule of three times the spacing of each layer from M4 to M7, the clock
-layers, at the least width, is given to every clock net that drives no
-register or macro clock pin: the root nets of clk and clk_reg, every trunk net of
-the core tree above the leaf buffers, the nets into the clock gates, and
-the trunks behind the scan group gates and the register port's clock mux.
-The leaf nets, which reach the flops, keep the default rule, since they
-are half the clock wire, in over a thousand short nets among the cells. The tree
-builder's own rule, which spaces the upper half of the levels, is turned
-off, so that one rule, set by the flow, stands on every upper-level net.
-Twice the width is not a legal width on these layers: the technology
+Every clock net that drives no register or macro clock pin takes a rule
+of twice the spacing at the least width: the root nets of clk and clk_reg,
+every trunk net of the core tree above the leaf buffers, the nets into the
+clock gates, and the trunks behind the scan group gates and the register
+port's clock mux. The tree builder sets this rule itself on every level
+above the registers (its "full" setting, where by default it spaces only
+the upper half of the levels), so that it balances the tree with the rule
+in place, and the flow then gives it to any upper-level net that the
+builder left without. The leaf nets, which reach the flops, keep the
+default rule, since they are half the clock wire, in over a thousand short
+nets among the cells. A ruled net that the router drives into a detour of
+over twice its span and 20 um is routed again without the rule after the
+detailed route, because the registers behind it would take their clock
+late (in run 20, two of 811 nets in the lane ports' band went up to the
+north edge and back, and a port register's clock came 49.5 ps after the
+mean against the 30 ps allowed).
+
+Twice the width is not a legal width on the clock layers: the technology
 LEF's width table allows only odd multiples of the least width (0.024,
 0.120, 0.216 um on M4), and the kit's deck flags the rest. A wire of five
-times the width would take five tracks. On the track grid three times the
-spacing takes three tracks, as twice does, and keeps every neighbour at
-least one empty track away, so the rule buys crosstalk and not
-resistance.
+times the width would take five tracks. On the track grid twice the
+spacing takes three tracks and keeps every neighbour at least one empty
+track away, so the rule buys crosstalk and not resistance.
 
 Expected cost, against run 19, whose layout has 21.2 mm of upper-level
 clock wire on 769 nets (11.5 mm of it on M6, 4.5 on M7, 2.6 on M5 and 2.0
