@@ -14,8 +14,8 @@ macro_views = "build/aurillac_vpr/spec_macros"
 
 [files]
 synth = "$build/synth.v"
-def = "$build/eco_serial/final.def"
-gds = "$build/eco_serial/final.gds"
+def = "$build/eco/final.def"
+gds = "$build/eco/final.gds"
 
 # MODES
 [[mode]]
