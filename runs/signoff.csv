@@ -23,16 +23,16 @@ aurillac_vpr,bench_slide_group_cycles_mixed_1,4
 aurillac_vpr,bench_slide_group_cycles_mixed_2,8
 aurillac_vpr,bench_slide_group_cycles_mixed_4,16
 aurillac_vpr,bench_slide_group_cycles_mixed_8,32
-aurillac_vpr,cell_area_um2,11870.4
+aurillac_vpr,cell_area_um2,12047.6
 aurillac_vpr,core_area_um2,26051.9
 aurillac_vpr,die_area_um2,27813.4
 aurillac_vpr,excepted_endpoints,13086
 aurillac_vpr,exceptions,21
-aurillac_vpr,hold_slack_ns,0.01127
+aurillac_vpr,hold_slack_ns,0.007343
 aurillac_vpr,max_delays_ns,1.7
 aurillac_vpr,period_ns,1
-aurillac_vpr,power_mw,95.8408
-aurillac_vpr,setup_slack_ns,0.028832
+aurillac_vpr,power_mw,95.825
+aurillac_vpr,setup_slack_ns,0.017414
 aurillac_vpr,synth_cells,62212
-aurillac_vpr,timed_endpoints,94579
-aurillac_vpr,wire_length_um,862264
+aurillac_vpr,timed_endpoints,94577
+aurillac_vpr,wire_length_um,876550

@@ -50,19 +50,34 @@ foreach net [$block getNets] {
 }
 
 # A register clock pin on a net that is not marked as a clock would leave
-# part of the tree out of the count.
+# part of the tree out of the count. Spare flops have their clock on a tie
+# cell's net, and are counted apart.
+proc tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set unmarked 0
+set tied_clocks 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {[[$iterm getMTerm] getSigType] eq "CLOCK" && $net ne "NULL" && [$net getSigType] ne "CLOCK"} {
-      incr unmarked
+      if {[tied $net]} {
+        incr tied_clocks
+      } else {
+        incr unmarked
+      }
     }
   }
 }
 if {$unmarked} {
   error "$unmarked clock pins sit on nets that are not marked as clock nets"
 }
+puts "CLOCK PINS $tied_clocks tied to a tie cell (spare flops), left out"
 
 # WIRE BY LAYER
 set layers {}
