@@ -498,8 +498,9 @@ the same deck puts an inverter's leakage at 0.56 to 0.66 times its
 Liberty figure.
 
 The block's switching charge is far larger than any on-block decap. At
-run 19's 95.8 mW at TT the block switches about 140 pC a cycle, so even
-all free sites hold only a few percent of a cycle's charge. The decaps
+run 19's 95.8 mW at TT the block switches about 140 pC a cycle, while
+about 90 pF of decaps give up about 3 pC for a droop of 5% of the supply,
+a few percent of a cycle's charge. The decaps
 damp the local supply noise at each cycle's edge, and the chip's grid and
 package carry the rest. No dynamic drop is analysed (see what no run
 analysed, in the README).
