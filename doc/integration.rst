@@ -5,44 +5,62 @@ Aurillac-VPR is delivered as one hard block, placed between the lanes'
 register-file slices to the south and the issue and load-store logic to the
 north. These notes give what chip integration needs to place, connect, time
 and test it. The ports and their rules are in the interface note. Figures
-are those of run 19, the sign-off of release 1.1 (commit b63b914).
+are those of run 21, the sign-off of release 1.2 (commit d5a00f8), unless
+another run is named.
 
-Changes in release 1.1
+Changes in release 1.2
 ----------------------
 
-Release 1.1 adds one register bit for bring-up and is otherwise release
-1.0's block. It was built as a functional ECO on release 1.0's routed
-database, so the outline, the pins and every cell of release 1.0 are where
-they were.
+Release 1.2 is a base-layer respin of release 1.1. The whole flow was run
+again from release 1.1's RTL, which is unchanged, and three things were
+added for the chip's later fixes and for its supply and clock: spare cell
+clusters, decoupling cells in the free sites and a non-default rule on the
+upper levels of the clock tree.
 
-- Register map: MODE[1] (serial) runs one operation at a time (see the
-  interface note). Its reset value is 0, and with 0 the block behaves as
-  release 1.0, cycle for cycle. This rests on the bench, whose figures of
-  run 17 all recur in run 19, and is not proved. MODE[31:2] read as 0 and
-  are ignored. Note that software which wrote all ones to MODE on release
-  1.0 now also sets serial mode.
+- Register map: unchanged. The RTL is release 1.1's, and sign-off proved
+  the final netlist equal to it (run 21).
 - Pins: unchanged. The ports, pin shapes, pin order and outline equal
-  release 1.0's (sign-off's frozen check, run 19), and the supply straps in
-  the two DEFs that the check compares are identical. reg_wdata[1] is now
-  read, where release 1.0 left it unconnected inside the block.
-- Layout: 23 cells added (two scan flops, a port buffer, 16 gates and four
-  delay cells), none moved, resized or removed, 114 nets routed again.
-- Scan: chain 6 (group 1) and chain 15 (group 3) each gain one flop, to 939
-  and 935 flops, and one inverter, so every chain inverts as it did. The
-  longest chain is still 939 flops, so a load still takes 939 edges of each
-  group. The order of the flops in chains 6 and 15 changes, and test
-  patterns must be generated again from the delivered netlist.
-- Views: every view is delivered again from the ECO's layout (GDS, LEF,
-  netlist, SPEF, the three SDCs and the six Liberty models).
-- Port timing: the delay cells sit on reg_wdata[1], reg_addr[0],
-  reg_addr[1] and reg_addr[3]. The three address inputs lose up to 29.7 ps
-  of setup slack at SS and gain up to 26.1 ps of hold slack, as the model
-  check shows at reg_addr[0]. issue_vl[11], whose net was routed again,
-  loses 40.3 ps of setup slack at SS (192.0 ps left in func). rst_n's path
-  to the scheduler's cand_valid, which now passes the serial term, loses
-  34.1 ps (320.2 ps left). Every other port path moved by at most 11.4 ps,
-  and no worst slack under Results by more than 1.7 ps (sign-off, run 19
-  against run 17).
+  release 1.1's (sign-off's frozen check in run 21, against release 1.1's
+  DEF rebuilt from commit b63b914, whose checksum matched run 19's). The
+  macros stand where they stood, and the supply straps of the two DEFs are
+  identical.
+- Layout: every cell is placed anew. Against release 1.1 the frozen check
+  counts 12,421 cells added, 10,100 removed, 43,278 resized and 70,890
+  moved, and 88,622 nets routed again. Any placement, parasitics or timing
+  that the chip kept from release 1.1 must be replaced.
+- Scan: the chains are stitched again on the new placement. There are
+  still 16 chains of 934 to 939 flops, with the lockup latches of group 3,
+  but the order of the flops follows the new placement and no chain holds
+  an inverter. Test patterns must be generated again from the delivered
+  netlist.
+- Views: every view is delivered again (GDS, LEF, netlist, SPEF, the three
+  SDCs and the six Liberty models).
+- Port timing: every port path moved (see the model check and the port
+  budgets under Results). The worst functional setup path at SS now starts
+  at a port, lane_out_ready[3] into the clock gate of lane 3's egress, with
+  17.4 ps left. Release 1.1's worst port path had 44.9 ps, also from
+  lane_out_ready (lane 7, into the scheduler). The worst lane
+  output is lane_out_data[94] with 139.4 ps (release 1.1: 372.2 ps for the
+  lane_out_data bus). In the model check at SS in func, issue_lmul[1] loses
+  10.2 ps of setup slack and lane_out_data[511] 9.2 ps, and the hold slack
+  of issue_ready falls by 46.9 ps and that of reg_addr[0] by 53.7 ps.
+  The delay cells that release 1.1's ECO put on the register port's inputs
+  are not in the new layout, and reg_addr[0] now meets hold in shift and
+  capture only with a port driver (see Models against the block).
+- Spare cells: 30 clusters of 16 spare cells and a tie cell, for metal-only
+  fixes (see Spare cells).
+- Decoupling cells: 33,450 cells in the free sites (see Decoupling cells).
+- Clock rule: the upper levels of the clock tree are routed at twice the
+  least spacing (see Clock tree).
+
+Release 1.1 added one register bit for bring-up, MODE[1] (serial), which
+runs one operation at a time (see the interface note). It was built as a
+functional ECO on release 1.0's routed database. Its reset value is 0, and
+with 0 the block behaves as release 1.0: release 1.1's RTL with the serial
+register held at its reset value is proved equal to release 1.0's RTL,
+register by register (``make equiv-release-1.0``, run 20). MODE[31:2] read as 0 and are ignored. Note
+that software which wrote all ones to MODE on release 1.0 also sets serial
+mode.
 
 Views
 -----
@@ -64,7 +82,7 @@ aurillac_vpr.v                  final netlist
 aurillac_vpr_slow.spef,         extracted parasitics
 aurillac_vpr_fast.spef
 pin_order.csv                   every pin with its edge, layer and position, in order along
-                                each edge (1,417 pins in run 19)
+                                each edge (1,417 pins in run 21)
 =============================== ==============================================================
 
 Each SDC is the mode's constraint file read into the routed block after its
@@ -91,9 +109,9 @@ The chip uses the models as follows:
   the chip times them as multicycle paths of four test clock cycles (setup
   4, hold 3).
 - The models count every arc from the block's clk pin, while the SDC's
-  port budgets count from a register near the mean clock arrival. In run 19
-  the mean arrival of clk in func was 315.6 ps after the clk pin at SS and
-  187.7 ps at FF. A chip that times the block through its models needs no
+  port budgets count from a register near the mean clock arrival. In run 21
+  the mean arrival of clk in func was 314.6 ps after the clk pin at SS and
+  189.9 ps at FF. A chip that times the block through its models needs no
   such offset.
 - The models leave out the exceptions with ``-to``, which the chip gives
   again. In func these are the 1.0 ns bound on scan_out and the 700 ps
@@ -113,10 +131,12 @@ and the specification's 2.0 mW (64x64) and 2.5 mW (128x64) give.
 A chip that uses real memories must replace the macros, run DRC and LVS
 with their layout, and time the block and check its drop again. Hold at the
 macro inputs is met by clocking each macro ahead of its registers, by at
-least 45 ps at FF for the kit's 50 ps hold requirement. In run 19 the lead
-was 56.8 to 66.9 ps at FF and 88.0 to 105.2 ps at SS (the flow's final
-clock report of the ECO's layout). A real memory's hold requirement must be
-checked against it.
+least 45 ps at FF for the kit's 50 ps hold requirement. In run 21 the lead
+was 50.0 to 69.9 ps at FF and 89.8 to 111.4 ps at SS (the flow's final
+clock report of the released layout), against 56.8 to 66.9 ps and 88.0 to
+105.2 ps in release 1.1. The least lead is now at the gather index macro
+u_index.u_index_high. A real memory's hold requirement must be checked
+against it.
 
 Models against the block
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -130,37 +150,37 @@ budget's reference register, which the model cannot, so a model may read
 short by up to that credit but never over. The credit is at most the
 early-late spread of the reference register's clock path, so the check
 fails where a model reads more than 1 ps above the block, or further below
-it than that spread and 0.5 ps of rounding. In run 19 the spread was
-48.6 ps at SS and 27.0 ps at FF in func and capture, and 51.1 ps and
-28.0 ps in shift. The check must also fail with the fast functional model
-in place of the slow one, which it did in run 19 (14 paths outside or
+it than that spread and 0.5 ps of rounding. In run 21 the spread was
+49.4 ps at SS and 27.9 ps at FF in func and capture, and 50.3 ps and
+28.5 ps in shift. The check must also fail with the fast functional model
+in place of the slow one, which it did in run 21 (13 paths outside or
 unmatched).
 
-The figures below are those of the model check in run 19 (commit b63b914),
-which passed with a largest difference of 35.1 ps. Slack in ps, func,
-without port drivers:
+The figures below are those of the model check in run 21 (commit d5a00f8),
+which passed with a largest difference of 49.1 ps (scan_phase[0] in shift
+at SS). Slack in ps, func, without port drivers:
 
 ==================== ====== ======== ======== ======== ========
 port                 check  block SS model SS block FF model FF
 ==================== ====== ======== ======== ======== ========
-lane_in_data[0]      setup  360.7    360.7    492.1    492.1
-lane_in_data[0]      hold   67.8     67.8     23.3     23.3
-lane_out_data[511]   setup  401.7    399.5    510.1    508.9
-lane_out_data[511]   hold   88.8     86.7     38.1     37.0
-issue_lmul[1]        setup  137.8    137.8    299.8    299.8
-issue_lmul[1]        hold   35.3     35.3     16.7     16.7
-issue_ready          setup  238.2    232.0    386.8    383.1
-issue_ready          hold   153.4    147.7    62.7     59.3
-reg_addr[0]          setup  1795.4   1795.4   1884.4   1884.4
-reg_addr[0]          hold   77.2     77.1     31.4     31.4
-reg_rdata[0]         setup  1738.2   1713.6   1861.8   1849.7
-reg_rdata[0]         hold   191.9    167.7    86.6     74.7
-scan_in[4]           setup  1098.0   1098.0   1064.7   1064.7
-scan_out[12]         setup  508.7    508.3    743.7    743.5
-scan_phase[0]        setup  157.7    157.2    390.0    389.4
+lane_in_data[0]      setup  363.0    363.0    489.4    489.4
+lane_in_data[0]      hold   73.7     73.7     29.0     29.0
+lane_out_data[511]   setup  392.5    390.3    505.2    504.0
+lane_out_data[511]   hold   99.7     97.6     42.2     41.1
+issue_lmul[1]        setup  127.6    127.6    296.0    296.0
+issue_lmul[1]        hold   36.5     36.5     21.7     21.7
+issue_ready          setup  289.7    282.5    406.6    402.1
+issue_ready          hold   106.5    99.6     46.9     42.7
+reg_addr[0]          setup  1852.1   1852.1   1907.1   1907.1
+reg_addr[0]          hold   23.5     23.5     11.1     11.1
+reg_rdata[0]         setup  1772.9   1748.5   1875.2   1863.6
+reg_rdata[0]         hold   156.0    131.9    74.0     62.4
+scan_in[4]           setup  1115.5   1115.5   1071.5   1071.5
+scan_out[12]         setup  626.0    625.6    804.0    803.8
+scan_phase[0]        setup  188.1    187.5    404.4    404.2
 ==================== ====== ======== ======== ======== ========
 
-Model slack minus block slack in every mode, in ps, run 19 (the scan ports
+Model slack minus block slack in every mode, in ps, run 21 (the scan ports
 have no hold check in func):
 
 ==================== ====== ======= ======= ======== ======== ========== ==========
@@ -168,23 +188,33 @@ port                 check  func SS func FF shift SS shift FF capture SS capture
 ==================== ====== ======= ======= ======== ======== ========== ==========
 lane_in_data[0]      setup  0.0     0.0     0.0      0.0      0.0        0.0
 lane_in_data[0]      hold   0.0     0.0     0.0      0.0      0.0        0.0
-lane_out_data[511]   setup  -2.2    -1.2    -6.0     -3.5     -2.2       -1.2
-lane_out_data[511]   hold   -2.1    -1.1    -5.8     -3.5     -2.1       -1.1
-issue_lmul[1]        setup  0.0     0.0     0.0      -3.1     0.0        0.0
-issue_lmul[1]        hold   0.0     0.0     -7.0     -12.1    0.0        0.0
-issue_ready          setup  -6.2    -3.7    -2.5     -1.4     -6.2       -3.7
-issue_ready          hold   -5.7    -3.4    -2.0     -1.1     -5.7       -3.4
+lane_out_data[511]   setup  -2.3    -1.2    -2.3     -1.2     -2.3       -1.2
+lane_out_data[511]   hold   -2.1    -1.2    -2.1     -1.2     -2.1       -1.2
+issue_lmul[1]        setup  0.0     0.0     0.0      0.0      0.0        0.0
+issue_lmul[1]        hold   0.0     0.0     -15.0    -9.5     0.0        0.0
+issue_ready          setup  -7.3    -4.4    -14.0    -9.0     -7.3       -4.4
+issue_ready          hold   -6.9    -4.3    -13.6    -8.8     -6.9       -4.3
 reg_addr[0]          setup  0.0     0.0     0.0      0.0      0.0        0.0
 reg_addr[0]          hold   0.0     0.0     0.0      0.0      0.0        0.0
-reg_rdata[0]         setup  -24.6   -12.1   -35.1    -20.8    -2.5       -1.4
-reg_rdata[0]         hold   -24.2   -11.9   -35.1    -20.6    -2.5       -1.1
+reg_rdata[0]         setup  -24.5   -11.6   -7.2     -4.5     -13.7      -8.9
+reg_rdata[0]         hold   -24.1   -11.6   -6.8     -4.2     -13.4      -8.7
 scan_in[4]           setup  0.0     0.0     0.0      0.0      0.0        0.0
 scan_in[4]           hold                   0.0      0.0      0.0        0.0
-scan_out[12]         setup  -0.4    -0.2    -16.0    -9.9     -2.5       -1.6
-scan_out[12]         hold                   -15.6    -9.5     -2.1       -1.2
-scan_phase[0]        setup  -0.5    -0.5    -2.5     -1.6     -26.7      -16.0
-scan_phase[0]        hold                   -2.0     -1.1     -26.2      -15.5
+scan_out[12]         setup  -0.4    -0.2    -2.5     -1.6     -13.8      -9.1
+scan_out[12]         hold                   -2.1     -1.2     -13.4      -8.7
+scan_phase[0]        setup  -0.6    -0.3    -49.1    -27.9    -7.4       -4.5
+scan_phase[0]        hold                   -48.9    -27.8    -7.2       -4.5
 ==================== ====== ======= ======= ======== ======== ========== ==========
+
+Without a port driver, reg_addr[0] misses hold in the test modes on the
+block and in the model alike: -9.0 ps at SS and -4.9 ps at FF in shift,
+and -6.6 ps and -3.8 ps in capture. Sign-off times every input with its
+BUFx2_ASAP7_75t_R driver and measures 33.4 ps (SS) and 13.0 ps (FF) in
+shift at that input. Release 1.1's ECO had put delay cells on three of the
+address inputs. The new layout has none, and its repair, like sign-off,
+times the inputs with that driver. The chip must therefore time the
+register port's inputs in shift and capture with its own driver and wire,
+and pad them if they come from a flop close by.
 
 Abstract check
 ~~~~~~~~~~~~~~
@@ -197,7 +227,7 @@ south edges, M4 on the east and west edges), at the position and in the
 order along its edge that pin_order.csv gives from the DEF. The same target
 makes two bad copies of the LEF, one with clk moved to the west edge and
 one without the M3 obstruction, and fails unless the check rejects both.
-In run 19 the abstract held the 181 north, 1,200 south and 36 west pins of
+In run 21 the abstract held the 181 north, 1,200 south and 36 west pins of
 the pin order with no finding, and both bad copies were rejected.
 
 Placement and pins
@@ -215,8 +245,10 @@ Placement and pins
 - Pins are on M5 on the north and south edges and on M4 on the west edge.
   The east edge has none.
 
-Pin positions in the final DEF of run 19, in um from the block origin (x
-along the north and south edges, y along the west edge):
+Pin positions in the final DEF of run 21, in um from the block origin (x
+along the north and south edges, y along the west edge). They are release
+1.1's, since the floorplan places every pin from a table of release 1.1's
+pins:
 
 =========================== ====== ================
 pins                        edge   position (um)
@@ -253,6 +285,139 @@ scan_mode                   west   79.9
   straps are 1.125 um and lie under the bump array, so the chip must route
   no signal over the block on any layer. The chip's own M8 and M9 grid may
   join the straps.
+
+Spare cells
+-----------
+
+The block carries 30 clusters of spare cells for the chip's later
+metal-only fixes. Each cluster holds what the fixes that this block is
+likely to need would take, in 7.72 um of row:
+
+=================== ===== ================================================
+cell                count use
+=================== ===== ================================================
+SDFHx1_ASAP7_75t_R  2     a register bit, which can join a chain
+NAND2x1_ASAP7_75t_R 2     any term
+NOR2x1_ASAP7_75t_R  2     any term
+AND4x1_ASAP7_75t_R  1     a wide enable or valid term
+AO22x1_ASAP7_75t_R  1     a read mux leg
+AO21x1_ASAP7_75t_R  1     a set or clear term
+OA21x2_ASAP7_75t_R  1     a set or clear term
+XNOR2x1_ASAP7_75t_R 1     a compare or parity bit
+INVx2_ASAP7_75t_R   2     polarity, a new chain hop
+BUFx4_ASAP7_75t_R   1     a long branch
+BUFx2_ASAP7_75t_R   2     hold delay on a new path
+TIELOx1_ASAP7_75t_R 1     holds every spare input low
+=================== ===== ================================================
+
+In all there are 480 spare cells and 30 tie cells, 62.55 um2 or 0.52% of
+the cell area. Every spare is RVT, so that a fix can move to another Vt
+with a base-layer change only.
+
+- Ties. Every input of a cluster's cells, the flops' clock, data, scan
+  enable and scan input included, is on the net ``spare_NN_tie``, which
+  the cluster's own TIELOx1 drives. Every output is open. The spare flops
+  are therefore never clocked and are on no chain.
+- Names. The tie cell of cluster ``NN`` is ``spare_NN_tielo`` and each
+  spare is ``spare_NN_<cell>_<n>``, for example ``spare_07_sdfhx1_1`` or
+  ``spare_16_bufx4_0``.
+- Protection. Every spare and tie cell is don't-touch in the block's
+  database (all 510 in the final database of run 21), so no repair of the
+  flow sized, moved or removed one. The
+  attribute is not carried by the DEF or the netlist, where the spares are
+  ordinary placed instances with open outputs. A tool that reads either
+  must be told to keep every instance named ``spare_*``, or a clean-up of
+  unloaded cells will remove them.
+- Reach. In the final DEF every row site lies within 40.46 um (Manhattan)
+  of a cluster centre, the farthest at (214.5, 2.3) um, nearest cluster 16
+  (limit of the flow's spare check 45 um). Sites away from the column
+  beside the congested strip at x = 200 to 220 um are within 30.6 um.
+- A spare flop that enters a fix needs a clock from a nearby leaf net of
+  its domain. If it is to be tested it must also join a chain, which
+  changes that chain's length and the test patterns.
+
+The clusters stand on an 8 by 4 grid over the core. Cluster indices run
+from west to east by column and from south to north within a column. The
+column at x = 224 um keeps only its second and fourth clusters, because it
+touches the congested strip. Centres are the mean of the centres of a
+cluster's 17 cells in the final DEF of run 21, in um from the block origin
+(``scripts/spare_cells.py --map``):
+
+======= ====== ===== ======= ====== =====
+cluster x      y     cluster x      y
+======= ====== ===== ======= ====== =====
+0       22.31  12.11 15      143.55 72.70
+1       23.02  32.52 16      183.86 12.09
+2       22.52  52.25 17      184.32 32.61
+3       22.21  72.56 18      183.74 52.29
+4       62.96  12.03 19      183.94 72.57
+5       63.18  32.49 20      224.74 32.53
+6       62.97  52.21 21      224.11 72.45
+7       63.04  72.56 22      264.61 12.06
+8       102.94 12.13 23      265.05 32.44
+9       103.75 32.46 24      264.60 52.36
+10      103.24 52.32 25      264.63 72.56
+11      103.25 72.61 26      304.95 12.06
+12      143.65 12.21 27      305.44 32.50
+13      144.04 32.46 28      304.95 52.36
+14      143.57 52.29 29      304.84 72.62
+======= ====== ===== ======= ====== =====
+
+Spares are counted in no target share. The SLVT share (4.78% in run 21)
+counts the cells without spare, tie, decoupling, fill and tap cells, and the
+hold buffer share (6.24%) is a share of that cell area. The placed
+utilization is 55.73% without spares and decoupling cells, 55.97% with
+spares (as sign-off counts it) and 78.83% with both.
+
+Decoupling cells
+----------------
+
+The free sites hold 33,450 of the kit's RVT DECAP cells, 5,955 um2, which
+is 51.9% of the free area of 11,470 um2 (the core less macros, taps and
+every other placed cell, from the spare check on the final DEF). They were
+placed in the gaps of the rows, largest cell first, after the last repair
+on global routes and before detailed routing, so the router saw their M1
+shapes. Two groups of rows get none:
+
+- every third row (rows 2, 5, 8 and so on, counted from 0 at the core's
+  south edge), which keeps its gaps for the hold buffers of an ECO round
+  and for later base-layer fixes, never more than two rows away,
+- every row within 10 um of the core's south edge, where the lane ports'
+  buffers and their hold cells need more room than every third row holds.
+
+The decaps are fixed in the DEF and locked in the database (all 33,450 in
+run 21), because the fill removal of an ECO round takes every spacer cell
+that is not. The route stage placed 33,450 and the final DEF holds the
+same number, so the ECO round kept them all. A later ECO must leave them
+locked, or take them out and put them back deliberately.
+
+The kit's Liberty has no DECAP cell, so neither sign-off's power (95.82 mW)
+nor its drop analysis contains their leakage or their capacitance. We took
+both from the kit's extracted cell netlists with ngspice at TT, 0.70 V and
+25 C (``scripts/decap_figures.py``), and summed them over the cells of the
+final DEF:
+
+==================== ====== ========= ============== ===============
+cell                 count  area um2  capacitance pF leakage at TT nW
+==================== ====== ========= ============== ===============
+DECAPx10_ASAP7_75t_R 9,547  3,062.30  51.16          156.95
+DECAPx6_ASAP7_75t_R  5,855  1,195.12  19.02          57.73
+DECAPx4_ASAP7_75t_R  4,739  690.95    10.38          31.18
+DECAPx2_ASAP7_75t_R  7,911  692.05    8.97           26.03
+DECAPx1_ASAP7_75t_R  5,398  314.81    3.02           8.85
+all                  33,450 5,955.23  92.56          280.75
+==================== ====== ========= ============== ===============
+
+The figures are estimates. The installed device model is a later version
+than the kit's model cards, and the same deck puts an RVT inverter's
+leakage at 0.66 times its Liberty figure. The added leakage, 0.28 uW, is
+0.02% of sign-off's 1.355 mW of leakage at TT (our arithmetic).
+
+The decaps damp the local supply noise at each clock edge, and the chip's
+grid and package carry the rest. At 95.82 mW and 0.70 V the block draws
+about 137 pC a cycle, and 92.6 pF give up 3.2 pC for a 5% (35 mV) droop,
+about 2.4% of that (our arithmetic). No dynamic drop was analysed (see Not
+analysed).
 
 Clocks and constraints
 ----------------------
@@ -303,6 +468,79 @@ rst_n, rst_reg_n  within 1.0 ns inside    within 1.0 ns inside    within 1.0 ns 
 - scan_mode and scan_en are constants in each mode's constraints, so no
   path from them is timed.
 
+Clock tree
+~~~~~~~~~~
+
+Every clock net that drives no register or macro clock pin is routed with
+the non-default rule CTS_NDR_0, the least width at twice the least
+spacing. These are the roots of clk and clk_reg, the trunks above the leaf
+buffers, the nets into the clock gates and the trunks behind the scan group
+gates and the register port's clock mux. The tree builder sets the rule
+while it balances the tree, so the tree's balance includes it. The leaf
+nets that reach the registers keep the default rule.
+
+=========== ========== ============
+layers      width (um) spacing (um)
+=========== ========== ============
+M2, M3      0.018      0.036
+M4, M5      0.024      0.048
+M6, M7      0.032      0.064
+=========== ========== ============
+
+Twice the width is not a legal width on the clock layers, so the rule
+keeps the least width. On the track grid it takes three tracks and keeps
+every neighbour one empty track away, which cuts coupling but not
+resistance.
+
+A ruled net that the router drives into a detour of over twice its span
+and 20 um loses the rule and is routed again after the detailed route,
+because the registers behind it would take their clock late. In run 21 two
+nets were routed again this way, with no detour left:
+clknet_2_0__f__015654_ (206.2 um for a span of 58.5 um) and
+clknet_3_1__f__015779_ (113.3 um for 43.1 um). So 809 of the 811
+upper-level nets carry the rule in the final DEF, whose NONDEFAULTRULES
+section gives it. A metal-only fix that reroutes one of them must keep the
+rule's spacing.
+
+Clock wire by layer in mm, from ``scripts/clock_wires.tcl`` on release
+1.1's layout (run 19, 55 of 769 upper-level nets ruled) and on release
+1.2's (run 21):
+
+======= ============ ============ ============ ============
+layer   upper, 1.1   upper, 1.2   leaf, 1.1    leaf, 1.2
+======= ============ ============ ============ ============
+M2      0.25         0.21         4.87         4.70
+M3      0.37         0.38         9.31         8.65
+M4      2.03         2.42         5.56         6.32
+M5      2.59         2.72         1.85         2.11
+M6      11.47        12.62        1.87         2.12
+M7      4.47         4.93         0.57         0.69
+all     21.18        23.28        24.03        24.59
+nets    769          811          1,247        1,215
+======= ============ ============ ============ ============
+
+Insertion delay and skew at the registers (without clock gates and macros)
+in ps, from the flow's final clock report of each layout:
+
+======= ====== ========== ========== ========= =========
+clock   corner mean, 1.1  mean, 1.2  skew, 1.1 skew, 1.2
+======= ====== ========== ========== ========= =========
+clk     SS     316.4      314.6      45.9      43.7
+clk     FF     187.5      189.5      30.4      29.0
+clk_reg SS     146.0      126.6      10.8      9.7
+clk_reg FF     82.0       69.7       6.0       5.3
+======= ====== ========== ========== ========= =========
+
+The upper levels take 2.1 mm more wire than in release 1.1, 1.15 mm of
+it on M6. Sign-off's clock skew fell from 45.8 to 42.8 ps, and its clock
+slew at TT rose from 30.8 to 32.9 ps (limit 60 ps). Clock power at TT on
+the slide workload is 7.96 mW against 7.95 mW in run 19, the same within
+0.1%. The rule's effect on the crosstalk bound is given under Not
+analysed. The port registers take their clock at most 22.5 ps (SS)
+and 15.1 ps (FF) from the mean arrival, against 22.2 and 19.7 ps before.
+The scan hops between clock gates took 4,491 hold buffers, against 3,188
+in release 1.1.
+
 Resets
 ~~~~~~
 
@@ -349,11 +587,9 @@ Power
   straps. The chip's bump plan must put bumps of the same nets at these
   places, or the static drop must be checked again. The placement report
   also gives the drop with the array shifted by half a pitch, as a
-  sensitivity. At the placement's power estimate of 63.6 mW it was 0.96%
-  (VDD) and 0.94% (VSS) aligned and 1.04% and 1.29% shifted. These figures
-  are run 17's, on release 1.0's placement, which release 1.1 keeps. The
-  placement report of run 19 covers a new placement that the block does not
-  use.
+  sensitivity. At the placement's power estimate of 62.4 mW it was 0.81%
+  (VDD) and 0.99% (VSS) aligned and 0.88% and 1.37% shifted (run 21, on
+  the placement of the delivered block).
 
 ======== ========= ======
 x (um)   y (um)    net
@@ -378,13 +614,18 @@ x (um)   y (um)    net
   workload's power covers the whole drop, and the chip's drop above the
   bumps adds to the block's. Sign-off measured the block from ideal supplies
   at the bumps. At 1.25 times the slide power the block took 2.07% (VDD) and
-  2.59% (VSS) in run 19, so the chip's own drop must stay within 0.93% and
-  0.41% of the supply at that power. The scaled drops and these shares are
+  2.63% (VSS) in run 21, so the chip's own drop must stay within 0.93% and
+  0.37% of the supply at that power. The scaled drops and these shares are
   our arithmetic from the drops under Results, and they are estimates, since
   the macros' power is. If the macros draw only the specification's figures,
   the chip's shares are larger (Not analysed below).
-- In shift at 50% chain toggle the block took 0.16% on each rail in run 19,
-  which leaves the chip 2.84% of the 3% limit (our arithmetic).
+- In shift at 50% chain toggle the block took 0.16% (VDD) and 0.18% (VSS)
+  in run 21, which leaves the chip 2.82% of the 3% limit on VSS (our
+  arithmetic).
+- The decoupling cells hold about 92.6 pF between VDD and VSS (an
+  estimate, see Decoupling cells). Neither the Liberty models nor the SPEF
+  carry it, so a chip that models the block's supply for dynamic drop must
+  add it.
 
 Test
 ----
@@ -395,14 +636,15 @@ Test
   starting with group 0 at every load. scan_phase gives the group that
   takes the next edge.
 - The scan flops have only an inverted output, so a chain of odd length
-  inverts its data. Chains 6 and 15 each hold one inverter as well, so
-  neither inverts, although both are of odd length.
+  inverts its data. No chain holds an inverter, so only chains 7 and 11,
+  of even length, do not invert. In release 1.1 chains 6 and 15 each held
+  one inverter.
 - Capture is at 100 MHz with scan_en low, every group on the same edge.
 
 The tester times the scan ports in shift as below. Each edge is the edge at
-the block's mean clock arrival on that clock, which was 314.1 to 317.4 ps
-after the clk pin at SS and 186.6 to 189.7 ps at FF for the group clocks in
-run 19, and 308.7 ps and 186.8 ps for the test clock.
+the block's mean clock arrival on that clock, which was 313.4 to 315.4 ps
+after the clk pin at SS and 188.3 to 191.6 ps at FF for the group clocks in
+run 21, and 310.7 ps and 188.2 ps for the test clock.
 
 ================== =========== ==========================================================
 port               clock       tester
@@ -417,9 +659,9 @@ scan_phase[1:0]    clk         valid 500 ps after each test clock edge, sampled 
 
 The functional constraints bound scan_phase to 700 ps from the clk pin, so
 that repair in func keeps it within its shift budget, which ends about
-809 ps after the clk pin at SS (our sum of the 308.7 ps mean arrival and
-500 ps). In run 19 scan_phase met the bound with 137.4 ps to spare at SS,
-and its shift budget with 240.1 ps.
+811 ps after the clk pin at SS (our sum of the 310.7 ps mean arrival and
+500 ps). In run 21 scan_phase met the bound with 149.0 ps to spare at SS,
+and its shift budget with 256.4 ps.
 
 In capture the scan ports, like the register port, have 2.0 ns of the
 10 ns clk period from the mean arrival, and the lane and issue ports keep
@@ -429,94 +671,105 @@ Memory BIST is run through the register port (BIST_CTRL and BIST_STATUS in
 the interface note). A request waits until the unit is idle, holding
 issue_ready low from the edge after the write, and lane_in_ready is low
 while the test runs. The test takes 1,327 cycles
-of clk (run 19), sets BIST_STATUS done and pass and a fail flag for each
+of clk (run 21), sets BIST_STATUS done and pass and a fail flag for each
 macro, and loses the memories' contents.
 
 Results
 -------
 
-Run 19 is ``make signoff SIGNOFF_FLAGS=--record`` of commit b63b914 from a
-clean checkout. It rebuilt release 1.0's routed block from commit 17f7021,
-whose DEF matched run 17's checksum, ran the ECO on it and wrote the views
-from the ECO's layout. The sign-off command gave SIGNOFF PASS with 29 checks
-passed (antenna, rebuilt, levels, faults and record were not applicable),
-and the project's own checks were run: the model check, the abstract check,
-the placed-design check, the clock report, the SLVT share and hold buffer
-counts, the scan shift simulation, the four-state check (409 samples of the
-control outputs, none unknown) and the shift drop. Every one of them
-passed, and each bad input that they are given failed as it must. The DRC
-deck ran on 60 of the die's 297 windows, as the command samples them.
-Times are in ps.
+Run 21 is ``make signoff SIGNOFF_FLAGS=--record`` of commit d5a00f8 from a
+clean checkout. It ran the whole flow of release 1.1's RTL through the ECO
+round, rebuilt release 1.1 from commit b63b914 for the frozen check (its
+DEF matched run 19's checksum) and wrote the views from the released
+layout. The sign-off command gave SIGNOFF PASS with 29 checks passed
+(antenna, rebuilt, levels, faults and record were not applicable), and the
+project's own checks were run: the model check, the abstract check, the
+placed-design check, the clock report, the SLVT share (4.78%) and hold
+buffer share (6.24%), the spare check, the scan shift simulation, the
+four-state check (409 samples of the control outputs, none unknown) and the
+shift drop. Every one of them passed, and each bad input that they are
+given failed as it must. The DRC deck ran on 60 of the die's 297 windows,
+as the command samples them. Times are in ps.
 
-Note that the placed-design check of run 19 ran on a new placement of
-release 1.1's RTL, which the delivered block does not use. The scan figures
-below therefore come from the scan shift simulation of the ECO's netlist.
+The placed-design check now reads the placement that the delivered block
+is built from, and it gives the same chain lengths as the scan shift
+simulation of the final netlist.
 
 Timing
 ~~~~~~
 
-Worst slack at every endpoint with extracted parasitics and 5% OCV, run 19.
+Worst slack at every endpoint with extracted parasitics and 5% OCV, run 21.
 Paths through the macros are estimates. Sign-off reports no TNS. Every TNS
 below is 0 by our arithmetic, because no endpoint has negative slack in any
-mode or corner. The flow's final report of the ECO's layout gives a setup
-TNS of 0.00 ps.
+mode or corner. The flow's final report of the released layout gives a
+setup TNS of 0.00 ps.
 
 ======= ====== =========== ========== ========== =========
 mode    corner setup WNS   setup TNS  hold WNS   hold TNS
 ======= ====== =========== ========== ========== =========
-func    SS     28.8        0          37.6       0
-func    TT     178.3       0          22.9       0
-func    FF     247.3       0          11.3       0
-shift   SS     203.9       0          35.4       0
-shift   TT     298.5       0          18.9       0
-shift   FF     350.8       0          11.3       0
-capture SS     261.9       0          37.6       0
-capture TT     486.4       0          19.2       0
-capture FF     598.8       0          11.3       0
+func    SS     17.4        0          28.1       0
+func    TT     190.7       0          18.5       0
+func    FF     267.4       0          12.1       0
+shift   SS     212.3       0          23.5       0
+shift   TT     301.9       0          14.6       0
+shift   FF     344.0       0          11.0       0
+capture SS     212.3       0          15.7       0
+capture TT     457.0       0          12.5       0
+capture FF     576.2       0          7.3        0
 ======= ====== =========== ========== ========== =========
 
+Release 1.1 (run 19) had 28.8 ps of func setup slack at SS, in the
+reduction tree, and 11.3 ps of hold slack at FF. In release 1.2 the worst
+func setup path at every corner starts at a port: lane_out_ready[3] into
+the enable of a clock gate in lane 3's egress at SS, and issue_valid into
+the enable of a scheduler entry's clock gate at TT and FF. The gate's clock
+arrives early against the port budget's reference register, so a clock
+gate enable behind a port takes the least slack. The worst hold path at FF
+in capture is scan_in[1] into a lane 1 ingress flop's scan input (7.3 ps).
+
 Port budgets (above, from the mean clock arrival), worst slack at the output
-ports, run 19. The input ports are part of the table above, whose worst func
-setup paths at TT and FF start at issue_sew[0].
+ports, run 21. The input ports are part of the table above.
 
 ======= ====== ============ ================= =========== ==================
 mode    corner output setup at                output hold at
 ======= ====== ============ ================= =========== ==================
-func    SS     137.4        scan_phase[1]     107.2       lane_out_data[413]
-func    TT     292.3        scan_phase[1]     70.5        lane_out_vreg[22]
-func    FF     380.6        scan_phase[1]     47.5        lane_out_vreg[22]
-shift   SS     203.9        reg_rdata[5]      111.1       lane_out_data[413]
-shift   TT     298.5        reg_rdata[5]      71.6        lane_out_vreg[22]
-shift   FF     350.8        reg_rdata[5]      47.2        lane_out_vreg[22]
-capture SS     7521.4       scan_out[11]      106.6       lane_out_data[413]
-capture TT     7657.7       scan_out[11]      71.2        lane_out_vreg[22]
-capture FF     7716.2       scan_out[3]       47.6        lane_out_vreg[22]
+func    SS     139.4        lane_out_data[94] 111.5       lane_out_data[406]
+func    TT     299.9        scan_phase[1]     73.3        lane_out_data[118]
+func    FF     378.9        issue_done_tag[2] 50.8        lane_out_data[118]
+shift   SS     241.6        reg_rdata[2]      113.0       lane_out_data[406]
+shift   TT     321.6        reg_rdata[2]      74.3        lane_out_data[118]
+shift   FF     358.9        scan_phase[1]     51.4        lane_out_data[118]
+capture SS     7472.5       scan_out[7]       111.9       lane_out_data[406]
+capture TT     7617.2       scan_out[7]       72.6        lane_out_data[118]
+capture FF     7697.6       scan_out[7]       50.7        lane_out_data[118]
 ======= ====== ============ ================= =========== ==================
 
-In func the worst output setup is scan_phase against its 700 ps bound.
-Against the lane and issue budgets alone it is 184.0 ps at lane_in_ready[4]
-at SS, from sign-off's table of endpoints.
+In func at SS the worst output setup is lane_out_data[94] against the lane
+budget, where release 1.1's was scan_phase against its 700 ps bound. The
+lane_out_data bus had 372.2 ps in run 19, and the worst lane or issue
+output was lane_in_ready[4] with 184.0 ps (164.3 ps in run 21), from
+sign-off's table of endpoints. scan_phase has 149.0 ps in run 21.
 
 Distance of the port registers' clock arrival from the mean arrival of
-their clock, largest at each corner, run 19:
+their clock, largest at each corner, run 21:
 
 ======= ============= ====== ====== ====== =====
 mode    clock         SS     TT     FF     limit
 ======= ============= ====== ====== ====== =====
-func    clk           22.6   22.3   22.2   50
-func    clk_reg       8.4    5.3    3.8    200
-shift   clk_shift0    16.7   10.6   8.9    500
-shift   clk_shift1    18.4   13.9   11.2   500
-shift   clk_shift2    16.2   12.9   11.8   500
-shift   clk_shift3    20.8   20.4   20.2   500
-shift   clk           2.3    1.2    0.7    125
-capture clk           22.7   22.4   22.2   500
+func    clk           22.3   17.4   14.8   50
+func    clk_reg       4.2    3.3    3.0    200
+shift   clk_shift0    18.2   17.0   16.8   500
+shift   clk_shift1    16.8   11.9   10.7   500
+shift   clk_shift2    21.5   17.2   14.8   500
+shift   clk_shift3    17.9   13.4   11.7   500
+shift   clk           1.3    1.0    0.7    125
+capture clk           22.3   17.4   15.3   500
 ======= ============= ====== ====== ====== =====
 
 IR drop
 ~~~~~~~
 
-Static drop per rail, fed from the bump positions above, run 19. The slide
+Static drop per rail, fed from the bump positions above, run 21. The slide
 workload is held to 2.4% at its own power, which is 3% at 1.25 times that
 power because static drop scales with current. The 1.25x columns are our
 arithmetic, the measured drop times 1.25. The slide power is sign-off's
@@ -526,21 +779,24 @@ as the macros' power is.
 ======================= ========= ======== ======== ============ ============ ============
 workload                power     VDD      VSS      VDD at 1.25x VSS at 1.25x limit
 ======================= ========= ======== ======== ============ ============ ============
-back-to-back slides     95.84 mW  1.65%    2.07%    2.07%        2.59%        3.0% at
-                                  11.6 mV  14.5 mV                            1.25x
-shift, 50% chain toggle 10.54 mW  0.16%    0.16%                              3.0%
-                                  1.0 mV   1.0 mV
+back-to-back slides     95.82 mW  1.66%    2.10%    2.07%        2.63%        3.0% at
+                                  11.6 mV  14.7 mV                            1.25x
+shift, 50% chain toggle 10.40 mW  0.16%    0.18%                              3.0%
+                                  1.0 mV   1.1 mV
 ======================= ========= ======== ======== ============ ============ ============
 
 The worst VDD point is at lane 1's staging macro and the worst VSS point at
-lane 5's. The shift figures come from scripts/shift_ir.tcl (``make
-shift_ir``) at the slow corner, 0.63 V, with 14,974 scan flops toggling.
+lane 5's, as in release 1.1, whose drops were 1.65% and 2.07% at
+95.84 mW. The shift figures come from scripts/shift_ir.tcl (``make
+shift_ir``) at the slow corner, 0.63 V, with 15,034 scan flops toggling.
+That count includes the 60 spare flops, which never switch, so the shift
+figures are slightly high.
 
 Scan
 ~~~~
 
 From the scan shift simulation of the final netlist
-(scripts/scan_shift_sim.py, ``make scan_shift``), run 19:
+(scripts/scan_shift_sim.py, ``make scan_shift``), run 21:
 
 ================================ =========================================
 item                             result
@@ -551,10 +807,12 @@ groups                           4, of 3,740, 3,755, 3,739 and 3,740 flops,
                                  largest over smallest 1.0043 (limit 1.015),
                                  the sums of the chains (our arithmetic)
 lockup latches                   4, one on each chain of group 3 (12 to 15)
-inverting chains                 12 (0 to 5, 8 to 10, 12 to 14). Chains 7
-                                 and 11 are of even length, and chains 6
-                                 and 15 of odd length with one inverter
-                                 each.
+inverting chains                 14 (0 to 6, 8 to 10, 12 to 15). Chains 7
+                                 and 11 are of even length, and no chain
+                                 holds an inverter.
+spare flops                      60, all off the chains, with clock, data,
+                                 scan enable and scan input on their
+                                 cluster's tie net
 shift cycles per load            939 edges of each group (the longest
                                  chain), so 4 x 939 = 3,756 test clock
                                  cycles at 400 MHz (our arithmetic)
@@ -570,18 +828,18 @@ Memory test
 
 Sign-off's gate-level check runs every bench run, regs_bist and bist_fault
 included, on the synthesized and on the final netlist, each from four start
-states (three seeds and all ones). In run 19 all of them passed.
+states (three seeds and all ones). In run 21 all of them passed.
 
 ================================ =========================================
 item                             result
 ================================ =========================================
 BIST on the final netlist        passes over all ten macros (test=regs_bist,
-                                 four start states), run 19
+                                 four start states), run 21
 cycles                           1,327 on the final netlist from every start
                                  state, and 1,327 in the RTL bench
-                                 (bench_bist_cycles), run 19
+                                 (bench_bist_cycles), run 21
 fault run                        test=bist_fault, sram_stuck_bit=37, final
-                                 netlist, four start states, run 19. Each of
+                                 netlist, four start states, run 21. Each of
                                  its three memory tests ends with pass low
                                  and the fail flags of all ten macros set
                                  (BIST_STATUS[25:16] = 0x3FF), which the
@@ -596,10 +854,11 @@ Sign-off times the block with every coupling capacitance grounded, solves
 the grid for static drop and checks the rules that the kit supplies. The
 checks below are commonly expected of a hard block, and none of them is part
 of sign-off. Where a tool here could measure part of one, we ran our own
-script on run 19's layout with ``make beyond_signoff``, which reads the
-ECO's final DEF, GDS and database and the parasitics and supply currents of
-run 19's sign-off. Figures of the macros rest on the kit's typical-only
-fakeregfile views and are estimates.
+script on run 21's layout with ``make beyond_signoff``, which reads the
+released layout's final DEF, GDS and database and the parasitics and supply
+currents of run 21's sign-off. Each figure is given next to release 1.1's
+(run 19's layout), so the effect of the respin shows. Figures of the macros
+rest on the kit's typical-only fakeregfile views and are estimates.
 
 Crosstalk
 ~~~~~~~~~
@@ -615,31 +874,68 @@ parasitics, read once as extracted and then again with every coupling
 capacitance scaled, up on late paths and down on early paths. A factor of 2
 late and 0 early is the Miller bound, in which every neighbour switches
 against or with its net at the same time, clock nets included. The bound is
-not met. Slack in ps, worst over both corners, run 19:
+not met in either release. Slack in ps, worst over both corners, release
+1.1 (run 19) and release 1.2 (run 21):
 
-======= ============= ================ ============= ===============
-mode    setup as      setup, coupling  hold as       hold, coupling
-        extracted     x2               extracted     x0
-======= ============= ================ ============= ===============
-func    28.4          -136.6           11.3          -71.7
-shift   194.8         75.5             11.3          -70.9
-capture 261.5         75.5             11.3          -71.7
-======= ============= ================ ============= ===============
+======= ======= ============= ================ ============= ===============
+mode    release setup as      setup, coupling  hold as       hold, coupling
+                extracted     x2               extracted     x0
+======= ======= ============= ================ ============= ===============
+func    1.1     28.4          -136.6           11.3          -71.7
+func    1.2     17.3          -140.1           12.1          -46.1
+shift   1.1     194.8         75.5             11.3          -70.9
+shift   1.2     201.5         17.1             6.0           -41.3
+capture 1.1     261.5         75.5             11.3          -71.7
+capture 1.2     208.0         17.1             7.9           -46.1
+======= ======= ============= ================ ============= ===============
 
-The slack as extracted is within 0.4 ps of sign-off's, except shift setup,
-which is 9.1 ps below it at reg_rdata[5]. Under the bound the worst setup
-endpoints are the gather index write registers (u_index.write_slices[0]),
-whose worst paths as extracted start at lane 7's ingress
-(u_ingress.head_data) and cross the die through long repeated wires. The
-worst hold paths are lane 7's source inputs (lane_in_data into
-u_ingress.tail_data), whose capturing clock arrives late against the
-budget's reference register, since the clock nets couple too.
+In run 21 the slack as extracted is within 0.6 ps of sign-off's in func and
+for capture hold. In the test modes the script's timer reads lower than
+sign-off: shift setup 201.5 ps at reg_rdata[2], where sign-off has
+241.6 ps at that port, the rst_n path of shift and capture setup 208.0 ps
+against sign-off's 212.3 ps, and shift hold 6.0 ps against 11.0 ps. We did
+not trace these differences, and the bound's figures carry them.
+
+Under the bound the worst setup endpoints are still the gather index write
+registers (u_index.write_slices[0]). Their worst path now starts at lane
+5's ingress (release 1.1: lane 7's) and crosses the die through long
+repeated wires. The worst hold paths are still lane 7's source inputs
+(lane_in_data[509] into u_ingress.tail_data), whose capturing clock arrives
+late against the budget's reference register, since the clock nets couple
+too. In the test modes the worst setup path under the bound is the rst_n
+path into lane 7's egress, which has no clock part.
+
+The clock nets' part of the bound is smaller on release 1.2's layout, where
+the upper levels carry the rule (from coupling.txt of each run, the worst
+path of each mode and check):
+
+================ ============== ============ ============ ==============
+path             release        change (ps)  clock part   clock part
+                                             (ps)         share
+================ ============== ============ ============ ==============
+func setup       1.1            209.7        46.8         22%
+func setup       1.2            196.0        36.0         18%
+func hold        1.1            125.3        59.5         47%
+func hold        1.2            121.0        53.3         44%
+shift hold       1.1            120.1        54.3         45%
+shift hold       1.2            112.7        45.0         40%
+================ ============== ============ ============ ==============
+
+The clock part is the sum of the launch and capture clock changes. On the
+hold paths the capturing clock now arrives 30.8 ps late under the bound,
+against 39.6 ps in release 1.1. The leaf nets keep the default rule, and
+over two fifths of the hold change is still on the clock, so the rule did
+not close the bound. The func hold bound moved from -71.7 to -46.1 ps, but
+21.3 ps of that is the worst path's larger slack as extracted (74.9
+against 53.6 ps), and only 4.3 ps a smaller change under the bound.
 
 Smaller factors (COUPLING_LATE_FACTOR and COUPLING_EARLY_FACTOR) were tried
-on run 17's layout and not repeated on run 19's. There func setup was met
-at 1.2 (4.9 ps) and missed at 1.3 (-6.5 ps), and hold was met at 0.7 in
-every mode (0.6 ps) and missed at 0.5 (-10.5 ps). The block absorbed up to
-20% more coupling on late paths and 30% less on early paths. A chip with a
+on run 17's layout and not repeated on run 19's or run 21's. There func
+setup was met at 1.2 (4.9 ps) and missed at 1.3 (-6.5 ps), and hold was
+met at 0.7 in every mode (0.6 ps) and missed at 0.5 (-10.5 ps). Release
+1.0's block absorbed up to 20% more coupling on late paths and 30% less on
+early paths. Release 1.2's func setup slack as extracted is 11.1 ps below
+release 1.1's, so its late margin is likely smaller still. A chip with a
 crosstalk analysis must run it on the block's netlist and SPEF, and the
 func setup paths at 1 GHz are the ones at risk.
 
@@ -655,39 +951,49 @@ Supply currents were measured. Sign-off's drop analysis writes the current
 in every piece of the grid, and scripts/supply_em.py divides the largest
 current in each layer by the layer's narrowest rail, strap or macro supply
 pin. The table gives the worse of VDD and VSS, in mA per um of width, on
-run 19's layout. The first column is sign-off's load, with the locked macro
-power added to the Liberty's. The second has each macro at the
+release 1.1's layout (run 19) and release 1.2's (run 21). The sign-off
+columns are sign-off's load, with the locked macro power added to the
+Liberty's (95.84 and 95.82 mW). The other two have each macro at the
 specification's figure alone, scaled to 1.25 times the slide workload's
-power, because currents scale with power in a static solve.
+power (68.61 and 68.59 mW), because currents scale with power in a static
+solve.
 
-================== ========= ====================== ==========================
-layer              width um  sign-off load,         specification's macro
-                             95.84 mW               figures at 1.25x, 68.61 mW
-================== ========= ====================== ==========================
-M1 rails           0.018     0.98                   1.23
-M2 rails           0.018     1.35                   1.69
-M4 macro pins      0.096     5.16                   1.90
-M5 straps          0.120     2.73                   1.10
-M6 straps          0.288     0.85                   0.51
-M8 straps          2.000     2.26                   1.14
-M9 straps          2.000     1.19                   0.79
-================== ========= ====================== ==========================
+============= ======== ============ ============ ============ ============
+layer         width um sign-off,    sign-off,    spec. macros spec. macros
+                       1.1          1.2          1.25x, 1.1   1.25x, 1.2
+============= ======== ============ ============ ============ ============
+M1 rails      0.018    0.98         0.81         1.23         1.01
+M2 rails      0.018    1.35         1.14         1.69         1.43
+M4 macro pins 0.096    5.16         5.21         1.90         1.96
+M5 straps     0.120    2.73         2.72         1.10         1.17
+M6 straps     0.288    0.85         0.88         0.51         0.55
+M8 straps     2.000    2.26         2.30         1.14         1.16
+M9 straps     2.000    1.19         1.18         0.79         0.79
+============= ======== ============ ============ ============ ============
 
-The largest via array current in run 19 was 0.85 mA (M8 to M9) with
-sign-off's load and 0.43 mA with the specification's figures at 1.25x. A
-real memory's supply pins and a process with current limits need this
-checked again.
+The largest via array current was 0.84 mA (M8 to M9) with sign-off's load
+and 0.42 mA with the specification's figures at 1.25x, against 0.85 and
+0.43 mA in release 1.1. A real memory's supply pins and a process with
+current limits need this checked again.
 
 Dynamic drop
 ~~~~~~~~~~~~
 
 The drop analysis here is static, and the power analysis gives average
 power over the workload, not power over time. No vector or vectorless
-dynamic drop was run, and the block has no decap cells. This covers the
+dynamic drop was run, on release 1.1 or on release 1.2. This covers the
 functional clock edge, the capture edge (every register on one edge at
 100 MHz) and the shift edges, where the four staggered group clocks keep
-no two groups on one edge. A chip that checks dynamic drop must include the
-block, and may need to add decap in its own grid.
+no two groups on one edge.
+
+Release 1.1 had no decap cells. Release 1.2 holds about 92.6 pF of them
+(an estimate from the kit's netlists, see Decoupling cells), but no
+installed tool solves the grid over time, and the kit's Liberty has no
+DECAP cell, so their effect on the drop was not measured. By our
+arithmetic they supply about 2.4% of a cycle's charge at a 5% droop, so
+they damp the local noise at an edge and do not replace the chip's own
+decoupling. A chip that checks dynamic drop must include the block with
+that capacitance, and may need to add decap in its own grid.
 
 Other items
 ~~~~~~~~~~~
@@ -703,43 +1009,50 @@ Other items
 - Metal density. No fill is inserted. The kit's design rules and the DRC
   deck have no density rule, but the technology LEF sets 15% to 90% on M5
   in 20 um windows at a 10 um step. scripts/metal_density.py measures it on
-  the GDS. In run 19, 64 of 256 windows are below 15% (lowest 10.1%, at
-  307, 0 um) and none is above 90% (highest 35.3%). The macros have no
-  layout, so windows over them count only the block's own M5. The chip's
-  fill must bring M5 up.
+  the GDS. In run 21, 59 of 256 windows are below 15% (lowest 10.3%, at
+  0, 65 um) and none is above 90% (highest 32.1%), against 64 below
+  (lowest 10.1%) and a highest of 35.3% in release 1.1. The decap cells
+  add no M5. The macros have no layout, so windows over them count only
+  the block's own M5. The chip's fill must bring M5 up.
 
 Drop at the specification's macro figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off adds the locked macro power (2.0 mW per 64x64 macro and 2.5 mW per
-128x64 macro) to each macro's own Liberty power, so in run 19 the macros
-drew 62.37 of 95.84 mW. The specification takes the 2.0 and 2.5 mW figures
+128x64 macro) to each macro's own Liberty power, so in run 21 the macros
+drew 62.43 of 95.82 mW. The specification takes the 2.0 and 2.5 mW figures
 as the macros' whole power at full rate. We measured the drop that these
 figures alone give with the sign-off command itself. A variant
 configuration (signoff/aurillac_vpr_spec_macros.toml) reads the macros'
 timing from a copy of the kit's Liberty without its power groups, which
 scripts/spec_macro_libs.py writes into the build folder. ``make
-beyond_signoff`` runs it with ``--only ir`` on run 19's build. Every input
+beyond_signoff`` runs it with ``--only ir`` on run 21's build. Every input
 that both runs record is equal, and every cell other than the ten macros
 draws the same power in both, so the two runs differ only in the macros.
 
 ============================= ======== ======== ======== ============ ============
 run                           power    VDD      VSS      VDD at 1.25x VSS at 1.25x
 ============================= ======== ======== ======== ============ ============
-run 19, locked macro power    95.84 mW 1.65%    2.07%    2.07%        2.59%
-added to the Liberty's                 11.6 mV  14.5 mV
-specification's macro         54.89 mW 0.65%    0.89%    0.81%        1.11%
-figures alone, run 19's                4.56 mV  6.24 mV
+run 21, locked macro power    95.82 mW 1.66%    2.10%    2.07%        2.63%
+added to the Liberty's                 11.6 mV  14.7 mV
+specification's macro         54.87 mW 0.68%    1.01%    0.85%        1.26%
+figures alone, run 21's                4.75 mV  7.07 mV
 layout
+specification's macro         54.89 mW 0.65%    0.89%    0.81%        1.11%
+figures alone, release 1.1's           4.56 mV  6.24 mV
+layout (run 19)
 ============================= ======== ======== ======== ============ ============
 
-The macros then draw 21.42 mW, the 21.0 mW of the specification and
-0.42 mW of switching on their output nets. The worst points leave the
-macros. The worst VDD point is a clock buffer (clkbuf_0__015654_, at 273.4,
-21.9 um) and the worst VSS point a repair buffer (rebuffer15913, at 214.6,
-2.7 um). The second row's power is our sum of the command's power of each
-instance and the 21.0 mW, and the 1.25x columns are our arithmetic. If the chip
-takes the macros at the specification's figures, the block leaves it 2.19%
-(VDD) and 1.89% (VSS) of the 3% limit (our arithmetic). These figures hold
+The macros then draw 21.48 mW, the 21.0 mW of the specification and
+0.48 mW of switching on their output nets. The worst points leave the
+macros. The worst VDD point is a leaf clock buffer (clkbuf_leaf_4_clk, at
+273.4, 19.2 um) and the worst VSS point a repair buffer (rebuffer17492, at
+214.6, 3.2 um). Both stand where release 1.1's stood, within a few um,
+and the VSS point lies in the congested strip at x = 200 to 220 um. The
+power of the specification's rows is our
+sum of the command's power of each instance and the 21.0 mW, and the 1.25x
+columns are our arithmetic. If the chip takes the macros at the
+specification's figures, the block leaves it 2.15% (VDD) and 1.74% (VSS)
+of the 3% limit (our arithmetic). These figures hold
 only as long as the real memories draw no more than the specification's
 figures.

@@ -135,6 +135,7 @@ def main():
     parser.add_argument("--lef", action="append", help="LEF of the cells and macros; repeat for each file "
                         "(default: the setup's technology, cell and macro LEFs)")
     parser.add_argument("--expect-failure", action="store_true", help="pass only if the check fails")
+    parser.add_argument("--map", action="store_true", help="also list every cluster's centre and cells")
     args = parser.parse_args()
 
     settings = read_setup(args.setup)
@@ -298,6 +299,15 @@ def main():
                             f"over {reach:.1f} um")
     else:
         failures.append("no placed spare cluster")
+
+    # CLUSTER MAP
+    if args.map:
+        print(f"{'cluster':8s} {'x um':>8s} {'y um':>8s} {'cells':>6s} {'reach um':>9s}  content")
+        for index, centre_x, centre_y in centres:
+            content = collections.Counter(design["components"][name][0] for name in clusters[index])
+            farthest = nearest[owner == index].max() if numpy.any(owner == index) else 0.0
+            listing = ", ".join(f"{count} {master}" for master, count in sorted(content.items()))
+            print(f"{index:<8d} {centre_x:8.2f} {centre_y:8.2f} {len(clusters[index]):6d} {farthest:9.2f}  {listing}")
 
     for failure in failures:
         print(f"SPARE CELLS FAIL: {failure}")
