@@ -82,31 +82,31 @@ equiv-netlist: $(BLOCK_DIR)/synth.v $(EQUIV_NETLIST) | equiv-rtl
 RELEASE_1_0_COMMIT := 17f7021ae7ba4fe4bbb01454085a1df138b0c59a
 RELEASE_EQUIV_DIR := $(EQUIV_DIR)/release_1.0
 
-# synthesis of rtl_NAME with the design as read
+# synthesis of FOLDER/rtl_NAME with the design as read
 define release_synth
-mkdir -p $(RELEASE_EQUIV_DIR)/synth_$(1)
-$(SYNTH) $(RELEASE_EQUIV_DIR)/synth_words.tcl $(RELEASE_EQUIV_DIR)/synth_$(1) $(SDC_FUNC) \
-  $(RELEASE_EQUIV_DIR)/rtl_$(1)/*.sv > $(RELEASE_EQUIV_DIR)/synth_$(1)/synth.log 2>&1 \
-  || { tail -20 $(RELEASE_EQUIV_DIR)/synth_$(1)/synth.log; exit 1; }
+mkdir -p $(1)/synth_$(2)
+$(SYNTH) $(1)/synth_words.tcl $(1)/synth_$(2) $(SDC_FUNC) \
+  $(1)/rtl_$(2)/*.sv > $(1)/synth_$(2)/synth.log 2>&1 \
+  || { tail -20 $(1)/synth_$(2)/synth.log; exit 1; }
 endef
 
-# paired job: name, golden design as read, candidate netlist
+# paired job: folder, name, golden design as read, candidate netlist
 define release_paired_job
-mkdir -p $(RELEASE_EQUIV_DIR)/$(1)/in
-cp $(2) $(RELEASE_EQUIV_DIR)/$(1)/in/words.v
-cp $(3) $(RELEASE_EQUIV_DIR)/$(1)/in/synth.v
-sed "s|@LIBS@|$(quoted_libs)|" tools/eqcheck/release_1_0.yaml.in > $(RELEASE_EQUIV_DIR)/$(1)/job.yaml
+mkdir -p $(1)/$(2)/in
+cp $(3) $(1)/$(2)/in/words.v
+cp $(4) $(1)/$(2)/in/synth.v
+sed "s|@LIBS@|$(quoted_libs)|" tools/eqcheck/release_1_0.yaml.in > $(1)/$(2)/job.yaml
 endef
 
-# reference of rtl_NAME against the held netlist
+# reference of FOLDER/rtl_NAME against the netlist of FOLDER/rtl_held
 define release_ref_job
-mkdir -p $(RELEASE_EQUIV_DIR)/ref_$(1)/in
-$(SYNTH) ref --top aurillac_vpr $(addprefix --lib ,$(EQUIV_LIBS)) --findings $(RELEASE_EQUIV_DIR)/ref_$(1)/in/ref.found \
-  -o $(RELEASE_EQUIV_DIR)/ref_$(1)/in/ref.v $(RELEASE_EQUIV_DIR)/rtl_$(1)/*.sv > $(RELEASE_EQUIV_DIR)/ref_$(1)/ref.log 2>&1 \
-  || { tail -20 $(RELEASE_EQUIV_DIR)/ref_$(1)/ref.log; exit 1; }
-cp $(RELEASE_EQUIV_DIR)/synth_held/synth.v $(RELEASE_EQUIV_DIR)/ref_$(1)/in/synth.v
-cp -r $(RELEASE_EQUIV_DIR)/synth_held/synth_stages $(RELEASE_EQUIV_DIR)/ref_$(1)/in/stages
-sed "s|@LIBS@|$(quoted_libs)|" tools/eqcheck/rtl.yaml.in > $(RELEASE_EQUIV_DIR)/ref_$(1)/job.yaml
+mkdir -p $(1)/ref_$(2)/in
+$(SYNTH) ref --top aurillac_vpr $(addprefix --lib ,$(EQUIV_LIBS)) --findings $(1)/ref_$(2)/in/ref.found \
+  -o $(1)/ref_$(2)/in/ref.v $(1)/rtl_$(2)/*.sv > $(1)/ref_$(2)/ref.log 2>&1 \
+  || { tail -20 $(1)/ref_$(2)/ref.log; exit 1; }
+cp $(1)/synth_held/synth.v $(1)/ref_$(2)/in/synth.v
+cp -r $(1)/synth_held/synth_stages $(1)/ref_$(2)/in/stages
+sed "s|@LIBS@|$(quoted_libs)|" tools/eqcheck/rtl.yaml.in > $(1)/ref_$(2)/job.yaml
 endef
 
 .PHONY: equiv-release-1.0
@@ -127,14 +127,14 @@ equiv-release-1.0:
 	! cmp -s rtl/vpr_scheduler.sv $(RELEASE_EQUIV_DIR)/rtl_term/vpr_scheduler.sv
 	sed 's|^synthesize -stages .*|& -words $$out_dir/words.v|' tools/synth.tcl > $(RELEASE_EQUIV_DIR)/synth_words.tcl
 	grep -q -- "-words" $(RELEASE_EQUIV_DIR)/synth_words.tcl
-	$(call release_synth,1.0)
-	$(call release_synth,held)
-	$(call release_synth,term)
-	$(call release_paired_job,words_1.0,$(RELEASE_EQUIV_DIR)/synth_1.0/words.v,$(RELEASE_EQUIV_DIR)/synth_held/synth.v)
-	$(call release_paired_job,words_held,$(RELEASE_EQUIV_DIR)/synth_held/words.v,$(RELEASE_EQUIV_DIR)/synth_held/synth.v)
-	$(call release_ref_job,1.0)
-	$(call release_ref_job,held)
-	$(call release_paired_job,term,$(RELEASE_EQUIV_DIR)/synth_1.0/words.v,$(RELEASE_EQUIV_DIR)/synth_term/synth.v)
+	$(call release_synth,$(RELEASE_EQUIV_DIR),1.0)
+	$(call release_synth,$(RELEASE_EQUIV_DIR),held)
+	$(call release_synth,$(RELEASE_EQUIV_DIR),term)
+	$(call release_paired_job,$(RELEASE_EQUIV_DIR),words_1.0,$(RELEASE_EQUIV_DIR)/synth_1.0/words.v,$(RELEASE_EQUIV_DIR)/synth_held/synth.v)
+	$(call release_paired_job,$(RELEASE_EQUIV_DIR),words_held,$(RELEASE_EQUIV_DIR)/synth_held/words.v,$(RELEASE_EQUIV_DIR)/synth_held/synth.v)
+	$(call release_ref_job,$(RELEASE_EQUIV_DIR),1.0)
+	$(call release_ref_job,$(RELEASE_EQUIV_DIR),held)
+	$(call release_paired_job,$(RELEASE_EQUIV_DIR),term,$(RELEASE_EQUIV_DIR)/synth_1.0/words.v,$(RELEASE_EQUIV_DIR)/synth_term/synth.v)
 	$(call run_equiv,$(RELEASE_EQUIV_DIR)/words_1.0)
 	grep '^"registers"' $(RELEASE_EQUIV_DIR)/words_1.0/report.json
 	$(call run_equiv,$(RELEASE_EQUIV_DIR)/words_held)
@@ -145,6 +145,85 @@ equiv-release-1.0:
 	  grep -h "Found difference for\|Verdict" run.log; test $$status -eq 1 \
 	  || { echo "the checker did not refute the copy with the serial term always on"; exit 1; }
 	grep -q "Found difference for PO: u_scheduler.cand_valid" $(RELEASE_EQUIV_DIR)/term/run.log
+
+# RELEASE 1.3 AGAINST RELEASE 1.2
+# With STATUS[3] clear, release 1.3 must act as release 1.2. Release 1.3 is
+# rtl/ with the STATUS ECO patch applied, and a held copy of it has the
+# illegal_issue flop replaced by its reset value. Release 1.2 is rtl/ of this
+# checkout. The jobs are those of release 1.0. A held copy whose flag reads
+# as set must fail at core_rdata[3].
+RELEASE_1_2_EQUIV_DIR := $(EQUIV_DIR)/release_1.2
+
+.PHONY: equiv-release-1.2
+equiv-release-1.2:
+	rm -rf $(RELEASE_1_2_EQUIV_DIR)
+	mkdir -p $(RELEASE_1_2_EQUIV_DIR)/src $(RELEASE_1_2_EQUIV_DIR)/rtl_1.2 $(RELEASE_1_2_EQUIV_DIR)/rtl_held \
+	  $(RELEASE_1_2_EQUIV_DIR)/rtl_flag
+	cp -r rtl $(RELEASE_1_2_EQUIV_DIR)/src
+	patch -p1 -s -d $(RELEASE_1_2_EQUIV_DIR)/src -i $(abspath eco/rtl_status.patch)
+	cp $(RTL_FILES) $(RELEASE_1_2_EQUIV_DIR)/rtl_1.2
+	cp $(RELEASE_1_2_EQUIV_DIR)/src/rtl/*.sv $(RELEASE_1_2_EQUIV_DIR)/rtl_held
+	test $$(grep -c '^ *illegal_issue <= ' $(RELEASE_1_2_EQUIV_DIR)/src/rtl/vpr_regs.sv) -eq 2
+	sed -e '/^  always_ff @(posedge ctrl_clk) begin$$/{:block' -e 'N;/\n  end$$/!bblock' -e '/illegal_issue <= /d}' \
+	  -e "s/^endmodule/  assign illegal_issue = 1'b0;\n\nendmodule/" $(RELEASE_1_2_EQUIV_DIR)/src/rtl/vpr_regs.sv \
+	  > $(RELEASE_1_2_EQUIV_DIR)/rtl_held/vpr_regs.sv
+	! grep -q 'illegal_issue <= ' $(RELEASE_1_2_EQUIV_DIR)/rtl_held/vpr_regs.sv
+	grep -q "assign illegal_issue = 1'b0;" $(RELEASE_1_2_EQUIV_DIR)/rtl_held/vpr_regs.sv
+	cp $(RELEASE_1_2_EQUIV_DIR)/rtl_held/*.sv $(RELEASE_1_2_EQUIV_DIR)/rtl_flag
+	sed "s/assign illegal_issue = 1'b0;/assign illegal_issue = 1'b1;/" $(RELEASE_1_2_EQUIV_DIR)/rtl_held/vpr_regs.sv \
+	  > $(RELEASE_1_2_EQUIV_DIR)/rtl_flag/vpr_regs.sv
+	grep -q "assign illegal_issue = 1'b1;" $(RELEASE_1_2_EQUIV_DIR)/rtl_flag/vpr_regs.sv
+	sed 's|^synthesize -stages .*|& -words $$out_dir/words.v|' tools/synth.tcl > $(RELEASE_1_2_EQUIV_DIR)/synth_words.tcl
+	grep -q -- "-words" $(RELEASE_1_2_EQUIV_DIR)/synth_words.tcl
+	$(call release_synth,$(RELEASE_1_2_EQUIV_DIR),1.2)
+	$(call release_synth,$(RELEASE_1_2_EQUIV_DIR),held)
+	$(call release_synth,$(RELEASE_1_2_EQUIV_DIR),flag)
+	$(call release_paired_job,$(RELEASE_1_2_EQUIV_DIR),words_1.2,$(RELEASE_1_2_EQUIV_DIR)/synth_1.2/words.v,$(RELEASE_1_2_EQUIV_DIR)/synth_held/synth.v)
+	$(call release_paired_job,$(RELEASE_1_2_EQUIV_DIR),words_held,$(RELEASE_1_2_EQUIV_DIR)/synth_held/words.v,$(RELEASE_1_2_EQUIV_DIR)/synth_held/synth.v)
+	$(call release_ref_job,$(RELEASE_1_2_EQUIV_DIR),1.2)
+	$(call release_ref_job,$(RELEASE_1_2_EQUIV_DIR),held)
+	$(call release_paired_job,$(RELEASE_1_2_EQUIV_DIR),flag,$(RELEASE_1_2_EQUIV_DIR)/synth_1.2/words.v,$(RELEASE_1_2_EQUIV_DIR)/synth_flag/synth.v)
+	$(call run_equiv,$(RELEASE_1_2_EQUIV_DIR)/words_1.2)
+	grep '^"registers"' $(RELEASE_1_2_EQUIV_DIR)/words_1.2/report.json
+	$(call run_equiv,$(RELEASE_1_2_EQUIV_DIR)/words_held)
+	grep '^"registers"' $(RELEASE_1_2_EQUIV_DIR)/words_held/report.json
+	$(call run_equiv,$(RELEASE_1_2_EQUIV_DIR)/ref_1.2)
+	$(call run_equiv,$(RELEASE_1_2_EQUIV_DIR)/ref_held)
+	cd $$(realpath $(RELEASE_1_2_EQUIV_DIR)/flag) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -h "Found difference for\|Verdict" run.log; test $$status -eq 1 \
+	  || { echo "the checker did not refute the copy with the illegal issue flag set"; exit 1; }
+	grep -q "Found difference for PO: u_regs.core_rdata\[3\]" $(RELEASE_1_2_EQUIV_DIR)/flag/run.log
+
+# STATUS ECO
+# The ECO's RTL is the copy of rtl/ that the Makefile patches. It is
+# synthesized as rtl/ is and proved against its netlist as in equiv-rtl.
+ECO_STATUS_DIR := $(BLOCK_DIR)/eco_status
+ECO_RTL_FILES := $(addprefix $(ECO_STATUS_DIR)/src/,$(RTL_FILES))
+
+# The rule that patches vpr_regs.sv copies the other files with it, so they
+# are listed as made there. Without this line make stops on a clean build.
+$(filter-out %/vpr_regs.sv,$(ECO_RTL_FILES)): $(ECO_STATUS_DIR)/src/rtl/vpr_regs.sv
+
+$(ECO_STATUS_DIR)/synth.v: $(ECO_RTL_FILES) $(SDC_FUNC) constraints/common.tcl tools/synth.tcl
+	mkdir -p $(ECO_STATUS_DIR)
+	$(SYNTH) tools/synth.tcl $(ECO_STATUS_DIR) $(SDC_FUNC) $(ECO_RTL_FILES) > $(ECO_STATUS_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(ECO_STATUS_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]|PROOF-001" $(ECO_STATUS_DIR)/synth.log
+
+.PHONY: synth-eco equiv-eco-rtl
+synth-eco: $(ECO_STATUS_DIR)/synth.v
+
+equiv-eco-rtl: $(ECO_STATUS_DIR)/synth.v
+	rm -rf $(ECO_STATUS_DIR)/equiv_rtl
+	mkdir -p $(ECO_STATUS_DIR)/equiv_rtl/in
+	$(SYNTH) ref --top aurillac_vpr $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --findings $(ECO_STATUS_DIR)/equiv_rtl/in/ref.found -o $(ECO_STATUS_DIR)/equiv_rtl/in/ref.v $(ECO_RTL_FILES) \
+	  > $(ECO_STATUS_DIR)/equiv_rtl/ref.log 2>&1 || { tail -20 $(ECO_STATUS_DIR)/equiv_rtl/ref.log; exit 1; }
+	python3 tools/eqcheck/drop_port.py $(ECO_STATUS_DIR)/synth.v $(ECO_STATUS_DIR)/equiv_rtl/in/synth.v --top aurillac_vpr \
+	  --port scan_out
+	cp -r $(ECO_STATUS_DIR)/synth_stages $(ECO_STATUS_DIR)/equiv_rtl/in/stages
+	sed "s|@LIBS@|$(quoted_libs)|" tools/eqcheck/rtl.yaml.in > $(ECO_STATUS_DIR)/equiv_rtl/job.yaml
+	$(call run_equiv,$(ECO_STATUS_DIR)/equiv_rtl)
 
 # SIMULATION
 SIM_SEED ?= 1
