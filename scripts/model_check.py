@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import shlex
@@ -15,6 +16,8 @@ PORTS = {
     "register": ["reg_addr[0]", "reg_rdata[0]"],
     "scan": ["scan_in[4]", "scan_out[12]", "scan_phase[0]"],
 }
+REGISTER_INPUTS = ["reg_req", "reg_write"] + [f"reg_addr[{bit}]" for bit in range(6)] + \
+    [f"reg_wdata[{bit}]" for bit in range(32)]
 DELAY = re.compile(
     r"^(set_input_delay|set_output_delay) (\S+) -clock \[get_clocks \{(\S+)\}\] (-min|-max) -add_delay "
     r"-reference_pin \[get_pins \{(\S+)\}\] (\[get_ports \{\S+\}\])$"
@@ -111,7 +114,59 @@ def read_result(path):
             latencies[(fields[1], fields[2])] = (float(fields[3]), float(fields[4]))
         elif fields[0] == "slack":
             slacks[(fields[1], fields[2])] = None if fields[3] == "none" else float(fields[3])
+        elif fields[0] == "register":
+            slacks[(fields[1], "register")] = fields[2] if fields[2] in ("none", "unloaded") else float(fields[2])
     return latencies, slacks
+
+
+def driven_ports(model_sdc, ports):
+    """Register inputs that the model's constraints give a driver or an input
+    transition, which the hold report must not have."""
+    found = set()
+    for statement in statements(model_sdc):
+        if not statement.startswith(("set_driving_cell", "set_input_transition")):
+            continue
+        if "all_inputs" in statement:
+            found.update(ports)
+        for group in re.findall(r"get_ports\s+(\{[^}]*\}|\S+?)\]", statement):
+            for pattern in group.strip("{}").split():
+                found.update(port for port in ports if port == pattern or ("*" in pattern and fnmatch.fnmatchcase(
+                    port, pattern.replace("[", "[[]"))))
+    return sorted(found)
+
+
+def register_hold(slacks, driven):
+    """Table of each register input's hold slack in every mode and corner,
+    and the verdict on the worst miss. A loaded port without a hold path
+    fails, and a port without a load has nothing to hold. A port that the
+    constraints drive fails, since its slack is not the one asked for."""
+    views = [(mode, corner) for mode in MODES for corner in CORNERS]
+    lines = ["register input hold slack on the block, no port driver, ps",
+             f"{'port':16s}" + "".join(f"{mode + ' ' + corner:>15s}" for mode, corner in views)]
+    untimed = []
+    timed = []
+    for port in REGISTER_INPUTS:
+        cells = []
+        for mode, corner in views:
+            slack = slacks[(mode, corner)][(port, "register")]
+            if port in driven[(mode, corner)]:
+                slack = "driven"
+            if slack in ("none", "driven"):
+                untimed.append((port, mode, corner, slack))
+            elif slack != "unloaded":
+                timed.append((slack, port, mode, corner))
+            cells.append(f"{slack if isinstance(slack, str) else format(slack, '.1f'):>15s}")
+        lines.append(f"{port:16s}" + "".join(cells))
+    worst = min(timed, default=None)
+    if untimed:
+        lines.append("REGISTER INPUT HOLD FAIL: {} {} {} {}".format(*untimed[0]))
+    elif worst is None:
+        lines.append("REGISTER INPUT HOLD FAIL: no register input has a hold path")
+    elif worst[0] < 0:
+        lines.append(f"REGISTER INPUT HOLD FAIL: {worst[1]} {worst[2]} {worst[3]} {worst[0]:.1f}")
+    else:
+        lines.append(f"REGISTER INPUT HOLD PASS: least slack {worst[0]:.1f} ps at {worst[1]} {worst[2]} {worst[3]}")
+    return lines, lines[-1].startswith("REGISTER INPUT HOLD PASS")
 
 
 def main():
@@ -121,6 +176,8 @@ def main():
     parser.add_argument("--pnr", default=os.environ.get("PNR"), help="command line of the place-and-route tool")
     parser.add_argument("--optimism", type=float, default=1.0, help="most that a model's slack may exceed the block's, ps")
     parser.add_argument("--rounding", type=float, default=0.5, help="allowance for the reports' rounding, ps")
+    parser.add_argument("--require-register-hold", action="store_true",
+                        help="fail unless every register input meets hold on the block")
     args = parser.parse_args()
     if not args.pnr:
         sys.exit("no place-and-route command: give --pnr or PNR")
@@ -137,16 +194,20 @@ def main():
 
     rows = []
     spread = {}
+    register_slacks = {}
+    driven = {}
     for mode in MODES:
         for corner in CORNERS:
             view = f"{mode}_{corner}"
             model_sdc = views / f"final_{view}_model.sdc"
+            driven[(mode, corner)] = driven_ports(model_sdc, REGISTER_INPUTS)
             environment = dict(
                 os.environ,
                 MODEL_CHECK_VIEWS=str(views),
                 MODEL_CHECK_MODE=mode,
                 MODEL_CHECK_CORNER=corner,
                 MODEL_CHECK_PORTS=" ".join(f"{{{port}}}" for port in ports),
+                MODEL_CHECK_REGISTER_INPUTS=" ".join(f"{{{port}}}" for port in REGISTER_INPUTS),
             )
             block_result = work / f"{view}_block.tsv"
             environment.update(
@@ -156,6 +217,7 @@ def main():
             )
             run_side(args.pnr, script, environment, work / f"{view}_block.log")
             latencies, block = read_result(block_result)
+            register_slacks[(mode, corner)] = block
             spread[(mode, corner)] = max(late - early for early, late in latencies.values())
 
             wrapper_sdc = work / f"{view}_wrapper.sdc"
@@ -199,6 +261,11 @@ def main():
     bounds = ", ".join(f"{mode} {corner} -{value + args.rounding:.1f}" for (mode, corner), value in spread.items())
     print(f"MODEL CHECK {'PASS' if passed else 'FAIL'}: largest difference {worst:.1f} ps, "
           f"{failures} paths outside or unmatched; most a model may read short: {bounds}; over: +{args.optimism:.1f}")
+    register_lines, register_passed = register_hold(register_slacks, driven)
+    print()
+    print("\n".join(register_lines))
+    if args.require_register_hold and not register_passed:
+        return 1
     return 0 if passed else 1
 
 

@@ -45,4 +45,26 @@ foreach port $::env(MODEL_CHECK_PORTS) {
     puts $output "slack\t$port\t$check\t$slack"
   }
 }
+
+# REGISTER INPUT HOLD
+# Every register port input of the block, timed as the ports above with no
+# driver at the port. Synthesis leaves the unused write data bits without a
+# load, and these have no path to hold.
+if {$::env(MODEL_CHECK_SIDE) eq "block"} {
+  foreach port $::env(MODEL_CHECK_REGISTER_INPUTS) {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL"} {
+      error "no port $port"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      puts $output "register\t$port\tunloaded"
+      continue
+    }
+    with_output_to_variable text [list report_checks -from [get_ports $port] -path_delay min -digits 3]
+    set slack none
+    regexp {(-?[0-9.]+)\s+slack} $text -> slack
+    puts $output "register\t$port\t$slack"
+  }
+}
 close $output

@@ -33,8 +33,118 @@ if {$parasitics ne ""} {
   set wires "estimated from placement"
 }
 
+# SCAN CHAINS
+# Each chain is followed from its scan input through buffers, inverters and
+# lockup latches to the next flop's scan input, and on from that flop's
+# output, until it reaches its own scan output. Only the flops met on the way
+# shift. Spare scan flops have their inputs tied and stay out.
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+proc scan_successors {net lockup_family} {
+  set found {}
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[string match "scan_out*" [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* $master] && $pin eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[string match $lockup_family* $master] && $pin eq "D"} {
+        lappend found [list lockup $inst]
+      } elseif {[regexp {^(BUF|INV|CKINV|CKBUF|HB)} $master]} {
+        set next [output_net $inst]
+        if {$next ne ""} {
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set block [ord::get_db_block]
+set scan_ports [lsearch -all -inline [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]
+if {[llength $scan_ports] != $scan_chains} {
+  error "$layout has [llength $scan_ports] scan inputs, not $scan_chains"
+}
+
+# Repair may resize the lockup latch or change its flavor, so only its
+# function is matched.
+set lockup_family [regsub {x[0-9].*$} $lockup_master x]
+set chain_flops {}
+set chain_lengths {}
+set visited [dict create]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set last "scan_in\[$chain\]"
+  set port [$block findBTerm $last]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "$layout has no net on $last"
+  }
+  set net [$port getNet]
+  set length 0
+  while {true} {
+    set found [scan_successors $net $lockup_family]
+    if {[llength $found] == 0} {
+      error "chain $chain ends after $last"
+    }
+    if {[llength $found] > 1} {
+      error "chain $chain forks after $last into [join [lmap item $found {lindex $item 1}] {, }]"
+    }
+    lassign [lindex $found 0] kind object
+    if {$kind eq "port"} {
+      if {$object ne "scan_out\[$chain\]"} {
+        error "chain $chain leaves on $object"
+      }
+      break
+    }
+    set name [$object getName]
+    if {[dict exists $visited $name]} {
+      error "chain $chain runs into $name a second time"
+    }
+    dict set visited $name $chain
+    if {$kind eq "flop"} {
+      lappend chain_flops [sta::db_inst_to_sta $object]
+      incr length
+    }
+    set net [output_net $object]
+    if {$net eq ""} {
+      error "chain $chain ends at the output of $name"
+    }
+    set last $name
+  }
+  if {$length == 0} {
+    error "chain $chain holds no scan flop"
+  }
+  lappend chain_lengths $length
+}
+set scan_flops [get_cells -filter "ref_name =~ SDF*"]
+set left_out [expr {[llength $scan_flops] - [llength $chain_flops]}]
+
 # SHIFT ACTIVITY
-# Every scan flop and scan input toggles on half of its group's shift edges,
+# Every chain flop and scan input toggles on half of its group's shift edges,
 # and a group shifts once in four test clock periods. The functional logic
 # behind the flops takes its activity by propagation, and the group clocks
 # take a quarter of the test clock from the shift constraints. The other
@@ -43,11 +153,7 @@ set chain_toggle 0.5
 set activity [expr {$chain_toggle / $scan_groups}]
 set_power_activity -input -activity 0.0
 set_power_activity -input_ports [get_ports scan_in*] -activity $activity -clock clk
-set scan_flops [get_cells -filter "ref_name =~ SDF*"]
-if {[llength $scan_flops] == 0} {
-  error "no scan flops in $layout"
-}
-set scan_outputs [get_pins -of_objects $scan_flops -filter "direction == output"]
+set scan_outputs [get_pins -of_objects $chain_flops -filter "direction == output"]
 set_power_activity -pins $scan_outputs -activity $activity -clock clk
 
 # POWER
@@ -93,13 +199,15 @@ if {[info exists ::env(SHIFT_IR_BUMPS)]} {
 }
 set shift_ir_limit_pct 3.0
 set summary [open $report_dir/shift_ir.rpt w]
-set heading [format "shift at %.0f%% chain toggle, %d scan flops, wires %s, slow corner libraries at %.2f V" \
-  [expr {100 * $chain_toggle}] [llength $scan_flops] $wires $supply_voltage]
+set heading [format "shift at %.0f%% chain toggle, wires %s, slow corner libraries at %.2f V" \
+  [expr {100 * $chain_toggle}] $wires $supply_voltage]
+set chain_line [format "%d chains hold %d scan flops (%d to %d a chain), %d scan flops off the chains left out" \
+  $scan_chains [llength $chain_flops] [tcl::mathfunc::min {*}$chain_lengths] [tcl::mathfunc::max {*}$chain_lengths] $left_out]
 set power_line [format "power %.2f mW" [expr {$total_power * 1e3}]]
-puts $summary $heading
-puts $summary $power_line
-puts "SHIFT IR $heading"
-puts "SHIFT IR $power_line"
+foreach line [list $heading $chain_line $power_line] {
+  puts $summary $line
+  puts "SHIFT IR $line"
+}
 set worst_pct 0.0
 foreach net {VDD VSS} volts [list $supply_voltage 0.0] {
   set_pdnsim_net_voltage -net $net -voltage $volts
