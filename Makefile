@@ -257,3 +257,76 @@ worst_paths:
 	mkdir -p $(REPORT_DIR)
 	$(PYTHON) $(SCRIPTS_DIR)/worst_paths.py $(SIGNOFF_OUT) > $(REPORT_DIR)/worst_paths.txt
 	cat $(REPORT_DIR)/worst_paths.txt
+
+# MASK CHANGES
+# Wire, via and placement changes between two DEFs, counted by mask. The
+# count must pass a copy of the DEF with every mask held, and fail on a copy
+# with one M7 segment moved east by a track (0.064 um) under the masks that
+# release 1.3's ECO keeps, and on a copy with one cell moved by a site
+# (0.054 um) under the base layers.
+MASK_DEF ?= $(BUILD_DIR)/eco/final.def
+MASK_BAD_DIR := $(BUILD_DIR)/mask_changes_bad
+MASK_CHANGES := $(PYTHON) $(SCRIPTS_DIR)/mask_changes.py
+ALL_MASKS := base M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
+ECO_HELD_MASKS := base M7 M8 M9 V6 V7 V8
+
+# Release 1.3 against release 1.2, with the masks that the ECO keeps held.
+ECO_MASKS_REPORT := $(BUILD_DIR)/eco_status/reports/mask_changes.txt
+
+.PHONY: mask_changes mask_changes_bad
+mask_changes: $(BUILD_DIR)/eco/final.def $(BUILD_DIR)/eco_status/final.def
+	$(MASK_CHANGES) --list $(BUILD_DIR)/eco/final.def $(BUILD_DIR)/eco_status/final.def --hold $(ECO_HELD_MASKS) \
+	  > $(ECO_MASKS_REPORT) || { cat $(ECO_MASKS_REPORT); exit 1; }
+	tail -n 1 $(ECO_MASKS_REPORT)
+
+mask_changes_bad:
+	rm -rf $(MASK_BAD_DIR) && mkdir -p $(MASK_BAD_DIR)
+	cp $(MASK_DEF) $(MASK_BAD_DIR)/identical.def
+	$(MASK_CHANGES) $(MASK_DEF) $(MASK_BAD_DIR)/identical.def --hold $(ALL_MASKS) > $(MASK_BAD_DIR)/identical.log \
+	  || { cat $(MASK_BAD_DIR)/identical.log; exit 1; }
+	tail -n 1 $(MASK_BAD_DIR)/identical.log
+	grep -q "^MASKS CHANGED: none  MASK CHECK PASS$$" $(MASK_BAD_DIR)/identical.log
+	awk '!done && $$1 == "NEW" && $$2 == "M7" && $$3 == "(" && $$8 == "*" { $$4 += 64; done = 1 } 1' \
+	  $(MASK_DEF) > $(MASK_BAD_DIR)/m7_moved.def
+	if $(MASK_CHANGES) $(MASK_DEF) $(MASK_BAD_DIR)/m7_moved.def --hold $(ECO_HELD_MASKS) \
+	  > $(MASK_BAD_DIR)/m7_moved.log; then \
+	  cat $(MASK_BAD_DIR)/m7_moved.log; echo "the mask count passed an M7 segment moved by a track"; exit 1; fi
+	tail -n 1 $(MASK_BAD_DIR)/m7_moved.log
+	grep -q "^MASKS CHANGED: M7  MASK CHECK FAIL: M7$$" $(MASK_BAD_DIR)/m7_moved.log
+	awk '!done && $$1 == "-" && $$4 == "+" && $$5 == "PLACED" { $$7 += 54; done = 1 } 1' \
+	  $(MASK_DEF) > $(MASK_BAD_DIR)/cell_moved.def
+	if $(MASK_CHANGES) $(MASK_DEF) $(MASK_BAD_DIR)/cell_moved.def --hold base > $(MASK_BAD_DIR)/cell_moved.log; then \
+	  cat $(MASK_BAD_DIR)/cell_moved.log; echo "the mask count passed a cell moved by a site"; exit 1; fi
+	tail -n 1 $(MASK_BAD_DIR)/cell_moved.log
+	grep -q "^MASKS CHANGED: base  MASK CHECK FAIL: base$$" $(MASK_BAD_DIR)/cell_moved.log
+
+# CLOCK RULE SPACING
+# Spacing of the clock tree's non-default-rule wiring to the shapes of
+# other nets, on the routed DEF. With --expect-clean the measurement must
+# fail on a copy that has another net's wire beside a ruled M4 segment at
+# the least spacing, one track (0.048 um) away.
+CLOCK_RULE_DEF ?= $(BUILD_DIR)/eco/final.def
+CLOCK_RULE_BAD_DIR := $(BUILD_DIR)/clock_rule_spacing_bad
+CLOCK_RULE_SPACING := $(PYTHON) $(SCRIPTS_DIR)/clock_rule_spacing.py
+
+.PHONY: clock_rule_spacing clock_rule_spacing_bad
+clock_rule_spacing:
+	mkdir -p $(REPORT_DIR)
+	$(CLOCK_RULE_SPACING) $(CLOCK_RULE_DEF) > $(REPORT_DIR)/clock_rule_spacing.txt \
+	  || { cat $(REPORT_DIR)/clock_rule_spacing.txt; exit 1; }
+	grep "^CLOCK RULE SPACING" $(REPORT_DIR)/clock_rule_spacing.txt
+
+# The copy's wire goes into the routing of the first net without the rule
+# that follows a ruled M4 segment longer than 2 um.
+clock_rule_spacing_bad:
+	rm -rf $(CLOCK_RULE_BAD_DIR) && mkdir -p $(CLOCK_RULE_BAD_DIR)
+	awk '/^    - / { ruled = 0 } /NONDEFAULTRULE/ { ruled = 1 } \
+	  ruled && !segment && $$1 == "NEW" && $$2 == "M4" && $$3 == "(" && $$9 == "*" && ($$8 - $$4 > 2000 || $$4 - $$8 > 2000) { \
+	    segment = sprintf("      NEW M4 ( %d %d ) ( %d * )", $$4, $$5 + 48, $$8) } \
+	  { print } \
+	  segment && !done && !ruled && $$1 == "+" && $$2 == "ROUTED" { print segment; done = 1 }' \
+	  $(CLOCK_RULE_DEF) > $(CLOCK_RULE_BAD_DIR)/m4_beside.def
+	if $(CLOCK_RULE_SPACING) --expect-clean $(CLOCK_RULE_BAD_DIR)/m4_beside.def > $(CLOCK_RULE_BAD_DIR)/m4_beside.txt; then \
+	  cat $(CLOCK_RULE_BAD_DIR)/m4_beside.txt; echo "the spacing measurement passed a wire at the least spacing"; exit 1; fi
+	grep "^  M4 \|^CLOCK RULE SPACING" $(CLOCK_RULE_BAD_DIR)/m4_beside.txt
+	grep -q "^  M4 .* 0\.024 " $(CLOCK_RULE_BAD_DIR)/m4_beside.txt
