@@ -298,6 +298,7 @@ address name         kind fields
                           release 1.1), [31:2] read as 0 and ignored on
                           write
 0x02    STATUS       RO   [0] busy, [1] bist_pending, [2] bist_running,
+                          [3] illegal_issue (from release 1.3),
                           [12:8] operations in the unit
 0x03    OPS          RO   operations finished since core reset, wraps at 2^32
 0x04    BEATS        RO   512-bit return beats produced since core reset, wraps at 2^32
@@ -312,6 +313,38 @@ address name         kind fields
   test starts.
 - BIST fail flags: bit 16+l for lane ``l``'s staging memory, bits 24 and 25
   for the two index memories.
+
+Illegal issue flag
+~~~~~~~~~~~~~~~~~~
+
+STATUS[3] (illegal_issue) records that the issue port has accepted an
+operation that the issue stage must never send, so that bring-up can tell a
+fault of the issue stage from one of the unit. It is set at the clk edge
+where issue_valid and issue_ready are both high and the operation is one of
+these:
+
+- issue_op 7 (reserved).
+- vrgatherei16 (issue_op 5) with issue_sew 0 (SEW 8) and issue_lmul 3
+  (eight registers).
+- Any operation other than a reduction (issue_op 0 to 7) whose issue_vd is
+  not a multiple of its group size ``n``. For ``n`` = 2, 4 and 8 that is
+  issue_vd[0], issue_vd[1:0] or issue_vd[2:0] not zero. Reductions (issue_op 8
+  to 15) may name any register.
+
+The flag stays set until a core reset. It is cleared at the first clk edge
+with rst_n low, like the other core-domain registers, and reads 0 after the
+core leaves reset until another such operation is accepted. A register-domain
+reset and writes to any address leave it unchanged. A read of STATUS that the
+core performs at a clk edge after the accepting edge returns 1, so every read
+whose reg_req rises after that edge does. A read performed at the accepting
+edge itself returns the old value.
+
+What the unit does with such an operation is otherwise not specified: its
+results, its return beats and the operations behind it may be wrong, and the
+unit may stop. A core reset brings it back to normal operation. With legal
+operations only, the flag stays 0 and the unit behaves as release 1.2, cycle
+for cycle. In capture mode the flag is set as in functional mode, and in
+shift mode it is one of the scan flops.
 
 Register port handshake
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -135,6 +135,41 @@ $(filter-out %.odb,$(START_VIEWS)): $(START_BUILD)/eco_serial/final.odb ;
 .PHONY: release_1.1
 release_1.1: $(START_BUILD)/eco_serial/final.odb
 
+# RELEASE 1.3: METAL-ONLY ECO
+# Release 1.3 connects spare cells of release 1.2's routed layout and routes
+# only the nets that change. Release 1.2 stays the flow above. Its RTL and
+# bench changes are patches in eco/, applied to copies in the build folder.
+ECO_STATUS_START := $(ECO_DIR)/final.odb
+ECO_STATUS_EDITS := $(FLOW_BLOCK)/eco_status.tcl
+ECO_SOURCES := $(ECO_STATUS_DIR)/src
+ECO_TB_FILES := $(addprefix $(ECO_SOURCES)/,$(wildcard tb/*.sv tb/*.svh))
+
+$(ECO_SOURCES)/rtl/vpr_regs.sv: $(call stamps,$(RTL_FILES) eco/rtl_status.patch)
+	rm -rf $(ECO_SOURCES)/rtl && mkdir -p $(ECO_SOURCES)
+	cp -r rtl $(ECO_SOURCES)/
+	patch -p1 -s -d $(ECO_SOURCES) -i $(abspath eco/rtl_status.patch)
+
+$(ECO_SOURCES)/tb/aurillac_vpr_tb.sv: $(call stamps,$(wildcard tb/*.sv tb/*.svh) eco/tb_status.patch)
+	rm -rf $(ECO_SOURCES)/tb && mkdir -p $(ECO_SOURCES)
+	cp -r tb $(ECO_SOURCES)/
+	patch -p1 -s -d $(ECO_SOURCES) -i $(abspath eco/tb_status.patch)
+
+$(filter-out %/aurillac_vpr_tb.sv,$(ECO_TB_FILES)): $(ECO_SOURCES)/tb/aurillac_vpr_tb.sv
+
+.PHONY: eco_sources
+eco_sources: $(ECO_RTL_FILES) $(ECO_TB_FILES)
+
+ECO_STATUS_INPUTS := $(ECO_STATUS_START) $(BACKEND_COMMON) $(FLOW_LIB)/eco_metal.tcl $(ECO_STATUS_EDITS)
+
+$(ECO_STATUS_DIR)/5_route.odb: $(call stamps,$(ECO_STATUS_INPUTS))
+	export ECO_START=$(ECO_STATUS_START) ECO_DIR=$(ECO_STATUS_DIR) ECO_EDITS=$(ECO_STATUS_EDITS); \
+	  $(call run_step,eco_metal,eco_status)
+
+$(eval $(call final_views,$(ECO_STATUS_DIR)/5_route.odb,$(ECO_STATUS_DIR),eco_status_final))
+
+.PHONY: eco_status
+eco_status: $(call FINAL_VIEWS,$(ECO_STATUS_DIR))
+
 # BACK-END CHECKS
 # Each check also runs on an input that must fail it: two small layouts of
 # the project's own, a cut copy of the final layout, and the placed

@@ -1,0 +1,149 @@
+# METAL-ONLY ECO OF RELEASE 1.3
+# Each row connects one pin of a spare cell, or moves one pin of a placed
+# cell, to a net. A net is given as {port NAME}, the net of a port; {pin
+# INSTANCE PIN}, the net on that pin in release 1.2; {net NAME}, a net of
+# release 1.2 by name; or {new NAME}, a net that the ECO adds. Rows are
+# applied in order, so a {pin ...} net is read before a later row moves
+# that pin.
+
+# ILLEGAL ISSUE DECODE IN CLUSTER 19
+# East of the issue port's pins. The destination is misaligned when
+# lmul0 & vd0 | lmul1 & (vd0 | vd1 | lmul0 & vd2), and a buffer drives
+# that term to cluster 15. sew8 & lmul8 goes there too, through a buffer. The XNOR keeps B on
+# the tie net and inverts.
+set eco_status_edits {
+  spare_19_ao21x1_0 A1 {port issue_lmul[0]}
+  spare_19_ao21x1_0 A2 {port issue_vd[2]}
+  spare_19_ao21x1_0 B  {port issue_vd[1]}
+  spare_19_ao21x1_0 Y  {new eco_vd_high}
+  spare_19_oa21x2_0 A1 {new eco_vd_high}
+  spare_19_oa21x2_0 A2 {port issue_vd[0]}
+  spare_19_oa21x2_0 B  {port issue_lmul[1]}
+  spare_19_oa21x2_0 Y  {new eco_vd_wide}
+  spare_19_ao22x1_0 A1 {port issue_lmul[0]}
+  spare_19_ao22x1_0 A2 {port issue_vd[0]}
+  spare_19_ao22x1_0 B1 {new eco_vd_wide}
+  spare_19_ao22x1_0 B2 {new eco_vd_wide}
+  spare_19_ao22x1_0 Y  {new eco_misaligned_local}
+  spare_19_bufx4_0 A   {new eco_misaligned_local}
+  spare_19_bufx4_0 Y   {new eco_misaligned}
+  spare_19_invx2_1 A   {port issue_sew[1]}
+  spare_19_invx2_1 Y   {new eco_sew1_n}
+  spare_19_xnor2x1_0 A {port issue_sew[0]}
+  spare_19_xnor2x1_0 Y {new eco_sew0_n}
+  spare_19_and4x1_0 A  {new eco_sew1_n}
+  spare_19_and4x1_0 B  {new eco_sew0_n}
+  spare_19_and4x1_0 C  {port issue_lmul[1]}
+  spare_19_and4x1_0 D  {port issue_lmul[0]}
+  spare_19_and4x1_0 Y  {new eco_gather8_local}
+  spare_19_bufx2_0 A   {new eco_gather8_local}
+  spare_19_bufx2_0 Y   {new eco_gather8}
+}
+
+# ILLEGAL ISSUE FLAG IN CLUSTER 15
+# West of the pins, on the control registers' leaf clock (group 1), whose
+# flops lie 30 um west. op0 & op2 & (op1 | sew8 & lmul8) covers issue_op 7
+# and vrgatherei16 at SEW 8 with eight registers. issue_op[1] runs on M6
+# over the cluster, so op1 is taken from its buffer's output, whose M5 drop
+# lies 18 um west. It is taken by one pin only, since the router routes a
+# net that gains two pins anew. The set term takes ready from the register that drives
+# issue_ready. net7609 is the copy of the core reset nearest the cluster. The flop goes into the chain between issue_hold and
+# bist_pending, and its inverted output feeds the next flop, so that the
+# chain inverts as before.
+lappend eco_status_edits {*}{
+  spare_15_oa21x2_0 A1 {pin rebuffer6244 Y}
+  spare_15_oa21x2_0 A2 {new eco_gather8}
+  spare_15_oa21x2_0 B  {port issue_op[2]}
+  spare_15_oa21x2_0 Y  {new eco_op_high}
+  spare_15_ao22x1_0 A1 {port issue_op[0]}
+  spare_15_ao22x1_0 A2 {new eco_op_high}
+  spare_15_ao22x1_0 B1 {new eco_misaligned}
+  spare_15_ao22x1_0 B2 {new eco_misaligned}
+  spare_15_ao22x1_0 Y  {new eco_illegal}
+  spare_15_nand2x1_0 A {port issue_valid}
+  spare_15_nand2x1_0 B {pin output22029 A}
+  spare_15_nand2x1_0 Y {new eco_accept_n}
+  spare_15_nor2x1_1 A  {new eco_accept_n}
+  spare_15_nor2x1_1 B  {port issue_op[3]}
+  spare_15_nor2x1_1 Y  {new eco_accept_low}
+  spare_15_nand2x1_1 A {new eco_accept_low}
+  spare_15_nand2x1_1 B {new eco_illegal}
+  spare_15_nand2x1_1 Y {new eco_illegal_set_n}
+  spare_15_sdfhx1_0 CLK {pin {u_regs.issue_hold$_SDFFE_PP0P_} CLK}
+  spare_15_sdfhx1_0 SE  {pin {u_regs.issue_hold$_SDFFE_PP0P_} SE}
+  spare_15_sdfhx1_0 SI  {pin {u_regs.issue_hold$_SDFFE_PP0P_} QN}
+  spare_15_sdfhx1_0 D   {new eco_flag_next}
+  spare_15_sdfhx1_0 QN  {new eco_flag_n}
+  spare_15_invx2_0 A    {new eco_flag_n}
+  spare_15_invx2_0 Y    {new eco_flag}
+  spare_15_ao21x1_0 A1  {new eco_flag_n}
+  spare_15_ao21x1_0 A2  {new eco_illegal_set_n}
+  spare_15_ao21x1_0 B   {net net7609}
+  spare_15_ao21x1_0 Y   {new eco_flag_next_n}
+  spare_15_invx2_1 A    {new eco_flag_next_n}
+  spare_15_invx2_1 Y    {new eco_flag_next}
+  {u_regs.bist_pending$_SDFFE_PP0P_} SI {new eco_flag}
+}
+
+# STATUS READ IN CLUSTER 11
+# _022211_ is release 1.2's decode of the STATUS address.
+lappend eco_status_edits {*}{
+  spare_11_ao21x1_0 A1  {net _022211_}
+  spare_11_ao21x1_0 A2  {new eco_flag}
+  spare_11_ao21x1_0 B   {pin {u_regs.core_rdata[3]$_DFF_P_} D}
+  spare_11_ao21x1_0 Y   {new eco_status_read}
+  {u_regs.core_rdata[3]$_DFF_P_} D {new eco_status_read}
+}
+
+# REGISTER PORT HOLD
+# Timed without a port driver, seven register inputs miss hold in shift or
+# capture (reg_write by 10.0 ps and reg_addr[0] by 9.0 ps at SS). Spare
+# buffers go into each path between its input hold buffer and the pad that
+# release 1.2's ECO round added, two where the miss is largest.
+# reg_addr[4] met hold by 0.04 ps, and reg_addr[1] by 1.6 ps once the
+# others were padded, so both get one too. Some get pairs of inverters, or
+# of NAND or NOR gates with their inputs joined.
+lappend eco_status_edits {*}{
+  spare_11_bufx2_0 A {pin hold16869 Y}
+  spare_11_bufx2_0 Y {new eco_write_delay}
+  spare_11_bufx2_1 A {new eco_write_delay}
+  spare_11_bufx2_1 Y {new eco_write_padded}
+  hold_pad_eco21608 A {new eco_write_padded}
+  spare_15_bufx2_0 A {pin hold16826 Y}
+  spare_15_bufx2_0 Y {new eco_addr0_delay}
+  spare_15_bufx2_1 A {new eco_addr0_delay}
+  spare_15_bufx2_1 Y {new eco_addr0_padded}
+  hold_pad_eco21609 A {new eco_addr0_padded}
+  spare_11_bufx4_0 A {pin hold17021 Y}
+  spare_11_bufx4_0 Y {new eco_wdata0_padded}
+  hold_pad_eco21615 A {new eco_wdata0_padded}
+  spare_15_bufx4_0 A {pin hold16806 Y}
+  spare_15_bufx4_0 Y {new eco_addr2_padded}
+  hold_pad_eco21610 A {new eco_addr2_padded}
+  spare_19_bufx2_1 A {pin hold16810 Y}
+  spare_19_bufx2_1 Y {new eco_addr3_padded}
+  hold_pad_eco21611 A {new eco_addr3_padded}
+  spare_11_nand2x1_0 A {pin hold16824 Y}
+  spare_11_nand2x1_0 B {pin hold16824 Y}
+  spare_11_nand2x1_0 Y {new eco_addr5_inverted}
+  spare_11_nand2x1_1 A {new eco_addr5_inverted}
+  spare_11_nand2x1_1 B {new eco_addr5_inverted}
+  spare_11_nand2x1_1 Y {new eco_addr5_padded}
+  hold_pad_eco21614 A {new eco_addr5_padded}
+  spare_11_nor2x1_0 A {pin hold16804 Y}
+  spare_11_nor2x1_0 B {pin hold16804 Y}
+  spare_11_nor2x1_0 Y {new eco_addr1_inverted}
+  spare_11_nor2x1_1 A {new eco_addr1_inverted}
+  spare_11_nor2x1_1 B {new eco_addr1_inverted}
+  spare_11_nor2x1_1 Y {new eco_addr1_padded}
+  hold_pad_eco21613 A {new eco_addr1_padded}
+  spare_11_invx2_0 A {pin hold16812 Y}
+  spare_11_invx2_0 Y {new eco_addr4_inverted}
+  spare_11_invx2_1 A {new eco_addr4_inverted}
+  spare_11_invx2_1 Y {new eco_addr4_padded}
+  hold_pad_eco21616 A {new eco_addr4_padded}
+}
+
+# Routing layers of the changed nets. M6 and above keep release 1.2's
+# wires, and so do the vias from V5 up.
+set eco_status_layers M2-M5
