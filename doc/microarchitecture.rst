@@ -51,7 +51,8 @@ vpr_reduce_tree   1      cross-lane tree, accumulator, final combine
 vpr_egress        8      return buffer (three entries), lane return port
 vpr_regport       1      register port in clk_reg, request and acknowledge
                          synchronizers
-vpr_regs          1      MODE, STATUS, counters, BIST control, held read data
+vpr_regs          1      MODE, STATUS with the illegal issue flag (release 1.3),
+                         counters, BIST control, held read data
 vpr_mbist         1      March C- controller for the ten macros
 vpr_test_clock    1      shift phase counter, register-domain clock mux
 vpr_sram_64x64    8      wrapper of fakeregfile_64x64 with its clock gate, BIST
@@ -307,6 +308,22 @@ res_beat        2     beat number
 res_scalar      1     reduction result
 res_last        1     the operation's last return beat
 =============== ===== =============================================
+
+Illegal issue flag
+------------------
+
+From release 1.3, u_regs decodes the issue port's fields in the cycle that
+an operation is accepted (issue_valid and the scheduler's ready register
+high) and sets ``illegal_issue`` at that edge for issue_op 7, for
+vrgatherei16 at SEW 8 with eight registers, and for a non-reduction whose
+issue_vd has a set bit below its group size. The register is on
+``ctrl_clk``, the always-enabled gated clock of the control registers
+(scan group 1), and takes the core reset like them. The STATUS read mux
+returns it as bit 3, so a read performed at any later edge sees it. The
+decode is a few gates on the issue port's inputs. In release 1.3's layout
+it is built from spare cells (see the plan), so the set path starts at the
+port pins and ends at the flag, and the flag reaches core_rdata[3] in the
+next read.
 
 Macro wrappers
 --------------

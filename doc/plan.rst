@@ -559,6 +559,109 @@ behind-gate trunks and not a macro's own gated net, so the lead at FF can
 fall by a few ps. The flow reports the lead again on the routed block and
 fails it under 45 ps, and the ECO round mends hold at the macro inputs.
 
+Release 1.3: metal-only ECO
+---------------------------
+
+Release 1.3 adds STATUS[3] (illegal_issue, see the interface note) and
+mends the register port's hold without a port driver, with spare cells of
+release 1.2 and new wires only. Release 1.2's RTL, bench, flow and
+sign-off configuration stay as they are, and make builds release 1.2 in the
+same checkout before the ECO stage runs on its routed database
+(``flow/lib/eco_metal.tcl`` with the table ``flow/aurillac_vpr/eco_status.tcl``).
+The RTL change is a patch in eco/ that make applies to a copy: the flag
+register in u_regs on the control registers' gated clock (group 1), its set
+term from the issue port, and bit 3 of the STATUS read.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+The set term is ``accept & !op3 & (op0 & op2 & (op1 | sew8 & lmul8) |
+misaligned)``, with ``misaligned = lmul0 & vd0 | lmul1 & (vd0 | vd1 |
+lmul0 & vd2)``. Reductions have op3 set, and issue_op 7 and vrgatherei16
+(5) at SEW 8 with eight registers are the two codes with op0 and op2 set
+that the first term takes. The flag's D input is ``(flag | set) &
+!rst``, and the STATUS read ORs ``flag`` into release 1.2's D input of
+core_rdata[3], gated by release 1.2's decode of address 2. It maps onto
+the spare kinds of three clusters:
+
+========== ======== ===================================== ====================== ===========
+cluster    cell     function                              inputs                 wire, um
+========== ======== ===================================== ====================== ===========
+19         AO21x1   lmul0 & vd2 | vd1                     ports                  0.3
+19         OA21x2   (that | vd0) & lmul1                  ports                  1.1
+19         AO22x1   lmul0 & vd0 | that                    ports                  2.3
+19         BUFx4    drives misaligned to cluster 15                              45.2
+19         INVx2    !sew1                                 port                   2.8
+19         XNOR2x1  !sew0 (B stays on the tie net)        port                   2.0
+19         AND4x1   sew8 & lmul8                          ports                  3.5
+19         BUFx2    drives it to cluster 15                                      47.1
+15         OA21x2   op2 & (op1 | sew8 & lmul8)            op1's buffered net     1.3
+15         AO22x1   op0 & that | misaligned               port                   3.3
+15         NAND2x1  !(valid & ready)                      port, ready register   0.5
+15         NOR2x1   accept & !op3                         port                   1.3
+15         NAND2x1  !set                                                         3.6
+15         AO21x1   !flag & !set | rst                    a core reset copy      1.9
+15         INVx2    D of the flag                                                2.3
+15         SDFHx1   the flag (QN = !flag)                 ctrl leaf, scan_en     1.8
+15         INVx2    flag, to the read and the next chain flop                   47.8
+11         AO21x1   addr==2 & flag | release 1.2's D      core_rdata[3] D        29.8
+========== ======== ===================================== ====================== ===========
+
+The wire is the new net's routed length in run 22's layout. The longest
+are the two terms from cluster 19 and the flag to cluster 11 and to
+bist_pending, about 45 um each on M4. Their wire adds 7 to 9 ps at SS, and
+the set path meets setup at SS with 37 ps in the flow's timing of run 22.
+The issue port's inputs are tapped on their port nets, ready on the net
+between its register and the output buffer, and op1 on its buffer's output
+(below).
+
+Register port hold
+~~~~~~~~~~~~~~~~~~
+
+Without a port driver, seven register inputs missed hold in shift or
+capture on release 1.2 (reg_write -10.0 ps, reg_addr[0] -9.0 ps, reg_wdata[0]
+-5.8 ps, reg_addr[3], [2] and [5] -3.2 to -1.4 ps at SS in shift), and
+reg_addr[4] met it by 0.04 ps. Each input runs from its port through a hold
+buffer and an ECO pad into its capture flop. A spare buffer, or a pair of
+inverters or of NAND or NOR gates with joined inputs, goes between the hold
+buffer and the pad: two BUFx2 for reg_write (cluster 11) and reg_addr[0]
+(cluster 15), one BUFx4 or BUFx2 or a pair for the others, and a pair for
+reg_addr[1], which met hold by 1.6 ps once the others were padded. Each
+detour to a cluster adds 20 to 75 um of wire. Setup of these inputs keeps
+over 1.5 ns.
+
+Clock, chain and group
+~~~~~~~~~~~~~~~~~~~~~~
+
+The flag flop joins the control registers' leaf net (clknet_0__015939_,
+behind u_ctrl_gate, group 1), whose seven flops lie 30 um west of cluster
+15. The branch adds about 30 um of leaf wire. In scan the flop goes between
+issue_hold and bist_pending, both on the same leaf, so it needs no lockup
+latch, and its inverted output (the flag net) feeds bist_pending, so the
+chain inverts as before. That chain is chain 5, which grows from 939 to
+940 flops. The longest chain is then 940 and the shortest 934, 1.0064
+times, within the 1.02 budget, and a load takes 940 edges.
+
+Masks
+~~~~~
+
+The target is that the base layers, M6 to M9 and V6 to V8 keep release
+1.2's shapes. Fewer changed masks cost the chip less, so the ECO's nets
+keep to M2 to M5, and every other net is held while they are routed: its
+wire is detached and the same shapes stand in as special wire, which the
+router does not move (with the router free, it moved neighbours onto M6 to
+make room). A net that only gains a pin keeps its wire, and the router adds
+the branch. issue_op[1] can't be reached below M6 near the clusters: its port
+net and its buffer's output both run on M6 and M7 over clusters 11 and 15.
+A net with wire above M5 that gains two pins is routed anew by the router,
+and one that is given the ECO's layer range is too, taking its M6 and M7
+wire away. op1 is therefore taken by one pin from its buffer's output, and
+the router draws that branch with 12.5 um of M6 and one V5 via. The masks
+that change are M1 to M6 and V1 to V5. The base layers, M7 to M9 and V6 to
+V8 keep release 1.2's shapes, which the sign-off configuration's frozen
+table holds and ``scripts/mask_changes.py`` counts from the two DEFs. M6
+misses the target by that branch.
+
 Budgets held by the flow
 ------------------------
 

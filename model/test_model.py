@@ -183,6 +183,33 @@ class IssueCheckTest(unittest.TestCase):
             vpr.return_beats(vpr.Operation(vpr.GATHER, sew=0, lmul=3, vl=1, vd=0, vs1=8, vs2=16, scalar=512), {})
 
 
+class IllegalIssueTest(unittest.TestCase):
+    def test_three_cases(self):
+        for sew in range(4):
+            for lmul in range(4):
+                self.assertTrue(vpr.illegal_issue(7, sew, lmul, 0))
+        self.assertTrue(vpr.illegal_issue(vpr.GATHEREI, 0, 3, 0))
+        self.assertTrue(vpr.illegal_issue(vpr.SLIDEUP, 2, 1, 1))
+        self.assertTrue(vpr.illegal_issue(vpr.COMPRESS, 3, 3, 4))
+
+    def test_legal_neighbours(self):
+        self.assertFalse(vpr.illegal_issue(vpr.GATHEREI, 0, 2, 0))
+        self.assertFalse(vpr.illegal_issue(vpr.GATHEREI, 1, 3, 8))
+        self.assertFalse(vpr.illegal_issue(vpr.REDSUM, 0, 3, 5))
+        self.assertFalse(vpr.illegal_issue(vpr.GATHER, 0, 3, 24))
+
+    def test_flag_agrees_with_the_issue_check(self):
+        for op in range(16):
+            for sew in range(4):
+                for lmul in range(4):
+                    for vd in range(32):
+                        operation = vpr.Operation(op, sew=sew, lmul=lmul, vl=0, vd=vd, vs1=0, vs2=0)
+                        flagged = vpr.illegal_issue(op, sew, lmul, vd)
+                        if flagged:
+                            with self.assertRaises(ValueError):
+                                vpr.check(operation)
+
+
 class VectorFileTest(unittest.TestCase):
     def setUp(self):
         generator = gen_vectors.Generator(gen_vectors.SEED)

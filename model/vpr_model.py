@@ -106,6 +106,16 @@ def lane_words(value):
     return [(value >> (64 * lane)) & (2**64 - 1) for lane in range(LANES)]
 
 
+def illegal_issue(op, sew, lmul, vd):
+    """STATUS[3] is set when the issue port accepts these fields."""
+    group = 1 << lmul
+    if op == 7:
+        return True
+    if op == GATHEREI and sew == 0 and lmul == 3:
+        return True
+    return op < REDSUM and vd % group != 0
+
+
 def check(operation):
     if operation.op == 7 or not 0 <= operation.op <= 15:
         raise ValueError("reserved operation code %d" % operation.op)
