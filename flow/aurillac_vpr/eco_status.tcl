@@ -46,8 +46,9 @@ set eco_status_edits {
 # and vrgatherei16 at SEW 8 with eight registers. issue_op[1] runs on M6
 # over the cluster, so op1 is taken from its buffer's output, whose M5 drop
 # lies 18 um west. It is taken by one pin only, since the router routes a
-# net that gains two pins anew. The set term takes ready from the register that drives
-# issue_ready. net7609 is the copy of the core reset nearest the cluster. The flop goes into the chain between issue_hold and
+# net that gains two pins anew. The set term takes ready from the register
+# that drives issue_ready. op3 passes an XNOR and an AND4, which keeps its
+# path to the flag long enough for hold at FF without a port driver. net7609 is the copy of the core reset nearest the cluster. The flop goes into the chain between issue_hold and
 # bist_pending, and its inverted output feeds the next flop, so that the
 # chain inverts as before.
 lappend eco_status_edits {*}{
@@ -60,12 +61,13 @@ lappend eco_status_edits {*}{
   spare_15_ao22x1_0 B1 {new eco_misaligned}
   spare_15_ao22x1_0 B2 {new eco_misaligned}
   spare_15_ao22x1_0 Y  {new eco_illegal}
-  spare_15_nand2x1_0 A {port issue_valid}
-  spare_15_nand2x1_0 B {pin output22029 A}
-  spare_15_nand2x1_0 Y {new eco_accept_n}
-  spare_15_nor2x1_1 A  {new eco_accept_n}
-  spare_15_nor2x1_1 B  {port issue_op[3]}
-  spare_15_nor2x1_1 Y  {new eco_accept_low}
+  spare_15_xnor2x1_0 A {port issue_op[3]}
+  spare_15_xnor2x1_0 Y {new eco_op3_n}
+  spare_15_and4x1_0 A  {port issue_valid}
+  spare_15_and4x1_0 B  {pin output22029 A}
+  spare_15_and4x1_0 C  {new eco_op3_n}
+  spare_15_and4x1_0 D  {new eco_op3_n}
+  spare_15_and4x1_0 Y  {new eco_accept_low}
   spare_15_nand2x1_1 A {new eco_accept_low}
   spare_15_nand2x1_1 B {new eco_illegal}
   spare_15_nand2x1_1 Y {new eco_illegal_set_n}
@@ -96,13 +98,14 @@ lappend eco_status_edits {*}{
 }
 
 # REGISTER PORT HOLD
-# Timed without a port driver, seven register inputs miss hold in shift or
+# Timed without a port driver, six register inputs miss hold in shift or
 # capture (reg_write by 10.0 ps and reg_addr[0] by 9.0 ps at SS). Spare
 # buffers go into each path between its input hold buffer and the pad that
 # release 1.2's ECO round added, two where the miss is largest.
 # reg_addr[4] met hold by 0.04 ps, and reg_addr[1] by 1.6 ps once the
 # others were padded, so both get one too. Some get pairs of inverters, or
-# of NAND or NOR gates with their inputs joined.
+# of NAND or NOR gates with their inputs joined, and reg_addr[3] an AND4
+# with its inputs joined.
 lappend eco_status_edits {*}{
   spare_11_bufx2_0 A {pin hold16869 Y}
   spare_11_bufx2_0 Y {new eco_write_delay}
@@ -120,8 +123,11 @@ lappend eco_status_edits {*}{
   spare_15_bufx4_0 A {pin hold16806 Y}
   spare_15_bufx4_0 Y {new eco_addr2_padded}
   hold_pad_eco21610 A {new eco_addr2_padded}
-  spare_19_bufx2_1 A {pin hold16810 Y}
-  spare_19_bufx2_1 Y {new eco_addr3_padded}
+  spare_11_and4x1_0 A {pin hold16810 Y}
+  spare_11_and4x1_0 B {pin hold16810 Y}
+  spare_11_and4x1_0 C {pin hold16810 Y}
+  spare_11_and4x1_0 D {pin hold16810 Y}
+  spare_11_and4x1_0 Y {new eco_addr3_padded}
   hold_pad_eco21611 A {new eco_addr3_padded}
   spare_11_nand2x1_0 A {pin hold16824 Y}
   spare_11_nand2x1_0 B {pin hold16824 Y}

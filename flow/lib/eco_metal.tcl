@@ -84,9 +84,9 @@ dict for {name master} $spares_used {
 }
 
 # WIRES OF THE CHANGED NETS
-# A net that lost a pin is routed anew, and a net that only gained one
-# keeps its wire while the router adds the branch. Both keep to the ECO's
-# layers, which the mask count checks afterwards.
+# A net that lost a pin is routed anew. A changed net keeps to the ECO's
+# layers, and the router may route it again within them. The mask count
+# checks the layers afterwards.
 proc top_wire_level {net} {
   set top 0
   set wire [$net getWire]
