@@ -18,6 +18,8 @@ PORTS = {
 }
 REGISTER_INPUTS = ["reg_req", "reg_write"] + [f"reg_addr[{bit}]" for bit in range(6)] + \
     [f"reg_wdata[{bit}]" for bit in range(32)]
+ISSUE_INPUTS = ["issue_valid"] + [f"issue_op[{bit}]" for bit in range(4)] + [f"issue_sew[{bit}]" for bit in range(2)] + \
+    [f"issue_lmul[{bit}]" for bit in range(2)] + [f"issue_vd[{bit}]" for bit in range(5)]
 DELAY = re.compile(
     r"^(set_input_delay|set_output_delay) (\S+) -clock \[get_clocks \{(\S+)\}\] (-min|-max) -add_delay "
     r"-reference_pin \[get_pins \{(\S+)\}\] (\[get_ports \{\S+\}\])$"
@@ -135,7 +137,7 @@ def driven_ports(model_sdc, ports):
     return sorted(found)
 
 
-def register_hold(slacks, driven):
+def register_hold(slacks, driven, ports=None, label="REGISTER"):
     """Table of each register input's hold slack in every mode and corner,
     and the verdict on the worst miss. A loaded port without a hold path
     fails, and a port without a load has nothing to hold. A port that the
@@ -145,7 +147,7 @@ def register_hold(slacks, driven):
              f"{'port':16s}" + "".join(f"{mode + ' ' + corner:>15s}" for mode, corner in views)]
     untimed = []
     timed = []
-    for port in REGISTER_INPUTS:
+    for port in ports or REGISTER_INPUTS:
         cells = []
         for mode, corner in views:
             slack = slacks[(mode, corner)][(port, "register")]
@@ -159,14 +161,14 @@ def register_hold(slacks, driven):
         lines.append(f"{port:16s}" + "".join(cells))
     worst = min(timed, default=None)
     if untimed:
-        lines.append("REGISTER INPUT HOLD FAIL: {} {} {} {}".format(*untimed[0]))
+        lines.append(f"{label} INPUT HOLD FAIL: " + "{} {} {} {}".format(*untimed[0]))
     elif worst is None:
-        lines.append("REGISTER INPUT HOLD FAIL: no register input has a hold path")
+        lines.append(f"{label} INPUT HOLD FAIL: no input has a hold path")
     elif worst[0] < 0:
-        lines.append(f"REGISTER INPUT HOLD FAIL: {worst[1]} {worst[2]} {worst[3]} {worst[0]:.1f}")
+        lines.append(f"{label} INPUT HOLD FAIL: {worst[1]} {worst[2]} {worst[3]} {worst[0]:.1f}")
     else:
-        lines.append(f"REGISTER INPUT HOLD PASS: least slack {worst[0]:.1f} ps at {worst[1]} {worst[2]} {worst[3]}")
-    return lines, lines[-1].startswith("REGISTER INPUT HOLD PASS")
+        lines.append(f"{label} INPUT HOLD PASS: least slack {worst[0]:.1f} ps at {worst[1]} {worst[2]} {worst[3]}")
+    return lines, lines[-1].startswith(f"{label} INPUT HOLD PASS")
 
 
 def main():
@@ -200,14 +202,14 @@ def main():
         for corner in CORNERS:
             view = f"{mode}_{corner}"
             model_sdc = views / f"final_{view}_model.sdc"
-            driven[(mode, corner)] = driven_ports(model_sdc, REGISTER_INPUTS)
+            driven[(mode, corner)] = driven_ports(model_sdc, REGISTER_INPUTS + ISSUE_INPUTS)
             environment = dict(
                 os.environ,
                 MODEL_CHECK_VIEWS=str(views),
                 MODEL_CHECK_MODE=mode,
                 MODEL_CHECK_CORNER=corner,
                 MODEL_CHECK_PORTS=" ".join(f"{{{port}}}" for port in ports),
-                MODEL_CHECK_REGISTER_INPUTS=" ".join(f"{{{port}}}" for port in REGISTER_INPUTS),
+                MODEL_CHECK_REGISTER_INPUTS=" ".join(f"{{{port}}}" for port in REGISTER_INPUTS + ISSUE_INPUTS),
             )
             block_result = work / f"{view}_block.tsv"
             environment.update(
@@ -262,6 +264,10 @@ def main():
     print(f"MODEL CHECK {'PASS' if passed else 'FAIL'}: largest difference {worst:.1f} ps, "
           f"{failures} paths outside or unmatched; most a model may read short: {bounds}; over: +{args.optimism:.1f}")
     register_lines, register_passed = register_hold(register_slacks, driven)
+    # The issue port's inputs, which release 1.3's ECO taps, are reported
+    # the same way. Their verdict is for the record and fails nothing.
+    issue_lines, _ = register_hold(register_slacks, driven, ISSUE_INPUTS, "ISSUE")
+    register_lines = issue_lines[:1] and [line.replace("register input", "issue input") for line in issue_lines] + [""] + register_lines
     print()
     print("\n".join(register_lines))
     if args.require_register_hold and not register_passed:
