@@ -162,11 +162,17 @@ handoff: $(LAYOUT_VIEWS) model_check
 # fast functional model in place of the slow one.
 MODEL_BAD_DIR := $(BUILD_DIR)/model_check_bad
 
+# MODEL_CHECK_FLAGS=--require-register-hold also requires every register
+# port input to meet hold without a port driver, which release 1.3 mends.
+MODEL_CHECK_FLAGS ?=
+
 model_check: $(LAYOUT_VIEWS)
 	mkdir -p $(REPORT_DIR)
 	$(PYTHON) $(SCRIPTS_DIR)/model_check.py --views $(HANDOFF_SOURCE) --work $(BUILD_DIR)/model_check \
-	  --pnr "$(PNR)" | tee $(REPORT_DIR)/model_check.rpt
+	  --pnr "$(PNR)" $(MODEL_CHECK_FLAGS) | tee $(REPORT_DIR)/model_check.rpt
 	grep -q "MODEL CHECK PASS" $(REPORT_DIR)/model_check.rpt
+	grep "^REGISTER INPUT HOLD" $(REPORT_DIR)/model_check.rpt
+	if [ -n "$(MODEL_CHECK_FLAGS)" ]; then grep -q "^REGISTER INPUT HOLD PASS" $(REPORT_DIR)/model_check.rpt; fi
 	rm -rf $(MODEL_BAD_DIR) && mkdir -p $(MODEL_BAD_DIR)/views
 	for view in $(HANDOFF_SOURCE)/final*; do ln -s $$(realpath $$view) $(MODEL_BAD_DIR)/views/; done
 	ln -sf $$(realpath $(HANDOFF_SOURCE)/final_func_fast.lib) $(MODEL_BAD_DIR)/views/final_func_slow.lib
@@ -197,6 +203,44 @@ signoff: ci_flow handoff
 	$(MAKE) wake_path
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) worst_paths
+	$(MAKE) eco_status_checks
+	signoff run signoff/$(DESIGN)_status.toml -D build=$(BUILD_DIR) -j 8 $(SIGNOFF_FLAGS)
+	$(MAKE) SIGNOFF_OUT=build/signoff/$(DESIGN)-status REPORT_DIR=$(ECO_STATUS_DIR)/reports worst_paths
+
+# RELEASE 1.3 CHECKS
+# The project's own checks on the ECO's layout, with reports in its own
+# folder: the hand-off views and the model check, which must find every
+# register port input meeting hold without a driver, the back-end and
+# test-mode checks, the masks that changed against release 1.2, the clock
+# rule's spacing on both layouts, the proof of release 1.3's RTL against
+# release 1.2's, and the worst path through each changed net in every mode
+# and corner.
+ECO_REPORTS := $(ECO_STATUS_DIR)/reports
+ECO_PATHS_DIR := $(ECO_REPORTS)/eco_paths
+
+.PHONY: eco_status_checks eco_paths
+eco_status_checks: eco_status eco_sources $(ECO_STATUS_DIR)/synth.v
+	$(MAKE) HANDOFF_SOURCE=$(ECO_STATUS_DIR) HANDOFF_DIR=$(BUILD_DIR)/handoff_status LAYOUT_VIEWS=eco_status \
+	  MODEL_CHECK_FLAGS=--require-register-hold REPORT_DIR=$(ECO_REPORTS) handoff
+	$(MAKE) CHECK_DIR=$(ECO_STATUS_DIR) backend_checks
+	$(MAKE) TESTMODE_NETLIST=$(ECO_STATUS_DIR)/final.v TESTMODE_LAYOUT=$(ECO_STATUS_DIR)/final.odb \
+	  TESTMODE_SPEF=$(ECO_STATUS_DIR)/final_slow.spef TESTMODE_REPORTS=$(ECO_REPORTS) testmode
+	$(MAKE) mask_changes mask_changes_bad
+	$(MAKE) clock_rule_spacing
+	$(MAKE) CLOCK_RULE_DEF=$(ECO_STATUS_DIR)/final.def REPORT_DIR=$(ECO_REPORTS) clock_rule_spacing
+	$(MAKE) clock_rule_spacing_bad
+	$(MAKE) equiv-release-1.2
+	$(MAKE) eco_paths
+
+eco_paths: eco_status
+	rm -rf $(ECO_PATHS_DIR) && mkdir -p $(ECO_PATHS_DIR) $(LOG_DIR)
+	for mode in $(VIEW_MODES); do for corner in slow fast; do \
+	  ECO_PATHS_LAYOUT=$(ECO_STATUS_DIR)/final.odb ECO_PATHS_CORNER=$$corner ECO_PATHS_MODE=$$mode \
+	    ECO_PATHS_NETS=$(ECO_REPORTS)/eco_nets.txt ECO_PATHS_RESULT=$(ECO_PATHS_DIR)/$${mode}_$$corner.txt \
+	    $(PNR) $(SCRIPTS_DIR)/eco_paths.tcl > $(LOG_DIR)/eco_paths_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 25 $(LOG_DIR)/eco_paths_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	head -n 1 $(ECO_PATHS_DIR)/*.txt
 
 # WAKEUP PATHS
 # Worst setup slack of the all-lane wakeup at SS, on release 1.1's layout
