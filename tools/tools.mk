@@ -277,8 +277,11 @@ xprop_bad:
 TESTMODE_LAYOUT ?= $(BLOCK_DIR)/eco/final.odb
 TESTMODE_SPEF ?= $(BLOCK_DIR)/eco/final_slow.spef
 
+TESTMODE_REPORTS ?= $(BLOCK_DIR)/reports
+
 shift_ir:
-	SHIFT_IR_LAYOUT=$(TESTMODE_LAYOUT) SHIFT_IR_SPEF=$(TESTMODE_SPEF) $(PNR) scripts/shift_ir.tcl
+	SHIFT_IR_LAYOUT=$(TESTMODE_LAYOUT) SHIFT_IR_SPEF=$(TESTMODE_SPEF) SHIFT_IR_REPORTS=$(TESTMODE_REPORTS)/shift_ir \
+	  $(PNR) scripts/shift_ir.tcl
 
 # The same layout fed by one bump a rail at its west end must fail the drop
 # limit.
