@@ -431,10 +431,13 @@ Sixteen chains in four groups of four; chain ``c`` shifts on group ``c / 4``.
 In shift mode (scan_mode and scan_en high) a 400 MHz test clock on clk
 reaches group ``g`` on test clock cycles ``g, g+4, g+8`` and so on. The
 phase counter is held at 0 while scan_en is low, so every load starts with
-group 0, and scan_phase gives the group that takes the next clk edge. Chains
-invert data (the scan flops have only an inverted output), so a chain of odd
-length inverts, except that chains 6 and 15 each hold one inverter (since
-release 1.1), so that each inverts as it did with one flop fewer. In
+group 0, and scan_phase gives the group that takes the next clk edge. The
+scan flops have only an inverted output, and some hops hold inverters, so a
+chain's data leave it inverted or upright by the count of both. Chains 7
+and 11 pass data upright and every other chain inverts (release 1.2 and
+1.3). The chains hold 934 to 939 flops in release 1.2. Release 1.3 adds the
+flag register to chain 5 (940 flops) with an inverter after it, so chain 5
+still inverts, and a load takes 940 shift edges of its group. In
 capture mode (scan_mode high, scan_en low) every register takes the clk
 edge as in functional mode. In both test modes the register
 port runs on clk, and clk_reg is not used: a register access in capture mode

@@ -590,24 +590,25 @@ cluster    cell     function                              inputs                
 19         AO21x1   lmul0 & vd2 | vd1                     ports                  0.3
 19         OA21x2   (that | vd0) & lmul1                  ports                  1.1
 19         AO22x1   lmul0 & vd0 | that                    ports                  2.3
-19         BUFx4    drives misaligned to cluster 15                              45.2
+19         BUFx4    drives misaligned to cluster 15                              46.6
 19         INVx2    !sew1                                 port                   2.8
 19         XNOR2x1  !sew0 (B stays on the tie net)        port                   2.0
 19         AND4x1   sew8 & lmul8                          ports                  3.5
-19         BUFx2    drives it to cluster 15                                      47.1
-15         OA21x2   op2 & (op1 | sew8 & lmul8)            op1's buffered net     1.3
-15         AO22x1   op0 & that | misaligned               port                   3.3
-15         NAND2x1  !(valid & ready)                      port, ready register   0.5
-15         NOR2x1   accept & !op3                         port                   1.3
-15         NAND2x1  !set                                                         3.6
-15         AO21x1   !flag & !set | rst                    a core reset copy      1.9
-15         INVx2    D of the flag                                                2.3
+19         BUFx2    drives it to cluster 15                                      46.2
+15         OA21x2   op2 & (op1 | sew8 & lmul8)            op1's buffered net     1.2
+15         AO22x1   op0 & that | misaligned               port                   3.2
+15         XNOR2x1  !op3 (B stays on the tie net)         port                   2.0
+15         AND4x1   valid & ready & !op3                  port, ready register   3.5
+15         NAND2x1  !set                                                         3.7
+15         AO21x1   !flag & !set | rst                    a core reset copy      1.8
+15         INVx2    D of the flag                                                2.1
 15         SDFHx1   the flag (QN = !flag)                 ctrl leaf, scan_en     1.8
-15         INVx2    flag, to the read and the next chain flop                   47.8
+15         INVx2    flag, to the read and the chain                              47.7
 11         AO21x1   addr==2 & flag | release 1.2's D      core_rdata[3] D        29.8
 ========== ======== ===================================== ====================== ===========
 
-The wire is the new net's routed length in run 22's layout. The longest
+The wire is the routed length of the cell's output net in the released
+layout. The longest
 are the two terms from cluster 19 and the flag to cluster 11 and to
 bist_pending, about 45 um each on M4. Their wire adds 7 to 9 ps at SS, and
 the set path meets setup at SS with 37 ps in the flow's timing of run 22.
@@ -618,17 +619,19 @@ between its register and the output buffer, and op1 on its buffer's output
 Register port hold
 ~~~~~~~~~~~~~~~~~~
 
-Without a port driver, seven register inputs missed hold in shift or
+Without a port driver, six register inputs missed hold in shift or
 capture on release 1.2 (reg_write -10.0 ps, reg_addr[0] -9.0 ps, reg_wdata[0]
 -5.8 ps, reg_addr[3], [2] and [5] -3.2 to -1.4 ps at SS in shift), and
 reg_addr[4] met it by 0.04 ps. Each input runs from its port through a hold
 buffer and an ECO pad into its capture flop. A spare buffer, or a pair of
 inverters or of NAND or NOR gates with joined inputs, goes between the hold
 buffer and the pad: two BUFx2 for reg_write (cluster 11) and reg_addr[0]
-(cluster 15), one BUFx4 or BUFx2 or a pair for the others, and a pair for
-reg_addr[1], which met hold by 1.6 ps once the others were padded. Each
-detour to a cluster adds 20 to 75 um of wire. Setup of these inputs keeps
-over 1.5 ns.
+(cluster 15), one BUFx4 or a pair for the others, an AND4 with joined
+inputs for reg_addr[3], and a pair for reg_addr[1], which met hold by 1.6
+ps once the others were padded. All but reg_addr[0] and reg_addr[2] use
+cluster 11, about 20 um from the capture flops. Each detour adds 40 to 60
+um of wire. Setup of these inputs keeps over 1.5 ns in functional mode at
+their 4 ns period.
 
 Clock, chain and group
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -650,8 +653,10 @@ The target is that the base layers, M6 to M9 and V6 to V8 keep release
 keep to M2 to M5, and every other net is held while they are routed: its
 wire is detached and the same shapes stand in as special wire, which the
 router does not move (with the router free, it moved neighbours onto M6 to
-make room). A net that only gains a pin keeps its wire, and the router adds
-the branch. issue_op[1] can't be reached below M6 near the clusters: its port
+make room). A changed net that lies within M2 to M5 may be routed again
+there, so the port nets of the issue fields lose much of their old wire. A
+net with wire above M5 that only gains a pin keeps its wire, and the
+router adds the branch. issue_op[1] can't be reached below M6 near the clusters: its port
 net and its buffer's output both run on M6 and M7 over clusters 11 and 15.
 A net with wire above M5 that gains two pins is routed anew by the router,
 and one that is given the ECO's layer range is too, taking its M6 and M7
