@@ -181,7 +181,9 @@ SPARE_CELLS := $(PYTHON) $(SCRIPTS_DIR)/spare_cells.py --setup $(FLOW_BLOCK)/set
 
 # The spare report must also fail on a copy of the layout without the
 # cells of the first cluster, which leaves one cluster short and the
-# south-west corner out of reach.
+# south-west corner out of reach, and on a copy whose spare flop
+# spare_00_sdfhx1_0 takes the core clock with its other inputs still tied.
+# The shares of SLVT and hold buffers must fail on that copy too.
 SPARE_BAD_DIR := $(BUILD_DIR)/spare_cells_bad
 
 $(REPORT_DIR)/placed_clock.rpt: $(call stamps,$(BUILD_DIR)/3_place.odb $(SCRIPTS_DIR)/clock_report.tcl $(BACKEND_COMMON))
@@ -233,4 +235,12 @@ backend_checks: $(CHECK_DIR)/final.def $(REPORT_DIR)/placed_clock.rpt
 	grep "SPARE CELLS FAIL" $(SPARE_BAD_DIR)/no_cluster_00.log
 	grep -q "SPARE CELLS FAIL: .* clusters, the setup's grid gives" $(SPARE_BAD_DIR)/no_cluster_00.log
 	grep -q "SPARE CELLS FAIL: a row site lies" $(SPARE_BAD_DIR)/no_cluster_00.log
+	sed -e 's/ ( spare_00_sdfhx1_0 CLK )//' -e 's/^\( *- clk ( PIN clk )\)/\1 ( spare_00_sdfhx1_0 CLK )/' \
+	  $(CHECK_DIR)/final.def > $(SPARE_BAD_DIR)/partly_tied.def
+	$(SPARE_CELLS) --expect-failure $(SPARE_BAD_DIR)/partly_tied.def > $(SPARE_BAD_DIR)/partly_tied.log \
+	  || { cat $(SPARE_BAD_DIR)/partly_tied.log; exit 1; }
+	grep "SPARE CELLS FAIL" $(SPARE_BAD_DIR)/partly_tied.log
+	grep -q "SPARE CELLS FAIL: used spare flop spare_00_sdfhx1_0 has D on spare_00_tie" $(SPARE_BAD_DIR)/partly_tied.log
+	set -o pipefail; $(SLVT_SHARE) --expect-failure $(SPARE_BAD_DIR)/partly_tied.def | grep "used spare flop"
+	set -o pipefail; $(HOLD_BUFFERS) --expect-failure $(SPARE_BAD_DIR)/partly_tied.def | grep "used spare flop"
 .PRECIOUS: $(HASH_DIR)/%.sha256

@@ -405,6 +405,29 @@ class Checker:
                     found.extend(self.scan_loads(output, seen))
         return found
 
+    # Unused spare flops stay off the chains with every input tied, and a
+    # used one is an ordinary scan flop.
+    def spare_flops(self, scan_flops):
+        # Imported here, since spare_cells imports this module.
+        from spare_cells import sort_spares
+
+        instances = {name: (master, {}) for name, (master, *_rest) in self.design["components"].items()}
+        port_nets = set()
+        for net, connections in self.design["nets"].items():
+            for inst, pin in connections:
+                if inst == "PIN":
+                    port_nets.add(net)
+                elif inst in instances:
+                    instances[inst][1][pin] = net
+        uses, faults = sort_spares(instances, value(self.settings, "spare_prefix") + "_",
+                                   outputs=lambda master: self.outputs.get(master, set()),
+                                   inputs=lambda master: self.inputs.get(master, set()), port_nets=port_nets)
+        for fault in faults:
+            self.fail(fault)
+        unused = {name for name in scan_flops if uses.get(name) == "unused"}
+        used = {name for name in scan_flops if uses.get(name) == "used"}
+        return unused, used
+
     def check_chains(self):
         self.pin_nets = {}
         for net, connections in self.design["nets"].items():
@@ -416,7 +439,7 @@ class Checker:
         gate_pattern = re.compile(value(self.settings, "scan_gate_pattern"))
         first_stage = re.compile(value(self.settings, "sync_first_stage"))
         scan_flops = {name for name, (master, *_rest) in self.design["components"].items() if master.startswith("SDFH")}
-        spare_flops = {name for name in scan_flops if name.startswith(value(self.settings, "spare_prefix") + "_")}
+        spare_flops, used_spares = self.spare_flops(scan_flops)
         visited = set()
         lengths = []
         group_sizes = defaultdict(int)
@@ -465,16 +488,9 @@ class Checker:
             lengths.append(length)
             group_sizes[chain // per_group] += length
             print(f"chain {chain}: {length} flops, {latches} lockup latch")
-        # Spare flops stay off the chains with every input on a tie cell.
-        for name in sorted(spare_flops & visited):
-            self.fail(f"spare flop {name} is on a chain")
-        for name in sorted(spare_flops):
-            for pin in sorted(self.inputs.get(self.design["components"][name][0], ())):
-                net = self.net_of(name, pin)
-                source = self.driver(net) if net else None
-                if not source or source[0] == "PIN" or not self.design["components"][source[0]][0].startswith("TIE"):
-                    self.fail(f"spare flop {name} has {pin} on {net or 'no net'}, which no tie cell drives")
-        print(f"{len(spare_flops - visited)} of {len(spare_flops)} spare flops off the chains")
+        print(f"{len((spare_flops | used_spares) - visited)} of {len(spare_flops | used_spares)} spare flops off the chains")
+        for name in sorted(used_spares):
+            print(f"used spare flop {name} {'on a chain' if name in visited else 'on no chain'}")
         missing = scan_flops - visited - spare_flops
         if missing:
             self.fail(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")

@@ -50,8 +50,8 @@ foreach net [$block getNets] {
 }
 
 # A register clock pin on a net that is not marked as a clock would leave
-# part of the tree out of the count. Spare flops have their clock on a tie
-# cell's net, and are counted apart.
+# part of the tree out of the count. Unused spare flops have their clock on
+# a tie cell's net, and are counted apart.
 proc tied {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {

@@ -5,6 +5,8 @@ import fnmatch
 import re
 import sys
 
+from spare_cells import sort_spares
+
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 REGISTER = re.compile(r"^(DFF|SDF)")
 LATCH = re.compile(r"^(DLL|DHL)")
@@ -195,20 +197,41 @@ def main():
     prefixes = tuple(args.prefix or ["hold", "test_hold"])
     port_patterns = args.port or ["lane_*", "issue_*", "reg_*"]
 
-    # AREA
+    # USED SPARES
+    # A used spare counts as an ordinary cell.
     cells = lef_cells(args.lef)
     components, ports, nets = read_def(args.def_file)
+    for name, master in components.items():
+        if master not in cells:
+            sys.exit(f"{master} of {name} is in none of the LEF files")
+    instances = {name.lstrip("\\"): (master, {}) for name, master in components.items()}
+    port_nets = set()
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if inst == "PIN":
+                port_nets.add(net)
+            elif inst.lstrip("\\") in instances:
+                instances[inst.lstrip("\\")][1][pin] = net
+    uses, faults = sort_spares(
+        instances, args.spare_prefix,
+        outputs=lambda master: {pin for pin, direction in cells[master][2].items() if direction == "OUTPUT"},
+        inputs=lambda master: [pin for pin, direction in cells[master][2].items() if direction == "INPUT"],
+        port_nets=port_nets)
+    used_area = 0.0
+
+    # AREA
     cell_area = 0.0
     hold_area = 0.0
     left_out = collections.Counter()
     hold_masters = collections.Counter()
     buffers = []
     for name, master in components.items():
-        if master not in cells:
-            sys.exit(f"{master} of {name} is in none of the LEF files")
         area, block, _ = cells[master]
         physical = PHYSICAL.match(master)
-        if block or physical or name.lstrip("\\").startswith(args.spare_prefix):
+        spare = name.lstrip("\\").startswith(args.spare_prefix)
+        if spare and uses.get(name.lstrip("\\")) == "used":
+            used_area += area
+        elif block or physical or spare:
             left_out["macro" if block else physical.group(1).lower() if physical else "spare"] += 1
             continue
         cell_area += area
@@ -255,7 +278,11 @@ def main():
     share = 100.0 * hold_area / cell_area
     print(f"cell area without {left_out['macro']} macros, {left_out['spare']} spare and spare tie, "
           f"{left_out['decap']} decap, {left_out['filler']} filler and {left_out['tapcell']} tap cells")
-    passed = share < args.limit
+    used = sum(1 for use in uses.values() if use == "used")
+    print(f"used spare cells counted as cells: {used}, {used_area:.2f} um2")
+    for fault in faults:
+        print(f"hold buffers FAIL: {fault}")
+    passed = share < args.limit and not faults
     print(f"hold buffers {sum(hold_masters.values())}, {hold_area:.1f} um2, {share:.2f} % of "
           f"{cell_area:.1f} um2 of cells, limit {args.limit:.1f} %: {'PASS' if passed else 'FAIL'}")
     if passed == args.expect_failure:

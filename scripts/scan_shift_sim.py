@@ -8,13 +8,14 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+from spare_cells import sort_spares
+
 ROOT = Path(__file__).resolve().parent.parent
 BENCH_DIR = ROOT / "tb" / "scan"
 PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|CKBUF|HB)")
 INVERTING = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 SCAN_FLOP = re.compile(r"^SDF")
-TIE_CELL = re.compile(r"^TIE")
 MACRO_CLOCK_PINS = ("rclk", "wclk")
 VOLTAGE_FLAVORS = ("L", "SL")
 
@@ -240,22 +241,20 @@ def trace_chain(netlist, chain, setup, problems):
     return {"flops": flops, "lockups": lockups, "inverts": inversions % 2}
 
 
-def spare_flops(netlist, prefix, inputs, chained, problems):
-    """Spare flops, which stay off the chains with every input on a tie cell."""
-    spares = set()
-    for name, (master, connections) in netlist.instances.items():
-        if not SCAN_FLOP.match(master) or not plain(name).startswith(prefix):
-            continue
-        spares.add(name)
-        if name in chained:
-            problems.append(f"spare flop {plain(name)} is on a chain")
-        for pin in sorted(inputs.get(master, ())):
-            net = netlist.pin_net(name, pin)
-            driver = netlist.drivers.get(net) if net else None
-            if driver is None or driver[0] == "port" or not TIE_CELL.match(netlist.master(driver[0])):
-                problems.append(f"spare flop {plain(name)} has {pin} on {plain(net or 'no net')}, "
-                                "which no tie cell drives")
-    return spares
+def spare_flops(netlist, prefix, inputs, problems):
+    """Unused and used spare flops. A used one is an ordinary scan flop,
+    which the chains and group clocks must hold."""
+    instances = {plain(name): (master, {pin: plain(netlist.find(net)) for pin, net in connections.items()})
+                 for name, (master, connections) in netlist.instances.items()}
+    uses, faults = sort_spares(instances, prefix, outputs=lambda master: netlist.outputs[master],
+                               inputs=lambda master: inputs.get(master, ()),
+                               port_nets=[plain(net) for net in netlist.port_nets])
+    problems.extend(faults)
+    unused, used = set(), set()
+    for name, (master, _) in netlist.instances.items():
+        if SCAN_FLOP.match(master) and plain(name) in uses:
+            (unused if uses[plain(name)] == "unused" else used).add(name)
+    return unused, used
 
 
 def group_clock_nets(netlist, setup, macro_masters, spares, problems):
@@ -366,7 +365,7 @@ def main():
     problems = []
     chains = [trace_chain(netlist, chain, setup, problems) for chain in range(chain_count)]
     chained = {flop for traced in chains if traced for flop in traced["flops"]}
-    spares = spare_flops(netlist, setup["spare_prefix"] + "_", module_pins(models, "input"), chained, problems)
+    spares, used_spares = spare_flops(netlist, setup["spare_prefix"] + "_", module_pins(models, "input"), problems)
     groups, macros = group_clock_nets(netlist, setup, set(module_pins(macro_models)), spares, problems)
     unchained = sorted(name for name, (master, _) in netlist.instances.items()
                        if SCAN_FLOP.match(master) and name not in chained and name not in spares)
@@ -384,7 +383,10 @@ def main():
     for group in range(group_count):
         print(f"SCAN group {group}: {len(groups.get(group, []))} clock nets at its scan flops")
     print(f"SCAN macros: {len(macros)} clock nets")
-    print(f"SCAN spare flops: {len(spares - chained)} of {len(spares)} off the chains")
+    print(f"SCAN spare flops: {len((spares | used_spares) - chained)} of {len(spares | used_spares)} off the chains")
+    for name in sorted(used_spares):
+        chain = next((index for index, traced in enumerate(chains) if traced and name in traced["flops"]), None)
+        print(f"SCAN used spare flop {plain(name)}: {'chain ' + str(chain) if chain is not None else 'on no chain'}")
     lengths = [len(traced["flops"]) for traced in chains if traced]
     if lengths:
         print(f"SCAN chains from {min(lengths)} to {max(lengths)} flops, ratio {max(lengths) / min(lengths):.4f}")

@@ -37,7 +37,7 @@ if {$parasitics ne ""} {
 # Each chain is followed from its scan input through buffers, inverters and
 # lockup latches to the next flop's scan input, and on from that flop's
 # output, until it reaches its own scan output. Only the flops met on the way
-# shift. Spare scan flops have their inputs tied and stay out.
+# shift. Unused spare scan flops have their inputs tied and stay out.
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {

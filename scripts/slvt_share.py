@@ -4,23 +4,23 @@ import collections
 import re
 import sys
 
+from group_count import join_aliases, read_def, read_verilog
+from spare_cells import sort_spares
+
 # Vt flavour by cell name suffix, as in the kit's libraries.
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
-def cell_masters(path):
-    """Name and master of every instance in a DEF (COMPONENTS) or a Verilog netlist."""
+def read_cells(path):
+    """Every instance of a DEF or a Verilog netlist with its master and nets, the assigned names and the ports."""
     with open(path) as handle:
         text = handle.read()
     if path.endswith(".def"):
-        section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
-        if not section:
+        if not re.search(r"^COMPONENTS \d+ ;", text, re.M):
             sys.exit(f"{path}: no COMPONENTS section")
-        pairs = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(1), re.M)
-    else:
-        pairs = [(name, master) for master, name in re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s+(\S+)\s*\(", text, re.M)]
-    return [(name.lstrip("\\"), master) for name, master in pairs]
+        return read_def(text)
+    return read_verilog(text)
 
 
 def main():
@@ -31,16 +31,20 @@ def main():
     parser.add_argument("--expect-failure", action="store_true", help="pass only if the limit is missed")
     args = parser.parse_args()
 
+    # A used spare counts as an ordinary cell.
+    instances, aliases, ports = read_cells(args.layout)
+    joined, port_nets = join_aliases(instances, aliases, ports)
+    uses, faults = sort_spares(joined, args.spare_prefix, port_nets=port_nets)
     counts = collections.Counter()
     left_out = collections.Counter()
-    for name, master in cell_masters(args.layout):
+    for name, (master, _) in instances.items():
         match = re.search(r"_ASAP7_75t_(\w+)$", master)
         if not match:
             continue
         physical = PHYSICAL.match(master)
         if physical:
             left_out[physical.group(1).lower()] += 1
-        elif name.startswith(args.spare_prefix):
+        elif name.startswith(args.spare_prefix) and uses.get(name) != "used":
             left_out["spare"] += 1
         else:
             counts[FLAVOURS.get(match.group(1), match.group(1))] += 1
@@ -51,9 +55,12 @@ def main():
     share = 100.0 * counts["SLVT"] / total
     print(f"left out: {left_out['spare']} spare and spare tie, {left_out['decap']} decap, {left_out['filler']} filler "
           f"and {left_out['tapcell']} tap cells")
+    print(f"used spare cells counted: {sum(1 for use in uses.values() if use == 'used')}")
     for flavour, count in sorted(counts.items()):
         print(f"{flavour:5s} {count:8d} {100.0 * count / total:6.2f} %")
-    passed = share <= args.limit
+    for fault in faults:
+        print(f"SLVT share FAIL: {fault}")
+    passed = share <= args.limit and not faults
     print(f"SLVT share {share:.2f} % of {total} cells, limit {args.limit:.1f} %: {'PASS' if passed else 'FAIL'}")
     if passed == args.expect_failure:
         if args.expect_failure:

@@ -8,6 +8,75 @@ import numpy
 
 from check_floorplan import items, number, read_setup, value
 
+KIT_OUTPUT_PINS = {"Y", "Q", "QN", "L", "H", "CON", "SN", "GCLK"}
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
+CONSTANT = re.compile(r"^\d*'[bh][01]$", re.I)
+
+
+def spare_names(prefix):
+    """Patterns of a spare cell's name and of its cluster's tie cell, each with the cluster first."""
+    return (re.compile(re.escape(prefix) + r"(\d+)_(\w+)_(\d+)$"),
+            re.compile(re.escape(prefix) + r"(\d+)_tielo$"))
+
+
+def sort_spares(instances, prefix, outputs=None, inputs=None, port_nets=()):
+    """Sort the spare cells of a design into unused and used ones.
+
+    A spare whose inputs are all on its cluster's tie net and whose outputs
+    drive nothing is unused. A spare that drives a load or has an input on a
+    live net is used, and counts as an ordinary cell of the design. A used
+    flop must have every input live. instances maps every instance to its
+    master and {pin: net}, port_nets holds the nets of ports, and
+    outputs(master) and inputs(master) give a master's output and signal
+    inputs (by default the kit's output pin names and every other connected
+    pin). Returns {name: "unused" or "used"} and the faults found.
+    """
+    outputs = outputs or (lambda master: KIT_OUTPUT_PINS)
+    spare_name, tie_name = spare_names(prefix)
+
+    # TIE NETS AND LOADS
+    pin_count = collections.Counter(port_nets)
+    tied = set()
+    cluster_tie = {}
+    for name, (master, pins) in instances.items():
+        for pin, net in pins.items():
+            if not net:
+                continue
+            pin_count[net] += 1
+            if master.startswith("TIE") and pin in outputs(master):
+                tied.add(net)
+                tie = tie_name.match(name)
+                if tie:
+                    cluster_tie[tie.group(1)] = net
+
+    # RULE
+    uses = {}
+    faults = []
+    for name, (master, pins) in sorted(instances.items()):
+        spare = spare_name.match(name)
+        if not spare:
+            continue
+        tie_net = cluster_tie.get(spare.group(1))
+        output_pins = outputs(master)
+        input_pins = inputs(master) if inputs else [pin for pin in pins if pin not in output_pins]
+        nets = {pin: pins.get(pin) or None for pin in sorted(input_pins)}
+        loaded = any(pin_count[pins[pin]] > 1 for pin in output_pins if pins.get(pin))
+        if tie_net and not loaded and all(net == tie_net for net in nets.values()):
+            uses[name] = "unused"
+            continue
+        uses[name] = "used"
+        live = {pin for pin, net in nets.items() if net and net not in tied and not CONSTANT.match(net)}
+        if not live and not loaded:
+            faults.append(f"{name} drives nothing and has no live input, but not every input is on "
+                          f"{tie_net or 'its tie net'}")
+            continue
+        for pin, net in nets.items():
+            if net is None:
+                faults.append(f"used spare {name} has {pin} open")
+            elif SEQUENTIAL.match(master) and pin not in live:
+                faults.append(f"used spare flop {name} has {pin} on {net}, a tie net")
+    return uses, faults
+
 
 def read_lefs(paths):
     """{master: (width, height, class, {pin: (direction, use)})} in microns."""
@@ -153,12 +222,36 @@ def main():
     dbu = design["dbu"]
     failures = []
 
+    # USED AND UNUSED SPARES
+    # Only the nets that hold a spare cell's pin are read, which is all that
+    # the rule needs.
+    instances = {name: (master, {}) for name, (master, _) in design["components"].items() if name.startswith(prefix)}
+    port_nets = set()
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            if inst == "PIN":
+                port_nets.add(net)
+            elif inst in design["components"]:
+                instances.setdefault(inst, (design["components"][inst][0], {}))[1][pin] = net
+    for master in {master for master, _ in instances.values()} - set(masters):
+        sys.exit(f"{master} is in none of the LEF files")
+    uses, faults = sort_spares(
+        instances, prefix,
+        outputs=lambda master: {pin for pin, (direction, _) in masters[master][3].items() if direction == "OUTPUT"},
+        inputs=lambda master: [pin for pin, (direction, use) in masters[master][3].items()
+                               if direction == "INPUT" and use in ("SIGNAL", "CLOCK")],
+        port_nets=port_nets)
+    failures += faults
+
     # CELLS BY KIND
-    spare_name = re.compile(re.escape(prefix) + r"(\d+)_(\w+)_(\d+)$")
-    tie_name = re.compile(re.escape(prefix) + r"(\d+)_tielo$")
+    # A used spare counts as an ordinary cell, and stays in its cluster's
+    # content and reach.
+    spare_name, tie_name = spare_names(prefix)
     areas = collections.Counter()
     counts = collections.Counter()
     spare_kinds = collections.Counter()
+    used_kinds = collections.Counter()
+    spare_areas = collections.Counter()
     clusters = collections.defaultdict(list)
     ties = {}
     decap_masters = collections.Counter()
@@ -186,11 +279,16 @@ def main():
             elif spare:
                 spare_kinds[master] += 1
                 clusters[int(spare.group(1))].append(name)
+                if uses[name] == "used":
+                    group = "cell"
+                    used_kinds[master] += 1
+                else:
+                    spare_areas[master] += width * height
             else:
                 failures.append(f"{name} carries the spare prefix but no cluster name")
         else:
             group = "cell"
-        if location is None and group in ("spare", "tie"):
+        if location is None and name.startswith(prefix):
             failures.append(f"{name} ({master}) is not placed")
         areas[group] += width * height
         counts[group] += 1
@@ -214,11 +312,7 @@ def main():
         if len(tie_cells) != 1 or design["components"][tie_cells[0]][0] != tie_master:
             failures.append(f"cluster {index:02d} has {len(tie_cells)} tie cells, not one {tie_master}")
 
-    # TIES AND OPEN OUTPUTS
-    pin_net = {}
-    for net, pins in design["nets"].items():
-        for pin in pins:
-            pin_net[pin] = net
+    # TIE CELLS
     for index in sorted(clusters):
         cluster = f"{prefix}{index:02d}"
         tie_net = f"{cluster}_tie"
@@ -228,15 +322,6 @@ def main():
         if drivers != [(f"{cluster}_tielo", pin) for pin, (direction, _) in masters[tie_master][3].items()
                        if direction == "OUTPUT"]:
             failures.append(f"{tie_net} is driven by {drivers or 'nothing'}, not by {cluster}_tielo alone")
-        for name in clusters[index]:
-            if tie_name.match(name):
-                continue
-            for pin, (direction, use) in masters[design["components"][name][0]][3].items():
-                net = pin_net.get((name, pin))
-                if direction == "INPUT" and use in ("SIGNAL", "CLOCK") and net != tie_net:
-                    failures.append(f"{name}/{pin} is on {net or 'no net'}, not on {tie_net}")
-                if direction == "OUTPUT" and net is not None and len(design["nets"][net]) > 1:
-                    failures.append(f"{name}/{pin} drives {net}")
 
     # REACH
     # Every site's Manhattan distance to the nearest cluster centre, the
@@ -269,15 +354,24 @@ def main():
     spare_area = areas["spare"] + areas["tie"]
     free_area = core_area - areas["macro"] - areas["tap"] - areas["cell"] - spare_area
     print(f"SPARE CELLS {args.def_file}")
-    print(f"{'spare cell':24s} {'count':>7s} {'area um2':>9s}")
+    print(f"{'spare cell':24s} {'count':>7s} {'used':>7s} {'left':>7s} {'left um2':>9s}")
     for master, count in sorted(spare_kinds.items()):
-        print(f"{master:24s} {count:7d} {count * masters[master][0] * masters[master][1]:9.2f}")
-    print(f"{'spare cells':24s} {sum(spare_kinds.values()):7d} {areas['spare']:9.2f}")
-    print(f"{'tie cells':24s} {counts['tie']:7d} {areas['tie']:9.2f}")
+        print(f"{master:24s} {count:7d} {used_kinds[master]:7d} {count - used_kinds[master]:7d} "
+              f"{spare_areas[master]:9.2f}")
+    print(f"{'spare cells':24s} {sum(spare_kinds.values()):7d} {sum(used_kinds.values()):7d} "
+          f"{sum(spare_kinds.values()) - sum(used_kinds.values()):7d} {sum(spare_areas.values()):9.2f}")
+    print(f"{'tie cells':24s} {counts['tie']:7d} {'':7s} {'':7s} {areas['tie']:9.2f}")
     print(f"clusters {len(clusters)}, the setup's grid gives {expected}")
-    print(f"spare and tie cells {spare_area:.2f} um2, {100.0 * spare_area / areas['cell']:.2f} % of the cell area "
-          f"of {areas['cell']:.1f} um2 in {counts['cell']} cells")
-    print("cell area: placed standard cells without spare, spare tie, decap, filler and tap cells, and without macros")
+    print(f"{'cluster':8s} {'used':>5s} {'left':>5s}  used cells")
+    for index in sorted(clusters):
+        spares = [name for name in clusters[index] if spare_name.match(name)]
+        used = collections.Counter(design["components"][name][0] for name in spares if uses[name] == "used")
+        listing = ", ".join(f"{count} {master}" for master, count in sorted(used.items()))
+        print(f"{index:02d}       {sum(used.values()):5d} {len(spares) - sum(used.values()):5d}  {listing}".rstrip())
+    print(f"unused spare and tie cells {spare_area:.2f} um2, {100.0 * spare_area / areas['cell']:.2f} % of the "
+          f"cell area of {areas['cell']:.1f} um2 in {counts['cell']} cells")
+    print("cell area: placed standard cells and used spares, without unused spare, spare tie, decap, filler and tap "
+          "cells, and without macros")
     print(f"{'decap cell':24s} {'count':>7s} {'area um2':>9s}")
     for master, count in sorted(decap_masters.items()):
         print(f"{master:24s} {count:7d} {count * masters[master][0] * masters[master][1]:9.2f}")
