@@ -239,7 +239,7 @@ sim:
 TESTMODE_SIM := $(SIM) --threads 2
 TESTMODE_NETLIST ?= $(BLOCK_DIR)/eco/final.v
 
-.PHONY: scan_shift scan_shift_bad xprop xprop_bad shift_ir shift_ir_bad testmode
+.PHONY: scan_shift scan_shift_bad scan_shift_spare_bad xprop xprop_bad shift_ir shift_ir_bad testmode
 scan_shift:
 	SIM="$(TESTMODE_SIM)" python3 scripts/scan_shift_sim.py $(TESTMODE_NETLIST)
 
@@ -256,6 +256,20 @@ scan_shift_bad:
 	  echo "the scan shift simulation passed a netlist with a scan input tied low"; exit 1; fi
 	grep "SCAN problem\|SCAN SHIFT FAIL" $(SCAN_BAD_DIR)/scan_shift.log
 	grep -q "SCAN problem: chain .* is cut" $(SCAN_BAD_DIR)/scan_shift.log
+
+# A copy of the netlist whose spare flop spare_00_sdfhx1_0 takes the core
+# clock, with its other inputs still tied, must fail the chain trace and the
+# group count.
+scan_shift_spare_bad:
+	mkdir -p $(SCAN_BAD_DIR)
+	sed '/ spare_00_sdfhx1_0 (/,/;/s/\.CLK([^)]*)/.CLK(clk)/' $(TESTMODE_NETLIST) > $(SCAN_BAD_DIR)/partly_tied.v
+	if python3 scripts/scan_shift_sim.py --trace-only --work $(SCAN_BAD_DIR)/partly_tied $(SCAN_BAD_DIR)/partly_tied.v \
+	  > $(SCAN_BAD_DIR)/partly_tied.log 2>&1; then \
+	  echo "the chain trace passed a spare flop with a live clock and tied inputs"; exit 1; fi
+	grep -q "SCAN problem: used spare flop spare_00_sdfhx1_0 has D on spare_00_tie" $(SCAN_BAD_DIR)/partly_tied.log
+	if python3 scripts/group_count.py $(SCAN_BAD_DIR)/partly_tied.v > $(SCAN_BAD_DIR)/partly_tied_count.log 2>&1; then \
+	  echo "the group count passed a spare flop with a live clock and tied inputs"; exit 1; fi
+	grep "FAIL: used spare flop spare_00_sdfhx1_0" $(SCAN_BAD_DIR)/partly_tied_count.log
 
 xprop:
 	SIM="$(TESTMODE_SIM)" python3 scripts/xprop_sim.py --netlist $(TESTMODE_NETLIST)
@@ -292,7 +306,7 @@ shift_ir_bad:
 	grep "SHIFT IR" $(BLOCK_DIR)/shift_ir_bad.log
 	grep -q "SHIFT IR FAIL" $(BLOCK_DIR)/shift_ir_bad.log
 
-testmode: scan_shift scan_shift_bad xprop xprop_bad shift_ir shift_ir_bad
+testmode: scan_shift scan_shift_bad scan_shift_spare_bad xprop xprop_bad shift_ir shift_ir_bad
 
 # TOOL CHECK
 # CI calls this first, so that a missing tool fails the run at once.
