@@ -73,9 +73,8 @@
       "+test=reset_reg",
       "+test=regs_bist",
       "+test=vectors",
-      "+test=latency",
-      "+test=bist_fault +sram_stuck_bit=37",
-      "+test=illegal_issue"
+      "+test=latency,illegal_issue",
+      "+test=bist_fault +sram_stuck_bit=37"
     ]
   },
   "spec": "doc/interface.rst",
