@@ -422,7 +422,10 @@ register access and rst_n    While the core is in reset, reg_ack is withheld. A 
                              register that the core reset does not clear.
 ============================ ====================================================
 
-A reset of one domain alone clears that domain only.
+A reset of one domain alone clears that domain only. rst_n must stay low
+for at least two clk edges: with a single edge low, the first operation
+after the reset can return wrong data (seen in simulation of release 1.2
+and 1.3).
 
 Scan
 ----

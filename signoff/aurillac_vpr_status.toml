@@ -46,6 +46,29 @@ max = 0
 figure = "nets_rerouted"
 max = 64
 
+# FAULTS OF THE FLAG
+# Each patch takes one term of the flag, or its clear, out of the patched
+# RTL copy, and the bench must fail on it.
+[[fault]]
+name = "flag_without_reserved_op"
+build = "patch -p1 -s -d build/aurillac_vpr/eco_status/src < eco/faults/drop_illegal_op.patch"
+fails = "bench"
+
+[[fault]]
+name = "flag_without_gatherei16"
+build = "patch -p1 -s -d build/aurillac_vpr/eco_status/src < eco/faults/drop_illegal_gather.patch"
+fails = "bench"
+
+[[fault]]
+name = "flag_without_misaligned"
+build = "patch -p1 -s -d build/aurillac_vpr/eco_status/src < eco/faults/drop_misaligned.patch"
+fails = "bench"
+
+[[fault]]
+name = "flag_without_clear"
+build = "patch -p1 -s -d build/aurillac_vpr/eco_status/src < eco/faults/drop_reset_clear.patch"
+fails = "bench"
+
 # MODES
 [[mode]]
 name = "func"
