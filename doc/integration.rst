@@ -4,9 +4,89 @@ Aurillac-VPR integration notes
 Aurillac-VPR is delivered as one hard block, placed between the lanes'
 register-file slices to the south and the issue and load-store logic to the
 north. These notes give what chip integration needs to place, connect, time
-and test it. The ports and their rules are in the interface note. Figures
-are those of run 21, the sign-off of release 1.2 (commit d5a00f8), unless
-another run is named.
+and test it. The ports and their rules are in the interface note. The
+current release is 1.3, a metal-only change of release 1.2. Figures of
+release 1.3 are those of run 23, and the other figures are those of run 21,
+the sign-off of release 1.2 (commit d5a00f8), unless another run is named.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 is a metal-only change of release 1.2. It adds one register
+field for bring-up and mends the hold of the register port's inputs when
+the chip drives them with no cell in between, with 31 of release 1.2's
+spare cells and new wires only. Every cell stands where it stood in
+release 1.2, with the same master.
+
+- Register map: STATUS[3] (illegal_issue) is new. It is set when the issue
+  port accepts issue_op 7, vrgatherei16 at SEW 8 with eight registers, or
+  a non-reduction whose issue_vd is not aligned to its group, and a core
+  reset clears it (interface note, "Illegal issue flag"). With legal
+  traffic it stays 0 and the block behaves as release 1.2.
+  ``make equiv-release-1.2`` proves release 1.3's RTL with the flag held at
+  0 equal to release 1.2's RTL, register by register.
+- Masks: the base layers, M7 to M9 and V6 to V8 are unchanged. M1 to M5 and
+  V1 to V4 change, and M6 and V5 change by one branch (12.6 um of M6 and
+  one V5 via on the output of issue_op[1]'s input buffer). The chip's mask
+  order therefore takes new M1 to M6 and V1 to V5, 11 masks
+  (``make mask_changes``, figures below).
+- Pins: unchanged. Ports, pin shapes, pin order and outline equal release
+  1.2's (sign-off's frozen check in run 23), and so do the supply straps.
+- Scan: the flag's flop is on chain 5, between issue_hold and
+  bist_pending, which grows from 939 to 940 flops. An inverter after it
+  keeps the chain's inversion. A load now takes 940 shift edges of each
+  group, and test patterns must be generated again for chain 5.
+- Port timing: the issue decode taps the port nets of issue_valid,
+  issue_op[0], [2] and [3], issue_sew, issue_lmul and issue_vd[2:0], so
+  their input capacitance grew (below), and the register port's inputs
+  meet hold without a port driver in every mode (see Models against the
+  block).
+- Views: every view is delivered again, from the ECO's layout. The GDS
+  differs from release 1.2's in metal only.
+
+Pin capacitance of the inputs that the ECO taps, in the func model at SS
+(fF, run 23's views):
+
+============= =========== ===========
+port          release 1.2 release 1.3
+============= =========== ===========
+issue_valid   1.79        8.09
+issue_op[0]   1.20        6.14
+issue_op[2]   1.33        6.42
+issue_op[3]   6.41        9.27
+issue_sew[0]  1.66        8.62
+issue_sew[1]  1.31        8.23
+issue_lmul[0] 7.85        18.29
+issue_lmul[1] 1.06        10.12
+issue_vd[0]   1.86        7.63
+issue_vd[1]   1.77        7.63
+issue_vd[2]   6.57        13.96
+============= =========== ===========
+
+Wire that the ECO added and removed, by layer, from the two DEFs
+(``scripts/mask_changes.py``, run 23). The nets are the 61 that the ECO
+changed, 31 of them new:
+
+====== ============ ============== ========== ============ ====
+layer  wire added   wire removed   vias added vias removed nets
+       um           um
+====== ============ ============== ========== ============ ====
+M1     0.0          0.0                                    60
+V1                                 114        84           60
+M2     100.4        35.8                                   61
+V2                                 199        72           58
+M3     106.0        26.5                                   58
+V3                                 158        15           48
+M4     764.8        31.5                                   48
+V4                                 155        6            37
+M5     192.1        2.9                                    37
+V5                                 1          0            1
+M6     12.6         0.0                                    1
+M7-M9  0            0                                      0
+V6-V8                              0          0            0
+====== ============ ============== ========== ============ ====
+
+M1 changes by the pads of the V1 vias only.
 
 Changes in release 1.2
 ----------------------
@@ -362,6 +442,30 @@ cluster x      y     cluster x      y
 13      144.04 32.46 28      304.95 52.36
 14      143.57 52.29 29      304.84 72.62
 ======= ====== ===== ======= ====== =====
+
+Release 1.3 used 31 spares: 11 of cluster 11, 12 of cluster 15 and 8 of
+cluster 19 (``scripts/spare_cells.py``, run 23). 449 spares are left, every
+one of the other 27 clusters full:
+
+=================== ==== ====
+cell                used left
+=================== ==== ====
+SDFHx1_ASAP7_75t_R  1    59
+NAND2x1_ASAP7_75t_R 3    57
+NOR2x1_ASAP7_75t_R  2    58
+AND4x1_ASAP7_75t_R  3    27
+AO22x1_ASAP7_75t_R  2    28
+AO21x1_ASAP7_75t_R  3    27
+OA21x2_ASAP7_75t_R  2    28
+XNOR2x1_ASAP7_75t_R 2    28
+INVx2_ASAP7_75t_R   5    55
+BUFx4_ASAP7_75t_R   3    27
+BUFx2_ASAP7_75t_R   5    55
+=================== ==== ====
+
+Cluster 11 keeps a SDFHx1 pair, an AO22, an OA21 and an XNOR2, cluster 15
+a SDFHx1, two NOR2 and a NAND2, and cluster 19 a SDFHx1 pair, two NAND2,
+two NOR2, an INVx2 and a BUFx2.
 
 Spares are counted in no target share. The SLVT share (4.78% in run 21)
 counts the cells without spare, tie, decoupling, fill and tap cells, and the

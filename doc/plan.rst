@@ -661,11 +661,24 @@ net and its buffer's output both run on M6 and M7 over clusters 11 and 15.
 A net with wire above M5 that gains two pins is routed anew by the router,
 and one that is given the ECO's layer range is too, taking its M6 and M7
 wire away. op1 is therefore taken by one pin from its buffer's output, and
-the router draws that branch with 12.5 um of M6 and one V5 via. The masks
+the router draws that branch with 12.6 um of M6 and one V5 via. The masks
 that change are M1 to M6 and V1 to V5. The base layers, M7 to M9 and V6 to
 V8 keep release 1.2's shapes, which the sign-off configuration's frozen
 table holds and ``scripts/mask_changes.py`` counts from the two DEFs. M6
 misses the target by that branch.
+
+Clock rule beside the ECO's wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A held clock net stands in as special wire, so the router keeps only the
+LEF's spacing from it, not the clock rule's twice that. On release 1.3's
+layout 15 runs of ruled clock wire (17.6 um of 23.1 mm, on M3 to M5) have
+an ECO wire at the least spacing (``scripts/clock_rule_spacing.py``;
+release 1.2 has none). Their coupling is in the extracted parasitics that
+sign-off times. Giving the ECO's nets the clock's rule cut this to one
+place, but cost the set path 14.7 ps at SS, and with the set path's own
+nets left out it took four port nets onto M6 and a branch onto M7 (run
+22), so the release keeps the ECO's nets on the default rule.
 
 Budgets held by the flow
 ------------------------

@@ -5,7 +5,7 @@ Release 1.3 connects spare cells of release 1.2's routed layout (plan,
 "Release 1.3: metal-only ECO"). Release 1.2 was first built again from
 this checkout by ``make eco`` in 12 minutes 8 seconds, and its final DEF
 equals release 1.2's of run 21 byte for byte (sha256 23bc5a0c...). The ECO
-stage was then run on it eight times, each in about 1.5 minutes for the
+stage was then run on it fifteen times, each in about 1.5 minutes for the
 stage and its views. The first three ran on a copy of run 21's release
 build, the rest through ``make eco_status``. Each was judged by the
 router's count, the flow's timing of the views at SS and FF, and a
@@ -26,8 +26,8 @@ set path of the flag at SS, flow, ps      \-      \-      \-      -39.6   \-    
 The flow's worst path is release 1.2's own (+1.6 ps) wherever the set
 path does better. Build 6's path was not read. A build between 6 and 7
 (op1 on one pin, sew8 & lmul8 still driven by an AND4x1) missed by 52.2
-ps on the set path. Build 7 became the released layout once reg_addr[1]
-was padded too (61 nets, set path +36.8 ps, below).
+ps on the set path. Build 7, with reg_addr[1] padded too (61 nets, set path +36.8 ps),
+went to the sixth review, and build 8 below followed from it.
 
 Builds 1 to 3: the router and the tapped nets
 ---------------------------------------------
@@ -77,7 +77,7 @@ other), so from build 6 every other routed net is held, and only the
 changed nets differ from release 1.2. op1 was taken from its buffer's
 output, whose M5 drop lies 18 um west of cluster 15. With op1 on two pins
 the router routed that net anew (build 6), and with one pin it added a
-branch of 12.5 um on M6 and one V5 via. sew8 & lmul8 then crossed from
+branch of 12.6 um on M6 and one V5 via. sew8 & lmul8 then crossed from
 cluster 19 on an AND4x1 (136 ps with its wire, -52.2 ps), so build 7
 drives it with a BUFx2 and forms the flag's D input with an AO21 and an
 inverter, which freed the OA21 for op2 & (op1 | sew8 & lmul8).
@@ -86,6 +86,26 @@ A try that also detached the two tapped nets' wire and appended the
 router's new wire to it ended with 107 wiring faults, because the net's
 wire came back twice. It was dropped.
 
+After the sixth review (op3 through an XNOR and an AND4, reg_addr[3] in
+cluster 11; build 8, DEF sha256 755a14c3...), the clock rule's spacing was
+measured on the ECO's layout (``scripts/clock_rule_spacing.py``): 15
+places, 17.6 um of ruled clock wire on M3 to M5 with an ECO wire at the
+least spacing, where release 1.2 has none. A held clock net stands in as
+special wire, whose rule the router does not see. Three builds tried to
+keep the rule:
+
+- Stand-ins grown by the rule's extra spacing: 36,504 router violations,
+  since the grown shapes fall under the wider-wire spacing rows of the
+  LEF. Dropped.
+- Every changed net on the clock's rule: 1 place (0.035 um), but the set
+  path missed setup at SS by 14.7 ps.
+- The rule on every changed net but the set path's own: 1 place (0.15 um)
+  and setup as release 1.2 (+1.6 ps), but the router then took four of the
+  issue port's nets onto M6 and op1's branch onto M7, so M7 and V6 changed.
+
+The release keeps build 8 (no rule on the ECO's nets), and its record gives
+the 15 places.
+
 Register port hold
 ------------------
 
@@ -93,12 +113,13 @@ The model check now times every register port input without a port
 driver. On release 1.2 seven missed in shift or capture (table in the
 plan). With build 7's padding every one meets hold, and reg_addr[1], not
 padded, read +1.6 ps at SS in shift, so it got a pair of NOR gates too.
-That build (61 changed nets, 31 spares) is the one that run 23 signs off.
+Build 8, after the review below, is the one that run 23 signs off
+(61 changed nets, 31 spares).
 
 What was not done
 -----------------
 
 - op1 could not be reached below M6 from the clusters near the issue
-  port, so M6 and V5 change by one branch (12.5 um and one via).
+  port, so M6 and V5 change by one branch (12.6 um and one via).
 - These builds were judged on the flow's own timing and a DEF comparison.
   Sign-off ran only on the release build (run 23).
