@@ -584,31 +584,32 @@ that the first term takes. The flag's D input is ``(flag | set) &
 core_rdata[3], gated by release 1.2's decode of address 2. It maps onto
 the spare kinds of three clusters:
 
-========== ======== ===================================== ====================== ===========
-cluster    cell     function                              inputs                 wire, um
-========== ======== ===================================== ====================== ===========
-19         AO21x1   lmul0 & vd2 | vd1                     ports                  0.3
-19         OA21x2   (that | vd0) & lmul1                  ports                  1.1
-19         AO22x1   lmul0 & vd0 | that                    ports                  2.3
-19         BUFx4    drives misaligned to cluster 15                              46.6
-19         INVx2    !sew1                                 port                   2.8
-19         XNOR2x1  !sew0 (B stays on the tie net)        port                   2.0
-19         AND4x1   sew8 & lmul8                          ports                  3.5
-19         BUFx2    drives it to cluster 15                                      46.2
-15         OA21x2   op2 & (op1 | sew8 & lmul8)            op1's buffered net     1.2
-15         AO22x1   op0 & that | misaligned               port                   3.2
-15         XNOR2x1  !op3 (B stays on the tie net)         port                   2.0
-15         AND4x1   valid & ready & !op3                  port, ready register   3.5
-15         NAND2x1  !set                                                         3.7
-15         AO21x1   !flag & !set | rst                    a core reset copy      1.8
-15         INVx2    D of the flag                                                2.1
-15         SDFHx1   the flag (QN = !flag)                 ctrl leaf, scan_en     1.8
-15         INVx2    flag, to the read and the chain                              47.7
-11         AO21x1   addr==2 & flag | release 1.2's D      core_rdata[3] D        29.8
-========== ======== ===================================== ====================== ===========
+========== ======== ===================================== ====================== =========== ========
+cluster    cell     function                              inputs                 wire, um    delay, ps
+========== ======== ===================================== ====================== =========== ========
+19         AO21x1   lmul0 & vd2 | vd1                     ports                  0.3         0.0
+19         OA21x2   (that | vd0) & lmul1                  ports                  1.1         0.1
+19         AO22x1   lmul0 & vd0 | that                    ports                  2.3         0.1
+19         BUFx4    drives misaligned to cluster 15                              46.6        9.2
+19         INVx2    !sew1                                 port                   2.8         0.2
+19         XNOR2x1  !sew0 (B stays on the tie net)        port                   2.0         0.1
+19         AND4x1   sew8 & lmul8                          ports                  3.5         0.2
+19         BUFx2    drives it to cluster 15                                      46.2        9.3
+15         OA21x2   op2 & (op1 | sew8 & lmul8)            op1's buffered net     1.2         0.1
+15         AO22x1   op0 & that | misaligned               port                   3.2         0.2
+15         XNOR2x1  !op3 (B stays on the tie net)         port                   2.0         0.1
+15         AND4x1   valid & ready & !op3                  port, ready register   3.5         0.2
+15         NAND2x1  !set                                                         3.7         0.2
+15         AO21x1   !flag & !set | rst                    a core reset copy      1.8         0.2
+15         INVx2    D of the flag                                                2.1         0.1
+15         SDFHx1   the flag (QN = !flag)                 ctrl leaf, scan_en     1.8         0.1
+15         INVx2    flag, to the read and the chain                              47.7        6.8
+11         AO21x1   addr==2 & flag | release 1.2's D      core_rdata[3] D        29.8        2.0
+========== ======== ===================================== ====================== =========== ========
 
 The wire is the routed length of the cell's output net in the released
-layout. The longest
+layout, and the delay is that wire's on the worst path through it in func
+at SS (``make eco_paths``, run 23's layout). The longest
 are the two terms from cluster 19 and the flag to cluster 11 and to
 bist_pending, about 45 um each on M4. Their wire adds 7 to 9 ps at SS, and
 the set path meets setup at SS with 37 ps in the flow's timing of run 22.
