@@ -248,34 +248,35 @@ mask statement were found sound.
 ==== ======== ======================================================== ======================================================== ========================================
 id   severity failing case                                             fix                                                      covered by
 ==== ======== ======================================================== ======================================================== ========================================
-S1   serious  Nothing tests the flag: the bench patch that the make     The bench patch (eco/tb_status.patch) sets the flag by   bench of aurillac_vpr-status on RTL and
-              rule and eco/design.json name did not exist, so the       each case at the corners of SEW and group size, checks   netlists in run 23 and in CI; the four
-              ECO's configuration had no bench, coverage or mutants     the legal neighbours, reads it at and after the          faults of that configuration
-              for the new logic, and make eco_sources stopped.         accepting edge and across both resets, and reads
-                                                                       STATUS at the end of every run. Four RTL copies without
-                                                                       a term or the clear are faults of the configuration.
-S2   medium   issue_op[3] missed hold at FF without a port driver:     op3 passes an XNOR (B on the tie net) and an AND4 with   the model check's issue input table
-              the path through NOR2, NAND2, AO21 and INV to the flag   valid and ready, one stage more, so the path holds      (+10.3 ps, run 23)
-              read -0.5 ps in func and capture and -1.6 ps in shift    +10.3 ps at FF without a driver.
+S1   serious  Nothing tests the flag: the bench patch that the make    The bench patch (eco/tb_status.patch) sets the flag by   bench of aurillac_vpr-status on RTL and
+              rule and eco/design.json name did not exist, so the      each case at the corners of SEW and group size, checks   netlists in run 23 and in CI; the four
+              ECO's configuration had no bench, coverage or mutants    the legal neighbours, reads it at and after the          faults of that configuration
+              for the new logic, and make eco_sources stopped.         accepting edge and across both resets, and reads STATUS
+                                                                       at the end of every run. Four RTL copies without a term
+                                                                       or the clear are faults of the configuration.
+S2   medium   issue_op[3] missed hold at FF without a port driver: the op3 passes an XNOR (B on the tie net) and an AND4 with   the model check's issue input table (run
+              path through NOR2, NAND2, AO21 and INV to the flag read  valid and ready, one stage more.                         23)
+              -0.5 ps in func and capture and -1.6 ps in shift
               (release 1.2: +28.4 ps), because the flag's leaf takes
               the clock 26.5 ps after the reference register.
-S3   medium   The issue port's input loads grew where the decode taps  Kept: the port nets are the only nets of those fields   the integration notes' port table
-              the port nets (issue_lmul[0] 7.85 to 18.13 fF in the     within M2 to M5 near the clusters. The notes give the    (run 23's views)
-              func SS view, issue_valid 1.79 to 7.78 fF), and some     new pin loads and the slack of the affected paths.
+S3   medium   The issue port's input loads grew where the decode taps  Kept: the port nets are the only nets of those fields    the integration notes' pin table (run
+              the port nets (issue_lmul[0] 7.85 to 18.13 fF in the     within M2 to M5 near the clusters. The integration notes 23's views)
+              func SS view, issue_valid 1.79 to 7.78 fF), and some     give the new pin loads.
               existing paths lost margin (issue_valid to a queue
               entry's clock gate 54.5 to 28.1 ps at SS).
 S4   medium   reg_addr[3] was padded in cluster 19, 62 um east of its  reg_addr[3] is padded by an AND4 with joined inputs in   the worst path through each changed net,
-              flop: 150 um of new wire, and its shift setup at SS fell cluster 11, about 20 um from the flop.                  shift at SS (+82.9 ps, run 23)
-              from 253.9 to 35.7 ps, likely the block's worst in shift.
+              flop: 150 um of new wire, and its shift setup at SS fell cluster 11, about 20 um from the flop.                   shift at SS (run 23)
+              from 253.9 to 35.7 ps, likely the block's worst in
+              shift.
 S5   medium   The interface note said that odd chains invert except    The scan section gives the rule as measured: chains 7    scan shift simulation of run 23
-              chains 6 and 15, but in release 1.2 and 1.3 chains 7     and 11 pass data upright, every other chain inverts,
-              and 11 pass data upright and every other chain inverts,  and chain 5 holds the flag and 940 flops.
-              and chain 5 now holds 940 flops.
+              chains 6 and 15, but in release 1.2 and 1.3 chains 7 and and 11 pass data upright, every other chain inverts, and
+              11 pass data upright and every other chain inverts, and  chain 5 holds the flag and 940 flops.
+              chain 5 now holds 940 flops.
 S6   minor    The plan said that a net which only gains a pin keeps    The plan says that a changed net within M2 to M5 may be  the mask count of run 23
-              its wire, but issue_lmul[0] lost 17.6 of its 31.9 um     routed again there, and only a net with wire above M5
-              and issue_vd[2] 28.0 of 29.0 um.                        keeps its wire and gets a branch.
+              its wire, but issue_lmul[0] lost 17.6 of its 31.9 um and routed again there, and only a net with wire above M5
+              issue_vd[2] 28.0 of 29.0 um.                             keeps its wire and gets a branch.
 S7   minor    The plan counted seven register inputs missing hold;     Six.                                                     the model check's register input table
               release 1.2 had six (reg_addr[4] met it by 0.04 ps).                                                              on release 1.2 (run 23)
 S8   minor    The integration notes had nothing on release 1.3.        A release 1.3 section: the register field, masks, pins,  the integration notes at the release
-                                                                       spare map, port timing and the views.                    commit
+                                                                       spare map, port loads and the views.                     commit
 ==== ======== ======================================================== ======================================================== ========================================

@@ -105,9 +105,9 @@ All outputs except scan_out and scan_phase are driven straight from registers.
 Operations
 ----------
 
-================ ======= ===============================================
-issue_op         name    result
-================ ======= ===============================================
+================ ======== ===============================================
+issue_op         name     result
+================ ======== ===============================================
 0                slideup  ``vd[i] = vs2[i - off]`` for ``off <= i < vl``
 1                slidedn  ``vd[i] = vs2[i + off]`` if ``i + off < VLMAX``, else 0, for ``i < vl``
 2                slide1up ``vd[0] = x``, ``vd[i] = vs2[i - 1]`` for ``0 < i < vl``
@@ -117,7 +117,7 @@ issue_op         name    result
 6                compress ``vd[k] = vs2[i_k]``, ``i_k`` the ``k``-th ``i < vl`` with mask bit ``i`` set
 8 to 15          reduce   ``vd[0] = start op vs2[0] op ... op vs2[vl-1]``
 7                         reserved, never issued
-================ ======= ===============================================
+================ ======== ===============================================
 
 - ``off`` is issue_scalar as an unsigned 64-bit number. ``x`` is
   issue_scalar[SEW-1:0].
