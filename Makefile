@@ -225,6 +225,7 @@ eco_status_checks: eco_status eco_sources $(ECO_STATUS_DIR)/synth.v
 	$(MAKE) CHECK_DIR=$(ECO_STATUS_DIR) backend_checks
 	$(MAKE) TESTMODE_NETLIST=$(ECO_STATUS_DIR)/final.v TESTMODE_LAYOUT=$(ECO_STATUS_DIR)/final.odb \
 	  TESTMODE_SPEF=$(ECO_STATUS_DIR)/final_slow.spef TESTMODE_REPORTS=$(ECO_REPORTS) testmode
+	$(MAKE) eco_status_bad
 	$(MAKE) mask_changes mask_changes_bad
 	$(MAKE) clock_rule_spacing
 	$(MAKE) CLOCK_RULE_DEF=$(ECO_STATUS_DIR)/final.def REPORT_DIR=$(ECO_REPORTS) clock_rule_spacing

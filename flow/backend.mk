@@ -170,6 +170,33 @@ $(eval $(call final_views,$(ECO_STATUS_DIR)/5_route.odb,$(ECO_STATUS_DIR),eco_st
 .PHONY: eco_status
 eco_status: $(call FINAL_VIEWS,$(ECO_STATUS_DIR))
 
+# The ECO stage must stop on three bad copies of its table: one joins a
+# port's net to a gate that is no buffer or inverter, one gives a net with
+# wire above M5 a second pin, and one names the wrong kind of cell behind a
+# port. Each stops before the router runs.
+ECO_BAD_DIR := $(ECO_STATUS_DIR)/edits_bad
+ECO_BAD_CASES := port_logic two_pins wrong_kind
+
+.PHONY: eco_status_bad
+eco_status_bad: $(ECO_STATUS_START)
+	rm -rf $(ECO_BAD_DIR) && mkdir -p $(ECO_BAD_DIR) $(LOG_DIR)
+	{ cat $(ECO_STATUS_EDITS); echo 'lappend eco_status_edits spare_19_ao22x1_0 B2 {port issue_vd[1]}'; } \
+	  > $(ECO_BAD_DIR)/port_logic.tcl
+	{ cat $(ECO_STATUS_EDITS); echo 'lappend eco_status_edits spare_19_nor2x1_0 B {after issue_lmul[1] BUF}'; } \
+	  > $(ECO_BAD_DIR)/two_pins.tcl
+	sed 's/{after issue_lmul\[1\] BUF}/{after issue_lmul[1] INV}/' $(ECO_STATUS_EDITS) > $(ECO_BAD_DIR)/wrong_kind.tcl
+	! cmp -s $(ECO_STATUS_EDITS) $(ECO_BAD_DIR)/wrong_kind.tcl
+	for case in $(ECO_BAD_CASES); do \
+	  if ECO_START=$(ECO_STATUS_START) ECO_DIR=$(ECO_BAD_DIR)/$$case ECO_EDITS=$(ECO_BAD_DIR)/$$case.tcl \
+	    $(PNR) $(FLOW_LIB)/eco_metal.tcl > $(ECO_BAD_DIR)/$$case.log 2>&1; then \
+	    echo "the ECO stage took the bad table $$case"; exit 1; fi; \
+	  test ! -e $(ECO_BAD_DIR)/$$case/5_route.odb; \
+	done
+	grep -q "joins the net of port issue_vd\[1\] with a cell that is no buffer or inverter" $(ECO_BAD_DIR)/port_logic.log
+	grep -q "net21089 has wire above M2-M5 and gains 2 pins" $(ECO_BAD_DIR)/two_pins.log
+	grep -q "ECO port issue_lmul\[1\] drives BUFx3_ASAP7_75t_SL, not INV" $(ECO_BAD_DIR)/wrong_kind.log
+	@echo "ECO TABLE CHECKS: the stage stopped on each of $(ECO_BAD_CASES)"
+
 # BACK-END CHECKS
 # Each check also runs on an input that must fail it: two small layouts of
 # the project's own, a cut copy of the final layout, and the placed

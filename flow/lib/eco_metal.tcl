@@ -30,6 +30,31 @@ proc edit_net {spec} {
     pin {
       set net [[[$::block findInst $name] findITerm $pin] getNet]
     }
+    after {
+      # The output of the one cell that the port drives, which must be of
+      # the kind that the table names (its master's name starts so), since
+      # the table's logic depends on its polarity.
+      set port_net [[$::block findBTerm $name] getNet]
+      set loads {}
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} {
+        error "ECO port $name drives [llength $loads] pins, not one"
+      }
+      set cell [[lindex $loads 0] getInst]
+      if {![string match "${pin}*" [[$cell getMaster] getName]]} {
+        error "ECO port $name drives [[$cell getMaster] getName], not $pin"
+      }
+      set net NULL
+      foreach iterm [$cell getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getSigType] eq "SIGNAL"} {
+          set net [$iterm getNet]
+        }
+      }
+    }
     net {
       set net [$::block findNet $name]
     }
@@ -52,6 +77,7 @@ proc edit_net {spec} {
 # edited, and the spares get it back after.
 set new_nets [dict create]
 set gained [dict create]
+set gained_pins [dict create]
 set lost [dict create]
 set spares_used [dict create]
 global_route -start_incremental
@@ -61,6 +87,14 @@ foreach {inst_name pin spec} $eco_status_edits {
     error "ECO instance $inst_name not found"
   }
   set net [edit_net $spec]
+  # A port meets only buffers and inverters, so an edit may join a port's
+  # net only with the input of a buffer or an inverter.
+  if {[llength [$net getBTerms]] > 0} {
+    set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+    if {$cell eq "NULL" || !([$cell is_buffer] || [$cell is_inverter])} {
+      error "ECO edit $inst_name $pin joins the net of port [[lindex [$net getBTerms] 0] getName] with a cell that is no buffer or inverter"
+    }
+  }
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
@@ -77,6 +111,7 @@ foreach {inst_name pin spec} $eco_status_edits {
   $iterm disconnect
   $iterm connect $net
   dict set gained [$net getName] $net
+  dict incr gained_pins [$net getName]
 }
 puts "ECO [dict size $spares_used] spare cells used, [dict size $new_nets] nets added"
 dict for {name master} $spares_used {
@@ -125,6 +160,9 @@ foreach name $changed {
     }
     lappend ranged $name
   } elseif {$top > $eco_top_level} {
+    if {[dict get $gained_pins $name] > 1} {
+      error "ECO net $name has wire above $eco_status_layers and gains [dict get $gained_pins $name] pins"
+    }
     lappend held_up $name
   } else {
     lappend ranged $name
