@@ -15,15 +15,15 @@ def = "$build/eco_status/final.def"
 gds = "$build/eco_status/final.gds"
 
 # RELEASE 1.2 AS THE START
-# Spare cells are connected and new wires drawn on M1 to M5, with one
-# branch on M6, so every cell stays where it was, and M7 to M9 and the vias
-# V6 to V8 keep release 1.2's shapes.
+# Spare cells are connected and new wires drawn on M1 to M5, with branches
+# on M6 from nets that run there, so every cell stays where it was, and M7
+# to M9 and the vias V6 to V8 keep release 1.2's shapes.
 [frozen]
 start = "$build/eco/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
 
-# The ECO adds, removes, moves and resizes no cell. It routes 61 nets, 31
+# The ECO adds, removes, moves and resizes no cell. It routes 66 nets, 36
 # of them new, and the bound leaves three more for a rerun of the router
 # that splits a net's wire differently.
 [[goal]]
@@ -44,7 +44,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 64
+max = 69
 
 # FAULTS OF THE FLAG
 # Each patch takes one term of the flag, or its clear, out of the patched
