@@ -255,15 +255,19 @@ S1   serious  Nothing tests the flag: the bench patch that the make    The bench
                                                                        at the end of every run. Four RTL copies without a term
                                                                        or the clear are faults of the configuration.
 S2   medium   issue_op[3] missed hold at FF without a port driver: the op3 passes an XNOR (B on the tie net) and an AND4 with   the model check's issue input table (run
-              path through NOR2, NAND2, AO21 and INV to the flag read  valid and ready, one stage more.                         23)
-              -0.5 ps in func and capture and -1.6 ps in shift
+              path through NOR2, NAND2, AO21 and INV to the flag read  valid and ready, one stage more, and since run 23 also   23)
+              -0.5 ps in func and capture and -1.6 ps in shift         its input buffer of release 1.2.
               (release 1.2: +28.4 ps), because the flag's leaf takes
               the clock 26.5 ps after the reference register.
-S3   medium   The issue port's input loads grew where the decode taps  Kept: the port nets are the only nets of those fields    the integration notes' pin table (run
-              the port nets (issue_lmul[0] 7.85 to 18.13 fF in the     within M2 to M5 near the clusters. The integration notes 23's views)
-              func SS view, issue_valid 1.79 to 7.78 fF), and some     give the new pin loads.
-              existing paths lost margin (issue_valid to a queue
-              entry's clock gate 54.5 to 28.1 ps at SS).
+S3   medium   The issue port's input loads grew where the decode taps  Kept at first, since the port nets were the only nets of sign-off's electrical check and the
+              the port nets (issue_lmul[0] 7.85 to 18.13 fF in the     those fields within M2 to M5 near the clusters.          integration notes' pin table (run 23)
+              func SS view, issue_valid 1.79 to 7.78 fF), and some     Sign-off's electrical check then failed the ECO's layout
+              existing paths lost margin (issue_valid to a queue       (run 23): a port may meet only buffers and inverters.
+              entry's clock gate 54.5 to 28.1 ps at SS).               The decode now takes the outputs of release 1.2's input
+                                                                       buffers, and lmul0 and vd2 from their ports through a
+                                                                       spare buffer and a spare inverter. The other ports'
+                                                                       loads equal release 1.2's, and issue_valid to the
+                                                                       queue's clock gate has 53.7 ps at SS.
 S4   medium   reg_addr[3] was padded in cluster 19, 62 um east of its  reg_addr[3] is padded by an AND4 with joined inputs in   the worst path through each changed net,
               flop: 150 um of new wire, and its shift setup at SS fell cluster 11, about 20 um from the flop.                   shift at SS (run 23)
               from 253.9 to 35.7 ps, likely the block's worst in

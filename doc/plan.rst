@@ -581,41 +581,62 @@ lmul0 & vd2)``. Reductions have op3 set, and issue_op 7 and vrgatherei16
 (5) at SEW 8 with eight registers are the two codes with op0 and op2 set
 that the first term takes. The flag's D input is ``(flag | set) &
 !rst``, and the STATUS read ORs ``flag`` into release 1.2's D input of
-core_rdata[3], gated by release 1.2's decode of address 2. It maps onto
-the spare kinds of three clusters:
+core_rdata[3], gated by release 1.2's decode of address 2.
+
+Each issue input keeps a buffer between its port and the logic, as the
+sign-off command's electrical check asks: a port's net may meet only
+buffers and inverters. Release 1.2 has an input buffer behind each of
+these ports, and most of the decode takes its inputs from those buffers'
+outputs. Those nets run on M6 and M7 above the clusters, so each gains one
+pin only (a net with wire above M5 that gains two is routed anew, see
+Masks), and an input that feeds several gates is taken once by a spare
+buffer, or by an inverter and a NAND gate with joined inputs. lmul0 and
+vd2 are taken from their ports by a spare buffer and a spare inverter,
+since release 1.2's buffers behind them stand 25 to 30 um west of the pins
+and drive 108 and 71 um of wire (with them the set path missed setup by
+81 ps at SS in the flow's timing, run 23, build B). The
+misaligned term is factored as ``vd0 & (lmul0 | lmul1) | lmul1 & (vd1 |
+lmul0 & vd2)``, two levels of gates, and ``sew8 & lmul8`` as
+``!(!(sew8 & lmul0) | !lmul1)``. It maps onto the spare kinds of three
+clusters:
 
 ========== ======== ===================================== ====================== =========== ========
 cluster    cell     function                              inputs                 wire, um    delay, ps
 ========== ======== ===================================== ====================== =========== ========
-19         AO21x1   lmul0 & vd2 | vd1                     ports                  0.3         0.0
-19         OA21x2   (that | vd0) & lmul1                  ports                  1.1         0.1
-19         AO22x1   lmul0 & vd0 | that                    ports                  2.3         0.1
-19         BUFx4    drives misaligned to cluster 15                              46.6        9.2
-19         INVx2    !sew1                                 port                   2.8         0.2
-19         XNOR2x1  !sew0 (B stays on the tie net)        port                   2.0         0.1
-19         AND4x1   sew8 & lmul8                          ports                  3.5         0.2
-19         BUFx2    drives it to cluster 15                                      46.2        9.3
-15         OA21x2   op2 & (op1 | sew8 & lmul8)            op1's buffered net     1.2         0.1
-15         AO22x1   op0 & that | misaligned               port                   3.2         0.2
-15         XNOR2x1  !op3 (B stays on the tie net)         port                   2.0         0.1
-15         AND4x1   valid & ready & !op3                  port, ready register   3.5         0.2
-15         NAND2x1  !set                                                         3.7         0.2
+19         BUFx2    lmul0                                 port                   4.6         0.3
+19         INVx2    !vd2                                  port                   0.4         0.1
+19         XNOR2x1  vd2 (B stays on the tie net)                                 1.6         0.0
+19         INVx2    !lmul1                                input buffer           1.9         0.3
+19         NAND2x1  lmul1 (inputs joined)                                        3.3         0.3
+19         AO22x1   lmul0 & vd2 | vd1 (B1, B2 joined)     vd1's input buffer     0.4         0.1
+19         OA21x2   (lmul0 | lmul1) & vd0                 vd0's input buffer     0.8         0.1
+19         AO21x1   lmul1 & that | the vd0 term                                  2.0         0.1
+19         BUFx4    drives misaligned to cluster 15                              45.4        7.3
+19         NOR2x1   sew8 = !(sew0 | sew1)                 input buffers          1.0         0.1
+19         NAND2x1  !(sew8 & lmul0)                                              0.8         0.1
+19         NOR2x1   sew8 & lmul8 = !(that | !lmul1)                              1.3         0.1
+19         BUFx2    drives it to cluster 15                                      45.8        8.0
+15         OA21x2   op2 & (op1 | sew8 & lmul8)            input buffers          0.9         0.1
+15         AO22x1   op0 & that | misaligned               op0's input buffer     3.2         0.2
+15         XNOR2x1  !op3 (B stays on the tie net)         op3's input buffer     2.0         0.1
+15         AND4x1   valid & ready & !op3                  input buffer, register 3.6         0.2
+15         NAND2x1  !set                                                         3.9         0.2
 15         AO21x1   !flag & !set | rst                    a core reset copy      1.8         0.2
 15         INVx2    D of the flag                                                2.1         0.1
 15         SDFHx1   the flag (QN = !flag)                 ctrl leaf, scan_en     1.8         0.1
-15         INVx2    flag, to the read and the chain                              47.7        6.8
-11         AO21x1   addr==2 & flag | release 1.2's D      core_rdata[3] D        29.8        2.0
+15         INVx2    flag, to the read and the chain                              47.8        5.7
+11         AO21x1   addr==2 & flag | release 1.2's D      core_rdata[3] D        29.8        1.8
 ========== ======== ===================================== ====================== =========== ========
 
 The wire is the routed length of the cell's output net in the released
 layout, and the delay is that wire's on the worst path through it in func
-at SS (``make eco_paths``, run 23's layout). The longest
-are the two terms from cluster 19 and the flag to cluster 11 and to
-bist_pending, about 45 um each on M4. Their wire adds 7 to 9 ps at SS, and
-the set path meets setup at SS with 37 ps in the flow's timing of run 22.
-The issue port's inputs are tapped on their port nets, ready on the net
-between its register and the output buffer, and op1 on its buffer's output
-(below).
+at SS (``make eco_paths``, run 23's layout). The longest are the two terms
+from cluster 19 and the flag to cluster 11 and to bist_pending, about 45
+um each on M4. Their wire adds 6 to 8 ps at SS. The set path meets setup
+at SS with 24.1 ps (eco_paths, through sew8 & lmul8 from issue_lmul[0]),
+and issue_valid keeps release 1.2's margin into the queue's clock gates,
+since its port net is unchanged. Ready is taken on the net between its
+register and the output buffer.
 
 Register port hold
 ~~~~~~~~~~~~~~~~~~
@@ -655,18 +676,22 @@ keep to M2 to M5, and every other net is held while they are routed: its
 wire is detached and the same shapes stand in as special wire, which the
 router does not move (with the router free, it moved neighbours onto M6 to
 make room). A changed net that lies within M2 to M5 may be routed again
-there, so the port nets of the issue fields lose much of their old wire. A
+there, so the port nets of lmul0 and vd2 lose much of their old wire. A
 net with wire above M5 that only gains a pin keeps its wire, and the
-router adds the branch. issue_op[1] can't be reached below M6 near the clusters: its port
-net and its buffer's output both run on M6 and M7 over clusters 11 and 15.
-A net with wire above M5 that gains two pins is routed anew by the router,
-and one that is given the ECO's layer range is too, taking its M6 and M7
-wire away. op1 is therefore taken by one pin from its buffer's output, and
-the router draws that branch with 12.6 um of M6 and one V5 via. The masks
-that change are M1 to M6 and V1 to V5. The base layers, M7 to M9 and V6 to
-V8 keep release 1.2's shapes, which the sign-off configuration's frozen
-table holds and ``scripts/mask_changes.py`` counts from the two DEFs. M6
-misses the target by that branch.
+router adds the branch. A net with wire above M5 that gains two pins is
+routed anew by the router, and one that is given the ECO's layer range is
+too, taking its M6 and M7 wire away; the ECO stage stops on such a net.
+The outputs of the issue port's input buffers run on M6 and M7 over the
+clusters, so seven of them (valid, op0, op1, op3, sew0, lmul1 and vd0)
+gain one pin each. The router draws the branches of six of them partly on
+M6: 87 um of M6 and 11 V5 vias, net of what it replaced (``make
+mask_changes``, run 23). The masks that change are therefore M1 to M6 and
+V1 to V5. The base layers, M7 to M9 and V6 to V8 keep release 1.2's
+shapes, which the sign-off configuration's frozen table holds and
+``scripts/mask_changes.py`` counts from the two DEFs. M6 misses the
+target: the issue fields can be reached below M6 only from their ports,
+and only buffers and inverters may join a port, of which the three
+clusters hold too few for eleven inputs.
 
 Clock rule beside the ECO's wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
