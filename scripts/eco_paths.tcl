@@ -61,5 +61,44 @@ foreach name $names {
   }
   puts $out [format "%-28s %8.1f %8s %s" $name $slack $wire $endpoint]
 }
+
+# The clock arrival of each spare flop that the ECO clocks, against the
+# other flops of its leaf net: the capture clock's propagated network delay
+# on the worst path into the flop's D input (or SI, where D is untimed).
+proc capture_latency {inst side} {
+  foreach pin {D SI} {
+    set data [get_pins -quiet $inst/$pin]
+    if {$data eq ""} {
+      continue
+    }
+    with_output_to_variable text [list report_checks -to $data -path_delay $side -digits 1]
+    set found [regexp -all -inline {(-?[0-9.]+)\s+-?[0-9.]+\s+clock network delay} $text]
+    if {[llength $found] >= 4} {
+      return [lindex $found 3]
+    }
+  }
+  return untimed
+}
+puts $out "# capture clock network delay ps ($side), spare flops that the ECO clocks and the flops of their leaf nets"
+set flops 0
+foreach inst [get_cells -quiet spare_*] {
+  set clock [get_pins -quiet [get_full_name $inst]/CLK]
+  if {$clock eq ""} {
+    continue
+  }
+  set leaf [get_nets -quiet -of_objects $clock]
+  if {$leaf eq "" || [string match "spare_*_tie" [get_full_name $leaf]]} {
+    continue
+  }
+  incr flops
+  foreach pin [get_pins -quiet -of_objects $leaf -filter "direction == input"] {
+    set flop [get_full_name [get_cells -of_objects $pin]]
+    puts $out [format "clock %-40s %8s %s%s" $flop [capture_latency $flop $side] [get_full_name $leaf] \
+      [expr {[get_full_name $pin] eq [get_full_name $clock] ? " (ECO)" : ""}]]
+  }
+}
+if {$flops == 0} {
+  error "no spare flop is clocked"
+}
 close $out
 puts "ECO PATHS $mode $corner written"
