@@ -218,7 +218,7 @@ signoff: ci_flow handoff
 ECO_REPORTS := $(ECO_STATUS_DIR)/reports
 ECO_PATHS_DIR := $(ECO_REPORTS)/eco_paths
 
-.PHONY: eco_status_checks eco_paths
+.PHONY: eco_status_checks eco_paths eco_picture
 eco_status_checks: eco_status eco_sources $(ECO_STATUS_DIR)/synth.v
 	$(MAKE) HANDOFF_SOURCE=$(ECO_STATUS_DIR) HANDOFF_DIR=$(BUILD_DIR)/handoff_status LAYOUT_VIEWS=eco_status \
 	  MODEL_CHECK_FLAGS=--require-register-hold REPORT_DIR=$(ECO_REPORTS) handoff
@@ -232,6 +232,12 @@ eco_status_checks: eco_status eco_sources $(ECO_STATUS_DIR)/synth.v
 	$(MAKE) clock_rule_spacing_bad
 	$(MAKE) equiv-release-1.2
 	$(MAKE) eco_paths
+
+# The picture of the ECO's window for the README: cells, the spares used and
+# left, and the wire that the ECO added, by layer.
+eco_picture: $(BUILD_DIR)/eco/final.def $(BUILD_DIR)/eco_status/final.def
+	$(PYTHON) $(FLOW_LIB)/eco_picture.py $(BUILD_DIR)/eco/final.def $(BUILD_DIR)/eco_status/final.def doc/eco_wires.png \
+	  $(addprefix --lef ,$(GDS_LEFS)) --window 95 55 195 85.05 --width 1200 --text 14
 
 eco_paths: eco_status
 	rm -rf $(ECO_PATHS_DIR) && mkdir -p $(ECO_PATHS_DIR) $(LOG_DIR)
