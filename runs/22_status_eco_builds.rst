@@ -123,3 +123,11 @@ What was not done
   port, so M6 and V5 change by one branch (12.6 um and one via).
 - These builds were judged on the flow's own timing and a DEF comparison.
   Sign-off ran only on the release build (run 23).
+
+Afterwards
+----------
+
+Build 8's decode joined eleven issue port nets to logic gates, and the
+first release run failed sign-off's electrical check on it (a port may
+meet only buffers and inverters). Run 23 records the builds that
+replaced it.
