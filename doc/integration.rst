@@ -14,7 +14,7 @@ Changes in release 1.3
 
 Release 1.3 is a metal-only change of release 1.2. It adds one register
 field for bring-up and mends the hold of the register port's inputs when
-the chip drives them with no cell in between, with 31 of release 1.2's
+the chip drives them with no cell in between, with 36 of release 1.2's
 spare cells and new wires only. Every cell stands where it stood in
 release 1.2, with the same master.
 
@@ -25,63 +25,69 @@ release 1.2, with the same master.
   traffic it stays 0 and the block behaves as release 1.2.
   ``make equiv-release-1.2`` proves release 1.3's RTL with the flag held at
   0 equal to release 1.2's RTL, register by register.
-- Masks: the base layers, M7 to M9 and V6 to V8 are unchanged. M1 to M5 and
-  V1 to V4 change, and M6 and V5 change by one branch (12.6 um of M6 and
-  one V5 via on the output of issue_op[1]'s input buffer). The chip's mask
-  order therefore takes new M1 to M6 and V1 to V5, 11 masks
-  (``make mask_changes``, figures below).
+- Masks: the base layers, M7 to M9 and V6 to V8 are unchanged. M1 to M6
+  and V1 to V5 change. M6 and V5 change where the router drew branches
+  from the M6 runs of six input buffer outputs of the issue port (87 um of
+  M6 and 11 V5 vias net). The chip's mask order therefore takes new M1 to
+  M6 and V1 to V5, 11 masks (``make mask_changes``, figures below).
 - Pins: unchanged. Ports, pin shapes, pin order and outline equal release
   1.2's (sign-off's frozen check in run 23), and so do the supply straps.
 - Scan: the flag's flop is on chain 5, between issue_hold and
   bist_pending, which grows from 939 to 940 flops. An inverter after it
   keeps the chain's inversion. A load now takes 940 shift edges of each
   group, and test patterns must be generated again for chain 5.
-- Port timing: the issue decode taps the port nets of issue_valid,
-  issue_op[0], [2] and [3], issue_sew, issue_lmul and issue_vd[2:0], so
-  their input capacitance grew (below), and the register port's inputs
-  meet hold without a port driver in every mode (see Models against the
-  block).
+- Port timing: every issue input still meets only buffers at its port.
+  The decode takes most of its inputs behind release 1.2's input buffers,
+  whose port loads are unchanged, and issue_lmul[0] and issue_vd[2] each
+  gain a spare buffer or inverter on the port net, so their input
+  capacitance grew (below). The register port's inputs meet hold without
+  a port driver in every mode (see Models against the block).
 - Views: every view is delivered again, from the ECO's layout. The GDS
   differs from release 1.2's in metal only.
 
-Pin capacitance of the inputs that the ECO taps, in the func model at SS
-(fF, run 23's views):
+Pin capacitance of the issue inputs, in the func model at SS (fF, the
+views of run 23):
 
 ============= =========== ===========
 port          release 1.2 release 1.3
 ============= =========== ===========
-issue_valid   1.79        8.09
-issue_op[0]   1.20        6.14
-issue_op[2]   1.33        6.42
-issue_op[3]   6.41        9.27
-issue_sew[0]  1.66        8.62
-issue_sew[1]  1.31        8.23
-issue_lmul[0] 7.85        18.29
-issue_lmul[1] 1.06        10.12
-issue_vd[0]   1.86        7.63
-issue_vd[1]   1.77        7.63
-issue_vd[2]   6.57        13.96
+issue_valid   1.79        1.79
+issue_op[0]   1.20        1.20
+issue_op[1]   6.63        6.63
+issue_op[2]   1.33        1.33
+issue_op[3]   6.41        6.46
+issue_sew[0]  1.66        1.66
+issue_sew[1]  1.30        1.31
+issue_lmul[0] 7.85        16.64
+issue_lmul[1] 1.06        1.06
+issue_vd[0]   1.86        1.77
+issue_vd[1]   1.77        1.77
+issue_vd[2]   6.57        14.72
 ============= =========== ===========
 
+issue_lmul[0] and issue_vd[2] carry the spare buffer and inverter. The
+other ports' nets are unchanged, and their figures move by up to 0.09 fF
+with the coupling to the ECO's new wires nearby.
+
 Wire that the ECO added and removed, by layer, from the two DEFs
-(``scripts/mask_changes.py``, run 23). The nets are the 61 that the ECO
-changed, 31 of them new:
+(``scripts/mask_changes.py``, run 23). The nets are the 66 that the ECO
+changed, 36 of them new:
 
 ====== ============ ============== ========== ============ ====
 layer  wire added   wire removed   vias added vias removed nets
        um           um
 ====== ============ ============== ========== ============ ====
-M1     0.0          0.0                                    60
-V1                                 114        84           60
-M2     100.4        35.8                                   61
-V2                                 199        72           58
-M3     106.0        26.5                                   58
-V3                                 158        15           48
-M4     764.8        31.5                                   48
-V4                                 155        6            37
-M5     192.1        2.9                                    37
-V5                                 1          0            1
-M6     12.6         0.0                                    1
+M1     0.0          0.0                                    65
+V1                                 126        92           65
+M2     71.2         41.4                                   66
+V2                                 185        76           61
+M3     85.1         23.7                                   61
+V3                                 145        19           48
+M4     727.4        48.2                                   48
+V4                                 160        5            36
+M5     193.6        5.4                                    36
+V5                                 13         2            6
+M6     141.3        54.3                                   6
 M7-M9  0            0                                      0
 V6-V8                              0          0            0
 ====== ============ ============== ========== ============ ====
@@ -146,7 +152,9 @@ Views
 -----
 
 ``make handoff`` collects the views of the routed block into
-``build/aurillac_vpr/handoff/``:
+``build/aurillac_vpr/handoff/``, and ``make eco_status_checks`` those of
+release 1.3 into ``build/aurillac_vpr/handoff_status/``, with the same
+names:
 
 =============================== ==============================================================
 file                            contents
@@ -296,6 +304,32 @@ times the inputs with that driver. The chip must therefore time the
 register port's inputs in shift and capture with its own driver and wire,
 and pad them if they come from a flop close by.
 
+Release 1.3 mends that. Its model check (``make eco_status_checks``, run
+23) times every register and issue input without a port driver in each
+mode at SS and FF, and fails unless every register input meets hold. Hold
+slack in ps; reg_wdata[31:2] drive nothing:
+
+============ ======= ======= ======== ======== ========== ==========
+port         func SS func FF shift SS shift FF capture SS capture FF
+============ ======= ======= ======== ======== ========== ==========
+reg_req      50.2    23.5    17.5     7.5      19.9       8.5
+reg_write    111.4   52.2    78.7     36.1     81.0       37.2
+reg_addr[0]  121.5   58.1    88.8     42.1     91.1       43.1
+reg_addr[1]  95.7    50.7    63.1     34.7     65.4       35.7
+reg_addr[2]  107.3   54.0    74.6     37.9     77.0       39.0
+reg_addr[3]  112.1   55.7    79.4     39.7     81.7       40.8
+reg_addr[4]  88.9    47.3    56.2     31.3     58.5       32.3
+reg_addr[5]  102.8   52.7    70.1     36.7     72.5       37.7
+reg_wdata[0] 93.3    46.2    60.6     30.1     62.9       31.2
+reg_wdata[1] 107.1   44.8    74.4     28.8     76.7       29.8
+============ ======= ======= ======== ======== ========== ==========
+
+The least is reg_req in shift at FF, 7.5 ps, which is not padded
+(release 1.2: 7.7 ps; run 23's model check of release 1.2 gives reg_write
+-10.0 ps and reg_addr[0] -9.0 ps in shift at SS). The issue port's inputs meet hold without a driver by 19.7 ps or
+more (issue_valid in func and capture at FF; every field in
+``build/aurillac_vpr/eco_status/reports/model_check.rpt``).
+
 Abstract check
 ~~~~~~~~~~~~~~
 
@@ -443,29 +477,28 @@ cluster x      y     cluster x      y
 14      143.57 52.29 29      304.84 72.62
 ======= ====== ===== ======= ====== =====
 
-Release 1.3 used 31 spares: 11 of cluster 11, 12 of cluster 15 and 8 of
-cluster 19 (``scripts/spare_cells.py``, run 23). 449 spares are left, every
+Release 1.3 used 36 spares: 11 of cluster 11, 12 of cluster 15 and 13 of
+cluster 19 (``scripts/spare_cells.py``, run 23). 444 spares are left, every
 one of the other 27 clusters full:
 
 =================== ==== ====
 cell                used left
 =================== ==== ====
 SDFHx1_ASAP7_75t_R  1    59
-NAND2x1_ASAP7_75t_R 3    57
-NOR2x1_ASAP7_75t_R  2    58
-AND4x1_ASAP7_75t_R  3    27
+NAND2x1_ASAP7_75t_R 5    55
+NOR2x1_ASAP7_75t_R  4    56
+AND4x1_ASAP7_75t_R  2    28
 AO22x1_ASAP7_75t_R  2    28
 AO21x1_ASAP7_75t_R  3    27
 OA21x2_ASAP7_75t_R  2    28
 XNOR2x1_ASAP7_75t_R 2    28
-INVx2_ASAP7_75t_R   5    55
+INVx2_ASAP7_75t_R   6    54
 BUFx4_ASAP7_75t_R   3    27
-BUFx2_ASAP7_75t_R   5    55
+BUFx2_ASAP7_75t_R   6    54
 =================== ==== ====
 
 Cluster 11 keeps a SDFHx1 pair, an AO22, an OA21 and an XNOR2, cluster 15
-a SDFHx1, two NOR2 and a NAND2, and cluster 19 a SDFHx1 pair, two NAND2,
-two NOR2, an INVx2 and a BUFx2.
+a SDFHx1, two NOR2 and a NAND2, and cluster 19 a SDFHx1 pair and an AND4.
 
 Spares are counted in no target share. The SLVT share (4.78% in run 21)
 counts the cells without spare, tie, decoupling, fill and tap cells, and the

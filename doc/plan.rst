@@ -676,7 +676,8 @@ keep to M2 to M5, and every other net is held while they are routed: its
 wire is detached and the same shapes stand in as special wire, which the
 router does not move (with the router free, it moved neighbours onto M6 to
 make room). A changed net that lies within M2 to M5 may be routed again
-there, so the port nets of lmul0 and vd2 lose much of their old wire. A
+there, so the port nets of lmul0 and vd2 are routed again (71.3 and 60.1
+um against 31.7 and 28.9 um in release 1.2). A
 net with wire above M5 that only gains a pin keeps its wire, and the
 router adds the branch. A net with wire above M5 that gains two pins is
 routed anew by the router, and one that is given the ECO's layer range is
@@ -698,13 +699,15 @@ Clock rule beside the ECO's wires
 
 A held clock net stands in as special wire, so the router keeps only the
 LEF's spacing from it, not the clock rule's twice that. On release 1.3's
-layout 15 runs of ruled clock wire (17.6 um of 23.1 mm, on M3 to M5) have
-an ECO wire at the least spacing (``scripts/clock_rule_spacing.py``;
-release 1.2 has none). Their coupling is in the extracted parasitics that
-sign-off times. Giving the ECO's nets the clock's rule cut this to one
-place, but cost the set path 14.7 ps at SS, and with the set path's own
-nets left out it took four port nets onto M6 and a branch onto M7 (run
-22), so the release keeps the ECO's nets on the default rule.
+layout 13 runs of ruled clock wire (16.0 um of 23.1 mm: 0.7 um on M3,
+6.3 on M4 and 9.0 on M5) have an ECO wire at the least spacing
+(``scripts/clock_rule_spacing.py``, run 23; release 1.2 has none). Their
+coupling is in the extracted parasitics that sign-off times. On run 22's
+build 8, giving the ECO's nets the clock's rule cut its 15 places to one,
+but cost the set path 14.7 ps at SS, and with the set path's own nets left
+out it took four port nets onto M6 and a branch onto M7, so the release
+keeps the ECO's nets on the default rule. The release build, whose set
+path has less margin, was not tried with the rule.
 
 Budgets held by the flow
 ------------------------
