@@ -209,6 +209,35 @@ on reg_addr[3], whose hold pad (an AND4 with joined inputs, 105 ps at SS)
 lies on the path from clk into clk_shift3. The power figures are each
 bench's own workload, so they differ with the bench, not with the layout.
 
+Worst paths
+-----------
+
+From ``make worst_paths`` on the ECO's sign-off report (the record run)::
+
+  func setup at SS, group clk: slack +17.6 ps (MET)
+    start     lane_out_ready[3] (input port, clk)
+    end       g_lane[3].u_egress.u_gate2.group1.u_icg/ENA (flop, clk)
+  shift setup at SS, group clk_shift3: slack +99.2 ps (MET)
+    start     reg_addr[3] (input port, clk)
+    end       u_regport.addr_q[3]$_DFF_P_/D (flop, clk_shift3)
+    stages    2000.0 ps  input external delay
+                74.7 ps  hold16810/Y (BUFx2_ASAP7_75t_R)
+               104.7 ps  spare_11_and4x1_0/Y (AND4x1_ASAP7_75t_R)
+                53.8 ps  hold_pad_eco21611/Y (BUFx2_ASAP7_75t_R)
+  shift hold at FF, group clk_shift3: slack +10.7 ps (MET)
+    start     reg_req (input port, clk)
+    end       u_regport.req_q$_DFF_P_/D (flop, clk_shift3)
+  capture hold at FF, group clk: slack +7.2 ps (MET)
+    start     scan_in[1] (input port, clk)
+    end       g_lane[1].u_ingress.tail_data[8]$_DFF_P_/SI (flop, clk)
+
+The functional and capture paths are release 1.2's own. The worst shift
+setup path is new: reg_addr[3]'s pad. Hold in shift is still least at
+reg_req (with the port driver that sign-off sets), which the ECO did not
+pad, and capture hold at a scan input, as in release 1.2. A next step for
+shift setup, if wanted, is a BUFx2 pad in place of the AND4 on
+reg_addr[3], which has 39.7 ps of hold at FF without a driver.
+
 The project's checks of the ECO (``make eco_status_checks``)
 -------------------------------------------------------------
 
