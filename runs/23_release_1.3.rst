@@ -4,7 +4,8 @@ Run 23: release 1.3
 Release 1.3 is the metal-only ECO of the plan ("Release 1.3: metal-only
 ECO") on release 1.2's routed layout. This run holds a first release run
 that failed, the four builds of the ECO stage that followed it, and the
-release run of commit 5ac5a10.
+release runs of commit 5ac5a10: SIGNOFF PASS for both configurations with
+--record, and SIGNOFF PASS with --release.
 
 First release run, commit 013ed73
 ---------------------------------
@@ -165,7 +166,19 @@ release, and nothing it wrote was kept.
 folder), while the make's last checks ran, so that it would end sooner.
 Its record check reads ``runs/signoff.csv`` when it runs, last, and the
 record run's file was copied into that clone at 17:21, once the make had
-written it. Its verdict had not come when this record was written.
+written it. It ran 85 minutes, and its report gives the release flag as
+met. Its last lines::
+
+  PASS  sdc          33 of 33 items passed, 4732 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  faults       4 of 4 items passed, 359 s
+  PASS  record       39 of 39 items passed, 0 s
+  SIGNOFF PASS aurillac_vpr-status: 31 passed; not applicable: antenna, rebuilt, levels
+
+The checks that do not apply have nothing to judge here: the kit has no
+antenna rules, the configuration lists no rebuilt view, and the macros are
+not hardened blocks.
 
 Against release 1.2
 -------------------

@@ -21,4 +21,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 20,a28f21b,eco,4.0,0.0,9.3,0,0,11985.1,"release 1.2 builds from release 1.1's RTL with spares, decaps and a clock rule: A (own 3x spacing rule on M4 to M7 after repair) 13,734 hold buffers, 8.95%, over the limit; B (tree builder's rule on every level) 6.24% but a port register 49.5 ps from the mean after two ruled nets detoured; E (B with detoured nets routed again without the rule) 6.24%, 22.5 ps; flow figures of E, func setup at SS, hold at FF"
 21,d5a00f8,eco,17.4,0.0,7.3,0,0,12047.6,"release 1.2: make signoff --record from a clean checkout, SIGNOFF PASS, 29 checks passed (frozen: ports, pins, pin order, outline unchanged against release 1.1 rebuilt from its commit); then signoff --release, SIGNOFF PASS, 30 checks with the record; DRC with seeds 2 to 7 passed, 219 of 297 windows drawn together; area with the 510 spare and tie cells"
 22,7f701dd (builds from the working tree before it),eco,1.6,0.0,,0,0,12047.6,"release 1.3 ECO builds on release 1.2's routed layout, fifteen ECO stage runs judged on the flow's timing and the DEF comparison; build 8 (61 changed nets, 31 spares) went to the first release run; WNS is release 1.2's own path, hold not recorded; area unchanged (no cell changes)"
-23,5ac5a10,eco,17.6,0.0,7.2,0,0,12047.6,"release 1.3 (metal-only ECO on release 1.2's routed layout): make signoff --record from a clean checkout, SIGNOFF PASS for release 1.2 (29 checks) and for aurillac_vpr-status (30 checks, frozen: 0 cells added, removed, moved or resized, 66 nets routed again; 4 faults caught); 36 spares used; masks M1 to M6 and V1 to V5; DRC alone with nine seeds passed, 255 of 297 windows and all 20 with changed wire drawn; a first release run at 013ed73 failed electrical (port nets joined to logic)"
+23,5ac5a10,eco,17.6,0.0,7.2,0,0,12047.6,"release 1.3 (metal-only ECO on release 1.2's routed layout): make signoff --record from a clean checkout, SIGNOFF PASS for release 1.2 (29 checks) and for aurillac_vpr-status (30 checks, frozen: 0 cells added, removed, moved or resized, 66 nets routed again; 4 faults caught); then signoff --release, SIGNOFF PASS, 31 checks with the record 39 of 39; 36 spares used; masks M1 to M6 and V1 to V5; DRC alone with nine seeds passed, 255 of 297 windows and all 20 with changed wire drawn; a first release run at 013ed73 failed electrical (port nets joined to logic)"
