@@ -110,7 +110,7 @@ test:
 include flow/backend.mk
 
 # RELEASED LAYOUT
-# Release 1.2 is the whole flow of the RTL through the ECO round. Sign-off,
+# Release 1.4 is the whole flow of the RTL through the ECO round. Sign-off,
 # the hand-off views and the project's own checks read it.
 LAYOUT_DIR := $(ECO_DIR)
 LAYOUT_VIEWS := eco
@@ -162,9 +162,8 @@ handoff: $(LAYOUT_VIEWS) model_check
 # fast functional model in place of the slow one.
 MODEL_BAD_DIR := $(BUILD_DIR)/model_check_bad
 
-# MODEL_CHECK_FLAGS=--require-register-hold also requires every register
-# port input to meet hold without a port driver, which release 1.3 mends.
-MODEL_CHECK_FLAGS ?=
+# Every register port input must also meet hold without a port driver.
+MODEL_CHECK_FLAGS ?= --require-register-hold
 
 model_check: $(LAYOUT_VIEWS)
 	mkdir -p $(REPORT_DIR)
@@ -184,7 +183,7 @@ model_check: $(LAYOUT_VIEWS)
 
 # SIGN-OFF
 # Every result from the committed files: the flow of the RTL to the routed
-# block and its ECO round, release 1.1 rebuilt from its commit for the
+# block and its ECO round, release 1.3 rebuilt from its commit for the
 # frozen table, the bump feed points, the sign-off command, and the
 # project's own checks of what it does not measure. The feed points are
 # rewritten in signoff/power.toml, so a layout change shows there as a diff.
@@ -192,7 +191,7 @@ model_check: $(LAYOUT_VIEWS)
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: ci_flow handoff
+signoff: ci_flow handoff release_1.3
 	$(MAKE) CHECK_DIR=$(LAYOUT_DIR) power_sources
 	{ echo "# Written by make power_sources (flow/lib/power_sources.tcl) from the routed"; \
 	  echo "# database: the feed points of the chip's bump array on the block's M9 straps."; \
@@ -203,54 +202,11 @@ signoff: ci_flow handoff
 	$(MAKE) wake_path
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) worst_paths
-	$(MAKE) eco_status_checks
-	signoff run signoff/$(DESIGN)_status.toml -D build=$(BUILD_DIR) -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) SIGNOFF_OUT=build/signoff/$(DESIGN)-status REPORT_DIR=$(ECO_STATUS_DIR)/reports worst_paths
-
-# RELEASE 1.3 CHECKS
-# The project's own checks on the ECO's layout, with reports in its own
-# folder: the hand-off views and the model check, which must find every
-# register port input meeting hold without a driver, the back-end and
-# test-mode checks, the masks that changed against release 1.2, the clock
-# rule's spacing on both layouts, the proof of release 1.3's RTL against
-# release 1.2's, and the worst path through each changed net in every mode
-# and corner.
-ECO_REPORTS := $(ECO_STATUS_DIR)/reports
-ECO_PATHS_DIR := $(ECO_REPORTS)/eco_paths
-
-.PHONY: eco_status_checks eco_paths eco_picture
-eco_status_checks: eco_status eco_sources $(ECO_STATUS_DIR)/synth.v
-	$(MAKE) HANDOFF_SOURCE=$(ECO_STATUS_DIR) HANDOFF_DIR=$(BUILD_DIR)/handoff_status LAYOUT_VIEWS=eco_status \
-	  MODEL_CHECK_FLAGS=--require-register-hold REPORT_DIR=$(ECO_REPORTS) handoff
-	$(MAKE) CHECK_DIR=$(ECO_STATUS_DIR) backend_checks
-	$(MAKE) TESTMODE_NETLIST=$(ECO_STATUS_DIR)/final.v TESTMODE_LAYOUT=$(ECO_STATUS_DIR)/final.odb \
-	  TESTMODE_SPEF=$(ECO_STATUS_DIR)/final_slow.spef TESTMODE_REPORTS=$(ECO_REPORTS) testmode
-	$(MAKE) eco_status_bad
-	$(MAKE) mask_changes mask_changes_bad
-	$(MAKE) clock_rule_spacing
-	$(MAKE) CLOCK_RULE_DEF=$(ECO_STATUS_DIR)/final.def REPORT_DIR=$(ECO_REPORTS) clock_rule_spacing
-	$(MAKE) clock_rule_spacing_bad
-	$(MAKE) equiv-release-1.2
-	$(MAKE) eco_paths
-
-# The picture of the ECO's window for the README: cells, the spares used and
-# left, and the wire that the ECO added, by layer.
-eco_picture: $(BUILD_DIR)/eco/final.def $(BUILD_DIR)/eco_status/final.def
-	$(PYTHON) $(FLOW_LIB)/eco_picture.py $(BUILD_DIR)/eco/final.def $(BUILD_DIR)/eco_status/final.def doc/eco_wires.png \
-	  $(addprefix --lef ,$(GDS_LEFS)) --window 95 55 195 85.05 --width 1200 --text 14
-
-eco_paths: eco_status
-	rm -rf $(ECO_PATHS_DIR) && mkdir -p $(ECO_PATHS_DIR) $(LOG_DIR)
-	for mode in $(VIEW_MODES); do for corner in slow fast; do \
-	  ECO_PATHS_LAYOUT=$(ECO_STATUS_DIR)/final.odb ECO_PATHS_CORNER=$$corner ECO_PATHS_MODE=$$mode \
-	    ECO_PATHS_NETS=$(ECO_REPORTS)/eco_nets.txt ECO_PATHS_RESULT=$(ECO_PATHS_DIR)/$${mode}_$$corner.txt \
-	    $(PNR) $(SCRIPTS_DIR)/eco_paths.tcl > $(LOG_DIR)/eco_paths_$${mode}_$$corner.log 2>&1 \
-	    || { tail -n 25 $(LOG_DIR)/eco_paths_$${mode}_$$corner.log; exit 1; }; \
-	done; done
-	head -n 1 $(ECO_PATHS_DIR)/*.txt
+	$(MAKE) clock_rule_spacing clock_rule_spacing_bad
+	$(MAKE) power_breakdown
 
 # WAKEUP PATHS
-# Worst setup slack of the all-lane wakeup at SS, on release 1.1's layout
+# Worst setup slack of the all-lane wakeup at SS, on release 1.3's layout
 # and on the released one, for the run record.
 wake_report = WAKE_LAYOUT=$(1)/final.odb WAKE_SPEF=$(1)/final_slow.spef WAKE_REPORT=$(REPORT_DIR)/wake_path_$(2).rpt \
   $(PNR) $(SCRIPTS_DIR)/wake_path.tcl > $(LOG_DIR)/wake_path_$(2).log 2>&1 || { tail -n 25 $(LOG_DIR)/wake_path_$(2).log; exit 1; }
@@ -258,9 +214,9 @@ wake_report = WAKE_LAYOUT=$(1)/final.odb WAKE_SPEF=$(1)/final_slow.spef WAKE_REP
 .PHONY: wake_path
 wake_path: $(START_VIEWS) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final_slow.spef
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	$(call wake_report,$(START_BUILD)/eco_serial,release_1.1)
-	$(call wake_report,$(LAYOUT_DIR),release_1.2)
-	grep -h "^layout\|^WAKE" $(REPORT_DIR)/wake_path_release_1.1.rpt $(REPORT_DIR)/wake_path_release_1.2.rpt
+	$(call wake_report,$(START_LAYOUT),release_1.3)
+	$(call wake_report,$(LAYOUT_DIR),release_1.4)
+	grep -h "^layout\|^WAKE" $(REPORT_DIR)/wake_path_release_1.3.rpt $(REPORT_DIR)/wake_path_release_1.4.rpt
 
 # BEYOND SIGN-OFF
 # Figures of what sign-off does not judge, for the integration notes: the
@@ -309,47 +265,23 @@ worst_paths:
 	$(PYTHON) $(SCRIPTS_DIR)/worst_paths.py $(SIGNOFF_OUT) > $(REPORT_DIR)/worst_paths.txt
 	cat $(REPORT_DIR)/worst_paths.txt
 
-# MASK CHANGES
-# Wire, via and placement changes between two DEFs, counted by mask. The
-# count must pass a copy of the DEF with every mask held, and fail on a copy
-# with one M7 segment moved east by a track (0.064 um) under the masks that
-# release 1.3's ECO keeps, and on a copy with one cell moved by a site
-# (0.054 um) under the base layers.
-MASK_DEF ?= $(BUILD_DIR)/eco/final.def
-MASK_BAD_DIR := $(BUILD_DIR)/mask_changes_bad
-MASK_CHANGES := $(PYTHON) $(SCRIPTS_DIR)/mask_changes.py
-ALL_MASKS := base M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
-ECO_HELD_MASKS := base M7 M8 M9 V6 V7 V8
+# POWER BREAKDOWN
+# The sign-off command's power by class of cell and by unit, and each
+# register bank's clock rate against its data rate. The breakdown must fail
+# on a copy of the power table with an instance that fits no class and on
+# one without the leakage column.
+POWER_RUN ?= $(SIGNOFF_OUT)
+POWER_DEF ?= $(LAYOUT_DIR)/final.def
+POWER_BREAKDOWN := $(PYTHON) $(SCRIPTS_DIR)/power_breakdown.py $(addprefix --lef ,$(GDS_LEFS)) \
+  --limits signoff/$(DESIGN).limits.toml
 
-# Release 1.3 against release 1.2, with the masks that the ECO keeps held.
-ECO_MASKS_REPORT := $(BUILD_DIR)/eco_status/reports/mask_changes.txt
-
-.PHONY: mask_changes mask_changes_bad
-mask_changes: $(BUILD_DIR)/eco/final.def $(BUILD_DIR)/eco_status/final.def
-	$(MASK_CHANGES) --list $(BUILD_DIR)/eco/final.def $(BUILD_DIR)/eco_status/final.def --hold $(ECO_HELD_MASKS) \
-	  > $(ECO_MASKS_REPORT) || { cat $(ECO_MASKS_REPORT); exit 1; }
-	tail -n 1 $(ECO_MASKS_REPORT)
-
-mask_changes_bad:
-	rm -rf $(MASK_BAD_DIR) && mkdir -p $(MASK_BAD_DIR)
-	cp $(MASK_DEF) $(MASK_BAD_DIR)/identical.def
-	$(MASK_CHANGES) $(MASK_DEF) $(MASK_BAD_DIR)/identical.def --hold $(ALL_MASKS) > $(MASK_BAD_DIR)/identical.log \
-	  || { cat $(MASK_BAD_DIR)/identical.log; exit 1; }
-	tail -n 1 $(MASK_BAD_DIR)/identical.log
-	grep -q "^MASKS CHANGED: none  MASK CHECK PASS$$" $(MASK_BAD_DIR)/identical.log
-	awk '!done && $$1 == "NEW" && $$2 == "M7" && $$3 == "(" && $$8 == "*" { $$4 += 64; done = 1 } 1' \
-	  $(MASK_DEF) > $(MASK_BAD_DIR)/m7_moved.def
-	if $(MASK_CHANGES) $(MASK_DEF) $(MASK_BAD_DIR)/m7_moved.def --hold $(ECO_HELD_MASKS) \
-	  > $(MASK_BAD_DIR)/m7_moved.log; then \
-	  cat $(MASK_BAD_DIR)/m7_moved.log; echo "the mask count passed an M7 segment moved by a track"; exit 1; fi
-	tail -n 1 $(MASK_BAD_DIR)/m7_moved.log
-	grep -q "^MASKS CHANGED: M7  MASK CHECK FAIL: M7$$" $(MASK_BAD_DIR)/m7_moved.log
-	awk '!done && $$1 == "-" && $$4 == "+" && $$5 == "PLACED" { $$7 += 54; done = 1 } 1' \
-	  $(MASK_DEF) > $(MASK_BAD_DIR)/cell_moved.def
-	if $(MASK_CHANGES) $(MASK_DEF) $(MASK_BAD_DIR)/cell_moved.def --hold base > $(MASK_BAD_DIR)/cell_moved.log; then \
-	  cat $(MASK_BAD_DIR)/cell_moved.log; echo "the mask count passed a cell moved by a site"; exit 1; fi
-	tail -n 1 $(MASK_BAD_DIR)/cell_moved.log
-	grep -q "^MASKS CHANGED: base  MASK CHECK FAIL: base$$" $(MASK_BAD_DIR)/cell_moved.log
+.PHONY: power_breakdown
+power_breakdown:
+	mkdir -p $(REPORT_DIR)
+	$(POWER_BREAKDOWN) $(POWER_RUN) --def $(POWER_DEF) > $(REPORT_DIR)/power_breakdown.txt \
+	  || { cat $(REPORT_DIR)/power_breakdown.txt; exit 1; }
+	$(POWER_BREAKDOWN) $(POWER_RUN) --def $(POWER_DEF) --expect-failure
+	sed -n '1,/^  standard cells/p' $(REPORT_DIR)/power_breakdown.txt
 
 # CLOCK RULE SPACING
 # Spacing of the clock tree's non-default-rule wiring to the shapes of

@@ -73,7 +73,7 @@
       "+test=reset_reg",
       "+test=regs_bist",
       "+test=vectors",
-      "+test=latency",
+      "+test=latency,illegal_issue",
       "+test=bist_fault +sram_stuck_bit=37"
     ]
   },

@@ -96,106 +96,45 @@ $(ECO_DIR)/5_route.odb: $(call stamps,$(ECO_INPUTS))
 
 $(eval $(call final_views,$(ECO_DIR)/5_route.odb,$(ECO_DIR),eco_final))
 
-# RELEASE 1.1
-# Release 1.2 keeps the ports, pins, pin order and outline of release 1.1,
+# RELEASE 1.3
+# Release 1.4 keeps the ports, pins, pin order and outline of release 1.3,
 # and sign-off compares the two layouts. Routed databases are not
-# committed, so release 1.1 is rebuilt from the files of its own commit, in
-# a folder of its own, and its layout must equal that of run 19, whose
-# sign-off read a DEF with this checksum. Its make rebuilds release 1.0 from
-# that commit in turn, through the repository's object store.
-RELEASE_1_1 := b63b914c1d670501ce6c779c7b449144d5e16390
-RELEASE_1_1_DEF_SHA256 := 5468d4037d28a697075509ae763ad2ebad935acc89f4b55a41ef4d4abd25c388
-START_DIR := build/release_1.1
+# committed, so release 1.3 is rebuilt from the files of its own commit, in
+# a folder of its own: release 1.2's flow and the metal-only ECO on it. Its
+# layout must equal that of run 23, whose sign-off read a DEF with this
+# checksum.
+RELEASE_1_3 := 5ac5a105910dfff27ba261296b65cac92d65cbe5
+RELEASE_1_3_DEF_SHA256 := 4a40f82f5ea45592052f6e3a47cb072ee9aeb1680c127f7f0a8f75aaf48ff4af
+START_DIR := build/release_1.3
 START_BUILD := $(START_DIR)/build/$(DESIGN)
-START_VIEWS := $(addprefix $(START_BUILD)/eco_serial/,final.odb final.def final_slow.spef final_fast.spef)
+START_LAYOUT := $(START_BUILD)/eco_status
+START_VIEWS := $(addprefix $(START_LAYOUT)/,final.odb final.def final_slow.spef final_fast.spef)
 
 # The sources are taken once, so that their dates never start the release's
 # own flow again.
 $(START_DIR)/commit:
-	git cat-file -e $(RELEASE_1_1)^{commit} 2>/dev/null \
-	  || { echo "release 1.1 (commit $(RELEASE_1_1)) is not in this checkout"; exit 1; }
+	git cat-file -e $(RELEASE_1_3)^{commit} 2>/dev/null \
+	  || { echo "release 1.3 (commit $(RELEASE_1_3)) is not in this checkout"; exit 1; }
 	rm -rf $(START_DIR) && mkdir -p $(START_DIR)
-	git archive $(RELEASE_1_1) | tar -x -C $(START_DIR)
-	echo $(RELEASE_1_1) > $@
+	git archive $(RELEASE_1_3) | tar -x -C $(START_DIR)
+	echo $(RELEASE_1_3) > $@
 
 # The release's own make runs in a clean environment, so that no setting of
 # this one reaches it. Its folder is no work tree, so git is pointed at this
-# checkout's object store, where the commit of release 1.0 lies.
+# checkout's object store, where the older releases' commits lie.
 GIT_STORE := $(shell git rev-parse --absolute-git-dir)
 
-$(START_BUILD)/eco_serial/final.odb: | $(START_DIR)/commit
+$(START_LAYOUT)/final.odb: | $(START_DIR)/commit
 	cd $(START_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u DESIGN -u BUILD_DIR -u NETLIST -u FUNC_SDC \
-	  -u SCRIPTS_DIR GIT_DIR=$(GIT_STORE) $(MAKE) $(patsubst $(START_DIR)/%,%,$(START_VIEWS)) \
+	  -u SCRIPTS_DIR GIT_DIR=$(GIT_STORE) $(MAKE) eco_status \
 	  > $(abspath $(START_DIR))/make.log 2>&1 || { tail -n 25 $(START_DIR)/make.log; exit 1; }
-	echo "$(RELEASE_1_1_DEF_SHA256)  $(START_BUILD)/eco_serial/final.def" | sha256sum --check \
-	  || { echo "the rebuilt release 1.1 differs from run 19's layout"; exit 1; }
+	echo "$(RELEASE_1_3_DEF_SHA256)  $(START_LAYOUT)/final.def" | sha256sum --check \
+	  || { echo "the rebuilt release 1.3 differs from run 23's layout"; exit 1; }
 
-$(filter-out %.odb,$(START_VIEWS)): $(START_BUILD)/eco_serial/final.odb ;
+$(filter-out %.odb,$(START_VIEWS)): $(START_LAYOUT)/final.odb ;
 
-.PHONY: release_1.1
-release_1.1: $(START_BUILD)/eco_serial/final.odb
-
-# RELEASE 1.3: METAL-ONLY ECO
-# Release 1.3 connects spare cells of release 1.2's routed layout and routes
-# only the nets that change. Release 1.2 stays the flow above. Its RTL and
-# bench changes are patches in eco/, applied to copies in the build folder.
-ECO_STATUS_START := $(ECO_DIR)/final.odb
-ECO_STATUS_EDITS := $(FLOW_BLOCK)/eco_status.tcl
-ECO_SOURCES := $(ECO_STATUS_DIR)/src
-ECO_TB_FILES := $(addprefix $(ECO_SOURCES)/,$(wildcard tb/*.sv tb/*.svh))
-
-$(ECO_SOURCES)/rtl/vpr_regs.sv: $(call stamps,$(RTL_FILES) eco/rtl_status.patch)
-	rm -rf $(ECO_SOURCES)/rtl && mkdir -p $(ECO_SOURCES)
-	cp -r rtl $(ECO_SOURCES)/
-	patch -p1 -s -d $(ECO_SOURCES) -i $(abspath eco/rtl_status.patch)
-
-$(ECO_SOURCES)/tb/aurillac_vpr_tb.sv: $(call stamps,$(wildcard tb/*.sv tb/*.svh) eco/tb_status.patch)
-	rm -rf $(ECO_SOURCES)/tb && mkdir -p $(ECO_SOURCES)
-	cp -r tb $(ECO_SOURCES)/
-	patch -p1 -s -d $(ECO_SOURCES) -i $(abspath eco/tb_status.patch)
-
-$(filter-out %/aurillac_vpr_tb.sv,$(ECO_TB_FILES)): $(ECO_SOURCES)/tb/aurillac_vpr_tb.sv
-
-.PHONY: eco_sources
-eco_sources: $(ECO_RTL_FILES) $(ECO_TB_FILES)
-
-ECO_STATUS_INPUTS := $(ECO_STATUS_START) $(BACKEND_COMMON) $(FLOW_LIB)/eco_metal.tcl $(ECO_STATUS_EDITS)
-
-$(ECO_STATUS_DIR)/5_route.odb: $(call stamps,$(ECO_STATUS_INPUTS))
-	export ECO_START=$(ECO_STATUS_START) ECO_DIR=$(ECO_STATUS_DIR) ECO_EDITS=$(ECO_STATUS_EDITS); \
-	  $(call run_step,eco_metal,eco_status)
-
-$(eval $(call final_views,$(ECO_STATUS_DIR)/5_route.odb,$(ECO_STATUS_DIR),eco_status_final))
-
-.PHONY: eco_status
-eco_status: $(call FINAL_VIEWS,$(ECO_STATUS_DIR))
-
-# The ECO stage must stop on three bad copies of its table: one joins a
-# port's net to a gate that is no buffer or inverter, one gives a net with
-# wire above M5 a second pin, and one names the wrong kind of cell behind a
-# port. Each stops before the router runs.
-ECO_BAD_DIR := $(ECO_STATUS_DIR)/edits_bad
-ECO_BAD_CASES := port_logic two_pins wrong_kind
-
-.PHONY: eco_status_bad
-eco_status_bad: $(ECO_STATUS_START)
-	rm -rf $(ECO_BAD_DIR) && mkdir -p $(ECO_BAD_DIR) $(LOG_DIR)
-	{ cat $(ECO_STATUS_EDITS); echo 'lappend eco_status_edits spare_19_ao22x1_0 B2 {port issue_vd[1]}'; } \
-	  > $(ECO_BAD_DIR)/port_logic.tcl
-	{ cat $(ECO_STATUS_EDITS); echo 'lappend eco_status_edits spare_19_nor2x1_0 B {after issue_lmul[1] BUF}'; } \
-	  > $(ECO_BAD_DIR)/two_pins.tcl
-	sed 's/{after issue_lmul\[1\] BUF}/{after issue_lmul[1] INV}/' $(ECO_STATUS_EDITS) > $(ECO_BAD_DIR)/wrong_kind.tcl
-	! cmp -s $(ECO_STATUS_EDITS) $(ECO_BAD_DIR)/wrong_kind.tcl
-	for case in $(ECO_BAD_CASES); do \
-	  if ECO_START=$(ECO_STATUS_START) ECO_DIR=$(ECO_BAD_DIR)/$$case ECO_EDITS=$(ECO_BAD_DIR)/$$case.tcl \
-	    $(PNR) $(FLOW_LIB)/eco_metal.tcl > $(ECO_BAD_DIR)/$$case.log 2>&1; then \
-	    echo "the ECO stage took the bad table $$case"; exit 1; fi; \
-	  test ! -e $(ECO_BAD_DIR)/$$case/5_route.odb; \
-	done
-	grep -q "joins the net of port issue_vd\[1\] with a cell that is no buffer or inverter" $(ECO_BAD_DIR)/port_logic.log
-	grep -q "net21089 has wire above M2-M5 and gains 2 pins" $(ECO_BAD_DIR)/two_pins.log
-	grep -q "ECO port issue_lmul\[1\] drives BUFx3_ASAP7_75t_SL, not INV" $(ECO_BAD_DIR)/wrong_kind.log
-	@echo "ECO TABLE CHECKS: the stage stopped on each of $(ECO_BAD_CASES)"
+.PHONY: release_1.3
+release_1.3: $(START_LAYOUT)/final.odb
 
 # BACK-END CHECKS
 # Each check also runs on an input that must fail it: two small layouts of

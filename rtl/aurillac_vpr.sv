@@ -192,7 +192,12 @@ module aurillac_vpr #(
     .bist_start   (bist_start),
     .bist_running (bist_running),
     .bist_done    (bist_done),
-    .bist_fail    (bist_fail)
+    .bist_fail    (bist_fail),
+    .issue_accept (issue_valid && issue_ready),
+    .issue_op     (issue_op),
+    .issue_sew    (issue_sew),
+    .issue_lmul   (issue_lmul),
+    .issue_vd     (issue_vd[2:0])
   );
 
   // MEMORY TEST

@@ -2,25 +2,48 @@ include = ["signoff/aurillac_vpr.limits.toml", "signoff/power.toml"]
 design = "design.json"
 patience = 3
 
-# The routed block is release 1.2, the whole flow of the RTL through its ECO
-# round. Release 1.1, whose ports, pins and outline it keeps, is rebuilt by
+# The routed block is release 1.4, the whole flow of the RTL through its ECO
+# round. Release 1.3, whose ports, pins and outline it keeps, is rebuilt by
 # make from its commit. -D build=FOLDER judges another build of the flow,
 # and -D start=FOLDER another start.
 [vars]
 build = "build/aurillac_vpr"
-start = "build/release_1.1/build/aurillac_vpr"
+start = "build/release_1.3/build/aurillac_vpr"
 
 [files]
 synth = "$build/synth.v"
 def = "$build/eco/final.def"
 gds = "$build/eco/final.gds"
 
-# RELEASE 1.1 AS THE START
-# The respin keeps the ports, pins, pin order and outline of release 1.1, so
+# RELEASE 1.3 AS THE START
+# The respin keeps the ports, pins, pin order and outline of release 1.3, so
 # that the chip takes it without a change at its boundary.
 [frozen]
-start = "$start/eco_serial/final.def"
+start = "$start/eco_status/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
+
+# FAULTS OF THE ILLEGAL ISSUE FLAG
+# Each patch takes one term of STATUS[3], or its clear, out of the RTL, and
+# the bench must fail on it.
+[[fault]]
+name = "flag_without_reserved_op"
+build = "patch -p1 -s < tests/faults/drop_illegal_op.patch"
+fails = "bench"
+
+[[fault]]
+name = "flag_without_gatherei16"
+build = "patch -p1 -s < tests/faults/drop_illegal_gather.patch"
+fails = "bench"
+
+[[fault]]
+name = "flag_without_misaligned"
+build = "patch -p1 -s < tests/faults/drop_misaligned.patch"
+fails = "bench"
+
+[[fault]]
+name = "flag_without_clear"
+build = "patch -p1 -s < tests/faults/drop_reset_clear.patch"
+fails = "bench"
 
 # MODES
 [[mode]]

@@ -227,6 +227,20 @@ module aurillac_vpr_tb;
   longint serial_gap = -1;             // smallest, elder's issue_done to the first beat offered
   int overlap_count = 0;               // pairs that overlapped since serial_off_edge
 
+  // Illegal issue as the bench tracks it
+  int illegal_position = -1;           // first illegal operation taken since the last core reset
+  int checked_beats = 0;               // return beats owed to the operations ahead of it
+  int illegal_taken = 0;
+  bit flag_model = 1'b0;               // STATUS[3] as the specification gives it
+  bit flag_known = 1'b0;               // unknown before the first core reset and after a shift
+  longint flag_edge = 0;               // last clk edge at which the model changed
+  bit issue_direct = 1'b0;             // a test drives the issue port itself
+  string direct_reason = "";
+  bit status_read_failed = 1'b0;       // the last STATUS read failed the model
+  string status_context = "";          // the case that a test reads STATUS for
+  bit asserts_off = 1'b0;
+  longint asserts_resume_edge = 0;
+
   function automatic logic [148:0] lane_payload(int lane);
     return {s_out_data[64*lane +: 64], s_out_vreg[5*lane +: 5], s_out_beat[2*lane +: 2],
             s_out_be[8*lane +: 8], s_out_scalar[lane]};
@@ -381,8 +395,11 @@ module aurillac_vpr_tb;
   task automatic commit_edge();
     bit quiet;
     transfer_seen = 1'b0;
-    if (scan_window)
+    if (scan_window) begin
+      flag_known = 1'b0;
+      flag_edge = edge_count;
       return;
+    end
 
     // RESET RULES
     // Power-on gets two edges of grace, since outputs start unknown until the
@@ -399,7 +416,7 @@ module aurillac_vpr_tb;
       if (s_issue_ready !== 1'b1)
         fail($sformatf("issue_ready %b after the third clk edge past rst_n rising, must be high", s_issue_ready));
     end
-    if (!reset_active && !power_on) begin
+    if (!reset_active && !power_on && illegal_position < 0) begin
       if ($isunknown({s_in_ready, s_issue_ready, s_out_valid, s_done_valid, s_scan_out, s_scan_phase}))
         fail("unknown value on a control output");
       if ($isunknown({s_out_data, s_out_vreg, s_out_beat, s_out_be, s_out_scalar, s_done_tag}))
@@ -413,6 +430,13 @@ module aurillac_vpr_tb;
       serial_off_edge = edge_count;
       core_reset_edge = edge_count;
       overlap_count = 0;
+      illegal_position = -1;
+      asserts_resume_edge = edge_count + 12;
+      if (flag_model || !flag_known) begin
+        flag_model = 1'b0;
+        flag_known = 1'b1;
+        flag_edge = edge_count;
+      end
       reset_active = 1'b1;
       reset_edges++;
       release_edges = 0;
@@ -425,6 +449,14 @@ module aurillac_vpr_tb;
         reset_edges = 0;
         power_on = 1'b0;
       end
+    end
+
+    // The unit's own assertions are off from an illegal operation until ten
+    // edges after the core leaves reset. Some look back six edges, and that
+    // history belongs to the unspecified window.
+    if (asserts_off && illegal_position < 0 && edge_count >= asserts_resume_edge) begin
+      $asserton;
+      asserts_off = 1'b0;
     end
 
     if (watch_ready) begin
@@ -441,7 +473,10 @@ module aurillac_vpr_tb;
     // ISSUE_DONE
     // Checked ahead of this edge's return beats, because the pulse belongs to
     // beats taken at earlier edges.
-    if (s_done_valid === 1'b1) begin
+    if (illegal_position >= 0 && done_position >= illegal_position) begin
+      // pulses from the illegal operation on are not specified
+    end
+    else if (s_done_valid === 1'b1) begin
       if (done_position >= issue_position || lanes_finished[done_position] < 8) begin
         fail($sformatf("issue_done_valid with tag %0d, but no operation has all its beats taken", s_done_tag));
       end
@@ -469,10 +504,29 @@ module aurillac_vpr_tb;
     end
 
     // ISSUE
-    if (issue_valid && s_issue_ready === 1'b1) begin
+    if (issue_valid && s_issue_ready === 1'b1 && issue_direct) begin
+      fail($sformatf("issue_ready high with %s, and the operation offered was taken", direct_reason));
+    end
+    else if (issue_valid && s_issue_ready === 1'b1) begin
       vpr_op o;
       o = all_ops[issue_position];
       o.issue_edge = edge_count;
+      if (o.is_illegal()) begin
+        illegal_taken++;
+        if (illegal_position < 0) begin
+          illegal_position = issue_position;
+          checked_beats = expect_list.size();
+          $assertoff;
+          asserts_off = 1'b1;
+        end
+        if (!flag_model || !flag_known) begin
+          flag_model = 1'b1;
+          flag_known = 1'b1;
+          flag_edge = edge_count;
+        end
+        if (verbose)
+          $display("illegal issue: %s taken at edge %0d", o.describe(), edge_count);
+      end
       foreach (o.returns[k]) begin
         expect_list.push_back(o.returns[k]);
         expect_owner.push_back(issue_position);
@@ -487,7 +541,7 @@ module aurillac_vpr_tb;
       if (lane_in_valid[l] && s_in_ready[l] === 1'b1) begin
         int position;
         position = lane_source_position[l];
-        if (source_owner[position] >= issue_position)
+        if (source_owner[position] >= issue_position && !(illegal_position >= 0 && source_owner[position] >= illegal_position))
           fail($sformatf("lane %0d: a source beat of %s was accepted before the operation was issued", l,
                          all_ops[source_owner[position]].describe()));
         if (source_last[position]) begin
@@ -502,6 +556,12 @@ module aurillac_vpr_tb;
 
     // LANE RETURNS
     for (int l = 0; l < 8; l++) begin
+      if (illegal_position >= 0 && lane_return_position[l] >= checked_beats) begin
+        out_held[l] = 1'b0;
+        if (s_out_valid[l] === 1'b1 && lane_out_ready[l])
+          transfer_seen = 1'b1;
+        continue;
+      end
       if (out_held[l]) begin
         if (s_out_valid[l] !== 1'b1)
           fail($sformatf("lane %0d: lane_out_valid fell before the beat was taken", l));
@@ -561,7 +621,7 @@ module aurillac_vpr_tb;
     end
 
     // PROGRESS WATCHDOG
-    if (work_outstanding() && !transfer_seen)
+    if (work_outstanding() && !transfer_seen && illegal_position < 0)
       idle_edges++;
     else
       idle_edges = 0;
@@ -587,13 +647,14 @@ module aurillac_vpr_tb;
     end
 
     if (!rst_n) begin
-      issue_valid = 1'b0;
+      if (!issue_direct)
+        issue_valid = 1'b0;
       lane_in_valid = '0;
       return;
     end
 
     // ISSUE
-    if (!(issue_valid && s_issue_ready !== 1'b1)) begin
+    if (!issue_direct && !(issue_valid && s_issue_ready !== 1'b1)) begin
       if (issue_position < all_ops.size() && $urandom_range(99) < issue_rate) begin
         vpr_op o;
         o = all_ops[issue_position];
@@ -670,6 +731,34 @@ module aurillac_vpr_tb;
         reg_reset_edges = 0;
         if (reg_release_edges < 99)
           reg_release_edges++;
+      end
+    end
+  end
+
+  // ILLEGAL ISSUE FLAG
+  // A STATUS read is performed at some clk edge after its request rises and
+  // before reg_ack rises. Its bit 3 is checked only where the flag cannot
+  // have changed in that window, so a read that meets an accepting edge or a
+  // core reset is left out.
+  longint request_edge_seen = 0;
+
+  always @(posedge reg_req)
+    request_edge_seen = edge_count;
+
+  initial begin : status_monitor
+    forever begin
+      @(negedge reg_port_clk);
+      if (!scan_window && flag_known && reg_req === 1'b1 && reg_write === 1'b0 && reg_addr === REG_STATUS &&
+          s_reg_ack === 1'b0 && reg_ack === 1'b1) begin
+        if ($isunknown(reg_rdata[3])) begin
+          status_read_failed = 1'b1;
+          fail($sformatf("STATUS reads %h, illegal_issue is unknown%s", reg_rdata, status_context));
+        end
+        else if (flag_edge <= request_edge_seen && reg_rdata[3] !== flag_model) begin
+          status_read_failed = 1'b1;
+          fail($sformatf("STATUS reads %h for a request raised after edge %0d, illegal_issue must be %0d (last changed at edge %0d)%s",
+                         reg_rdata, request_edge_seen, flag_model, flag_edge, status_context));
+        end
       end
     end
   end
@@ -959,10 +1048,8 @@ module aurillac_vpr_tb;
     finish_run();
   end
 
-  initial begin
-    void'($urandom(seed));
-    power_on_reset();
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "slides": test_slides();
       "gathers": test_gathers();
@@ -975,10 +1062,41 @@ module aurillac_vpr_tb;
       "bist_fault": test_bist_fault();
       "vectors": test_vectors();
       "latency": test_latency();
-      default: fail($sformatf("unknown test %s", test_name));
+      "illegal_issue": begin
+        illegal_issue_wanted = 1'b1;
+        wait (!illegal_issue_wanted);
+      end
+      default: fail($sformatf("unknown test %s", name));
     endcase
     wait_idle();
+  endtask
+
+  // Every run sends legal operations only, or ends its illegal ones with a
+  // core reset, so the flag must read 0 at the end.
+  task automatic check_flag_clear();
+    logic [31:0] value;
+    reg_read(REG_STATUS, value);
+    if (value[3] !== 1'b0)
+      fail($sformatf("STATUS reads %h at the end of the run, illegal_issue must be 0", value));
+  endtask
+
+  // A run may chain tests with commas (+test=latency,illegal_issue), since
+  // the sign-off bench takes at most twelve runs.
+  initial begin
+    string names[$];
+    int start;
+    void'($urandom(seed));
+    power_on_reset();
+    start = 0;
+    for (int k = 0; k <= test_name.len(); k++)
+      if (k == test_name.len() || test_name[k] == ",") begin
+        names.push_back(test_name.substr(start, k - 1));
+        start = k + 1;
+      end
+    foreach (names[k])
+      run_test(names[k]);
     report_serial();
+    check_flag_clear();
     finish_run();
   end
 

@@ -10,6 +10,7 @@ package vpr_tb_pkg;
   localparam int OP_GATHER = 4;
   localparam int OP_GATHEREI = 5;
   localparam int OP_COMPRESS = 6;
+  localparam int OP_RESERVED = 7;
   localparam int OP_SUM = 8;
   localparam int OP_MAX = 9;
   localparam int OP_MAXU = 10;
@@ -142,6 +143,16 @@ package vpr_tb_pkg;
 
     function bit is_reduction();
       return op >= OP_SUM;
+    endfunction
+
+    // Operations that the issue stage never sends. Accepting one sets
+    // STATUS[3] and leaves the unit unspecified until a core reset.
+    function bit is_illegal();
+      if (op == OP_RESERVED)
+        return 1'b1;
+      if (op == OP_GATHEREI && sew == 0 && lmul == 3)
+        return 1'b1;
+      return !is_reduction() && vd % registers() != 0;
     endfunction
 
     function bit is_split();

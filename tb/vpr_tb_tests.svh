@@ -1133,3 +1133,505 @@ task automatic test_latency();
   $display("FIGURE compress_first_return_cycles %0d", worst_compress);
   $display("FIGURE reduce_result_cycles %0d", worst_reduce);
 endtask
+
+// ILLEGAL ISSUE
+// An operation that the issue stage never sends sets STATUS[3] at the edge
+// that accepts it. Nothing behind it is checked until the next core reset,
+// since the unit is not specified until then. Every case ends with that
+// reset and with legal operations whose results are checked.
+
+// Register accesses of this run go through one process. Verilator copies
+// reg_access into every task that calls it, and the run makes many reads.
+bit served_wanted = 1'b0;
+bit served_write;
+logic [5:0] served_address;
+logic [31:0] served_data;
+bit served_immediate;
+logic [31:0] served_value;
+bit served_completed;
+bit flag_check = 1'b0;
+bit flag_want;
+string flag_what;
+
+initial begin : register_server
+  forever begin
+    wait (served_wanted);
+    reg_access(served_write, served_address, served_data, served_value, served_completed, served_immediate);
+    if (flag_check) begin
+      if (!served_completed)
+        fail($sformatf("%s: the STATUS read did not complete", flag_what));
+      else if (served_value[3] !== flag_want && !status_read_failed)
+        fail($sformatf("%s: STATUS reads %h, illegal_issue must be %0d", flag_what, served_value, flag_want));
+      flag_check = 1'b0;
+      status_context = "";
+    end
+    served_wanted = 1'b0;
+  end
+end
+
+// Returns at once. The access has ended when served_wanted falls.
+task automatic start_served(input bit write, input logic [5:0] address, input logic [31:0] data,
+                            input bit immediate = 1'b0);
+  served_write = write;
+  served_address = address;
+  served_data = data;
+  served_immediate = immediate;
+  served_wanted = 1'b1;
+endtask
+
+task automatic served(input bit write, input logic [5:0] address, input logic [31:0] data,
+                      input bit immediate = 1'b0);
+  start_served(write, address, data, immediate);
+  wait (!served_wanted);
+endtask
+
+task automatic expect_served(input logic [5:0] address, input logic [31:0] want, input string what);
+  served(1'b0, address, 32'h0);
+  if (served_value !== want)
+    fail($sformatf("%s: register %h reads %h, expected %h", what, address, served_value, want));
+endtask
+
+// With immediate set, the request rises at once instead of after the next
+// register clock edge.
+task automatic expect_flag(input bit want, input string what, input bit immediate = 1'b0);
+  status_read_failed = 1'b0;
+  status_context = {"\n  ", what};
+  flag_check = 1'b1;
+  flag_want = want;
+  flag_what = what;
+  served(1'b0, REG_STATUS, 32'h0, immediate);
+endtask
+
+function automatic logic [63:0] legal_scalar(int op, int vlmax);
+  if (op <= OP_SLIDE1DN)
+    return ($urandom_range(3) == 0) ? random_word() : 64'($urandom_range(vlmax + 8));
+  if (op >= OP_SUM)
+    return random_word();
+  return 64'h0;
+endfunction
+
+// A legal operation at a chosen destination
+function automatic vpr_op add_at(int op, int sew, int lmul, int vd);
+  vpr_op o;
+  int vlmax;
+  vlmax = (256 << lmul) >> sew;
+  o = make_op(next_id, op, sew, lmul, random_vl(vlmax), legal_scalar(op, vlmax));
+  next_id++;
+  o.vd = vd;
+  o.predict();
+  if (o.is_illegal())
+    fail($sformatf("bench: %s is illegal", o.describe()));
+  push_op(o);
+  return o;
+endfunction
+
+// The misaligned forms send the sources of their shape, and the reserved
+// code sends a data group of its size.
+function automatic vpr_op add_illegal(int op, int sew, int lmul, int vd, bit with_sources);
+  vpr_op o;
+  int vlmax;
+  vlmax = (256 << lmul) >> sew;
+  if (op == OP_RESERVED) begin
+    o = new(next_id);
+    o.op = op;
+    o.sew = sew;
+    o.lmul = lmul;
+    o.vl = random_vl(vlmax);
+    o.scalar = random_word();
+    o.tag = next_id % 64;
+    o.vs2 = aligned_register(o.registers());
+    o.set_index_shape();
+    if (with_sources) begin
+      o.fill_data();
+      o.build_sources();
+    end
+  end
+  else begin
+    o = make_op(next_id, op, sew, lmul, random_vl(vlmax), legal_scalar(op, vlmax));
+    if (!with_sources)
+      o.sources.delete();
+  end
+  next_id++;
+  o.vd = vd;
+  o.returns.delete();
+  if (!o.is_illegal())
+    fail($sformatf("bench: %s is legal", o.describe()));
+  push_op(o);
+  return o;
+endfunction
+
+// Returns a tenth of a cycle after the accepting edge, so that a request
+// raised at once starts in the cycle after that edge.
+task automatic wait_taken(vpr_op o);
+  for (int k = 0; k < 400 && o.issue_edge < 0; k++) begin
+    @(posedge clk);
+    #(period_ns * 0.1);
+  end
+  if (o.issue_edge < 0)
+    fail($sformatf("%s was offered for 400 cycles and not taken", o.describe()));
+endtask
+
+task automatic wait_all_issued();
+  for (int k = 0; k < 2000 && issue_position < all_ops.size(); k++)
+    @(posedge clk);
+  if (issue_position < all_ops.size())
+    fail($sformatf("bench: %0d of %0d operations issued", issue_position, all_ops.size()));
+endtask
+
+// LEGAL NEIGHBOURS
+// Reductions with every unaligned low pattern of vd, aligned groups of every
+// other kind with odd registers at n = 1, vrgatherei16 at SEW 8 up to four
+// registers and at SEW 16 with eight, and the split SEW-8 gather
+typedef struct {
+  int op;
+  int sew;
+  int lmul;
+  int vd;
+} legal_form_t;
+
+task automatic legal_neighbours();
+  legal_form_t forms[$];
+  int k;
+
+  k = 0;
+  for (int lmul = 1; lmul < 4; lmul++)
+    for (int low = 1; low < (1 << lmul); low++) begin
+      forms.push_back('{OP_SUM + k % 8, k % 4, lmul, aligned_register(1 << lmul) + low});
+      k++;
+    end
+  for (int op = OP_SLIDEUP; op <= OP_COMPRESS; op++)
+    for (int lmul = 0; lmul < 4; lmul++) begin
+      int sew;
+      sew = (op + lmul) % 4;
+      if ((op == OP_GATHER || op == OP_GATHEREI) && sew == 0 && lmul == 3)
+        sew = 1;
+      forms.push_back('{op, sew, lmul, (lmul == 0) ? 2 * $urandom_range(15) + 1 : 32 - (1 << lmul) * (1 + op % 3)});
+    end
+  for (int lmul = 0; lmul < 3; lmul++)
+    forms.push_back('{OP_GATHEREI, 0, lmul, 32 - (1 << lmul)});
+  forms.push_back('{OP_GATHEREI, 1, 3, 24});
+
+  foreach (forms[f])
+    add_at(forms[f].op, forms[f].sew, forms[f].lmul, forms[f].vd);
+  add_split_gather(2048, INDEX_RANDOM);
+  wait_idle();
+  expect_flag(1'b0, "after the legal neighbours of every illegal form");
+endtask
+
+// ILLEGAL FORMS NOT TAKEN
+// The bench drives the issue port itself and offers the three illegal forms
+// in turn, first with issue_valid low, then with issue_ready held low by
+// MODE.issue_hold, by sixteen waiting operations and by a core reset. Each
+// offer is withdrawn before issue_ready may rise, and the run fails if one
+// is taken.
+task automatic offer_illegal(bit valid, int count, string why);
+  @(posedge clk);
+  #(period_ns * 0.25);
+  issue_direct = 1'b1;
+  direct_reason = why;
+  for (int k = 0; k < count; k++) begin
+    issue_valid = valid;
+    issue_tag = 6'(k);
+    issue_vl = 12'($urandom_range(256));
+    issue_scalar = random_word();
+    case (k % 3)
+      0: begin
+        issue_op = 4'(OP_RESERVED);
+        issue_sew = 2'(k % 4);
+        issue_lmul = 2'((k / 4) % 4);
+        issue_vd = 5'($urandom());
+      end
+      1: begin
+        issue_op = 4'(OP_GATHEREI);
+        issue_sew = 2'd0;
+        issue_lmul = 2'd3;
+        issue_vd = 5'(8 * $urandom_range(3));
+      end
+      default: begin
+        issue_op = 4'($urandom_range(OP_COMPRESS));
+        issue_sew = 2'($urandom_range(3));
+        issue_lmul = 2'(1 + k % 3);
+        issue_vd = 5'(aligned_register(2 << (k % 3)) + $urandom_range(1, (2 << (k % 3)) - 1));
+      end
+    endcase
+    @(posedge clk);
+    #(period_ns * 0.25);
+  end
+  issue_valid = 1'b0;
+  issue_direct = 1'b0;
+endtask
+
+task automatic illegal_not_taken();
+  string why[4];
+  why = '{"issue_valid low", "MODE.issue_hold set", "sixteen operations in the unit", "the core in reset"};
+
+  for (int way = 0; way < 4; way++) begin
+    case (way)
+      1: begin
+        served(1'b1, REG_MODE, 32'h1);
+        cycles(4);
+      end
+      2: begin
+        for (int l = 0; l < 8; l++)
+          lane_hold[l] = 1'b1;
+        for (int k = 0; k < 16; k++)
+          add(OP_SLIDEDN, k % 4, 0, 256 >> (k % 4), 64'(k));
+        wait_all_issued();
+        cycles(4);
+        if (s_issue_ready !== 1'b0)
+          fail("bench: issue_ready is not low with sixteen operations in the unit");
+      end
+      3: begin
+        @(posedge clk);
+        #(period_ns * 0.3);
+        rst_n = 1'b0;
+        @(posedge clk);
+      end
+      default: ;
+    endcase
+
+    offer_illegal(way != 0, (way == 3) ? 6 : 24, why[way]);
+
+    case (way)
+      1: served(1'b1, REG_MODE, 32'h0);
+      2: begin
+        for (int l = 0; l < 8; l++)
+          lane_hold[l] = 1'b0;
+        wait_idle();
+      end
+      3: begin
+        @(posedge clk);
+        #(period_ns * 0.1);
+        rst_n = 1'b1;
+      end
+      default: ;
+    endcase
+    expect_flag(1'b0, {"illegal forms offered with ", why[way]}, way == 3);
+  end
+endtask
+
+// ILLEGAL FORMS TAKEN
+// The reserved code at every SEW and group size, vrgatherei16 at SEW 8 with
+// eight registers, and every misaligned low pattern of issue_vd for every
+// kind but the reductions. Each form breaks one rule only. A read raised in
+// the cycle after the accepting edge must return 1, and one raised in the
+// first cycle after the core reset that follows must return 0.
+typedef struct {
+  int op;
+  int sew;
+  int lmul;
+  int vd;
+  bit with_sources;
+} illegal_form_t;
+
+task automatic illegal_sweep();
+  illegal_form_t forms[$];
+  vpr_op o;
+  int op;
+  int lmul;
+
+  for (int sew = 0; sew < 4; sew++)
+    for (int size = 0; size < 4; size++)
+      forms.push_back('{OP_RESERVED, sew, size, aligned_register(1 << size), (sew + size) % 2 != 0});
+  for (int k = 0; k < 4; k++)
+    forms.push_back('{OP_GATHEREI, 0, 3, 8 * k, k % 2 != 0});
+  for (int kind = OP_SLIDEUP; kind <= OP_COMPRESS; kind++)
+    for (int size = 1; size < 4; size++)
+      for (int low = 1; low < (1 << size); low++) begin
+        int sew;
+        sew = (kind + low + size) % 4;
+        if (kind == OP_GATHEREI && sew == 0 && size == 3)
+          sew = 1;
+        forms.push_back('{kind, sew, size, aligned_register(1 << size) + low, (kind + low) % 2 != 0});
+      end
+
+  foreach (forms[k]) begin
+    o = add_illegal(forms[k].op, forms[k].sew, forms[k].lmul, forms[k].vd, forms[k].with_sources);
+    wait_taken(o);
+    expect_flag(1'b1, $sformatf("read raised in the cycle after %s was taken", o.describe()), 1'b1);
+    core_reset(2);
+    expect_flag(1'b0, $sformatf("read raised in the first cycle after the core reset behind %s", o.describe()), 1'b1);
+
+    // A legal operation like it on the unit after the reset. The reserved
+    // code is followed by its neighbours, compress and a sum.
+    op = o.op;
+    lmul = o.lmul;
+    if (op == OP_RESERVED)
+      op = (k % 2 == 0) ? OP_COMPRESS : OP_SUM;
+    if (o.sew == 0 && lmul == 3 && (op == OP_GATHEREI || op == OP_GATHER))
+      lmul = 2;
+    add_at(op, o.sew, lmul, aligned_register(1 << lmul));
+    wait_idle();
+    expect_flag(1'b0, $sformatf("after a legal operation behind the core reset that followed %s", o.describe()));
+  end
+endtask
+
+// IN MID-TRAFFIC
+// The flag is set among legal operations, held through register-domain
+// resets and writes, and cleared by a core reset while the lanes still
+// send. Pass 1 raises its read during the core reset, the others in the
+// first cycle after it.
+task automatic illegal_in_traffic(int pass);
+  illegal_form_t form;
+  vpr_op o;
+
+  ready_mode = READY_RANDOM;
+  for (int l = 0; l < 8; l++) begin
+    ready_rate[l] = 70;
+    source_rate[l] = $urandom_range(50, 100);
+  end
+  for (int k = 0; k < 16; k++) begin
+    if (k == 6) begin
+      case (pass)
+        0: form = '{OP_RESERVED, 2, 3, 16, 1'b1};
+        1: form = '{OP_SLIDEUP, 1, 2, 4 * $urandom_range(7) + 2, 1'b1};
+        default: form = '{OP_GATHEREI, 0, 3, 8, 1'b1};
+      endcase
+      o = add_illegal(form.op, form.sew, form.lmul, form.vd, form.with_sources);
+    end
+    add_random_op();
+  end
+  wait_taken(o);
+  expect_flag(1'b1, $sformatf("read raised in the cycle after %s was taken among other operations", o.describe()), 1'b1);
+
+  // register-domain resets, each cutting a STATUS read short
+  for (int delay = 0; delay < 3; delay++) begin
+    start_served(1'b0, REG_STATUS, 32'h0);
+    wait (reg_req === 1'b1);
+    repeat (delay) @(posedge clk_reg);
+    #(reg_period_ns * 0.3);
+    rst_reg_n = 1'b0;
+    wait (!served_wanted);
+    repeat (3) @(posedge clk_reg);
+    #(reg_period_ns * 0.3);
+    rst_reg_n = 1'b1;
+    expect_flag(1'b1, $sformatf("read in the first clk_reg cycle after a register-domain reset %0d cycles into a request",
+                                delay), 1'b1);
+  end
+
+  // Writes leave the flag alone. The MODE write leaves serial clear, and
+  // the BIST_CTRL write requests no memory test.
+  if (pass == 0) begin
+    for (int address = 0; address < 64; address++)
+      served(1'b1, 6'(address), (6'(address) == REG_MODE) ? 32'hffff_fffd :
+                                (6'(address) == REG_BIST_CTRL) ? 32'hffff_fffe : 32'hffff_ffff);
+    expect_flag(1'b1, "after a write to every address");
+  end
+  else begin
+    served(1'b1, REG_STATUS, 32'h0);
+    expect_flag(1'b1, "after STATUS was written with 0");
+  end
+
+  // core reset with the lanes still sending
+  if (!work_outstanding())
+    fail("bench: traffic ended before the core reset");
+  @(posedge clk);
+  #(period_ns * 0.3);
+  rst_n = 1'b0;
+  cycles(2 + pass);
+  if (pass == 1) begin
+    #(period_ns * 0.2);
+    start_served(1'b0, REG_STATUS, 32'h0, 1'b1);
+    cycles(12);
+  end
+  #(period_ns * 0.1);
+  rst_n = 1'b1;
+  if (pass == 1) begin
+    wait (!served_wanted);
+    if (!served_completed || served_value[3] !== 1'b0)
+      fail($sformatf("STATUS read raised during a core reset gives %h (completed %0d), illegal_issue must be 0",
+                     served_value, served_completed));
+  end
+  else begin
+    expect_flag(1'b0, "read raised in the first cycle after a core reset in mid-traffic", 1'b1);
+  end
+
+  // The unit works again, and a register-domain reset among legal
+  // operations leaves the flag at 0.
+  for (int k = 0; k < 16; k++)
+    add_random_op();
+  cycles(40);
+  if (!work_outstanding())
+    fail("bench: legal traffic ended before the register-domain reset");
+  @(posedge clk_reg);
+  #(reg_period_ns * 0.3);
+  rst_reg_n = 1'b0;
+  repeat (2) @(posedge clk_reg);
+  #(reg_period_ns * 0.3);
+  rst_reg_n = 1'b1;
+  expect_flag(1'b0, "read in the first clk_reg cycle after a register-domain reset among legal operations", 1'b1);
+  wait_idle();
+  expect_flag(1'b0, "after legal traffic behind the core reset");
+  expect_served(REG_OPS, 32'(finished_total), "OPS after the core reset that cleared illegal_issue");
+  expect_served(REG_BEATS, 32'(beats_total), "BEATS after the core reset that cleared illegal_issue");
+  ready_mode = READY_ALWAYS;
+  for (int l = 0; l < 8; l++)
+    source_rate[l] = 100;
+endtask
+
+// CAPTURE MODE
+// The register port runs on clk, so the read follows the accepting edge
+// closely. The unit returns to functional mode through a reset of both
+// domains, as after a shift.
+task automatic illegal_in_capture();
+  vpr_op o;
+  reg_clock_run = 1'b0;
+  wait (clk_reg === 1'b0);
+  @(negedge clk);
+  #(period_ns * 0.1);
+  scan_mode = 1'b1;
+  cycles(4);
+  expect_flag(1'b0, "capture mode, before the illegal operation");
+  o = add_illegal(OP_RESERVED, 3, 1, 2, 1'b0);
+  wait_taken(o);
+  expect_flag(1'b1, $sformatf("capture mode, read raised in the cycle after %s was taken", o.describe()), 1'b1);
+  expect_flag(1'b1, "capture mode, second read");
+
+  @(negedge clk);
+  #(period_ns * 0.1);
+  scan_mode = 1'b0;
+  reg_clock_run = 1'b1;
+  power_on = 1'b1;
+  rst_n = 1'b0;
+  rst_reg_n = 1'b0;
+  cycles(12);
+  #(period_ns * 0.3);
+  rst_n = 1'b1;
+  rst_reg_n = 1'b1;
+  cycles(6);
+  expect_flag(1'b0, "after the reset that leaves capture mode");
+endtask
+
+task automatic test_illegal_issue();
+  int taken;
+  sources_after_issue = 1'b0;
+  issue_rate = 100;
+  ready_mode = READY_ALWAYS;
+  for (int l = 0; l < 8; l++) begin
+    source_rate[l] = 100;
+    ready_rate[l] = 100;
+  end
+  taken = illegal_taken;
+
+  expect_flag(1'b0, "after reset");
+  legal_neighbours();
+  illegal_not_taken();
+  illegal_sweep();
+  for (int pass = 0; pass < 3; pass++)
+    illegal_in_traffic(pass);
+  illegal_in_capture();
+
+  if (illegal_taken - taken != 101)
+    fail($sformatf("bench: %0d illegal operations taken, expected 101", illegal_taken - taken));
+endtask
+
+// The run has a process of its own, so that Verilator builds it apart from
+// the other tests, which share one large function.
+bit illegal_issue_wanted = 1'b0;
+
+initial begin : illegal_issue_process
+  wait (illegal_issue_wanted);
+  test_illegal_issue();
+  illegal_issue_wanted = 1'b0;
+end
+
