@@ -709,6 +709,103 @@ out it took four port nets onto M6 and a branch onto M7, so the release
 keeps the ECO's nets on the default rule. The release build, whose set
 path has less margin, was not tried with the rule.
 
+Release 1.4: power and area recovery
+------------------------------------
+
+Release 1.4 is a base-layer respin of release 1.3 that draws less
+standard-cell power and carries fewer hold buffers, with release 1.3's
+function, clock, ports, pins, pin order and outline. The chip takes it in
+place of release 1.3 without a change at the block's edge. Release 1.3 is
+built from its commit (``make release_1.3``), and sign-off's frozen table
+compares the two layouts.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_breakdown.py`` reads sign-off's power table, activity and
+the routed DEF. On release 1.3's layout (run 23, TT, the bench's workload
+run of 633.4 ns) it gives:
+
+========================= ======= ========= =====================================
+class                     cells   mW        notes
+========================= ======= ========= =====================================
+flops and latches         14,984  11.75     5,357 flops take no edge in the run
+clock-tree buffers        1,670   7.10      3.4 mW internal, 3.7 mW in the
+                                            clock nets (wire and clock pins)
+combinational logic       47,358  5.65      synthesized and remapped cells
+other buffers             9,055   4.67      7,574 setup repair buffers, 1,103
+                                            port buffers (0.79 mW)
+hold buffers              9,384   1.82      7,056 BUFx2 and 2,186 BUFx4, 6.24%
+                                            of cell area
+clock gates               353     0.54
+standard cells            83,314  31.52     with 510 spare and tie cells; leakage 0.07 mW
+macros                    10      59.84     38.84 mW Liberty, 21.0 mW fixed
+========================= ======= ========= =====================================
+
+The register banks tell where gating pays. The ten wide data banks
+(512 to 648 flops each: the rotator's parts, result and source parts, the
+ingress head and tail data, the staging read data and the egress head
+entry) are clocked on 79 to 83% of the cycles, and their outputs change
+on 32 to 40%. That is what random data gives when a new word is loaded
+on nearly every clocked edge, since half of its bits flip, so a finer
+gate saves little there. The control banks are another matter: 17 banks
+of 16 to 128 flops (the scheduler's fetch fields, the rotator's pattern,
+insert and enable parts, both byte-enable parts, the ingress release copy
+and counters, the scoreboard bits) are clocked on 41 to 100% of the cycles
+while their outputs change on under 5%, and their idle edges cost 0.94
+mW in the flops alone. The staging macros' read and write clocks share
+one gated clock that runs on 92% of the cycles, while each port is
+enabled on 82%, and each clock pin takes 1.345 pJ a transition, so the
+eight staging macros draw 38.6 mW.
+
+Measures
+~~~~~~~~
+
+The target is at most 26.8 mW of standard-cell power (85% of 31.5 mW),
+with macro power not above release 1.3's and hold buffers at most 4.0% of
+cell area. The measures in order of their estimated saving:
+
+=== ================================ ============== ==================================== ===========================
+no. measure                          saving, est.   cost                                 judged by
+=== ================================ ============== ==================================== ===========================
+P1  staging and index macros' read   4.2 mW of      ten more macro gates, each clocked   macro_power_mw; the macro
+    and write clocks gated apart by  macro power    ahead of its registers like today's; lead table of the clock
+    their own (BIST-selected)        (not standard  enable paths at SS into an early     report; BIST bench runs
+    enables                          cells)         gate; the flow's macro gate         
+                                                    placement handles two gates a macro
+P2  hold cells (HB1xp67 to HB4xp67)  0.9 mW and     HB4xp67 gives 33.8 ps at FF in the   hold buffer share of
+    for hold repair, and hold repair about 3 points area of a BUFx4 (17.9 ps); pin      the hold buffer check;
+    of the route stage left to the   of cell area   access of the fractional cells;     router violations; hold
+    extracted round                                 more cells placed after routing     at FF of every mode
+P3  clock tree of BUFx4f and BUFx8   0.7 to 1.2 mW  more cells and perhaps a level; the  clock-tree power of the
+    below the root                                  skew, the macro lead and hold of     breakdown; skew and macro
+                                                    every end move                       lead; hold buffers
+P4  clock gates on the 17 control    about 1.0 mW   17 gates, each in its registers'     flop and clock-tree power
+    banks that are clocked while                    group and opened in shift by that    of the banks; equivalence
+    their outputs rest                              group's phase; enable paths at SS;   by register correspondence;
+                                                    hold on new leaves at FF; coverage   group balance; coverage
+P5  repair buffers and cells sized   0.5 to 1.0 mW  setup slack given away up to the     other buffers' power;
+    down where setup slack allows                   repair's margin; hold may move      setup at SS
+    (power recovery before hold
+    repair)
+=== ================================ ============== ==================================== ===========================
+
+The estimates together come to 3.1 to 4.1 mW of standard-cell power, short
+of the 4.7 mW that the target needs, so the first build takes every
+measure that does not touch the RTL (P2, P3, P5) to see how far the flow
+alone goes, and the RTL measures (P1, P4) follow in the next builds.
+Scan stitching that keeps hops inside one gate's leaf is weighed too: run
+14 built it and the tree on the new placement came out worse (4,301 hold
+buffers from the route stage), so it is not taken again until P2 has
+shown what the hold buffers of the extracted round alone come to.
+
+Each build is judged at placement or global route with the breakdown of
+the flow's own power estimate, and a routed build with sign-off's power
+(``--only power``, its own ``--out``). The worst setup at SS (+17.6 ps)
+and hold at FF (+7.2 ps) of release 1.3 are kept, or each ps given away is
+named here with the saving it bought. Spares, decaps and the clock rule
+are built as in release 1.2, with all 480 spares unused.
+
 Budgets held by the flow
 ------------------------
 
