@@ -31,3 +31,13 @@ proc tool_clock_arrival {pin corner} {
   }
   return {}
 }
+
+# WORKLOAD ACTIVITY
+# Activity of every pin from a simulation of the netlist whose ports follow
+# a VCD of the workload, for the flow's own power estimate. laypnr plays the
+# ports' waveforms through the netlist itself and leaves the activities
+# for report_power.
+proc tool_workload_activity {vcd scope} {
+  with_output_to_variable text [list report_power_profile -input_vcd $vcd -scope $scope]
+  return $text
+}

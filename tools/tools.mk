@@ -146,84 +146,50 @@ equiv-release-1.0:
 	  || { echo "the checker did not refute the copy with the serial term always on"; exit 1; }
 	grep -q "Found difference for PO: u_scheduler.cand_valid" $(RELEASE_EQUIV_DIR)/term/run.log
 
-# RELEASE 1.3 AGAINST RELEASE 1.2
-# With STATUS[3] clear, release 1.3 must act as release 1.2. Release 1.3 is
-# rtl/ with the STATUS ECO patch applied, and a held copy of it has the
-# illegal_issue flop replaced by its reset value. Release 1.2 is rtl/ of this
-# checkout. The jobs are those of release 1.0. A held copy whose flag reads
-# as set must fail at core_rdata[3].
-RELEASE_1_2_EQUIV_DIR := $(EQUIV_DIR)/release_1.2
+# RELEASE 1.4 AGAINST RELEASE 1.3
+# Release 1.4 must act as release 1.3 at every register. Release 1.3's RTL is
+# rtl/ of its commit with the STATUS patch of that commit applied. Both
+# releases are proved against the netlist of rtl/, flop by flop through the
+# design as read with the netlist's flop names, and as references. A copy of
+# rtl/ whose flag ignores issue_op 7 must fail.
+RELEASE_1_3_COMMIT := 5ac5a105910dfff27ba261296b65cac92d65cbe5
+RELEASE_1_3_EQUIV_DIR := $(EQUIV_DIR)/release_1.3
 
-.PHONY: equiv-release-1.2
-equiv-release-1.2:
-	rm -rf $(RELEASE_1_2_EQUIV_DIR)
-	mkdir -p $(RELEASE_1_2_EQUIV_DIR)/src $(RELEASE_1_2_EQUIV_DIR)/rtl_1.2 $(RELEASE_1_2_EQUIV_DIR)/rtl_held \
-	  $(RELEASE_1_2_EQUIV_DIR)/rtl_flag
-	cp -r rtl $(RELEASE_1_2_EQUIV_DIR)/src
-	patch -p1 -s -d $(RELEASE_1_2_EQUIV_DIR)/src -i $(abspath eco/rtl_status.patch)
-	cp $(RTL_FILES) $(RELEASE_1_2_EQUIV_DIR)/rtl_1.2
-	cp $(RELEASE_1_2_EQUIV_DIR)/src/rtl/*.sv $(RELEASE_1_2_EQUIV_DIR)/rtl_held
-	test $$(grep -c '^ *illegal_issue <= ' $(RELEASE_1_2_EQUIV_DIR)/src/rtl/vpr_regs.sv) -eq 2
-	sed -e '/^  always_ff @(posedge ctrl_clk) begin$$/{:block' -e 'N;/\n  end$$/!bblock' -e '/illegal_issue <= /d}' \
-	  -e "s/^endmodule/  assign illegal_issue = 1'b0;\n\nendmodule/" $(RELEASE_1_2_EQUIV_DIR)/src/rtl/vpr_regs.sv \
-	  > $(RELEASE_1_2_EQUIV_DIR)/rtl_held/vpr_regs.sv
-	! grep -q 'illegal_issue <= ' $(RELEASE_1_2_EQUIV_DIR)/rtl_held/vpr_regs.sv
-	grep -q "assign illegal_issue = 1'b0;" $(RELEASE_1_2_EQUIV_DIR)/rtl_held/vpr_regs.sv
-	cp $(RELEASE_1_2_EQUIV_DIR)/rtl_held/*.sv $(RELEASE_1_2_EQUIV_DIR)/rtl_flag
-	sed "s/assign illegal_issue = 1'b0;/assign illegal_issue = 1'b1;/" $(RELEASE_1_2_EQUIV_DIR)/rtl_held/vpr_regs.sv \
-	  > $(RELEASE_1_2_EQUIV_DIR)/rtl_flag/vpr_regs.sv
-	grep -q "assign illegal_issue = 1'b1;" $(RELEASE_1_2_EQUIV_DIR)/rtl_flag/vpr_regs.sv
-	sed 's|^synthesize -stages .*|& -words $$out_dir/words.v|' tools/synth.tcl > $(RELEASE_1_2_EQUIV_DIR)/synth_words.tcl
-	grep -q -- "-words" $(RELEASE_1_2_EQUIV_DIR)/synth_words.tcl
-	$(call release_synth,$(RELEASE_1_2_EQUIV_DIR),1.2)
-	$(call release_synth,$(RELEASE_1_2_EQUIV_DIR),held)
-	$(call release_synth,$(RELEASE_1_2_EQUIV_DIR),flag)
-	$(call release_paired_job,$(RELEASE_1_2_EQUIV_DIR),words_1.2,$(RELEASE_1_2_EQUIV_DIR)/synth_1.2/words.v,$(RELEASE_1_2_EQUIV_DIR)/synth_held/synth.v)
-	$(call release_paired_job,$(RELEASE_1_2_EQUIV_DIR),words_held,$(RELEASE_1_2_EQUIV_DIR)/synth_held/words.v,$(RELEASE_1_2_EQUIV_DIR)/synth_held/synth.v)
-	$(call release_ref_job,$(RELEASE_1_2_EQUIV_DIR),1.2)
-	$(call release_ref_job,$(RELEASE_1_2_EQUIV_DIR),held)
-	$(call release_paired_job,$(RELEASE_1_2_EQUIV_DIR),flag,$(RELEASE_1_2_EQUIV_DIR)/synth_1.2/words.v,$(RELEASE_1_2_EQUIV_DIR)/synth_flag/synth.v)
-	$(call run_equiv,$(RELEASE_1_2_EQUIV_DIR)/words_1.2)
-	grep '^"registers"' $(RELEASE_1_2_EQUIV_DIR)/words_1.2/report.json
-	$(call run_equiv,$(RELEASE_1_2_EQUIV_DIR)/words_held)
-	grep '^"registers"' $(RELEASE_1_2_EQUIV_DIR)/words_held/report.json
-	$(call run_equiv,$(RELEASE_1_2_EQUIV_DIR)/ref_1.2)
-	$(call run_equiv,$(RELEASE_1_2_EQUIV_DIR)/ref_held)
-	cd $$(realpath $(RELEASE_1_2_EQUIV_DIR)/flag) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+.PHONY: equiv-release-1.3
+equiv-release-1.3:
+	git cat-file -e $(RELEASE_1_3_COMMIT)^{commit} 2>/dev/null \
+	  || { echo "release 1.3 (commit $(RELEASE_1_3_COMMIT)) is not in this checkout"; exit 1; }
+	rm -rf $(RELEASE_1_3_EQUIV_DIR)
+	mkdir -p $(RELEASE_1_3_EQUIV_DIR)/src $(RELEASE_1_3_EQUIV_DIR)/rtl_1.3 $(RELEASE_1_3_EQUIV_DIR)/rtl_new \
+	  $(RELEASE_1_3_EQUIV_DIR)/rtl_wrong
+	git archive $(RELEASE_1_3_COMMIT) rtl eco/rtl_status.patch | tar -x -C $(RELEASE_1_3_EQUIV_DIR)/src
+	patch -p1 -s -d $(RELEASE_1_3_EQUIV_DIR)/src -i eco/rtl_status.patch
+	cp $(RELEASE_1_3_EQUIV_DIR)/src/rtl/*.sv $(RELEASE_1_3_EQUIV_DIR)/rtl_1.3
+	cp $(RTL_FILES) $(RELEASE_1_3_EQUIV_DIR)/rtl_new
+	cp $(RTL_FILES) $(RELEASE_1_3_EQUIV_DIR)/rtl_wrong
+	cd $$(realpath $(RELEASE_1_3_EQUIV_DIR)/rtl_wrong) && patch -s -p2 < $(abspath tests/faults/drop_illegal_op.patch)
+	! cmp -s rtl/vpr_regs.sv $(RELEASE_1_3_EQUIV_DIR)/rtl_wrong/vpr_regs.sv
+	sed 's|^synthesize -stages .*|& -words $$out_dir/words.v|' tools/synth.tcl > $(RELEASE_1_3_EQUIV_DIR)/synth_words.tcl
+	grep -q -- "-words" $(RELEASE_1_3_EQUIV_DIR)/synth_words.tcl
+	$(call release_synth,$(RELEASE_1_3_EQUIV_DIR),1.3)
+	$(call release_synth,$(RELEASE_1_3_EQUIV_DIR),new)
+	$(call release_synth,$(RELEASE_1_3_EQUIV_DIR),wrong)
+	mv $(RELEASE_1_3_EQUIV_DIR)/synth_new $(RELEASE_1_3_EQUIV_DIR)/synth_held
+	$(call release_paired_job,$(RELEASE_1_3_EQUIV_DIR),words_1.3,$(RELEASE_1_3_EQUIV_DIR)/synth_1.3/words.v,$(RELEASE_1_3_EQUIV_DIR)/synth_held/synth.v)
+	$(call release_paired_job,$(RELEASE_1_3_EQUIV_DIR),words_new,$(RELEASE_1_3_EQUIV_DIR)/synth_held/words.v,$(RELEASE_1_3_EQUIV_DIR)/synth_held/synth.v)
+	$(call release_ref_job,$(RELEASE_1_3_EQUIV_DIR),1.3)
+	$(call release_ref_job,$(RELEASE_1_3_EQUIV_DIR),new)
+	$(call release_paired_job,$(RELEASE_1_3_EQUIV_DIR),wrong,$(RELEASE_1_3_EQUIV_DIR)/synth_1.3/words.v,$(RELEASE_1_3_EQUIV_DIR)/synth_wrong/synth.v)
+	$(call run_equiv,$(RELEASE_1_3_EQUIV_DIR)/words_1.3)
+	grep '^"registers"' $(RELEASE_1_3_EQUIV_DIR)/words_1.3/report.json
+	$(call run_equiv,$(RELEASE_1_3_EQUIV_DIR)/words_new)
+	grep '^"registers"' $(RELEASE_1_3_EQUIV_DIR)/words_new/report.json
+	$(call run_equiv,$(RELEASE_1_3_EQUIV_DIR)/ref_1.3)
+	$(call run_equiv,$(RELEASE_1_3_EQUIV_DIR)/ref_new)
+	cd $$(realpath $(RELEASE_1_3_EQUIV_DIR)/wrong) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -h "Found difference for\|Verdict" run.log; test $$status -eq 1 \
-	  || { echo "the checker did not refute the copy with the illegal issue flag set"; exit 1; }
-	grep -q "Found difference for PO: u_regs.core_rdata\[3\]" $(RELEASE_1_2_EQUIV_DIR)/flag/run.log
-
-# STATUS ECO
-# The ECO's RTL is the copy of rtl/ that the Makefile patches. It is
-# synthesized as rtl/ is and proved against its netlist as in equiv-rtl.
-ECO_STATUS_DIR := $(BLOCK_DIR)/eco_status
-ECO_RTL_FILES := $(addprefix $(ECO_STATUS_DIR)/src/,$(RTL_FILES))
-
-# The rule that patches vpr_regs.sv copies the other files with it, so they
-# are listed as made there. Without this line make stops on a clean build.
-$(filter-out %/vpr_regs.sv,$(ECO_RTL_FILES)): $(ECO_STATUS_DIR)/src/rtl/vpr_regs.sv
-
-$(ECO_STATUS_DIR)/synth.v: $(ECO_RTL_FILES) $(SDC_FUNC) constraints/common.tcl tools/synth.tcl
-	mkdir -p $(ECO_STATUS_DIR)
-	$(SYNTH) tools/synth.tcl $(ECO_STATUS_DIR) $(SDC_FUNC) $(ECO_RTL_FILES) > $(ECO_STATUS_DIR)/synth.log 2>&1 \
-	  || { tail -30 $(ECO_STATUS_DIR)/synth.log; exit 1; }
-	grep -E "FLOW-04[0-2]|PROOF-001" $(ECO_STATUS_DIR)/synth.log
-
-.PHONY: synth-eco equiv-eco-rtl
-synth-eco: $(ECO_STATUS_DIR)/synth.v
-
-equiv-eco-rtl: $(ECO_STATUS_DIR)/synth.v
-	rm -rf $(ECO_STATUS_DIR)/equiv_rtl
-	mkdir -p $(ECO_STATUS_DIR)/equiv_rtl/in
-	$(SYNTH) ref --top aurillac_vpr $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	  --findings $(ECO_STATUS_DIR)/equiv_rtl/in/ref.found -o $(ECO_STATUS_DIR)/equiv_rtl/in/ref.v $(ECO_RTL_FILES) \
-	  > $(ECO_STATUS_DIR)/equiv_rtl/ref.log 2>&1 || { tail -20 $(ECO_STATUS_DIR)/equiv_rtl/ref.log; exit 1; }
-	python3 tools/eqcheck/drop_port.py $(ECO_STATUS_DIR)/synth.v $(ECO_STATUS_DIR)/equiv_rtl/in/synth.v --top aurillac_vpr \
-	  --port scan_out
-	cp -r $(ECO_STATUS_DIR)/synth_stages $(ECO_STATUS_DIR)/equiv_rtl/in/stages
-	sed "s|@LIBS@|$(quoted_libs)|" tools/eqcheck/rtl.yaml.in > $(ECO_STATUS_DIR)/equiv_rtl/job.yaml
-	$(call run_equiv,$(ECO_STATUS_DIR)/equiv_rtl)
+	  || { echo "the checker did not refute the copy whose flag ignores issue_op 7"; exit 1; }
+	grep -q "Found difference for .*\\(illegal_issue\\|core_rdata\\[3\\]\\)" $(RELEASE_1_3_EQUIV_DIR)/wrong/run.log
 
 # SIMULATION
 SIM_SEED ?= 1
