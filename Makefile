@@ -283,6 +283,25 @@ power_breakdown:
 	$(POWER_BREAKDOWN) $(POWER_RUN) --def $(POWER_DEF) --expect-failure
 	sed -n '1,/^  standard cells/p' $(REPORT_DIR)/power_breakdown.txt
 
+# POWER ESTIMATE OF A STAGE
+# The flow's own power at TT over the workload, on a stage's database with
+# its placement estimate, broken down as sign-off's power is. It judges a
+# build before routing.
+POWER_STAGE ?= 4_cts
+POWER_ESTIMATE_DIR := $(BUILD_DIR)/power_estimate/$(POWER_STAGE)
+
+.PHONY: power_estimate
+power_estimate: $(BUILD_DIR)/$(POWER_STAGE).odb $(WORKLOAD_VCD)
+	mkdir -p $(POWER_ESTIMATE_DIR) $(LOG_DIR) $(REPORT_DIR)
+	POWER_DB=$(BUILD_DIR)/$(POWER_STAGE).odb POWER_TREE=$(if $(filter 1_% 2_% 3_%,$(POWER_STAGE)),0,1) \
+	  POWER_VCD=$(WORKLOAD_VCD) POWER_SCOPE=$(WORKLOAD_SCOPE) POWER_OUT=$(POWER_ESTIMATE_DIR) \
+	  $(PNR) $(SCRIPTS_DIR)/power_estimate.tcl > $(LOG_DIR)/power_estimate_$(POWER_STAGE).log 2>&1 \
+	  || { tail -n 25 $(LOG_DIR)/power_estimate_$(POWER_STAGE).log; exit 1; }
+	grep "^POWER ESTIMATE" $(LOG_DIR)/power_estimate_$(POWER_STAGE).log
+	$(POWER_BREAKDOWN) $(POWER_ESTIMATE_DIR) --def $(POWER_ESTIMATE_DIR)/layout.def \
+	  > $(REPORT_DIR)/power_estimate_$(POWER_STAGE).txt || { cat $(REPORT_DIR)/power_estimate_$(POWER_STAGE).txt; exit 1; }
+	sed -n '1,/^  standard cells/p' $(REPORT_DIR)/power_estimate_$(POWER_STAGE).txt
+
 # CLOCK RULE SPACING
 # Spacing of the clock tree's non-default-rule wiring to the shapes of
 # other nets, on the routed DEF. With --expect-clean the measurement must

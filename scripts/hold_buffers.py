@@ -11,6 +11,8 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 REGISTER = re.compile(r"^(DFF|SDF)")
 LATCH = re.compile(r"^(DLL|DHL)")
 CLOCK_GATE = re.compile(r"^ICG")
+# the kit's delay cells serve hold alone, whatever their names
+DELAY_CELL = re.compile(r"^HB\d")
 SYNC_FIRST_STAGE = re.compile(r"sync\.stage1(\W|$)")
 
 # Classes in the order of the report, and the order in which a buffer with
@@ -235,7 +237,7 @@ def main():
             left_out["macro" if block else physical.group(1).lower() if physical else "spare"] += 1
             continue
         cell_area += area
-        if name.lstrip("\\").startswith(prefixes):
+        if name.lstrip("\\").startswith(prefixes) or DELAY_CELL.match(master):
             hold_area += area
             hold_masters[master] += 1
             buffers.append(name)

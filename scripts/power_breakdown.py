@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import os
 import re
 import sys
 import tomllib
@@ -82,6 +83,22 @@ def read_activity(path):
             activity[pin] = (float(match.group(2)), float(match.group(3)))
         else:
             fail(f"{path} ends without the annotation loop")
+    return activity
+
+
+def read_activity_table(path):
+    """{pin: (toggles per second, duty)} from the flow's own estimate."""
+    activity = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != ["pin", "density", "duty"]:
+            fail(f"{path} has the columns {header}, not pin, density and duty")
+        for number, line in enumerate(handle, start=2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                activity[fields[0]] = (float(fields[1]), float(fields[2]))
+            except (IndexError, ValueError):
+                fail(f"{path} line {number} is not an activity row")
     return activity
 
 
@@ -189,7 +206,10 @@ def main():
         return expect_failure(args)
 
     rows = read_instances(f"{args.run}/power/instances.tsv")
-    activity = read_activity(f"{args.run}/activity/activity.tcl")
+    if os.path.exists(f"{args.run}/activity/activity.tsv"):
+        activity = read_activity_table(f"{args.run}/activity/activity.tsv")
+    else:
+        activity = read_activity(f"{args.run}/activity/activity.tcl")
     cells = lef_cells(args.lef)
     with open(args.limits, "rb") as handle:
         macro_mw = tomllib.load(handle).get("power", {}).get("macro_mw", {})

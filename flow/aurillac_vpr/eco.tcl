@@ -120,7 +120,8 @@ proc apply_eco_edits {} {
     repair_design -slew_margin $::eco_slew_margin {*}[tool_repair_design_options]
   }
   repair_timing -setup -setup_margin $::eco_setup_margin
-  repair_timing -hold -hold_margin $::eco_hold_margin
+  repair_timing -recover_power 100 -setup_margin $::recover_setup_margin
+  repair_hold $::eco_hold_margin
   foreach pin [hold_misses] {
     insert_buffer -buffer_cell $::eco_delay_cell -load_pins [get_pins $pin] \
       -buffer_name hold_eco -net_name hold_eco_net

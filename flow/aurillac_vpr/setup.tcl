@@ -25,6 +25,11 @@ set thread_count 8
 # flow, and DFFHQx4 and the falling-edge flops have no scan twin.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*}
 
+# Hold repair may also take the kit's delay cells, which the bar above
+# covers. An HB1xp67 gives a BUFx2's delay in 80% of its area, and the repair
+# mixes them (a third less hold area in a trial on run 23's tree).
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # FLOORPLAN
 set site asap7sc7p5t
 set row_height 0.270

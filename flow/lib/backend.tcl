@@ -27,6 +27,13 @@ proc open_built_stage {path {corners {slow fast}}} {
   set_dont_use $::dont_use_cells
 }
 
+# Hold repair with the delay cells free for that call alone.
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_cells
+}
+
 # Worst setup and hold slack and setup TNS of each corner, in ps, into the
 # log and the stage's summary.
 proc report_stage_slack {stage path} {
