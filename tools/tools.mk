@@ -200,6 +200,18 @@ sim:
 	$(SIM) -I tb $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/aurillac_vpr_tb.sv --top aurillac_vpr_tb \
 	  --seed $(SIM_SEED) $(SIM_ARGS)
 
+# WORKLOAD WAVEFORMS
+# The bench's workload run on the RTL, dumped for the flow's own power
+# estimate, which plays the ports' waveforms through a netlist.
+WORKLOAD_VCD := $(BLOCK_DIR)/workload/workload.vcd
+WORKLOAD_SCOPE := aurillac_vpr_tb/dut
+
+$(WORKLOAD_VCD): $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh) tests/cases/vectors.hex
+	mkdir -p $(@D)
+	$(SIM) -I tb $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/aurillac_vpr_tb.sv --top aurillac_vpr_tb \
+	  --seed 1 --threads 4 +test=workload -vcd $@ > $(@D)/sim.log 2>&1 || { tail -20 $(@D)/sim.log; exit 1; }
+	grep -q "BENCH PASS" $(@D)/sim.log
+
 # TEST-MODE CHECKS ON THE FINAL NETLIST
 # The simulator runs with its threads pinned so that runs repeat exactly.
 TESTMODE_SIM := $(SIM) --threads 2
