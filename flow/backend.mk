@@ -86,13 +86,41 @@ $(ROUTED_TIMING): $(ECO_DIR)/timing_routed_%.txt: $(call stamps,$(BUILD_DIR)/5_r
 	  TIMING_DB=$(BUILD_DIR)/5_route.odb TIMING_SPEF=$(BUILD_DIR)/final_$(word 2,$(subst _, ,$*)).spef \
 	  TIMING_RESULT=$@; $(call run_step,eco_scan,eco_timing_routed_$*)
 
+# CONSTRAINTS WITHOUT THE REGISTER AND ISSUE PORTS' DRIVERS
+# The register and issue inputs must meet hold with no driver at the port.
+# A copy of the constraints drives only the other inputs, and every mode is
+# timed with it at SS and FF on the routed stage and in each round.
+UNDRIVEN_SDC_DIR := $(BUILD_DIR)/undriven_sdc
+UNDRIVEN_SDC := $(addprefix $(UNDRIVEN_SDC_DIR)/,common.tcl func.sdc shift.sdc capture.sdc)
+UNDRIVEN_DRIVER := set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y \
+  [get_ports -filter "direction == input" {lane_* clk clk_reg rst_n rst_reg_n scan_*}]
+
+$(UNDRIVEN_SDC_DIR)/common.tcl: $(call stamps,constraints/common.tcl)
+	mkdir -p $(@D)
+	sed 's/^set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y \[all_inputs\]$$/$(UNDRIVEN_DRIVER)/' \
+	  constraints/common.tcl > $@
+	grep -q 'lane_\* clk clk_reg' $@ && ! grep -q 'all_inputs' $@
+
+$(filter %.sdc,$(UNDRIVEN_SDC)): $(UNDRIVEN_SDC_DIR)/%.sdc: $(call stamps,constraints/%.sdc)
+	mkdir -p $(@D)
+	cp constraints/$*.sdc $@
+
+UNDRIVEN_TIMING := $(foreach mode,func shift capture,$(foreach corner,slow fast,$(ECO_DIR)/timing_undriven_$(mode)_$(corner).txt))
+
+$(UNDRIVEN_TIMING): $(ECO_DIR)/timing_undriven_%.txt: $(UNDRIVEN_SDC) $(call stamps,$(BUILD_DIR)/5_route.odb \
+  $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef constraints/func.sdc constraints/shift.sdc \
+  constraints/capture.sdc constraints/common.tcl $(BACKEND_COMMON) $(FLOW_LIB)/eco_scan.tcl $(FLOW_BLOCK)/eco.tcl)
+	export TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) TIMING_SDC_DIR=$(UNDRIVEN_SDC_DIR) \
+	  TIMING_DB=$(BUILD_DIR)/5_route.odb TIMING_SPEF=$(BUILD_DIR)/final_$(word 2,$(subst _, ,$*)).spef \
+	  TIMING_RESULT=$@; $(call run_step,eco_scan,eco_timing_undriven_$*)
+
 ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef \
-  $(ROUTED_TIMING) $(FUNC_SDC) $(foreach mode,$(TEST_MODES),constraints/$(mode).sdc) $(BACKEND_COMMON) \
+  $(ROUTED_TIMING) $(UNDRIVEN_TIMING) $(FUNC_SDC) $(foreach mode,$(TEST_MODES),constraints/$(mode).sdc) $(BACKEND_COMMON) \
   $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_scan.tcl $(FLOW_BLOCK)/eco.tcl
 
 # The round starts its timing sessions with the same command as the stages.
 $(ECO_DIR)/5_route.odb: $(call stamps,$(ECO_INPUTS))
-	export TIMING_SESSION="$(PNR)"; $(call run_step,eco,eco)
+	export TIMING_SESSION="$(PNR)" UNDRIVEN_SDC_DIR=$(UNDRIVEN_SDC_DIR); $(call run_step,eco,eco)
 
 $(eval $(call final_views,$(ECO_DIR)/5_route.odb,$(ECO_DIR),eco_final))
 

@@ -1,7 +1,7 @@
 # CLOCK TREE
 set clock_port clk
-# Below the root the tree takes the smaller buffers: a BUFx12f leaf draws
-# 11.6 uW at the full clock against 4.1 uW for a BUFx4f (run 23).
+# Below the root the tree takes the smaller buffers. A BUFx12f leaf spends
+# 5.8 uW of internal power at the full clock, a BUFx4f 2.0 uW (run 23).
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 20             ;# ps, the tree's own and what routing adds
@@ -112,11 +112,10 @@ set scan_enable_port scan_en
 set setup_margin 0.0              ;# ps
 set hold_margin 10.0              ;# ps
 
-# POWER RECOVERY
-# Cells are sized down and buffers taken out where setup slack at SS stays
-# above this, which is over release 1.3's worst (+17.6 ps), so no path that
-# sets the worst slack gives any away.
-set recover_setup_margin 25.0     ;# ps
+# On the global routes hold is repaired to 0 ps only, since that estimate
+# reads the tree more skewed than extraction does (run 14), and the ECO
+# round repairs the rest on extracted wires.
+set route_hold_margin 0.0         ;# ps
 
 # MACRO CLOCKS
 # The macros need 50 ps of hold at every input. It is met by clocking them

@@ -1,6 +1,15 @@
 # ROUND SETTINGS
 set eco_delay_cell BUFx2_ASAP7_75t_R
 set eco_delay_cell_ff 12.0        ;# ps, least delay of one such cell at FF
+
+# The kit's delay cells with the least delay of each at FF, in ps, from the
+# FF Liberty at its smallest slew and load.
+set eco_delay_cells {
+  {HB1xp67_ASAP7_75t_R 11.5}
+  {HB2xp67_ASAP7_75t_R 18.0}
+  {HB3xp67_ASAP7_75t_R 25.5}
+  {HB4xp67_ASAP7_75t_R 33.5}
+}
 set eco_route_rounds 4            ;# calls of the router at most
 set eco_test_setup_margin 100.0   ;# ps of functional setup slack kept where an end is padded
 
@@ -13,10 +22,23 @@ set eco_test_setup_margin 100.0   ;# ps of functional setup slack kept where an 
 # than at sign-off, and the worst figures at SS differed by at most 1.7 ps.
 set eco_setup_margin 2.0          ;# ps
 
+# The round gives setup slack at SS to power down to 25 ps, and its last
+# setup repair aims at 20 ps, release 1.3's worst (+17.6 ps) and the margin
+# above, so that no path ends worse than release 1.3's worst for power.
+set recover_setup_margin 25.0     ;# ps
+set eco_final_setup_margin 20.0   ;# ps
+
 # Hold ends within 20 ps of zero read at most 3.0 ps better in the flow. The
 # other 6 ps are kept for flat timing at the top, which reads hold inside a
 # block some ps worse than the block alone.
 set eco_hold_margin 9.0           ;# ps
+
+# The register and issue inputs must also meet hold with no driver at the
+# port, as the chip may drive them straight from a register. Each mode is
+# timed so at SS and FF too, with constraints whose drivers leave those
+# ports out, and the ends it finds are padded as the test modes' are.
+set eco_undriven_corners {slow fast}
+set eco_undriven_sdc_dir [expr {[info exists ::env(UNDRIVEN_SDC_DIR)] ? $::env(UNDRIVEN_SDC_DIR) : ""}]
 
 # The flow read the worst slew of each corner 1.8 to 4.7% above sign-off,
 # so slew repair aims at the limit itself.
@@ -34,7 +56,7 @@ set eco_free_case_ports {scan_en 0 scan_mode 0}
 
 # Ends within the hold margin in a test mode, from that mode's own timing
 # of the routed stage at each corner.
-set eco_routed_timing [glob -nocomplain $build_dir/eco/timing_routed_*.txt]
+set eco_routed_timing [glob -nocomplain $build_dir/eco/timing_routed_*.txt $build_dir/eco/timing_undriven_*.txt]
 
 # Hold endpoints that repair leaves behind at either corner, from the
 # timer's endpoint report.
@@ -73,36 +95,56 @@ proc listed_hold_ends {paths} {
 }
 
 # Delay cells in front of each listed end, enough for the hold margin at
-# their least delay. A scan input is never timed for setup. Any other end
-# takes them only where its functional setup slack at SS covers twice their
-# delay and the test setup margin, because a cell is about twice as slow
-# there as at FF. Ports are left to hold repair.
+# their least delay: the kit's delay cells, the smallest that covers what
+# is missing, and HB4xp67 for each 32 ps beyond. A scan input is never
+# timed for setup. Any other end takes them only where its functional setup
+# slack at SS covers twice their delay and the test setup margin, because a
+# cell is about twice as slow there as at FF. Ports are left to hold repair.
+proc delay_cells_for {need} {
+  set cells {}
+  while {$need > 0} {
+    set chosen [lindex $::eco_delay_cells end]
+    foreach entry $::eco_delay_cells {
+      if {[lindex $entry 1] >= $need} {
+        set chosen $entry
+        break
+      }
+    }
+    lappend cells $chosen
+    set need [expr {$need - [lindex $chosen 1]}]
+  }
+  return $cells
+}
+
 proc pad_hold_ends {worst} {
   set pads 0
   set padded 0
+  unset_dont_use $::hold_cells
   dict for {pin slack} $worst {
-    set count [expr {int(ceil(($::eco_hold_margin - $slack) / $::eco_delay_cell_ff))}]
-    if {$count < 1} {
+    set cells [delay_cells_for [expr {$::eco_hold_margin - $slack}]]
+    if {![llength $cells]} {
       continue
     }
     if {[get_pins -quiet $pin] eq ""} {
       puts "ECO $pin has $slack ps of hold slack and is left to hold repair"
       continue
     }
+    set delay [tcl::mathop::+ 0.0 {*}[lmap entry $cells {lindex $entry 1}]]
     if {![string match */SI $pin]} {
       set setup [get_property [get_pins $pin] slack_max]
-      if {$setup eq "" || $setup < 2.0 * $count * $::eco_delay_cell_ff + $::eco_test_setup_margin} {
+      if {$setup eq "" || $setup < 2.0 * $delay + $::eco_test_setup_margin} {
         puts "ECO $pin has $slack ps of hold slack, and its setup slack of $setup ps leaves no room"
         continue
       }
     }
-    for {set cell 0} {$cell < $count} {incr cell} {
-      insert_buffer -buffer_cell $::eco_delay_cell -load_pins [get_pins $pin] \
+    foreach entry $cells {
+      insert_buffer -buffer_cell [lindex $entry 0] -load_pins [get_pins $pin] \
         -buffer_name hold_pad_eco -net_name hold_pad_eco_net
       incr pads
     }
     incr padded
   }
+  set_dont_use $::hold_cells
   puts "ECO $pads delay cells in front of $padded of [dict size $worst] listed hold ends"
 }
 
@@ -133,7 +175,7 @@ proc apply_eco_edits {} {
   with_free_case_ports {
     repair_design -slew_margin $::eco_slew_margin {*}[tool_repair_design_options]
   }
-  repair_timing -setup -setup_margin $::eco_setup_margin
+  repair_timing -setup -setup_margin $::eco_final_setup_margin
 }
 
 # EDITS OF A FURTHER ROUND

@@ -30,7 +30,6 @@ estimate_parasitics -placement
 repair_design {*}[tool_repair_design_options]
 report_buffer_tree $scan_enable_port
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -recover_power 100 -setup_margin $recover_setup_margin
 repair_hold $hold_margin
 detailed_placement
 check_placement -verbose

@@ -205,6 +205,27 @@ proc time_every_mode {round} {
       }
     }
   }
+  if {$::eco_undriven_sdc_dir ne ""} {
+    foreach mode $::eco_modes {
+      foreach corner $::eco_undriven_corners {
+        set name ${mode}_${corner}_undriven
+        set result $::eco_dir/timing_eco_$name.txt
+        set ::env(TIMING_MODE) $mode
+        set ::env(TIMING_CORNER) $corner
+        set ::env(TIMING_DB) $::eco_dir/5_route.odb
+        set ::env(TIMING_SPEF) $::eco_dir/5_route_$corner.spef
+        set ::env(TIMING_RESULT) $result
+        set ::env(TIMING_SDC_DIR) $::eco_undriven_sdc_dir
+        set log $::build_dir/logs/${::eco_name}_timing_${round}_$name.log
+        set failed [catch {exec {*}$::env(TIMING_SESSION) $::flow_dir/lib/eco_scan.tcl > $log 2>@1}]
+        unset ::env(TIMING_SDC_DIR)
+        if {$failed} {
+          error "the timing of $mode at $corner without port drivers failed, see $log"
+        }
+        lappend lists $result
+      }
+    }
+  }
   set setup [lindex [dict get $::eco_figures func slow] 0]
   return [dict create hold_ends [listed_hold_ends $lists] slew $slew \
     setup [expr {$setup < $::eco_setup_margin ? $setup : ""}]]

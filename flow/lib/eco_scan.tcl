@@ -19,7 +19,8 @@ dict set corner_libs typical [lmap lib $slow_libs {string map {_SS_ _TT_} $lib}]
 read_corner_libraries [list $corner]
 read_db $::env(TIMING_DB)
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+set sdc_dir [expr {[info exists ::env(TIMING_SDC_DIR)] ? $::env(TIMING_SDC_DIR) : "constraints"}]
+read_sdc $sdc_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 set_supply_layer_rc
 read_spef -corner $corner $::env(TIMING_SPEF)

@@ -18,15 +18,13 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 # REPAIR ON GLOBAL ROUTES
-# Hold is not repaired here. The global-route estimate reads the tree far
-# more skewed than extraction does (run 14: 68.4 ps at SS against 48.9
-# routed), so hold waits for the ECO round's extracted wires.
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
+repair_hold $route_hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
