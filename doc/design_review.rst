@@ -284,3 +284,102 @@ S7   minor    The plan counted seven register inputs missing hold;     Six.     
 S8   minor    The integration notes had nothing on release 1.3.        A release 1.3 section: the register field, masks, pins,  the integration notes at the release
                                                                        spare map, port loads and the views.                     commit
 ==== ======== ======================================================== ======================================================== ========================================
+
+Seventh review: release 1.4 power and area recovery
+---------------------------------------------------
+
+The plan of release 1.4 (five measures against release 1.3's power
+breakdown) was reviewed before the first build, by one reviewer who had no
+part in it, with the requirements, the locked limits, run 23's record and
+the breakdown. The reviewer read the RTL of the gated units, the macro
+wrappers and model, the flow's tree, route and ECO scripts and the flow
+changes of the first build, and nothing was built, simulated or timed.
+The macro model (no read without ren_in), the BIST and staging sequences
+under separate read and write clocks, the enables of P1 and the staging
+saving against the Liberty were found sound.
+
+==== ======== ======================================================== ======================================================== ========================================
+id   severity failing case                                             fix                                                      covered by
+==== ======== ======================================================== ======================================================== ========================================
+R1   major    P1: the flow detaches, places and hangs one gate a       Each clock pin's gate is detached, placed beside its pin the CTS and final clock reports (20 lead
+              macro, so with rclk and wclk on gates of their own the   and hung on the trunk on its own, and the clock report   rows), sign-off hold at FF at the macro
+              second pin's gate would stay in the tree with no lead,   gives the lead of every one of the 20 pins.              inputs, before P1 is taken
+              about -40 ps of hold at FF on each of its inputs (up to
+              712 ends).
+R2   major    P4: cand_mask shares its gate with cand_writable and     Every new gate's enable is the bank's next value         make equiv-release-1.3 register by
+              cand_loaded, which must reload while the candidate       differing from its present one (D against Q), so no      register, test=slides and the workload
+              waits. An enable on the candidate's fields would stop a  register takes a value other than release 1.3's in any   run (32 cycles a group)
+              train of slides.                                         cycle. Banks whose neighbours share the gate keep it.
+R3   major    P4: fetch fields gated on a pointer move keep an entry's As R2: the D against Q enable reloads on any change of   make equiv-release-1.3, the locked bench
+              stale base when the entry is posted after the lane       q_*[ptr], whatever moved it.                             from reset, gatesim
+              reached it, as at the first operation after reset.
+R4   major    P4: an insert or pattern part gated to slide1 emits      As R2: the clearing edges change Q and so open the gate. make equiv-release-1.3, test=slides and
+              keeps insert_q after a slide1down, and a byte-enable                                                              test=gathers
+              part that skips its clearing edge leaves lanes writing
+              bytes they must not.
+R5   major    P4: most banks span lanes or slices in all four scan     One gate per bank instance, a vpr_clock_gate with the    make count after synthesis, the scan
+              groups, so one gate a bank would move flops between      group of the flops' present gate, so no flop changes     shift simulation, shift timing at sign-
+              groups (base_q behind a group 0 gate: 1.0175 against     group.                                                   off
+              1.015).
+R6   major    P2: without the route stage's hold repair, the ECO       The route stage keeps its hold repair, with the delay    hold buffers by class and master after
+              round's first step pads the deferred ends with BUFx2 in  cells and a 0 ps margin. The ECO pads take the smallest  route and after the ECO, in the run
+              12 ps steps before any delay cell is used.               delay cell that covers each end, and HB4xp67 for each 33 record of the first build
+                                                                       ps beyond.
+R7   major    P3: smaller buffers below the gates move each gate's     Build A takes P3 and build B keeps release 1.3's buffer  func setup at SS after the tree and at
+              clock pin earlier, which takes slack from every port     list, on the same flow. P3 is kept only if the port-to-  sign-off, worst paths by name, in builds
+              path into a gate enable, among them the worst path       enable paths keep their slack.                           A and B
+              (lane_out_ready[3] into an egress gate, +17.6 ps).
+R8   medium   P3: the tree with smaller buffers is not aimed at sign-  Judged after the tree on builds A and B by the clock     the CTS and final clock reports, sign-
+              off's clock slew (60 ps at TT), the 30 ps port register  report (slew, port registers, macro leads, skew) and the off clocks
+              window or the 45 ps macro lead, and a longer tree adds   hold buffers by class.
+              hold.
+R9   medium   P5: power recovery to +25 ps on placement estimates is   Recovery runs only in the ECO round on extracted wires,  sign-off setup at SS in all modes
+              restored later only to 0 or 2 ps, so paths can end under and the round's last setup repair aims at 20 ps at SS.   against +17.6, +99.2 and +212.3 ps
+              release 1.3's worst.
+R10  medium   P2: the platform bars the delay cells for pin access,    The first build routes them and is judged on router      sign-off routing and drc on the first
+              and no routed trial has shown the router and DRC clean   violations and DRC before any other measure is added.    routed build
+              with them.
+R11  medium   P2: hold repair left to the ECO round moves thousands of As R6: the route stage keeps its hold repair, so the ECO the ECO's cell count and router rounds
+              cells into a routed layout whose decaps fill two rows in round takes only what extraction moves.                  in the log, router violations 0
+              three.
+R12  medium   P4: the idle-edge figure overstates the saving (0.79 mW  The estimate is 0.4 to 0.6 mW, and bits_q, ops_q and the the breakdown's bank rows on the first
+              in the breakdown, a ceiling), bits_q changes on most     two-flop ew registers are left out.                      routed build with P4
+              clocked edges, and each gate costs about 1.5 uW with its
+              comparator.
+R13  medium   P4: register correspondence cannot prove enables that    Only D against Q enables are used, which correspondence  make equiv-release-1.3 and its refuted
+              rest on a reachable-state invariant.                     proves cycle by cycle.                                   copy
+R14  medium   P4: an enable taken from a lane port (fetch_count on     The D against Q enable of fetch_count follows its D      worst paths at SS, sign-off port skew
+              fetch_take) makes a second path of the worst path's      cone. Its slack at SS is read by name after the tree,
+              shape.                                                   and the bank is dropped if it binds.
+R15  medium   P4: new leaves add scan hops and short paths between     Counted on the first build with P4 by the clock report's the clock report's hop table, hold
+              gates, both hold costs at FF (0.59 hold buffers a hop    hop table and the hold classes.                          buffers by class
+              between gates in run 14).
+R16  medium   P1: both macro gates must stay closed in shift and stay  Each new gate takes !scan_en with its BIST-selected      the scan shift simulation, the BIST
+              raw ICGs that synthesis keeps.                           enable, and the synthesis pattern names both.            bench runs, the shift drop
+R17  medium   P4: release_copy has no reset, so a gate that opens only Its enable is D against Q or the reset, so it loads in   the four-state reset check, gatesim,
+              on a release strobe leaves it unknown after reset.       reset as today.                                          test=reset_core
+R18  medium   The plan did not say how a new layout meets hold at the  The ECO round times every mode at SS and FF with         the model check's register and issue
+              register and issue inputs without a port driver. Release constraints that leave those ports undriven, and pads    tables on the release layout
+              1.2's flow left reg_write at -10.0 ps.                   what they find (write_q reads -14.7 ps in shift at SS so
+                                                                       on release 1.2's layout).
+R19  medium   The measures are short of the 4.7 mW that the target     The stitch gate by gate is the next hold measure once    the run record of each build, the
+              needs (2 to 3.5 mW, estimate), and the largest hold      the delay cells' effect is known. What three attempts    breakdown and hold by class
+              lever, chains stitched gate by gate, is deferred.        miss stays open with its best figure.
+R20  medium   Builds can't be judged at placement for P1 and P4 with   make power_estimate plays the workload's port waveforms  the flow estimate against sign-off's
+              the placement report's vectorless 0.2 activity.          through a stage's netlist. It matches sign-off's clock-  power on each routed build
+                                                                       tree figure (7.18 against 7.10 mW on run 23's layout)
+                                                                       but reads data activity low (combinational 2.6 against
+                                                                       5.6 mW), so routed builds are judged with sign-off's
+                                                                       power.
+R21  minor    P1 saves nothing toward the standard-cell target, and    Said in the plan. The staging saving (about 4.2 mW)      macro_power_mw
+              the index macros' half is not exercised by the workload  matches the Liberty.
+              (0.26 mW).
+R22  minor    P3's per-buffer figure included the net that the buffer  The settings give the internal power alone (5.8 against  the breakdown's clock-tree class
+              drives.                                                  2.0 uW).
+R23  minor    Some of the plan's counts differ from the breakdown (142 Corrected in the plan.                                   hold buffers by master in the run record
+              hold cells are hold_pad_eco pads, not BUFx2 or BUFx4).
+R24  minor    New enable terms are new mutant sites in control logic.  The mutants check runs on the P4 RTL, and survivors get  signoff --only mutants on the P4 RTL
+                                                                       unit benches.
+R25  minor    No figure for the drop of the new layout.                The measures lower the current and move no supply, so    sign-off ir and the shift drop on the
+                                                                       the drop is expected under release 1.3's 2.00%.          release layout
+==== ======== ======================================================== ======================================================== ========================================

@@ -735,8 +735,8 @@ clock-tree buffers        1,670   7.10      3.4 mW internal, 3.7 mW in the
 combinational logic       47,358  5.65      synthesized and remapped cells
 other buffers             9,055   4.67      7,574 setup repair buffers, 1,103
                                             port buffers (0.79 mW)
-hold buffers              9,384   1.82      7,056 BUFx2 and 2,186 BUFx4, 6.24%
-                                            of cell area
+hold buffers              9,384   1.82      7,056 BUFx2, 2,186 BUFx4 and 142
+                                            ECO pads, 6.24% of cell area
 clock gates               353     0.54
 standard cells            83,314  31.52     with 510 spare and tie cells; leakage 0.07 mW
 macros                    10      59.84     38.84 mW Liberty, 21.0 mW fixed
@@ -768,32 +768,37 @@ cell area. The measures in order of their estimated saving:
 === ================================ ============== ==================================== ===========================
 no. measure                          saving, est.   cost                                 judged by
 === ================================ ============== ==================================== ===========================
-P1  staging and index macros' read   4.2 mW of      ten more macro gates, each clocked   macro_power_mw; the macro
-    and write clocks gated apart by  macro power    ahead of its registers like today's; lead table of the clock
-    their own (BIST-selected)        (not standard  enable paths at SS into an early     report; BIST bench runs
-    enables                          cells)         gate; the flow's macro gate         
-                                                    placement handles two gates a macro
-P2  hold cells (HB1xp67 to HB4xp67)  0.9 mW and     HB4xp67 gives 33.8 ps at FF in the   hold buffer share of
-    for hold repair, and hold repair about 3 points area of a BUFx4 (17.9 ps); pin      the hold buffer check;
-    of the route stage left to the   of cell area   access of the fractional cells;     router violations; hold
-    extracted round                                 more cells placed after routing     at FF of every mode
-P3  clock tree of BUFx4f and BUFx8   0.7 to 1.2 mW  more cells and perhaps a level; the  clock-tree power of the
-    below the root                                  skew, the macro lead and hold of     breakdown; skew and macro
-                                                    every end move                       lead; hold buffers
-P4  clock gates on the 17 control    about 1.0 mW   17 gates, each in its registers'     flop and clock-tree power
-    banks that are clocked while                    group and opened in shift by that    of the banks; equivalence
-    their outputs rest                              group's phase; enable paths at SS;   by register correspondence;
-                                                    hold on new leaves at FF; coverage   group balance; coverage
-P5  repair buffers and cells sized   0.5 to 1.0 mW  setup slack given away up to the     other buffers' power;
-    down where setup slack allows                   repair's margin; hold may move      setup at SS
-    (power recovery before hold
-    repair)
+P1  staging and index macros' read   4.2 mW of      ten more macro gates, each clocked   macro_power_mw; the clock
+    and write clocks gated apart by  macro power,   ahead of its registers; enable paths report's 20 macro leads;
+    their own (BIST-selected)        none of        at SS into an early gate; the flow   BIST bench runs
+    enables                          standard cells places and hangs two gates a macro
+P2  delay cells (HB1xp67 to HB4xp67) 0.5 to 0.9 mW, HB4xp67 gives 33.8 ps at FF in the   hold buffer share; router
+    for hold repair and the ECO's    a third of the area of a BUFx4 (17.9 ps); pin       violations; hold at FF of
+    pads, and hold repair on global  hold area      access of the fractional cells       every mode
+    routes to 0 ps only
+P3  clock tree of BUFx4f and BUFx8   0.7 to 1.2 mW  more cells and perhaps a level;      clock-tree power; skew and
+    below the root                                  skew, macro lead and hold move;      macro lead; port paths into
+                                                    gates clocked earlier                gate enables
+P4  clock gates on the 17 control    0.4 to 0.6 mW  a gate per bank instance in its      flop and clock-tree power
+    banks that are clocked while                    flops' group, opened in shift by     of the banks; equivalence
+    their outputs rest (D against Q                 that group's phase; comparators;     register by register; group
+    enables)                                        hold on new leaves at FF; coverage   balance
+P5  cells sized down and buffers     0.5 to 1.0 mW  setup slack given away down to the   other buffers' power; setup
+    taken out where setup slack at                  round's 20 ps aim; hold may move     at SS
+    SS stays above 25 ps, in the ECO
+    round
 === ================================ ============== ==================================== ===========================
 
-The estimates together come to 3.1 to 4.1 mW of standard-cell power, short
-of the 4.7 mW that the target needs, so the first build takes every
-measure that does not touch the RTL (P2, P3, P5) to see how far the flow
-alone goes, and the RTL measures (P1, P4) follow in the next builds.
+The estimates together come to 2 to 3.5 mW of standard-cell power (the
+seventh review's reading), short of the 4.7 mW that the target needs, so
+the first builds take every measure that does not touch the RTL (P2, P5
+and the register and issue inputs' hold without a driver) with P3 in build
+A and without it in build B, since P3 can take slack from the port paths
+into gate enables. The RTL measures (P1, P4) follow. A gate of P4 opens
+when the bank's next value differs from its present one, or in reset, so
+every register keeps release 1.3's values in every cycle and the proof
+holds register by register. P1 saves macro power only, about 4.2 mW, and
+nothing of the standard-cell target.
 Scan stitching that keeps hops inside one gate's leaf is weighed too: run
 14 built it and the tree on the new placement came out worse (4,301 hold
 buffers from the route stage), so it is not taken again until P2 has
