@@ -55,7 +55,7 @@ vpr_regs          1      MODE, STATUS with the illegal issue flag (release 1.3),
                          counters, BIST control, held read data
 vpr_mbist         1      March C- controller for the ten macros
 vpr_test_clock    1      shift phase counter, register-domain clock mux
-vpr_sram_64x64    8      wrapper of fakeregfile_64x64 with its clock gate, BIST
+vpr_sram_64x64    8      wrapper of fakeregfile_64x64 with its clock gates, BIST
                          select and compare
 vpr_sram_128x64   2      the same for fakeregfile_128x64
 vpr_clock_gate    many   ICG with scan group select
@@ -328,8 +328,11 @@ next read.
 Macro wrappers
 --------------
 
-``vpr_sram_64x64`` and ``vpr_sram_128x64`` hold the macro and its own clock
-gate, which is closed in shift. Functional ports: ``rd_en``, ``rd_addr``,
+``vpr_sram_64x64`` and ``vpr_sram_128x64`` hold the macro and two clock
+gates of its own, one for the read clock and one for the write clock. Each
+opens only when its port is enabled (after the BIST select) and both are
+closed in shift, because the macro spends its clock energy on every edge
+whether a port is enabled or not. Functional ports: ``rd_en``, ``rd_addr``,
 ``rd_data``, ``wr_en``, ``wr_addr``, ``wr_data`` (whole-word writes). BIST
 ports: ``bist_active`` selects the BIST inputs ``bist_rd_en``,
 ``bist_wr_en``, ``bist_addr``, ``bist_wdata``; ``bist_cmp`` and

@@ -1,4 +1,4 @@
-// Index macro wrapper with its clock gate and BIST compare.
+// Index macro wrapper with its read and write clock gates and BIST compare.
 module vpr_sram_128x64 #(parameter int GROUP = 0) (
   input  logic        clk,
   input  logic        rst,
@@ -27,8 +27,10 @@ module vpr_sram_128x64 #(parameter int GROUP = 0) (
   logic [6:0]  macro_wr_addr;
   logic [63:0] macro_wr_data;
   logic [63:0] macro_rd_data;
-  logic        macro_enable;
-  logic        macro_clk;
+  logic        read_enable;
+  logic        write_enable;
+  logic        read_clk;
+  logic        write_clk;
   logic        mismatch;
   logic        fail_enable;
   logic        fail_clk;
@@ -40,13 +42,23 @@ module vpr_sram_128x64 #(parameter int GROUP = 0) (
   assign macro_wr_addr = bist_active ? bist_addr : wr_addr;
   assign macro_wr_data = bist_active ? {64{bist_wdata}} : wr_data;
 
-  // MACRO CLOCK GATE
-  // The macro clock stays off in shift, so the macro never sees the test clock.
-  assign macro_enable = !scan_en && (macro_rd_en || macro_wr_en);
+  // MACRO CLOCK GATES
+  // Each port's clock runs only when that port is enabled, since a clock pin
+  // takes its energy on every edge. Both stay off in shift, so the macro
+  // never sees the test clock.
+  assign read_enable = !scan_en && macro_rd_en;
+  assign write_enable = !scan_en && macro_wr_en;
 
-  ICGx1_ASAP7_75t_R u_macro_icg (
-    .GCLK (macro_clk),
-    .ENA  (macro_enable),
+  ICGx1_ASAP7_75t_R u_macro_read_icg (
+    .GCLK (read_clk),
+    .ENA  (read_enable),
+    .SE   (1'b0),
+    .CLK  (clk)
+  );
+
+  ICGx1_ASAP7_75t_R u_macro_write_icg (
+    .GCLK (write_clk),
+    .ENA  (write_enable),
     .SE   (1'b0),
     .CLK  (clk)
   );
@@ -55,10 +67,10 @@ module vpr_sram_128x64 #(parameter int GROUP = 0) (
   fakeregfile_128x64 u_macro (
     .rdata_out (macro_rd_data),
     .raddr_in  (macro_rd_addr),
-    .rclk      (macro_clk),
+    .rclk      (read_clk),
     .ren_in    (macro_rd_en),
     .waddr_in  (macro_wr_addr),
-    .wclk      (macro_clk),
+    .wclk      (write_clk),
     .wdata_in  (macro_wr_data),
     .wen_in    (macro_wr_en),
     .wmask_in  ({64{1'b1}})

@@ -201,31 +201,33 @@ proc write_clock_report {path} {
     }
     set name [$inst getName]
     set registers [macro_registers $inst]
-    set clock_pin [get_pins "[string map {\\ {}} $name]/[lindex $::macro_clock_pins 0]"]
-    set lead {}
-    foreach corner {slow fast} {
-      set macro_time [clock_arrival $clock_pin $corner]
-      set register_time [mean_arrival $registers $corner]
-      if {$macro_time eq "" || $register_time eq ""} {
-        lappend lead ""
-      } else {
-        lappend lead [expr {$register_time - $macro_time}]
+    foreach pin_name $::macro_clock_pins {
+      set clock_pin [get_pins "[string map {\\ {}} $name]/$pin_name"]
+      set lead {}
+      foreach corner {slow fast} {
+        set macro_time [clock_arrival $clock_pin $corner]
+        set register_time [mean_arrival $registers $corner]
+        if {$macro_time eq "" || $register_time eq ""} {
+          lappend lead ""
+        } else {
+          lappend lead [expr {$register_time - $macro_time}]
+        }
       }
+      lassign $lead slow fast
+      if {$slow eq "" || $fast eq ""} {
+        set result "FAIL (unclocked)"
+        incr failures
+        puts $report [format "%-36s %9d %9s %9s  %s" $name/$pin_name [llength $registers] $slow $fast $result]
+        continue
+      }
+      set result [expr {$fast >= $::macro_lead_fast ? "pass" : "FAIL"}]
+      if {$result eq "FAIL"} {
+        incr failures
+      } elseif {$slow < [lindex $::macro_lead_slow 0] || $slow > [lindex $::macro_lead_slow 1]} {
+        set result "pass, SS outside the window"
+      }
+      puts $report [format "%-36s %9d %9.1f %9.1f  %s" $name/$pin_name [llength $registers] $slow $fast $result]
     }
-    lassign $lead slow fast
-    if {$slow eq "" || $fast eq ""} {
-      set result "FAIL (unclocked)"
-      incr failures
-      puts $report [format "%-36s %9d %9s %9s  %s" $name [llength $registers] $slow $fast $result]
-      continue
-    }
-    set result [expr {$fast >= $::macro_lead_fast ? "pass" : "FAIL"}]
-    if {$result eq "FAIL"} {
-      incr failures
-    } elseif {$slow < [lindex $::macro_lead_slow 0] || $slow > [lindex $::macro_lead_slow 1]} {
-      set result "pass, SS outside the window"
-    }
-    puts $report [format "%-36s %9d %9.1f %9.1f  %s" $name [llength $registers] $slow $fast $result]
   }
 
   puts $report ""

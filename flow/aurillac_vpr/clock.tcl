@@ -291,55 +291,52 @@ proc detach_macro_clocks {} {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
-    set clock_iterms {}
     foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getName] in $::macro_clock_pins && [$iterm getNet] ne "NULL"} {
-        lappend clock_iterms $iterm
+      set pin_name [[$iterm getMTerm] getName]
+      if {$pin_name ni $::macro_clock_pins || [$iterm getNet] eq "NULL"} {
+        continue
       }
-    }
-    if {![llength $clock_iterms]} {
-      continue
-    }
-    set net [[lindex $clock_iterms 0] getNet]
-    set gate ""
-    set others 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set gate [$iterm getInst]
-      } elseif {![[[$iterm getInst] getMaster] isBlock]} {
-        incr others
-      }
-    }
-    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
-      error "the clock pins of [$inst getName] are not driven by a clock gate"
-    }
-
-    if {$others == 0} {
-      $gate swapMaster $strong
-      [$gate findITerm CLK] disconnect
-      place_beside_clock_pin $gate $inst [lindex $clock_iterms 0]
-      set kind own
-    } else {
-      set name "[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_clock_gate"
-      set copy [odb::dbInst_create $block $strong $name]
-      foreach pin {ENA SE} {
-        set input_net [[$gate findITerm $pin] getNet]
-        if {$input_net ne "NULL"} {
-          [$copy findITerm $pin] connect $input_net
+      set net [$iterm getNet]
+      set gate ""
+      set others 0
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+          set gate [$load getInst]
+        } elseif {$load ne $iterm} {
+          incr others
         }
       }
-      set gated [odb::dbNet_create $block ${name}_gclk]
-      [$copy findITerm GCLK] connect $gated
-      foreach iterm $clock_iterms {
+      if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "clock pin $pin_name of [$inst getName] is not driven by a clock gate"
+      }
+
+      # A gate that drives this pin alone moves beside it. One shared with
+      # other loads stays for them, and a copy drives the pin.
+      if {$others == 0} {
+        $gate swapMaster $strong
+        [$gate findITerm CLK] disconnect
+        place_beside_clock_pin $gate $inst $iterm
+        set kind own
+      } else {
+        set name "[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_${pin_name}_gate"
+        set copy [odb::dbInst_create $block $strong $name]
+        foreach gate_pin {ENA SE} {
+          set input_net [[$gate findITerm $gate_pin] getNet]
+          if {$input_net ne "NULL"} {
+            [$copy findITerm $gate_pin] connect $input_net
+          }
+        }
+        set gated [odb::dbNet_create $block ${name}_gclk]
+        [$copy findITerm GCLK] connect $gated
         $iterm disconnect
         $iterm connect $gated
+        place_beside_clock_pin $copy $inst $iterm
+        set gate $copy
+        set kind copied
       }
-      place_beside_clock_pin $copy $inst [lindex $clock_iterms 0]
-      set gate $copy
-      set kind copied
+      dict set ::macro_gates [list [$inst getName] $pin_name] [list $kind $gate]
+      puts "MACRO CLOCK [$inst getName]/$pin_name on the $kind gate [$gate getName], off the clock until the tree is built"
     }
-    dict set ::macro_gates [$inst getName] [list $kind $gate]
-    puts "MACRO CLOCK [$inst getName] on the $kind gate [$gate getName], off the clock until the tree is built"
   }
 }
 
@@ -354,13 +351,14 @@ proc hang_macro_clocks {report_file} {
   set trunk [trunk_nets]
   set report [open $report_file w]
   puts $report [format "%-36s %-6s %8s %8s %8s  %s" macro gate registers "SS ps" "FF ps" "tapped net, gate cell"]
-  dict for {name entry} $::macro_gates {
+  dict for {key entry} $::macro_gates {
+    lassign $key name pin_name
     lassign $entry kind gate
     set inst [$block findInst $name]
     set registers [macro_registers $inst]
     set reference_slow [mean_arrival $registers slow]
     set reference_fast [mean_arrival $registers fast]
-    set clock_pin [get_pins "[string map {\\ {}} $name]/[lindex $::macro_clock_pins 0]"]
+    set clock_pin [get_pins "[string map {\\ {}} $name]/$pin_name"]
     set target [expr {$reference_slow - ([lindex $::macro_lead_slow 0] + [lindex $::macro_lead_slow 1]) / 2.0}]
 
     set ranked {}
@@ -410,9 +408,9 @@ proc hang_macro_clocks {report_file} {
     $gate swapMaster [[ord::get_db] findMaster $master]
     $clock_input connect $tapped
 
-    puts $report [format "%-36s %-6s %8d %8.1f %8.1f  %s %s" $name $kind [llength $registers] $lead_slow $lead_fast [$tapped getName] $master]
-    puts [format "MACRO CLOCK %s leads its %d registers by %.1f ps at SS and %.1f ps at FF" \
-      $name [llength $registers] $lead_slow $lead_fast]
+    puts $report [format "%-36s %-6s %8d %8.1f %8.1f  %s %s" $name/$pin_name $kind [llength $registers] $lead_slow $lead_fast [$tapped getName] $master]
+    puts [format "MACRO CLOCK %s/%s leads its %d registers by %.1f ps at SS and %.1f ps at FF" \
+      $name $pin_name [llength $registers] $lead_slow $lead_fast]
   }
   close $report
   estimate_parasitics -placement
