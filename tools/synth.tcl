@@ -35,7 +35,7 @@ link_design aurillac_vpr
 # Clock gates of the RTL stay, always-enabled ones too, and so do the cells
 # of the clock mux and the reset synchronizers' flops.
 set_dont_touch [get_cells -hierarchical *u_icg]
-set_dont_touch [get_cells -hierarchical *u_macro_icg]
+set_dont_touch [get_cells -hierarchical *u_macro_*_icg]
 set_dont_touch [get_cells -hierarchical *u_clock_mux.*]
 set_dont_touch [get_cells {u_core_reset.* u_reg_reset.*}]
 

@@ -148,10 +148,14 @@ equiv-release-1.0:
 
 # RELEASE 1.4 AGAINST RELEASE 1.3
 # Release 1.4 must act as release 1.3 at every register. Release 1.3's RTL is
-# rtl/ of its commit with the STATUS patch of that commit applied. Both
-# releases are proved against the netlist of rtl/, flop by flop through the
-# design as read with the netlist's flop names, and as references. A copy of
-# rtl/ whose flag ignores issue_op 7 must fail.
+# rtl/ of its commit with the STATUS patch of that commit applied. The macro
+# wrappers of release 1.4 clock each port on its own enable, so a macro's
+# clock pins differ, and the proof goes in two steps. Each wrapper of rtl/ is
+# proved against release 1.3's with the macro model read as logic. Release 1.3's RTL with the
+# wrappers of rtl/ in place of its own is then proved against the netlist of
+# rtl/, flop by flop through the design as read with the netlist's flop
+# names, and as a reference. A copy of rtl/ whose flag ignores issue_op 7
+# must fail, and so must a wrapper whose read clock follows the write enable.
 RELEASE_1_3_COMMIT := 5ac5a105910dfff27ba261296b65cac92d65cbe5
 RELEASE_1_3_EQUIV_DIR := $(EQUIV_DIR)/release_1.3
 
@@ -165,6 +169,8 @@ equiv-release-1.3:
 	git archive $(RELEASE_1_3_COMMIT) rtl eco/rtl_status.patch | tar -x -C $(RELEASE_1_3_EQUIV_DIR)/src
 	patch -p1 -s -d $(RELEASE_1_3_EQUIV_DIR)/src -i eco/rtl_status.patch
 	cp $(RELEASE_1_3_EQUIV_DIR)/src/rtl/*.sv $(RELEASE_1_3_EQUIV_DIR)/rtl_1.3
+	cp $(MACRO_WRAPPERS) $(RELEASE_1_3_EQUIV_DIR)/rtl_1.3
+	$(MAKE) equiv-macro-wrappers WRAPPER_GOLDEN_DIR=$(RELEASE_1_3_EQUIV_DIR)/src/rtl
 	cp $(RTL_FILES) $(RELEASE_1_3_EQUIV_DIR)/rtl_new
 	cp $(RTL_FILES) $(RELEASE_1_3_EQUIV_DIR)/rtl_wrong
 	cd $$(realpath $(RELEASE_1_3_EQUIV_DIR)/rtl_wrong) && patch -s -p2 < $(abspath tests/faults/drop_illegal_op.patch)
@@ -190,6 +196,44 @@ equiv-release-1.3:
 	  grep -h "Found difference for\|Verdict" run.log; test $$status -eq 1 \
 	  || { echo "the checker did not refute the copy whose flag ignores issue_op 7"; exit 1; }
 	grep -q "Found difference for .*\\(illegal_issue\\|core_rdata\\[3\\]\\)" $(RELEASE_1_3_EQUIV_DIR)/wrong/run.log
+
+# MACRO WRAPPERS
+# Each wrapper of rtl/ against the one in WRAPPER_GOLDEN_DIR, with the macro
+# model less its stuck-bit plusarg read as logic. The clock gates differ in
+# number, so registers are not paired by name: the proof holds from the
+# fourth clock edge after power-up on.
+MACRO_WRAPPERS := rtl/vpr_sram_64x64.sv rtl/vpr_sram_128x64.sv
+WRAPPER_EQUIV_DIR := $(EQUIV_DIR)/macro_wrappers
+WRAPPER_GOLDEN_DIR ?= rtl
+
+# folder, job, top, golden wrapper, candidate wrapper
+define wrapper_job
+mkdir -p $(1)/$(2)/golden $(1)/$(2)/candidate $(1)/$(2)/in
+sed -e '/STUCK-AT FAULT/,/^  end$$/d' -e 's/ | stuck_mask;/;/' rtl/sim/fakeregfile_$(subst vpr_sram_,,$(3)).v \
+  > $(1)/$(2)/model.v
+! grep -q stuck_mask.*= $(1)/$(2)/model.v
+$(SYNTH) tools/eqcheck/wrapper_synth.tcl $(1)/$(2)/golden $(3) $(4) $(WRAPPER_GOLDEN_DIR)/vpr_clock_gate.sv $(1)/$(2)/model.v \
+  > $(1)/$(2)/golden.log 2>&1 || { tail -20 $(1)/$(2)/golden.log; exit 1; }
+$(SYNTH) tools/eqcheck/wrapper_synth.tcl $(1)/$(2)/candidate $(3) $(5) rtl/vpr_clock_gate.sv $(1)/$(2)/model.v \
+  > $(1)/$(2)/candidate.log 2>&1 || { tail -20 $(1)/$(2)/candidate.log; exit 1; }
+cp $(1)/$(2)/golden/words.v $(1)/$(2)/in/words.v
+cp $(1)/$(2)/candidate/synth.v $(1)/$(2)/in/synth.v
+sed -e "s|@LIBS@|$(quoted_libs)|" -e "s|@TOP@|$(3)|" tools/eqcheck/wrapper.yaml.in > $(1)/$(2)/job.yaml
+endef
+
+.PHONY: equiv-macro-wrappers
+equiv-macro-wrappers:
+	rm -rf $(WRAPPER_EQUIV_DIR) && mkdir -p $(WRAPPER_EQUIV_DIR)
+	sed 's/\.ENA  (read_enable)/.ENA  (write_enable)/' rtl/vpr_sram_64x64.sv > $(WRAPPER_EQUIV_DIR)/wrong_64x64.sv
+	! cmp -s rtl/vpr_sram_64x64.sv $(WRAPPER_EQUIV_DIR)/wrong_64x64.sv
+	$(call wrapper_job,$(WRAPPER_EQUIV_DIR),stage,vpr_sram_64x64,$(WRAPPER_GOLDEN_DIR)/vpr_sram_64x64.sv,rtl/vpr_sram_64x64.sv)
+	$(call wrapper_job,$(WRAPPER_EQUIV_DIR),index,vpr_sram_128x64,$(WRAPPER_GOLDEN_DIR)/vpr_sram_128x64.sv,rtl/vpr_sram_128x64.sv)
+	$(call wrapper_job,$(WRAPPER_EQUIV_DIR),wrong,vpr_sram_64x64,$(WRAPPER_GOLDEN_DIR)/vpr_sram_64x64.sv,$(WRAPPER_EQUIV_DIR)/wrong_64x64.sv)
+	$(call run_equiv,$(WRAPPER_EQUIV_DIR)/stage)
+	$(call run_equiv,$(WRAPPER_EQUIV_DIR)/index)
+	cd $$(realpath $(WRAPPER_EQUIV_DIR)/wrong) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -h "Found difference for\|Verdict" run.log; test $$status -eq 1 \
+	  || { echo "the checker did not refute the wrapper whose read clock follows the write enable"; exit 1; }
 
 # SIMULATION
 SIM_SEED ?= 1
