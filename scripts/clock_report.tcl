@@ -73,7 +73,7 @@ proc source_through_buffers {iterm} {
       return [list "" $hold_buffers]
     }
     set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|HB[0-9])} [[$inst getMaster] getName]]} {
       return [list $inst $hold_buffers]
     }
     if {[string match *hold* [$inst getName]]} {
