@@ -9,10 +9,20 @@ LOG_DIR := $(BUILD_DIR)/logs
 REPORT_DIR := $(BUILD_DIR)/reports
 export DESIGN BUILD_DIR NETLIST FUNC_SDC SCRIPTS_DIR
 
+# POWER_STEERING=1 has placement and repair price the workload's power.
+POWER_STEERING ?= 0
+
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+
+ifeq ($(POWER_STEERING),1)
+POWER_TEST_VCD := $(WORKLOAD_VCD)
+POWER_TEST_SCOPE := $(WORKLOAD_SCOPE)
+export POWER_TEST_VCD POWER_TEST_SCOPE
+FLOW_COMMON_EXTRA := $(WORKLOAD_VCD)
+endif
 
 PYTHON ?= python3
 
@@ -33,7 +43,7 @@ $(HASH_DIR)/%.sha256: % FORCE
 .PHONY: FORCE
 FORCE:
 
-FLOW_COMMON := $(FLOW_LIB)/common.tcl $(FLOW_BLOCK)/setup.tcl
+FLOW_COMMON := $(FLOW_LIB)/common.tcl $(FLOW_BLOCK)/setup.tcl $(FLOW_COMMON_EXTRA)
 
 # FLOORPLAN, MACROS, PINS, SCAN FLOPS AND POWER GRID
 FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_COMMON) $(FLOW_LIB)/floorplan.tcl \

@@ -1,8 +1,6 @@
 # CLOCK TREE
 set clock_port clk
-# Below the root the tree takes the smaller buffers. A BUFx12f leaf spends
-# 5.8 uW of internal power at the full clock, a BUFx4f 2.0 uW (run 23).
-set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 20             ;# ps, the tree's own and what routing adds
 set clock_wire_layer M5

@@ -25,6 +25,7 @@ proc open_built_stage {path {corners {slow fast}}} {
   set_propagated_clock [all_clocks]
   set_supply_layer_rc
   set_dont_use $::dont_use_cells
+  steer_power
 }
 
 # Hold repair with the delay cells free for that call alone.

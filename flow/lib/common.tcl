@@ -18,6 +18,15 @@ proc read_layouts {} {
   }
 }
 
+# Each stage steers placement and repair by the workload's power when the
+# flow is given its waveforms.
+proc steer_power {} {
+  if {[info exists ::env(POWER_TEST_VCD)] && $::env(POWER_TEST_VCD) ne ""} {
+    source [file join [file dirname $::flow_dir] tools backend_hooks.tcl]
+    tool_power_steering $::env(POWER_TEST_VCD) $::env(POWER_TEST_SCOPE)
+  }
+}
+
 proc open_stage {name} {
   read_libraries
   read_db $::build_dir/$name.odb

@@ -5,6 +5,7 @@ read_db $build_dir/3_place.odb
 read_sdc $::env(FUNC_SDC)
 set_supply_layer_rc
 set_dont_use $dont_use_cells
+steer_power
 source $flow_dir/$design/clock.tcl
 
 # CLOCK TREE

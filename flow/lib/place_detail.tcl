@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 open_stage 2_place_global
 read_constraints $::env(FUNC_SDC)
+steer_power
 set_supply_layer_rc
 set_dont_use $dont_use_cells
 

@@ -4,6 +4,7 @@ open_stage 1_floorplan
 read_constraints $::env(FUNC_SDC)
 set_supply_layer_rc
 set_dont_use $dont_use_cells
+steer_power
 
 # The crossbar and rotator are wire-bound. A site of room beside every cell
 # spreads them enough for the router above the macro pairs, where the global
