@@ -41,3 +41,12 @@ proc tool_workload_activity {vcd scope} {
   with_output_to_variable text [list report_power_profile -input_vcd $vcd -scope $scope]
   return $text
 }
+
+# POWER STEERING
+# Placement and repair price the power of the workload run as laypnr plays
+# its port waveforms, and placement lines registers up by their clocks. The
+# test ends with the session, so every stage sets it again.
+proc tool_power_steering {vcd scope} {
+  set_opt_config -area_per_power 1
+  set_power_test -input_vcd $vcd -scope $scope
+}
