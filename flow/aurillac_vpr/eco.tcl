@@ -186,6 +186,17 @@ proc apply_eco_edits {} {
 # past the margin by that difference.
 proc mend_misses {misses} {
   pad_hold_ends [dict get $misses hold_ends]
+
+  # Pads go in front of registers only. Ports that the mode timing lists,
+  # such as outputs whose reference register moved with the routed tree,
+  # take hold repair in the round's own session.
+  set port_ends [lmap pin [dict keys [dict get $misses hold_ends]] {
+    expr {[get_ports -quiet $pin] ne "" ? $pin : [continue]}
+  }]
+  if {[llength $port_ends]} {
+    puts "ECO [llength $port_ends] port ends within the hold margin go to hold repair"
+    repair_hold $::eco_hold_margin
+  }
   if {[dict get $misses slew]} {
     with_free_case_ports {
       repair_design -slew_margin $::eco_slew_margin {*}[tool_repair_design_options]
