@@ -9,8 +9,11 @@ LOG_DIR := $(BUILD_DIR)/logs
 REPORT_DIR := $(BUILD_DIR)/reports
 export DESIGN BUILD_DIR NETLIST FUNC_SDC SCRIPTS_DIR
 
-# POWER_STEERING=1 has placement and repair price the workload's power.
-POWER_STEERING ?= 0
+# Placement and repair price the workload's power, which placed registers by
+# their clocks and gave a shorter tree (build C2 of run 24: 1,503 tree buffers
+# and 45.9 ps of skew at SS after the tree, against 1,685 and 59.1 ps).
+# POWER_STEERING=0 leaves it out.
+POWER_STEERING ?= 1
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
