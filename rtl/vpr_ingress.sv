@@ -293,7 +293,6 @@ module vpr_ingress #(
     if (rst) begin
       cur_valid <= 1'b0;
       next_valid <= 1'b0;
-      fetch_count <= 5'd0;
       fetch_stale <= 1'b0;
       pos_index <= 1'b0;
       pos_count <= 5'd0;
@@ -302,7 +301,6 @@ module vpr_ingress #(
     end else begin
       cur_valid <= after_valid;
       next_valid <= next_after_valid || fetch_to_next;
-      fetch_count <= fetch_count + {4'd0, fetch_take};
       fetch_stale <= fetch_take;
       pos_index <= pos_index_next;
       pos_count <= pos_count_next;
@@ -311,7 +309,40 @@ module vpr_ingress #(
     end
   end
 
-  always_ff @(posedge ctrl_gclk) begin
+  // FETCH POINTER AND RELEASE COPY
+  // Each is clocked only when its value changes, and the pointer also in
+  // reset.
+  logic        fetch_gclk;
+  logic        release_gclk;
+  logic        release_moved;
+
+  assign release_moved = release_count != release_copy;
+
+  vpr_clock_gate #(.GROUP(GROUP)) u_fetch_gate (
+    .clk         (clk),
+    .enable      (rst || fetch_take),
+    .scan_en     (scan_en),
+    .shift_phase (shift_phase),
+    .gclk        (fetch_gclk)
+  );
+
+  always_ff @(posedge fetch_gclk) begin
+    if (rst) begin
+      fetch_count <= 5'd0;
+    end else begin
+      fetch_count <= fetch_count + {4'd0, fetch_take};
+    end
+  end
+
+  vpr_clock_gate #(.GROUP(GROUP)) u_release_gate (
+    .clk         (clk),
+    .enable      (release_moved),
+    .scan_en     (scan_en),
+    .shift_phase (shift_phase),
+    .gclk        (release_gclk)
+  );
+
+  always_ff @(posedge release_gclk) begin
     release_copy <= release_count;
   end
 
