@@ -323,16 +323,22 @@ module vpr_scheduler #(
 
   // LANE FETCH, ONE READ PORT A LANE
   for (genvar l = 0; l < 8; l++) begin : g_fetch
-    logic [4:0] ptr;
-    logic       fetch_gclk;
-    logic       valid_q;
-    logic [3:0] index_regs_q;
-    logic [1:0] lmul_q;
-    logic [7:0] base_q;
-    logic [3:0] drop_q;
-    logic       mask_q;
+    logic [4:0]  ptr;
+    logic        fetch_gclk;
+    logic        fields_gclk;
+    logic        valid_q;
+    logic [3:0]  index_regs_q;
+    logic [1:0]  lmul_q;
+    logic [7:0]  base_q;
+    logic [3:0]  drop_q;
+    logic        mask_q;
+    logic [18:0] fields_next;
+    logic [18:0] fields_q;
 
     assign ptr = fetch_ptr[5*l +: 5];
+    assign fields_next = {q_index_regs[ptr[3:0]], q_lmul[ptr[3:0]], q_base[ptr[3:0]], q_drop[ptr[3:0]],
+                          q_op[ptr[3:0]] == 4'd6};
+    assign fields_q = {index_regs_q, lmul_q, base_q, drop_q, mask_q};
 
     vpr_clock_gate #(.GROUP(l / 2)) u_gate (
       .clk         (clk),
@@ -350,12 +356,18 @@ module vpr_scheduler #(
       end
     end
 
-    always_ff @(posedge fetch_gclk) begin
-      index_regs_q <= q_index_regs[ptr[3:0]];
-      lmul_q <= q_lmul[ptr[3:0]];
-      base_q <= q_base[ptr[3:0]];
-      drop_q <= q_drop[ptr[3:0]];
-      mask_q <= q_op[ptr[3:0]] == 4'd6;
+    // The fields are clocked only when the entry at the lane's pointer
+    // differs from them.
+    vpr_clock_gate #(.GROUP(l / 2)) u_fields_gate (
+      .clk         (clk),
+      .enable      (fields_next != fields_q),
+      .scan_en     (scan_en),
+      .shift_phase (shift_phase),
+      .gclk        (fields_gclk)
+    );
+
+    always_ff @(posedge fields_gclk) begin
+      {index_regs_q, lmul_q, base_q, drop_q, mask_q} <= fields_next;
     end
 
     assign fetch_valid[l] = valid_q;
@@ -1007,13 +1019,14 @@ module vpr_scheduler #(
   assign param_load = adv && t5_valid && !t5.gx;
   assign param_arg = operand(q_op[t5_ptr], q_sew[t5_ptr], q_lmul[t5_ptr], q_arg[t5_ptr]);
 
+  // A slice of the argument is clocked only when its value changes.
   for (genvar g = 0; g < 4; g++) begin : g_param
     logic        param_gclk;
     logic [15:0] arg_part;
 
     vpr_clock_gate #(.GROUP(g)) u_gate (
       .clk         (clk),
-      .enable      (param_load),
+      .enable      (param_load && (param_arg[16*g +: 16] != arg_part)),
       .scan_en     (scan_en),
       .shift_phase (shift_phase),
       .gclk        (param_gclk)
