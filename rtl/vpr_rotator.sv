@@ -252,6 +252,9 @@ module vpr_rotator (
     localparam int COUNT = (g == 3) ? 17 : 18;
 
     logic                   gclk_first;
+    logic                   gclk_enable;
+    logic                   gclk_insert;
+    logic                   gclk_pattern;
     logic [COUNT-1:0][7:0]  coarse_part;
     logic [15:0]            enable_part;
     logic [15:0]            insert_part;
@@ -267,8 +270,43 @@ module vpr_rotator (
 
     always_ff @(posedge gclk_first) begin
       coarse_part <= coarse[FIRST +: COUNT];
+    end
+
+    // The byte masks and the pattern are clocked only on an emit that
+    // changes them.
+    vpr_clock_gate #(.GROUP(g)) u_gate_enable (
+      .clk         (clk),
+      .enable      (emit && (enable_bytes[16*g +: 16] != enable_part)),
+      .scan_en     (scan_en),
+      .shift_phase (shift_phase),
+      .gclk        (gclk_enable)
+    );
+
+    always_ff @(posedge gclk_enable) begin
       enable_part <= enable_bytes[16*g +: 16];
+    end
+
+    vpr_clock_gate #(.GROUP(g)) u_gate_insert (
+      .clk         (clk),
+      .enable      (emit && (insert_bytes[16*g +: 16] != insert_part)),
+      .scan_en     (scan_en),
+      .shift_phase (shift_phase),
+      .gclk        (gclk_insert)
+    );
+
+    always_ff @(posedge gclk_insert) begin
       insert_part <= insert_bytes[16*g +: 16];
+    end
+
+    vpr_clock_gate #(.GROUP(g)) u_gate_pattern (
+      .clk         (clk),
+      .enable      (emit && (pattern[16*g +: 16] != pattern_part)),
+      .scan_en     (scan_en),
+      .shift_phase (shift_phase),
+      .gclk        (gclk_pattern)
+    );
+
+    always_ff @(posedge gclk_pattern) begin
       pattern_part <= pattern[16*g +: 16];
     end
 
@@ -333,8 +371,12 @@ module vpr_rotator (
 
   for (genvar g = 0; g < 4; g++) begin : g_result
     logic         gclk_result;
+    logic         gclk_be;
     logic [127:0] data_part;
     logic [15:0]  be_part;
+    logic [15:0]  be_next;
+
+    assign be_next = valid_q ? enable_q[16*g +: 16] : 16'd0;
 
     vpr_clock_gate #(.GROUP(g)) u_gate_result (
       .clk         (clk),
@@ -347,10 +389,26 @@ module vpr_rotator (
     always_ff @(posedge gclk_result) begin
       if (rst) begin
         data_part <= '0;
-        be_part <= '0;
       end else begin
         data_part <= merged[16*g +: 16];
-        be_part <= valid_q ? enable_q[16*g +: 16] : 16'd0;
+      end
+    end
+
+    // The byte enables are clocked in reset and on a result edge that
+    // changes them.
+    vpr_clock_gate #(.GROUP(g)) u_gate_be (
+      .clk         (clk),
+      .enable      (rst || (result_enable && (be_next != be_part))),
+      .scan_en     (scan_en),
+      .shift_phase (shift_phase),
+      .gclk        (gclk_be)
+    );
+
+    always_ff @(posedge gclk_be) begin
+      if (rst) begin
+        be_part <= '0;
+      end else begin
+        be_part <= be_next;
       end
     end
 
