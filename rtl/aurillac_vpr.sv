@@ -672,6 +672,8 @@ module aurillac_vpr #(
   for (genvar g = 0; g < 4; g++) begin : g_result
     logic         ctrl_gclk;
     logic         data_gclk;
+    logic         be_gclk;
+    logic         vreg_gclk;
     logic         valid_part;
     logic [127:0] data_part;
     logic [15:0]  be_part;
@@ -706,11 +708,34 @@ module aurillac_vpr #(
 
     always_ff @(posedge data_gclk) begin
       data_part <= res_data[128*g +: 128];
-      be_part <= res_be[16*g +: 16];
-      vreg_part <= res_vreg;
       beat_part <= res_beat;
       scalar_part <= red_res_valid;
       last_part <= res_last;
+    end
+
+    // Byte enables and vreg are clocked only on a beat that changes them.
+    vpr_clock_gate #(.GROUP(g)) u_be_gate (
+      .clk         (clk),
+      .enable      (adv && res_valid && (res_be[16*g +: 16] != be_part)),
+      .scan_en     (scan_en),
+      .shift_phase (shift_phase),
+      .gclk        (be_gclk)
+    );
+
+    always_ff @(posedge be_gclk) begin
+      be_part <= res_be[16*g +: 16];
+    end
+
+    vpr_clock_gate #(.GROUP(g)) u_vreg_gate (
+      .clk         (clk),
+      .enable      (adv && res_valid && (res_vreg != vreg_part)),
+      .scan_en     (scan_en),
+      .shift_phase (shift_phase),
+      .gclk        (vreg_gclk)
+    );
+
+    always_ff @(posedge vreg_gclk) begin
+      vreg_part <= res_vreg;
     end
 
     assign rt_valid[g] = valid_part;
