@@ -53,45 +53,51 @@ module vpr_scoreboard (
   // stored or dropped, with a wrap bit like the queue pointers.
   logic [15:0] done_bits [8];
 
+  // Each lane's bits and count share a gate, which opens in reset and on an
+  // event of the pair only when the lane's state changes.
   for (genvar g = 0; g < 4; g++) begin : g_pair
-    logic pair_gclk;
     logic pair_event;
 
     assign pair_event = done_valid[2*g] || done_valid[2*g+1] || src_end[2*g] || src_end[2*g+1];
 
-    vpr_clock_gate #(.GROUP(g)) u_gate (
-      .clk         (clk),
-      .enable      (pair_event || rel_valid || rst),
-      .scan_en     (scan_en),
-      .shift_phase (shift_phase),
-      .gclk        (pair_gclk)
-    );
-
     for (genvar k = 0; k < 2; k++) begin : g_lane
       localparam int L = 2 * g + k;
+      logic        lane_gclk;
       logic [15:0] set_mask;
+      logic [15:0] bits_q;
+      logic [15:0] bits_next;
+      logic [4:0]  ops_q;
+      logic [4:0]  ops_next;
+      logic        lane_change;
 
       assign set_mask = done_valid[L] ? (16'd1 << done_slot[4*L +: 4]) : 16'd0;
+      assign bits_next = (bits_q & ~clear_mask) | set_mask;
+      assign ops_next = ops_q + {4'd0, src_end[L]};
+      assign lane_change = (bits_next != bits_q) || (ops_next != ops_q);
 
-      logic [15:0] bits_q;
+      vpr_clock_gate #(.GROUP(g)) u_gate (
+        .clk         (clk),
+        .enable      (rst || ((pair_event || rel_valid) && lane_change)),
+        .scan_en     (scan_en),
+        .shift_phase (shift_phase),
+        .gclk        (lane_gclk)
+      );
 
-      always_ff @(posedge pair_gclk) begin
+      always_ff @(posedge lane_gclk) begin
         if (rst) begin
           bits_q <= 16'd0;
         end else begin
-          bits_q <= (bits_q & ~clear_mask) | set_mask;
+          bits_q <= bits_next;
         end
       end
 
       assign done_bits[L] = bits_q;
 
-      logic [4:0] ops_q;
-
-      always_ff @(posedge pair_gclk) begin
+      always_ff @(posedge lane_gclk) begin
         if (rst) begin
           ops_q <= 5'd0;
         end else begin
-          ops_q <= ops_q + {4'd0, src_end[L]};
+          ops_q <= ops_next;
         end
       end
 
