@@ -325,6 +325,54 @@ it is built from spare cells (see the plan), so the set path starts at the
 port pins and ends at the flag, and the flag reaches core_rdata[3] in the
 next read.
 
+Gates that open on a change
+---------------------------
+
+From release 1.4, the control banks that were clocked while their outputs
+rested have a gate of their own. Its enable is the bank's load condition of
+release 1.3 and a compare of the bank's next value with its present one, so
+the bank takes an edge only when its value changes. A bank with a
+synchronous reset also opens its gate while ``rst`` is high. Each register
+therefore holds release 1.3's value in every cycle. Each new gate carries the
+group of the gate that clocked the bank before, so the scan groups keep
+their flops.
+
+===================================== ====== ===== ==================== ===============================
+bank                                  copies flops gate                 enable
+===================================== ====== ===== ==================== ===============================
+``g_lane[l].u_ingress.release_copy``  8      8     ``u_release_gate``   ``release_count`` differs
+``g_lane[l].u_ingress.fetch_count``   8      5     ``u_fetch_gate``     ``rst`` or ``fetch_take``
+``u_scheduler.g_fetch[l]`` fields     8      19    ``u_fields_gate``    the entry at the lane's pointer
+                                                                        differs
+``u_scheduler.g_param[g].arg_part``   4      16    ``u_gate``           ``param_load`` and a change
+``u_rotator.g_first[g].enable_part``  4      16    ``u_gate_enable``    ``emit`` and a change
+``u_rotator.g_first[g].insert_part``  4      16    ``u_gate_insert``    ``emit`` and a change
+``u_rotator.g_first[g].pattern_part`` 4      16    ``u_gate_pattern``   ``emit`` and a change
+``u_rotator.g_result[g].be_part``     4      16    ``u_gate_be``        ``rst``, or ``result_enable``
+                                                                        and a change
+``g_result[g].be_part``               4      16    ``u_be_gate``        ``adv``, ``res_valid`` and a
+                                                                        change
+``g_result[g].vreg_part``             4      5     ``u_vreg_gate``      ``adv``, ``res_valid`` and a
+                                                                        change
+``u_scoreboard.g_pair[g].g_lane[k]``  8      21    ``u_gate``           ``rst``, or an event of the
+                                                                        pair and a change of the
+                                                                        lane's bits or count
+===================================== ====== ===== ==================== ===============================
+
+- The scheduler's fetch fields are ``base_q``, ``index_regs_q``, ``drop_q``,
+  ``lmul_q`` and ``mask_q``, and share one gate. ``valid_q`` stays on the
+  lane's free-running gate.
+- ``u_scheduler.g_param[g]`` already had a gate of its own, so only its
+  enable gained the compare.
+- The scoreboard's gate moved from the lane pair to each lane, and the
+  pair's gate is gone. A lane's bits and count share one gate, because the
+  count alone is five flops.
+- ``u_regs.beats_count`` keeps its gate. A counter changes at every edge
+  that its gate passes, so a compare would never close it.
+- The compare lies on the gate's enable path, which must arrive ahead of
+  the gate's clock rather than the flops'. The rotator's insert and enable
+  gates are on the latest paths of the estimate that synthesis makes.
+
 Macro wrappers
 --------------
 
