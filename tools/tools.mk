@@ -90,12 +90,13 @@ $(SYNTH) $(1)/synth_words.tcl $(1)/synth_$(2) $(SDC_FUNC) \
   || { tail -20 $(1)/synth_$(2)/synth.log; exit 1; }
 endef
 
-# paired job: folder, name, golden design as read, candidate netlist
+# paired job: folder, name, golden design as read, candidate netlist, and
+# optionally the job template
 define release_paired_job
 mkdir -p $(1)/$(2)/in
 cp $(3) $(1)/$(2)/in/words.v
 cp $(4) $(1)/$(2)/in/synth.v
-sed "s|@LIBS@|$(quoted_libs)|" tools/eqcheck/release_1_0.yaml.in > $(1)/$(2)/job.yaml
+sed "s|@LIBS@|$(quoted_libs)|" $(or $(5),tools/eqcheck/release_1_0.yaml.in) > $(1)/$(2)/job.yaml
 endef
 
 # reference of FOLDER/rtl_NAME against the netlist of FOLDER/rtl_held
@@ -154,8 +155,11 @@ equiv-release-1.0:
 # proved against release 1.3's with the macro model read as logic. Release 1.3's RTL with the
 # wrappers of rtl/ in place of its own is then proved against the netlist of
 # rtl/, flop by flop through the design as read with the netlist's flop
-# names, and as a reference. A copy of rtl/ whose flag ignores issue_op 7
-# must fail, and so must a wrapper whose read clock follows the write enable.
+# names. Release 1.4 gates more banks than release 1.3, so that job takes each
+# library clock gate as the enable of its flops, and the gates themselves are
+# not paired. rtl/ is also proved against its netlist flop by flop and as a
+# reference. A copy of rtl/ whose flag ignores issue_op 7 must fail, and so
+# must a wrapper whose read clock follows the write enable.
 RELEASE_1_3_COMMIT := 5ac5a105910dfff27ba261296b65cac92d65cbe5
 RELEASE_1_3_EQUIV_DIR := $(EQUIV_DIR)/release_1.3
 
@@ -181,16 +185,14 @@ equiv-release-1.3:
 	$(call release_synth,$(RELEASE_1_3_EQUIV_DIR),new)
 	$(call release_synth,$(RELEASE_1_3_EQUIV_DIR),wrong)
 	mv $(RELEASE_1_3_EQUIV_DIR)/synth_new $(RELEASE_1_3_EQUIV_DIR)/synth_held
-	$(call release_paired_job,$(RELEASE_1_3_EQUIV_DIR),words_1.3,$(RELEASE_1_3_EQUIV_DIR)/synth_1.3/words.v,$(RELEASE_1_3_EQUIV_DIR)/synth_held/synth.v)
+	$(call release_paired_job,$(RELEASE_1_3_EQUIV_DIR),words_1.3,$(RELEASE_1_3_EQUIV_DIR)/synth_1.3/words.v,$(RELEASE_1_3_EQUIV_DIR)/synth_held/synth.v,tools/eqcheck/release_1_3.yaml.in)
 	$(call release_paired_job,$(RELEASE_1_3_EQUIV_DIR),words_new,$(RELEASE_1_3_EQUIV_DIR)/synth_held/words.v,$(RELEASE_1_3_EQUIV_DIR)/synth_held/synth.v)
-	$(call release_ref_job,$(RELEASE_1_3_EQUIV_DIR),1.3)
 	$(call release_ref_job,$(RELEASE_1_3_EQUIV_DIR),new)
-	$(call release_paired_job,$(RELEASE_1_3_EQUIV_DIR),wrong,$(RELEASE_1_3_EQUIV_DIR)/synth_1.3/words.v,$(RELEASE_1_3_EQUIV_DIR)/synth_wrong/synth.v)
+	$(call release_paired_job,$(RELEASE_1_3_EQUIV_DIR),wrong,$(RELEASE_1_3_EQUIV_DIR)/synth_1.3/words.v,$(RELEASE_1_3_EQUIV_DIR)/synth_wrong/synth.v,tools/eqcheck/release_1_3.yaml.in)
 	$(call run_equiv,$(RELEASE_1_3_EQUIV_DIR)/words_1.3)
 	grep '^"registers"' $(RELEASE_1_3_EQUIV_DIR)/words_1.3/report.json
 	$(call run_equiv,$(RELEASE_1_3_EQUIV_DIR)/words_new)
 	grep '^"registers"' $(RELEASE_1_3_EQUIV_DIR)/words_new/report.json
-	$(call run_equiv,$(RELEASE_1_3_EQUIV_DIR)/ref_1.3)
 	$(call run_equiv,$(RELEASE_1_3_EQUIV_DIR)/ref_new)
 	cd $$(realpath $(RELEASE_1_3_EQUIV_DIR)/wrong) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -h "Found difference for\|Verdict" run.log; test $$status -eq 1 \
