@@ -811,6 +811,37 @@ and hold at FF (+7.2 ps) of release 1.3 are kept, or each ps given away is
 named here with the saving it bought. Spares, decaps and the clock rule
 are built as in release 1.2, with all 480 spares unused.
 
+Builds so far
+~~~~~~~~~~~~~
+
+Run 24 records the builds. P3 was dropped after build A: the tree of
+small buffers came out 62 ps longer and 33 ps more skewed at SS after the
+tree, and the kit's buffers spend the same internal energy per drive. P1,
+P2, P4 and P5 are in the flow and RTL, together with two measures that the
+builds showed:
+
+=== ================================ ============== ==================================== ===========================
+no. measure                          saving         cost                                 judged by
+=== ================================ ============== ==================================== ===========================
+P6  placement and repair priced by   0.9 mW in the  placement lines registers up by      clock-tree power; skew;
+    the workload's power (the        flow's         their clock gate; repair sizes for   setup at SS
+    stages' power test)              estimate after power as well as area
+                                     the tree
+P7  scan chains that keep a gate's   the scan input the stitch's own wire; the tree on   hold buffers by class;
+    flops together within each       class of hold  the new placement                    scan shift simulation
+    column                           cells
+=== ================================ ============== ==================================== ===========================
+
+Build C2 (P1, P2, P5, P6) draws 29.98 mW of standard-cell power and 55.65
+mW of macro power by sign-off's power (85.63 mW in all, against 91.37 mW),
+with hold cells at 3.96% of cell area. Build D adds P4, which the flow's
+estimate after the tree puts at 1.0 mW less, but its new gates raised the
+hold cells on scan hops between gates to 5.66% of cell area in all, so P7
+follows in build D2. The worst setup at SS that the flow reads is +16.6 ps
+for C2 and +9.2 ps for D, on the lane_out_ready[4] path into an egress
+register, whose hold cells at FF cost more delay at SS than buffers do (an
+HB4xp67 gives 33.8 ps at FF and about 104 ps at SS).
+
 Budgets held by the flow
 ------------------------
 
