@@ -27,18 +27,8 @@ proc output_net {inst pin} {
   return $net
 }
 
-# The net at a flop's clock pin, which names its clock gate before the tree
-# is built.
-proc clock_gate_of {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  return [expr {$net eq "NULL" ? "" : [$net getName]}]
-}
-
 # Cuts a list of flops into pieces of the given sizes from west to east, and
 # orders each piece as a serpentine of columns, so that every hop is short.
-# Within a column the flops of one clock gate follow each other, because a
-# hop between two gates' leaves needs hold cells and one within a leaf does
-# not (run 14: 3,128 cells on 5,306 hops between gates, 7 on 9,376 within).
 proc split_by_location {flops sizes} {
   set column_width [dbu $::scan_column_width]
   set placed {}
@@ -53,28 +43,15 @@ proc split_by_location {flops sizes} {
     incr start $size
     set west [lindex $piece 0 0]
     set keyed {}
-    set gate_rank [dict create]
     foreach entry $piece {
       lassign $entry x y inst
       set column [expr {($x - $west) / $column_width}]
       set key [expr {$column % 2 ? -$y : $y}]
-      set gate [clock_gate_of $inst]
-      if {![dict exists $gate_rank $column $gate] || $key < [dict get $gate_rank $column $gate]} {
-        dict set gate_rank $column $gate $key
-      }
-      lappend keyed [list $column $gate $key $inst]
-    }
-
-    # Each gate's flops of a column follow each other from where the first of
-    # them lies in the serpentine.
-    set ranked {}
-    foreach entry $keyed {
-      lassign $entry column gate key inst
-      lappend ranked [list $column [dict get $gate_rank $column $gate] $key $inst]
+      lappend keyed [list $column $key $inst]
     }
     set ordered {}
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $ranked]]] {
-      lappend ordered [lindex $entry 3]
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend ordered [lindex $entry 2]
     }
     lappend pieces $ordered
   }
@@ -179,18 +156,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts "SCAN chain $chain: [expr {[llength $core_piece] + [llength $register_piece]}] flops,\
     [llength $register_piece] behind a lockup latch"
 }
-
-set hops_between_gates 0
-foreach core_piece $chains register_piece $tails {
-  foreach piece [list $core_piece $register_piece] {
-    for {set index 1} {$index < [llength $piece]} {incr index} {
-      if {[clock_gate_of [lindex $piece $index]] ne [clock_gate_of [lindex $piece [expr {$index - 1}]]]} {
-        incr hops_between_gates
-      }
-    }
-  }
-}
-puts "SCAN $hops_between_gates hops between clock gates"
 
 set lengths [lmap core_piece $chains register_piece $tails {expr {[llength $core_piece] + [llength $register_piece]}}]
 set shortest [tcl::mathfunc::min {*}$lengths]
