@@ -191,3 +191,74 @@ tree's 0.64 mW P6. Combinational logic rose by 0.33 mW and the flops by
 +7.2 ps): the delay cells' repair aims at the 9 ps margin on the flow's
 reading, and sign-off read the hold ends closest to zero 7 ps worse. The
 worst setup at SS rose by 4.4 ps.
+
+Build D
+-------
+
+D adds P4's 56 gates (four removed) on 828 flops of 17 banks, each opening
+when the bank's next value differs from its present one or in reset, in
+the scan group of the flops' old gate (``make count``: 3,740 / 3,756 /
+3,739 / 3,740, 1.0045). ``make equiv-release-1.3`` on D's RTL: both macro
+wrappers EQUIVALENT (settled mode, the model read as logic), the wrapper
+whose read clock follows the write enable refuted at rd_data; release 1.3's
+RTL with the new wrappers against D's netlist EQUIVALENT register by
+register, with 15,001 flops paired and the 343 and 395 library gates taken
+as enables; rtl/ against its netlist EQUIVALENT register by register and as
+a reference; the copy whose flag ignores issue_op 7 refuted at
+illegal_issue. ``make equiv`` (RTL against the synthesized netlist, and
+that against the placed one) EQUIVALENT twice. Coverage 100% of lines and
+99.37% of branches, mutants 28 of 30 and 19 of 20, the unit benches and the
+locked bench pass (run on the RTL of P4 alone, before P1 joined it, and in
+D's sign-off).
+
+The flow's estimate after the tree put D's standard cells at 18.70 mW
+against C2's 19.74 mW (flops 8.03 against 8.69, clock-tree buffers 5.96
+against 6.49). After the ECO round the flow reads setup +9.2 ps at SS and
+hold +6.4 ps at FF. Its worst setup path runs from lane_out_ready[4] into
+an egress register through three delay cells that hold repair put there
+(HB3xp67, HB4xp67 and HB1xp67, 229 ps at SS).
+
+On D's final netlist and layout: the scan shift simulation passes through
+all 16 chains (934 to 939 flops, 1.0054), the four-state reset check passes
+(409 samples, none unknown) and fails its bad copy, the shift drop is
+0.19% on VDD and 0.21% on VSS, the model check passes with every register
+input at +27.5 ps or more and every issue input at +20.6 ps or more with no
+port driver, the SLVT share is 5.17% and the clock rule has no place below
+its spacing (``make clock_rule_spacing``; its bad copy fails at one place).
+The hold cells are 5.66% of cell area (10,591 cells: 3,201 port register,
+6,282 scan input, 1,095 functional data), over the 4.0% target, and the
+final clock report fails on three items: the port registers lie 31.4 ps
+from the mean at SS (limit 30), and two macro clock pins lead their
+registers by 43.8 and 44.6 ps at FF (lane 1's wclk and lane 2's rclk, at
+least 45).
+
+Sign-off's power of D (``make power_breakdown`` on D's sign-off folder):
+
+========================= ================= =================
+class                     C2, mW            D, mW
+========================= ================= =================
+clock-tree buffers        6.458 (1,503)     5.917 (1,590)
+clock gates               0.531 (363)       0.577 (415)
+flops and latches         11.860 (14,985)   11.048 (14,985)
+combinational logic       5.982 (47,433)    6.033 (49,165)
+hold buffers              0.570 (7,146)     0.979 (10,591)
+other buffers             4.578 (9,497)     4.298 (9,509)
+standard cells            29.978            28.852
+macros                    34.654 (10)       34.621 (10)
+========================= ================= =================
+
+P4 took 0.81 mW off the flops and 0.54 mW off the tree, and its
+comparators and extra hold cells gave 0.46 mW back.
+
+Build D2
+--------
+
+D2 is D with chains ordered by clock gate within each column (P7). The
+stitch counted 1,425 hops between gates, and after the tree the clock
+report gave 1,406 hops between gates with 274 hold cells, and 1,899 hold
+cells in all against D's 3,506. But the global route was more congested
+(the congestion report lists 1,516 gcells against D's 1,060), the route
+stage ended with 189 router violations, and the ECO round, which routed
+16,905 nets again, still had 1,006 after its third router call. The build
+was stopped there and P7 taken back (commit 6b12667). After the tree, two
+macro clock pins also led by 44.3 and 43.1 ps at FF.
