@@ -262,3 +262,36 @@ stage ended with 189 router violations, and the ECO round, which routed
 16,905 nets again, still had 1,006 after its third router call. The build
 was stopped there and P7 taken back (commit 6b12667). After the tree, two
 macro clock pins also led by 44.3 and 43.1 ps at FF.
+
+Sign-off of build D
+-------------------
+
+``signoff run`` on D's views from this checkout, whose RTL and flow were
+D's: 30 checks passed and record failed on figures of release 1.2
+(bench_cycles, excepted endpoints 13,172 against 13,086, power, synthesized
+cells 64,197 against 62,212, wire 951 against 877 mm). The clocks check
+passed with the port registers 30.3 ps from the mean at SS, under sign-off's
+50 ps, while the project's clock report holds them to 30 ps and fails.
+
+=================================== ======================== ========================
+figure                              release 1.3 (run 23)     D
+=================================== ======================== ========================
+setup at SS, func / shift / capture +17.6 / +99.2 / +212.3    +18.7 / +106.9 / +217.7
+setup at FF, func / shift / capture +266.5 / +290.5 / +576.2  +217.5 / +298.0 / +598.8
+hold at SS, func / shift / capture  +28.3 / +22.7 / +15.6     +38.7 / +38.7 / +36.7
+hold at FF, func / shift / capture  +12.1 / +10.7 / +7.2      +13.9 / +13.9 / +8.7
+setup and hold at TT, worst mode    +189.6, +12.4             +169.4, +20.1
+power at TT, workload               91.37 mW                  84.47 mW
+standard cells                      31.52 mW                  28.85 mW
+macros                              59.84 mW                  55.62 mW
+workload energy                     57.87 nJ                  53.50 nJ
+static drop                         2.00%                     1.92%
+placed cells                        83,314                    86,765
+clock skew, port skew at SS         not recorded              53.0 ps, 30.3 ps
+=================================== ======================== ========================
+
+What was not run on C2 or D: ``make signoff`` from a clean checkout, the
+--release bars, DRC with further seeds (each sign-off drew its 60 of the
+297 windows), ``make beyond_signoff``, the hand-off views' abstract check
+and the integration notes. The model check, the test-mode checks and the
+back-end checks ran on D only.
