@@ -835,12 +835,24 @@ P7  scan chains that keep a gate's   the scan input the stitch's own wire; the t
 Build C2 (P1, P2, P5, P6) draws 29.98 mW of standard-cell power and 55.65
 mW of macro power by sign-off's power (85.63 mW in all, against 91.37 mW),
 with hold cells at 3.96% of cell area. Build D adds P4, which the flow's
-estimate after the tree puts at 1.0 mW less, but its new gates raised the
-hold cells on scan hops between gates to 5.66% of cell area in all, so P7
-follows in build D2. The worst setup at SS that the flow reads is +16.6 ps
-for C2 and +9.2 ps for D, on the lane_out_ready[4] path into an egress
-register, whose hold cells at FF cost more delay at SS than buffers do (an
-HB4xp67 gives 33.8 ps at FF and about 104 ps at SS).
+estimate after the tree puts at 1.0 mW less. By sign-off D draws 28.85 mW
+of standard-cell power and 55.62 mW of macro power, and meets release 1.3's
+worst setup at SS (+18.7 ps) and hold at FF (+8.7 ps) in every mode, but
+its new gates raised the hold cells on scan hops between gates to 5.66% of
+cell area in all, and its clock report fails on the port registers (31.4
+ps from the mean at SS) and two macro clock pins (43.8 and 44.6 ps of lead
+at FF). P7 in build D2 cut the hold cells after the tree by 46% but left
+the router with over 1,000 violations, and was dropped. Hold cells at FF
+cost more delay at SS than buffers do (an HB4xp67 gives 33.8 ps at FF and
+about 104 ps at SS), and three of them set D's worst setup path in the
+flow, from lane_out_ready[4] into an egress register.
+
+Of the 4.7 mW that the target needs, builds C2 and D found 1.5 and 2.7 mW
+in three attempts (the flow's hold and power measures, power-priced
+placement and repair, and the control-bank gates), so the target stays
+open. The rest lies mostly in the wide data banks, which load new data on
+nearly every clocked edge (11.0 mW of flops in D), in the tree (5.9 mW) and
+in the repair and port buffers (4.3 mW).
 
 Budgets held by the flow
 ------------------------
