@@ -290,8 +290,26 @@ placed cells                        83,314                    86,765
 clock skew, port skew at SS         not recorded              53.0 ps, 30.3 ps
 =================================== ======================== ========================
 
+``make beyond_signoff`` on D's layout and sign-off folder, against
+release 1.2's figures (run 21) in the README's "Not analysed":
+
+=================================== ======================== ========================
+figure                              release 1.2 (run 21)     D
+=================================== ======================== ========================
+crosstalk bound, func setup / hold  -140.1 / -46.1 ps        -183.1 / -72.1 ps
+M5 windows under 15% density        59 of 256 (lowest 10.3%) 65 of 256 (lowest 10.3%)
+drop with the macros at the         1.01%                    0.98%
+specification's figures
+=================================== ======================== ========================
+
+The bound's worst setup path in D runs from the crossbar's beat slices into
+the result transport register (-321.4 ps of change, 278.7 of it in the data
+path), and its worst hold path is the lane input into the ingress tail
+register (-127.5 ps). Which of the measures moved the bound was not
+analysed; the bound stays a listed miss, as in release 1.2 and 1.3.
+
 What was not run on C2 or D: ``make signoff`` from a clean checkout, the
 --release bars, DRC with further seeds (each sign-off drew its 60 of the
-297 windows), ``make beyond_signoff``, the hand-off views' abstract check
-and the integration notes. The model check, the test-mode checks and the
-back-end checks ran on D only.
+297 windows), the hand-off views' abstract check and the integration notes.
+The model check, the test-mode checks, the back-end checks and ``make
+beyond_signoff`` ran on D only.
