@@ -753,14 +753,17 @@ module aurillac_vpr #(
   // With the unit otherwise idle, the first staged read of a slide or
   // reduction is in the read registers at most six edges after the final
   // source beat is accepted. Every such operation has at least four tokens
-  // in a row, so a token still passes S0 six edges after the beat.
+  // in a row, so a token still passes S0 six edges after the beat. A core
+  // reset in between drops the operation, so the check waits for six edges
+  // clear of reset.
   logic final_beat;
 
   assign final_beat = (src_last != 8'd0) && ((src_last | src_idle) == 8'hFF)
     && queue_count == 5'd1 && !oldest_gather;
 
   a_first_read: assert property (@(posedge clk) disable iff (rst)
-    $past(final_beat, 6) |-> s0_load);
+    $past(final_beat, 6) && !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3)
+      && !$past(rst, 4) && !$past(rst, 5) |-> s0_load);
 
   a_one_result: assert property (@(posedge clk) disable iff (rst)
     $onehot0({rot_res_valid, red_res_valid, xb_res_valid}));

@@ -42,6 +42,7 @@ module vpr_regs (
   logic        ops_clk;
   logic        beats_clk;
   logic        req_sync;
+  logic        rst_q;          // core reset, one edge late
   logic        access;
   logic        write_access;
   logic        read_access;
@@ -106,8 +107,14 @@ module vpr_regs (
   // ACCESS HANDSHAKE
   // core_ack and core_rdata keep their values through a core reset, so an
   // access that was acknowledged before the reset is neither repeated nor
-  // returned with cleared data.
-  assign access = req_sync && !core_ack && !rst;
+  // returned with cleared data. The reset asserts without a clk edge, so
+  // access takes it from a register. The acknowledge and the read data gate
+  // then see the same value at every edge.
+  always_ff @(posedge ctrl_clk) begin
+    rst_q <= rst;
+  end
+
+  assign access = req_sync && !core_ack && !rst_q;
   assign write_access = access && write_q;
   assign read_access = access && !write_q;
 
