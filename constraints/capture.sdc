@@ -4,11 +4,11 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-# Capture holds scan_mode high and scan_en low. Every group gate then follows
-# its register bank's enable, and the clock mux passes clk to the register
-# domain.
+# Capture holds scan_mode high, and the clock mux passes clk to the register
+# domain. scan_en is left free and timed as an input, because it falls after
+# the last shift edge and every scan enable and group gate must see it low
+# before the capture edge.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -32,6 +32,8 @@ set_output_delay {*}$outside -max 2000 $register_outputs
 set_output_delay {*}$outside -min 0 $register_outputs
 
 # SCAN PORTS
+set_input_delay {*}$outside -max 8000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -max 2000 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 2000 [get_ports {scan_out* scan_phase*}]

@@ -2,10 +2,11 @@
 create_clock -name clk -period 2500 [get_ports clk]
 
 # MODE
-# Shift holds both test controls high. The clock mux then passes clk to the
-# register domain, and the macro clock gates stay closed.
+# Shift holds scan_mode high, so the clock mux passes clk to the register
+# domain. scan_en is left free and timed as an input below, because the
+# tester raises it ahead of the first shift edge and every scan enable, the
+# phase counter and each group gate must see it before that edge.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # GROUP CLOCKS
 # In shift the gates of group g pass only test clock cycle g of every four, so
@@ -47,9 +48,11 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[12] scan_in[13] scan_in[1
 set_output_delay {*}$outside -max 2000 [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 
-# SHIFT PHASE
+# SCAN ENABLE AND SHIFT PHASE
 # The phase counter runs on the ungated test clock.
 set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 500 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -max 2000 [get_ports scan_phase*]
 set_output_delay {*}$outside -min 0 [get_ports scan_phase*]
 
