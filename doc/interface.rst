@@ -18,7 +18,9 @@ Terms
 - Element ``i`` of a group is the SEW-wide field at byte ``i * SEW / 8`` of
   the group, counting beat by beat and register by register.
 - Every port is sampled on the rising edge of its clock. A transfer on a
-  valid/ready port happens at an edge where both are high.
+  valid/ready port happens at an edge where both are high. On the issue and
+  lane source ports the sender holds valid and the transfer's fields
+  unchanged from the cycle it raises valid until the transfer.
 
 Ports
 -----
@@ -39,6 +41,9 @@ scan_in         in  16    chain inputs, chain ``c`` in group ``c / 4``
 scan_out        out 16    chain outputs
 scan_phase      out 2     shift group that takes the next clk edge
 =============== === ===== ===========================================================
+
+In func, clk_reg may stop while no register access is in progress. The lane
+and issue ports do not need it.
 
 Issue port (clk)
 ~~~~~~~~~~~~~~~~
@@ -121,6 +126,9 @@ issue_op         name     result
 
 - ``off`` is issue_scalar as an unsigned 64-bit number. ``x`` is
   issue_scalar[SEW-1:0].
+- Bits of issue_scalar that an operation does not use are ignored: those
+  above SEW-1 for ``x`` and ``start``, those above bit 11 for gathers, and
+  all of it for compress.
 - Reductions: 8 sum, 9 signed max, 10 unsigned max, 11 signed min, 12
   unsigned min, 13 and, 14 or, 15 xor. ``start`` is issue_scalar[SEW-1:0].
   Sums wrap at SEW bits.
@@ -132,8 +140,9 @@ issue_op         name     result
   registers is issued as two operations with issue_scalar[11:0] at 0 and at
   1024: the first returns destination registers ``vd`` to ``vd+3`` from index
   registers ``vs1`` to ``vs1+3``, the second ``vd+4`` to ``vd+7`` from
-  ``vs1+4`` to ``vs1+7``. Both read the whole data group. For every other
-  gather issue_scalar[11:0] is 0.
+  ``vs1+4`` to ``vs1+7``. Both read the whole data group, and other
+  operations may be issued between the two halves. For every other gather
+  issue_scalar[11:0] is 0.
 - Compress takes its mask from register vs1, bit ``i`` for element ``i``.
 
 Byte enables
@@ -210,10 +219,11 @@ lane 0's low SEW/8 byte enables are high (none when vl is 0).
 - Each lane has its own return buffer, so lanes drain independently. A beat
   is offered on a lane whatever the state of lane_out_ready, and the unit
   stops producing beats only when a lane's buffer fills. A lane may
-  therefore wait for valid before it raises ready.
-- issue_done_valid pulses once for each operation, in issue order, in the
-  cycle after its last return beat has been taken on the last of the eight
-  lanes.
+  therefore wait for valid before it raises ready. An offered beat and its
+  fields stay unchanged until the lane takes it.
+- An operation retires at the edge that takes its last return beat on the
+  last of the eight lanes. issue_done_valid pulses once for each operation,
+  in issue order, in the cycle after that edge.
 
 Latency
 ~~~~~~~
@@ -227,14 +237,17 @@ event                           at most
 =============================== =============================================
 first return beat of a slide    12 clk edges
 first return beat of a gather   ``11 + 64 / SEW`` clk edges
+last return beat of a gather    ``11 + B * 64 / SEW`` clk edges, ``B`` its return
+                                beats (``4n``, or ``2n`` for each half)
 first return beat of a compress ``12 + ceil(vl / 8)`` clk edges
-reduction result                ``8n + 18`` clk edges
+reduction result                ``8n + 18`` clk edges (``4n + 18`` with
+                                REDUCE_LANES = 8)
 =============================== =============================================
 
-A gather resolves up to eight elements a cycle, so its first beat needs
+A gather resolves up to eight elements a cycle, so each of its beats needs
 ``64 / SEW`` cycles of reads. A compress scans eight mask bits a cycle.
 
-The gather bound assumes indices without bank conflicts. These follow from two internal budgets: the first staged read at most six
+The gather bounds assume indices without bank conflicts. These follow from two internal budgets: the first staged read at most six
 cycles after the final source beat, and the result of a reduction at every
 lane at most twelve cycles after its last beat enters the reduction tree.
 The plan derives both.
@@ -242,9 +255,10 @@ The plan derives both.
 Throughput
 ~~~~~~~~~~
 
-Back-to-back slides read and return one 512-bit beat a cycle once their
-sources are in. Back-to-back reductions read one beat every two cycles, since
-the unit is built with four reduction lanes (REDUCE_LANES = 4).
+Slides, alone or back to back, read and return one 512-bit beat a cycle once
+their sources are in. Reductions read one beat every two cycles, since the
+unit is built with four reduction lanes (REDUCE_LANES = 4), and one beat a
+cycle with REDUCE_LANES = 8.
 
 The workload figure ``slide_group_cycles`` is the spacing of the first return
 beats of back-to-back eight-register slides, ``(t_S - t_2) / (S - 2)`` rounded
@@ -274,20 +288,27 @@ staging slots (16, a ring)  Each operation takes the next ``n`` slots in issue o
                             order. An operation wakes only once all beats of its group
                             have been accepted in all eight lanes.
 index memory                Held by one gather or compress from its first index beat to
-                            its last index read. The next holder's index beats wait with
-                            ready low, and the data beats behind them on that lane wait
-                            too.
+                            its last index read, or to its grant for a holder that reads
+                            no index (vl 0, or the second half of a split gather with vl
+                            at most 1024). The next holder's index beats wait with ready
+                            low, and the data beats behind them on that lane wait too.
 staging read port           One operation at a time, in issue order.
 return order                Issue order, on every lane. A slide's beats never overtake a
                             reduction result issued before it.
-issue queue (16 entries)    issue_ready is low while 16 operations are in the unit.
+issue queue (16 entries)    issue_ready is low while 16 operations are in the unit. When
+                            only the full queue holds it low, it rises at the edge that
+                            ends the oldest operation's issue_done_valid pulse.
 =========================== =============================================================
+
+After a write that clears MODE.issue_hold, issue_ready rises at the clk edge
+after the write is performed. After a memory test it rises as Memory test
+gives.
 
 Registers
 ---------
 
 Word addresses. Reads of unlisted addresses return 0 and writes to them are
-ignored.
+ignored. Bits that a register does not list read as 0.
 
 ======= ============ ==== ===============================================================
 address name         kind fields
@@ -299,9 +320,10 @@ address name         kind fields
                           write
 0x02    STATUS       RO   [0] busy, [1] bist_pending, [2] bist_running,
                           [3] illegal_issue (from release 1.3),
-                          [12:8] operations in the unit
+                          [12:8] operations accepted and not yet retired
 0x03    OPS          RO   operations finished since core reset, wraps at 2^32
-0x04    BEATS        RO   512-bit return beats produced since core reset, wraps at 2^32
+0x04    BEATS        RO   return beats that have entered the return buffers since
+                          core reset, wraps at 2^32
 0x08    BIST_CTRL    RW   write [0] = 1 to request a memory test; reads [0] pending or running
 0x09    BIST_STATUS  RO   [0] done, [1] pass, [25:16] fail flag of each macro
 ======= ============ ==== ===============================================================
@@ -358,11 +380,14 @@ Memory test
 -----------
 
 A write of 1 to BIST_CTRL[0] requests a March C- test of all ten macros.
-issue_ready is low from the clk edge after the write is performed. Lane ports keep accepting the sources of
-operations already issued, and the test starts when the unit is idle. While
-it runs, lane_in_ready and issue_ready are low. It takes about 1,300 cycles
-and sets BIST_STATUS.done, with pass and the fail flags. The memories' contents
-are lost. A request while a test runs is ignored.
+issue_ready is low from the clk edge after the write is performed. Lane
+ports keep accepting the sources of operations already issued, and the test
+starts when the unit is idle. While it runs, lane_in_ready and issue_ready
+are low. A write that finds the unit idle holds issue_ready low for 1,285
+cycles. With operations in flight, issue_ready rises 1,285 edges after the
+edge at which the last of them retires. The fail flags are set as faults are
+found, and done and pass at the end. The memories' contents are lost. A
+request while a test is pending or running is ignored.
 
 Serial mode
 -----------
@@ -409,17 +434,26 @@ rst_n rising                 The core leaves reset at the second clk edge after 
                              rises. issue_ready is high after the third edge, and
                              lane_in_ready from then on once the beat's operation is
                              issued. A transfer offered from the first cycle is held
-                             by the sender and taken then.
-rst_reg_n low                reg_ack is low from the first clk_reg edge. A request in
+                             by the sender and taken then. In the test modes, where
+                             the synchronizers are bypassed, the core leaves reset at
+                             the first clk edge after rst_n rises, and issue_ready is
+                             high after that edge.
+rst_reg_n low                rst_reg_n must be low across at least one clk_reg edge.
+                             reg_ack is low from the first clk_reg edge. A request in
                              progress is dropped; the core completes or abandons its
                              side of the handshake without a second access.
 rst_reg_n rising             reg_ack can rise from the third clk_reg edge after
-                             rst_reg_n rises.
-register access and rst_n    While the core is in reset, reg_ack is withheld. A request
-                             still pending when the core leaves reset is then performed
-                             once. An access that the core has acknowledged before a core
-                             reset is not repeated, and its read data is held in a
-                             register that the core reset does not clear.
+                             rst_reg_n rises. A reg_req that is still high when
+                             rst_reg_n rises is a new request, and is performed and
+                             acknowledged once.
+register access and rst_n    The core performs no access from the second clk edge with
+                             rst_n low until it leaves reset, so a request that it has
+                             not yet performed is acknowledged only after the core
+                             leaves reset, and is then performed once. An access
+                             performed before, the first edge with rst_n low included,
+                             is acknowledged, during the reset too, and not repeated.
+                             Its read data is held in a register that the core reset
+                             does not clear.
 ============================ ====================================================
 
 A reset of one domain alone clears that domain only. rst_n must stay low

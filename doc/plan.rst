@@ -32,7 +32,9 @@ Data flow
 
 Operations run one at a time through the read port, in issue order, so
 results leave in issue order. The next operation is selected while the
-current one streams, so slides and reductions sustain one beat a cycle.
+current one streams, so slides sustain one beat a cycle, and so do
+reductions with eight reduction lanes (REDUCE_LANES = 8). The built four
+take one beat every two cycles.
 
 Staging ring
 ~~~~~~~~~~~~
