@@ -594,6 +594,7 @@ scan_in, scan_out static, within 1.0 ns   2.0 ns, clock of the    2.0 ns, clk
                   inside the block        chain's group
 scan_phase        static, within 700 ps   2.0 ns, clk             2.0 ns, clk
                   of the clk pin
+scan_en           0                       500 ps, clk             8.0 ns, clk
 rst_n, rst_reg_n  within 1.0 ns inside    within 1.0 ns inside    within 1.0 ns inside
                   the block               the block               the block
 ================= ======================= ======================= =======================
@@ -602,8 +603,10 @@ rst_n, rst_reg_n  within 1.0 ns inside    within 1.0 ns inside    within 1.0 ns 
   registers meet these budgets.
 - Register-port crossings are synchronized inside the block. The chip needs
   no timing relation between clk and clk_reg.
-- scan_mode and scan_en are constants in each mode's constraints, so no
-  path from them is timed.
+- scan_mode is a constant in each mode's constraints. scan_en is 0 in func,
+  and in shift and capture it is an input on clk, timed into every scan
+  enable, the phase counter and the group clock gates. Both budgets leave
+  it 2.0 ns before the next clk edge at the registers.
 
 Clock tree
 ~~~~~~~~~~
@@ -685,8 +688,9 @@ rst_n resets the core domain and rst_reg_n the register port domain. Either
 may be asserted asynchronously. In func each is released inside the block at
 the second edge of its own clock after the pin rises. In both test modes
 the synchronizers are bypassed, and each pin reaches its registers directly.
-A reset of one domain alone clears that domain only, and its ports behave
-as follows:
+There the core leaves reset at the first clk edge after rst_n rises, and
+issue_ready is high after that edge. A reset of one domain alone clears that
+domain only, and its ports behave as follows:
 
 ===================== ========================================================
 reset                 at the ports
@@ -695,10 +699,9 @@ rst_n alone           From the first clk edge with rst_n low, lane_in_ready,
                       issue_ready, lane_out_valid and issue_done_valid are
                       low. Queued operations, buffered beats, MODE, BIST_CTRL,
                       BIST_STATUS and the counters are dropped. The register
-                      port keeps its handshake but withholds reg_ack while the
-                      core is in reset. A request still pending then is
-                      performed once when the core leaves reset, and an access
-                      acknowledged before the reset is not repeated.
+                      port keeps its handshake. Which accesses the core
+                      performs and acknowledges across its reset is given in
+                      the interface note (Resets).
 rst_n rising          The core leaves reset at the second clk edge after
                       rst_n rises. issue_ready is high after the third edge,
                       and lane_in_ready from then on once the beat's operation
@@ -792,6 +795,9 @@ scan_out[4g+3:4g]  group ``g`` sampled in the 2.0 ns before group ``g``'s next e
                                value holding until that edge
 scan_phase[1:0]    clk         valid 500 ps after each test clock edge, sampled in the
                                2.0 ns before the next edge
+scan_en            clk         changes no earlier than a test clock edge and settles at
+                               least 2.0 ns before the next: the first shift edge of a
+                               load, and the capture edge after the last shift
 ================== =========== ==========================================================
 
 The functional constraints bound scan_phase to 700 ps from the clk pin, so
@@ -807,9 +813,9 @@ their functional budgets.
 Memory BIST is run through the register port (BIST_CTRL and BIST_STATUS in
 the interface note). A request waits until the unit is idle, holding
 issue_ready low from the edge after the write, and lane_in_ready is low
-while the test runs. The test takes 1,327 cycles
-of clk (run 21), sets BIST_STATUS done and pass and a fail flag for each
-macro, and loses the memories' contents.
+while the test runs. The test's length in clk cycles is given in the
+interface note (Memory test). It sets a fail flag for each faulty macro
+and then BIST_STATUS done and pass, and loses the memories' contents.
 
 Results
 -------
@@ -972,9 +978,13 @@ item                             result
 ================================ =========================================
 BIST on the final netlist        passes over all ten macros (test=regs_bist,
                                  four start states), run 21
-cycles                           1,327 on the final netlist from every start
-                                 state, and 1,327 in the RTL bench
-                                 (bench_bist_cycles), run 21
+bench_bist_cycles                1,327 on the final netlist from every start
+                                 state, and 1,327 in the RTL bench, run 21.
+                                 The figure is the longest stretch of the
+                                 regs_bist run with issue_ready and
+                                 lane_in_ready low together, and it includes
+                                 an operation that finishes before the test
+                                 starts.
 fault run                        test=bist_fault, sram_stuck_bit=37, final
                                  netlist, four start states, run 21. Each of
                                  its three memory tests ends with pass low
