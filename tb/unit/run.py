@@ -36,6 +36,7 @@ def run_bench(name, bench, build, threads):
                "--top-module", bench["top"], "-Mdir", str(folder / "obj")]
     command += ["+define+" + define for define in bench.get("defines", [])]
     command += ["-G" + parameter for parameter in bench.get("parameters", [])]
+    command += bench.get("options", [])
     command += [str(ROOT / path) for path in bench["files"]] + kit_models()
     log = folder / "build.log"
     with open(log, "w") as handle:
