@@ -120,6 +120,28 @@ ci_flow: $(BUILD_DIR)/2_place_global.v place_reports check_floorplan
 test:
 	$(PYTHON) -m unittest discover -s model
 	$(PYTHON) tb/unit/run.py --threads 4
+	$(MAKE) reset_loads
+
+# RESET LOADS
+# Registers that the core reset does not clear but that load from it through
+# logic, each with its reason in scripts/reset_loads.toml. The check must also
+# fail on tests/cases/reset_load_bad.sv, naming its two unlisted registers and
+# the entry of its allow-list that matches nothing.
+RESET_LOADS := $(PYTHON) $(SCRIPTS_DIR)/reset_loads.py
+RESET_LOADS_BAD_DIR := $(BUILD_DIR)/reset_loads_bad
+
+.PHONY: reset_loads
+reset_loads:
+	$(RESET_LOADS) --files $(RTL_FILES)
+	mkdir -p $(RESET_LOADS_BAD_DIR)
+	$(RESET_LOADS) --top reset_load_bad --files tests/cases/reset_load_bad.sv --allow tests/cases/reset_load_bad.toml \
+	  --expect-failure > $(RESET_LOADS_BAD_DIR)/reset_loads.log || { cat $(RESET_LOADS_BAD_DIR)/reset_loads.log; exit 1; }
+	grep "UNLISTED\|UNUSED\|RESET LOADS" $(RESET_LOADS_BAD_DIR)/reset_loads.log
+	grep -q "UNLISTED held\[7:0\] .* by D$$" $(RESET_LOADS_BAD_DIR)/reset_loads.log
+	grep -q "UNLISTED gated_data\[7:0\] .* by clock gate$$" $(RESET_LOADS_BAD_DIR)/reset_loads.log
+	grep -q "UNUSED ENTRY .* spare_\*$$" $(RESET_LOADS_BAD_DIR)/reset_loads.log
+	! grep -q "UNLISTED \(payload\|count\)" $(RESET_LOADS_BAD_DIR)/reset_loads.log
+
 include flow/backend.mk
 
 # RELEASED LAYOUT
