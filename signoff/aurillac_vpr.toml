@@ -154,13 +154,16 @@ reason = "rst_reg_n asserts asynchronously and is released through the register-
 
 # Assertion of rst_n clears the synchronizer's second stage at once, so the
 # core reset reaches every synchronous reset and clock-gate enable without a
-# clk edge. Each register takes it at its next edge, and rst_n is held low for
-# at least two edges, so a register that samples it late is cleared at the next.
+# clk edge. rst_n is held low for at least two edges, so a register that the
+# reset clears and samples it late is cleared at the next. This does not hold
+# for a register that the reset leaves alone: those that load on it through
+# logic are listed with their reasons in scripts/reset_loads.toml (make
+# reset_loads), and the register access takes it from rst_q.
 [[crossing]]
 scheme = "other"
 modes = ["func"]
 from = ["rst_n"]
-reason = "asynchronous assertion through the reset synchronizer's clear; release is synchronous"
+reason = "asynchronous assertion through the reset synchronizer's clear, taken late by a register that it clears and cleared at the next edge, and taken by no other register but the listed fields of cleared valid bits and rst_q; release is synchronous"
 
 [[crossing]]
 scheme = "qualified"
