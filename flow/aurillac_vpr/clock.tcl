@@ -121,7 +121,7 @@ set route_hold_margin 0.0         ;# ps
 set macro_clock_pins {rclk wclk}
 set macro_lead_slow {85.0 100.0}  ;# ps
 set macro_lead_fast 45.0          ;# ps, least
-set macro_lead_margin 10.0        ;# ps over the least at FF when the tree is built
+set macro_lead_margin 15.0        ;# ps over the least at FF when the tree is built
 set macro_gate_master ICGx5_ASAP7_75t_L
 
 # The gate's own delay moves the lead by 10 to 20 ps, finer than a trunk level,
