@@ -5,9 +5,12 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
 # Capture holds scan_mode high, and the clock mux passes clk to the register
-# domain. scan_en is left free and timed as an input, because it falls after
-# the last shift edge and every scan enable and group gate must see it low
-# before the capture edge.
+# domain. scan_en is left free and timed as an input on clk, so that every
+# scan enable, the phase counter and each group gate take its change before
+# the next clk edge: its rise before the first shift edge of a load and its
+# fall before the capture edge. Shift holds it high by case analysis, since
+# its ports' functional budgets would otherwise be timed into the scan flops'
+# data inputs, which shift never selects.
 set_case_analysis 1 [get_ports scan_mode]
 
 source [file join [file dirname [info script]] common.tcl]

@@ -2,11 +2,13 @@
 create_clock -name clk -period 2500 [get_ports clk]
 
 # MODE
-# Shift holds scan_mode high, so the clock mux passes clk to the register
-# domain. scan_en is left free and timed as an input below, because the
-# tester raises it ahead of the first shift edge and every scan enable, the
-# phase counter and each group gate must see it before that edge.
+# Shift holds both test controls high. The clock mux then passes clk to the
+# register domain, and the macro clock gates stay closed. scan_en is high
+# through every shift edge of a load. Its rise before the first shift edge
+# and its fall before the capture edge are timed in capture, where it is
+# free, against the same clk edges at the same endpoints.
 set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
 
 # GROUP CLOCKS
 # In shift the gates of group g pass only test clock cycle g of every four, so
@@ -48,11 +50,9 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[12] scan_in[13] scan_in[1
 set_output_delay {*}$outside -max 2000 [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 
-# SCAN ENABLE AND SHIFT PHASE
+# SHIFT PHASE
 # The phase counter runs on the ungated test clock.
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 500 [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -max 2000 [get_ports scan_phase*]
 set_output_delay {*}$outside -min 0 [get_ports scan_phase*]
 

@@ -107,14 +107,9 @@ modes = ["capture"]
 input_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 
-# scan_en settles 2 ns ahead of each clk edge: the first shift edge of a
-# load, and the capture edge after the last shift.
-[[timing.port]]
-name = "scan_en"
-modes = ["shift"]
-input_ns = [0.0, 0.5]
-driver = "BUFx2_ASAP7_75t_R"
-
+# scan_en settles 2 ns ahead of the clk edge after its change: the first
+# shift edge of a load, and the capture edge after the last shift. Shift
+# holds it high.
 [[timing.port]]
 name = "scan_en"
 modes = ["capture"]
