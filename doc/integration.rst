@@ -594,7 +594,7 @@ scan_in, scan_out static, within 1.0 ns   2.0 ns, clock of the    2.0 ns, clk
                   inside the block        chain's group
 scan_phase        static, within 700 ps   2.0 ns, clk             2.0 ns, clk
                   of the clk pin
-scan_en           0                       500 ps, clk             8.0 ns, clk
+scan_en           0                       1                       8.0 ns, clk
 rst_n, rst_reg_n  within 1.0 ns inside    within 1.0 ns inside    within 1.0 ns inside
                   the block               the block               the block
 ================= ======================= ======================= =======================
@@ -603,10 +603,12 @@ rst_n, rst_reg_n  within 1.0 ns inside    within 1.0 ns inside    within 1.0 ns 
   registers meet these budgets.
 - Register-port crossings are synchronized inside the block. The chip needs
   no timing relation between clk and clk_reg.
-- scan_mode is a constant in each mode's constraints. scan_en is 0 in func,
-  and in shift and capture it is an input on clk, timed into every scan
-  enable, the phase counter and the group clock gates. Both budgets leave
-  it 2.0 ns before the next clk edge at the registers.
+- scan_mode is a constant in each mode's constraints, and so is scan_en in
+  func and shift. In capture scan_en is an input on clk, timed into every
+  scan enable, the phase counter and the group clock gates, with 2.0 ns
+  left before the next clk edge at the registers. That edge is the first
+  shift edge of a load after scan_en rises, or the capture edge after it
+  falls.
 
 Clock tree
 ~~~~~~~~~~
