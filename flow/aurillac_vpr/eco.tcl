@@ -48,7 +48,7 @@ set eco_slew_margin 0             ;# percent
 # wires, and a further round mends what misses the margins.
 set eco_modes {func shift capture}
 set eco_corners {slow typical fast}
-set eco_mend_rounds 2             ;# rounds after the first at most
+set eco_mend_rounds 3             ;# rounds after the first at most
 
 # The functional constraints hold scan_en and scan_mode low, so the slew of
 # the nets behind them is seen only with the ports free.
@@ -206,5 +206,11 @@ proc mend_misses {misses} {
   if {$setup ne ""} {
     set offset [expr {max(0.0, [sta::worst_slack -max] - $setup)}]
     repair_timing -setup -setup_margin [expr {$::eco_setup_margin + $offset}]
+
+    # As in the first round, setup repair can size a driver down under a
+    # long wire, so slew is mended after it too.
+    with_free_case_ports {
+      repair_design -slew_margin $::eco_slew_margin {*}[tool_repair_design_options]
+    }
   }
 }
