@@ -44,11 +44,16 @@ set eco_undriven_sdc_dir [expr {[info exists ::env(UNDRIVEN_SDC_DIR)] ? $::env(U
 # so slew repair aims at the limit itself.
 set eco_slew_margin 0             ;# percent
 
+# A later round's repair reads the rerouted nets on its own estimate, which
+# saw 3 of the 5 pins that the round's extracted timing put over the limit
+# (worst 396 ps of 320, run 25), so it aims 20% under the limit.
+set eco_mend_slew_margin 20       ;# percent
+
 # After each round every mode is timed at every corner on the extracted
 # wires, and a further round mends what misses the margins.
 set eco_modes {func shift capture}
 set eco_corners {slow typical fast}
-set eco_mend_rounds 3             ;# rounds after the first at most
+set eco_mend_rounds 4             ;# rounds after the first at most
 
 # The functional constraints hold scan_en and scan_mode low, so the slew of
 # the nets behind them is seen only with the ports free.
@@ -199,7 +204,7 @@ proc mend_misses {misses} {
   }
   if {[dict get $misses slew]} {
     with_free_case_ports {
-      repair_design -slew_margin $::eco_slew_margin {*}[tool_repair_design_options]
+      repair_design -slew_margin $::eco_mend_slew_margin {*}[tool_repair_design_options]
     }
   }
   set setup [dict get $misses setup]
@@ -210,7 +215,7 @@ proc mend_misses {misses} {
     # As in the first round, setup repair can size a driver down under a
     # long wire, so slew is mended after it too.
     with_free_case_ports {
-      repair_design -slew_margin $::eco_slew_margin {*}[tool_repair_design_options]
+      repair_design -slew_margin $::eco_mend_slew_margin {*}[tool_repair_design_options]
     }
   }
 }
