@@ -153,11 +153,58 @@ proc pad_hold_ends {worst} {
   puts "ECO $pads delay cells in front of $padded of [dict size $worst] listed hold ends"
 }
 
+# PORT REGISTER CLOCKS
+# In run 25 the round moved the port registers behind one egress gate from
+# 27.1 to 31.6 ps after the mean arrival at SS, over the clock report's
+# 30 ps. Before any edit, each clock gate whose port registers lie more than
+# this after the mean on the routed wires takes the low-threshold twin of its
+# cell, which keeps the footprint and pins, so no wire moves.
+set eco_port_clock_late 24.0      ;# ps at SS
+
+proc speed_late_port_gates {} {
+  source $::env(SCRIPTS_DIR)/clock_report.tcl
+  set at_ports [port_register_cells $::port_register_ports]
+  set arrivals {}
+  foreach pin [tree_sinks] {
+    set found [clock_and_arrival $pin slow]
+    if {$found ne "" && [lindex $found 0] eq $::clock_port} {
+      lappend arrivals [list [get_full_name $pin] [lindex $found 1]]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
+  set gates [dict create]
+  foreach entry $arrivals {
+    lassign $entry name time
+    set register [file dirname $name]
+    if {$time - $mean <= $::eco_port_clock_late || [lsearch -exact -sorted $at_ports $register] < 0} {
+      continue
+    }
+    set inst [$::block findInst [string map {\\ {}} $register]]
+    lassign [source_through_buffers [$inst findITerm CLK]] gate
+    if {$gate ne ""} {
+      dict lappend gates [$gate getName] [expr {$time - $mean}]
+    }
+  }
+  dict for {name lates} $gates {
+    set gate [$::block findInst $name]
+    set master [[$gate getMaster] getName]
+    set faster [[ord::get_db] findMaster [regsub {_R$} $master _L]]
+    if {![string match *_R $master] || $faster eq "NULL"} {
+      puts "ECO gate $name ($master) has [llength $lates] port registers late and no faster twin"
+      continue
+    }
+    $gate swapMaster $faster
+    puts [format "ECO gate %s from %s to %s, %d port registers up to %.1f ps after the mean at SS" \
+      $name $master [$faster getName] [llength $lates] [tcl::mathfunc::max {*}$lates]]
+  }
+}
+
 # EDITS OF THE FIRST ROUND
 # The frozen design takes incremental repair at both corners. Repair can
 # leave a few hold endpoints in every round, so each one left gets a delay
 # cell in front of its pin.
 proc apply_eco_edits {} {
+  speed_late_port_gates
   pad_hold_ends [listed_hold_ends $::eco_routed_timing]
 
   # Every port that switches meets a buffer of its own, and the slews that
