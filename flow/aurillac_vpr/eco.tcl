@@ -230,6 +230,81 @@ proc apply_eco_edits {} {
   repair_timing -setup -setup_margin $::eco_final_setup_margin
 }
 
+# DRIVERS OF NETS OVER THE SLEW LIMIT
+# Slew repair reads some rerouted nets far under what the round's extraction
+# gives (run 25: 378 ps of 320 at SS left after four rounds, on nets that
+# repair did not list). The driver of each net over the limit in the round's
+# own slew reports takes the next size of its cell that is at least half as
+# wide again, with the same pins and threshold.
+proc slew_report_pins {} {
+  set pins {}
+  foreach path [glob -nocomplain $::eco_dir/reports/timing_eco_*_slew.rpt] {
+    set fp [open $path]
+    foreach line [split [read $fp] "\n"] {
+      if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+        lappend pins $pin
+      }
+    }
+    close $fp
+  }
+  return [lsort -unique $pins]
+}
+
+proc stronger_master {master} {
+  if {![regexp {^(.+)x(p?[0-9]+[a-z]*)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> family size flavour]} {
+    return ""
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set best ""
+  foreach library [[ord::get_db] getLibs] {
+    foreach candidate [$library getMasters] {
+      if {![regexp "^[string map {. \\.} $family]x(p?\[0-9\]+\[a-z\]*)_${flavour}\$" [$candidate getName]]} {
+        continue
+      }
+      if {[$candidate getWidth] < 1.5 * [$master getWidth]
+          || [lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] ne $pins} {
+        continue
+      }
+      if {$best eq "" || [$candidate getWidth] < [$best getWidth]} {
+        set best $candidate
+      }
+    }
+  }
+  return $best
+}
+
+proc strengthen_slew_drivers {} {
+  set drivers [dict create]
+  foreach name [slew_report_pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_full_name [get_cells -of_objects $driver]]
+      dict set drivers $cell 1
+    }
+  }
+  foreach cell [dict keys $drivers] {
+    set inst [$::block findInst [string map {\\ {}} $cell]]
+    if {$inst eq "NULL" || [$inst isFixed]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set stronger [stronger_master $master]
+    if {$stronger eq ""} {
+      puts "ECO slew driver $cell ([$master getName]) has no stronger size"
+      continue
+    }
+    $inst swapMaster $stronger
+    puts "ECO slew driver $cell from [$master getName] to [$stronger getName]"
+  }
+}
+
 # EDITS OF A FURTHER ROUND
 # Only what the timing of the modes found is mended: hold ends get delay
 # cells, and slew and setup get repair. The repair session times the
@@ -250,6 +325,7 @@ proc mend_misses {misses} {
     repair_hold $::eco_hold_margin
   }
   if {[dict get $misses slew]} {
+    strengthen_slew_drivers
     with_free_case_ports {
       repair_design -slew_margin $::eco_mend_slew_margin {*}[tool_repair_design_options]
     }
