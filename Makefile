@@ -144,10 +144,10 @@ reset_loads:
 
 include flow/backend.mk
 
-# RELEASED LAYOUT
-# Release 1.4 is the whole flow of the RTL through the ECO round. Sign-off,
-# the hand-off views and the project's own checks read it.
-LAYOUT_DIR := $(ECO_DIR)
+# LAYOUT
+# The whole flow of the RTL through the ECO round and its final mend.
+# Sign-off, the hand-off views and the project's own checks read it.
+LAYOUT_DIR := $(MEND_DIR)
 LAYOUT_VIEWS := eco
 
 # HAND-OFF VIEWS
@@ -342,7 +342,7 @@ power_estimate: $(BUILD_DIR)/$(POWER_STAGE).odb $(WORKLOAD_VCD)
 # other nets, on the routed DEF. With --expect-clean the measurement must
 # fail on a copy that has another net's wire beside a ruled M4 segment at
 # the least spacing, one track (0.048 um) away.
-CLOCK_RULE_DEF ?= $(BUILD_DIR)/eco/final.def
+CLOCK_RULE_DEF ?= $(LAYOUT_DIR)/final.def
 CLOCK_RULE_BAD_DIR := $(BUILD_DIR)/clock_rule_spacing_bad
 CLOCK_RULE_SPACING := $(PYTHON) $(SCRIPTS_DIR)/clock_rule_spacing.py
 

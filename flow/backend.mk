@@ -124,6 +124,24 @@ $(ECO_DIR)/5_route.odb: $(call stamps,$(ECO_INPUTS))
 
 $(eval $(call final_views,$(ECO_DIR)/5_route.odb,$(ECO_DIR),eco_final))
 
+# FINAL MEND
+# A further stage of rounds on the ECO's routed database, whose first edits
+# strengthen the drivers of the nets that its timing put over the slew
+# limit. Its views are the layout that sign-off reads.
+MEND_DIR := $(BUILD_DIR)/mend
+MEND_INPUTS := $(ECO_DIR)/5_route.odb $(ECO_DIR)/5_route_slow.spef $(ECO_DIR)/5_route_fast.spef $(UNDRIVEN_SDC) \
+  $(FUNC_SDC) $(foreach mode,$(TEST_MODES),constraints/$(mode).sdc) $(BACKEND_COMMON) \
+  $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_scan.tcl $(FLOW_BLOCK)/eco.tcl $(FLOW_BLOCK)/mend.tcl
+
+$(ECO_DIR)/5_route_slow.spef $(ECO_DIR)/5_route_fast.spef: $(ECO_DIR)/5_route.odb ;
+
+$(MEND_DIR)/5_route.odb: $(call stamps,$(MEND_INPUTS))
+	export TIMING_SESSION="$(PNR)" UNDRIVEN_SDC_DIR=$(UNDRIVEN_SDC_DIR) ECO_START=$(ECO_DIR)/5_route.odb \
+	  ECO_START_PARASITICS=$(ECO_DIR)/5_route ECO_DIR=$(MEND_DIR) ECO_EDITS=mend_first_edits ECO_MEND=mend_further \
+	  ECO_SCRIPT=$(FLOW_BLOCK)/mend.tcl; $(call run_step,eco,mend)
+
+$(eval $(call final_views,$(MEND_DIR)/5_route.odb,$(MEND_DIR),mend_final))
+
 # RELEASE 1.3
 # Release 1.4 keeps the ports, pins, pin order and outline of release 1.3,
 # and sign-off compares the two layouts. Routed databases are not
@@ -210,7 +228,7 @@ layout_picture: $(CHECK_DIR)/reports/final.png
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
 final: $(call FINAL_VIEWS,$(BUILD_DIR))
-eco: $(call FINAL_VIEWS,$(ECO_DIR))
+eco: $(call FINAL_VIEWS,$(ECO_DIR)) $(call FINAL_VIEWS,$(MEND_DIR))
 
 power_sources: $(CHECK_DIR)/reports/power_sources.toml
 final_picture: $(CHECK_DIR)/reports/final.png

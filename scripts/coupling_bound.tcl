@@ -4,8 +4,8 @@ set_thread_count [expr {min($thread_count, 4)}]
 # LAYOUT AND MODE
 # The routed database after the ECO round and its extracted parasitics, which
 # keep the coupling capacitance between nets, timed in one mode at both corners.
-set layout [expr {[info exists ::env(COUPLING_LAYOUT)] ? $::env(COUPLING_LAYOUT) : "$build_dir/eco/final.odb"}]
-set parasitics [expr {[info exists ::env(COUPLING_SPEF)] ? $::env(COUPLING_SPEF) : "$build_dir/eco/final_slow.spef"}]
+set layout [expr {[info exists ::env(COUPLING_LAYOUT)] ? $::env(COUPLING_LAYOUT) : "$build_dir/mend/final.odb"}]
+set parasitics [expr {[info exists ::env(COUPLING_SPEF)] ? $::env(COUPLING_SPEF) : "$build_dir/mend/final_slow.spef"}]
 set sdc [expr {[info exists ::env(COUPLING_SDC)] ? $::env(COUPLING_SDC) : $::env(FUNC_SDC)}]
 set mode [file rootname [file tail $sdc]]
 set report_dir [expr {[info exists ::env(COUPLING_REPORTS)] ? $::env(COUPLING_REPORTS) : "$build_dir/reports/coupling"}]

@@ -12,8 +12,8 @@ start = "build/release_1.3/build/aurillac_vpr"
 
 [files]
 synth = "$build/synth.v"
-def = "$build/eco/final.def"
-gds = "$build/eco/final.gds"
+def = "$build/mend/final.def"
+gds = "$build/mend/final.gds"
 
 # RELEASE 1.3 AS THE START
 # The respin keeps the ports, pins, pin order and outline of release 1.3, so

@@ -14,8 +14,8 @@ macro_views = "build/aurillac_vpr/spec_macros"
 
 [files]
 synth = "$build/synth.v"
-def = "$build/eco/final.def"
-gds = "$build/eco/final.gds"
+def = "$build/mend/final.def"
+gds = "$build/mend/final.gds"
 
 # MODES
 [[mode]]
