@@ -261,7 +261,7 @@ $(WORKLOAD_VCD): $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh) tests/cases/vectors.h
 # TEST-MODE CHECKS ON THE FINAL NETLIST
 # The simulator runs with its threads pinned so that runs repeat exactly.
 TESTMODE_SIM := $(SIM) --threads 2
-TESTMODE_NETLIST ?= $(BLOCK_DIR)/eco/final.v
+TESTMODE_NETLIST ?= $(BLOCK_DIR)/mend/final.v
 
 .PHONY: scan_shift scan_shift_bad scan_shift_spare_bad xprop xprop_bad shift_ir shift_ir_bad testmode
 scan_shift:
@@ -312,8 +312,8 @@ xprop_bad:
 	grep "XPROP FAIL\|samples" $(XPROP_BAD_DIR)/xprop.log
 	grep -q "XPROP reg_ack is" $(XPROP_BAD_DIR)/xprop.log
 
-TESTMODE_LAYOUT ?= $(BLOCK_DIR)/eco/final.odb
-TESTMODE_SPEF ?= $(BLOCK_DIR)/eco/final_slow.spef
+TESTMODE_LAYOUT ?= $(BLOCK_DIR)/mend/final.odb
+TESTMODE_SPEF ?= $(BLOCK_DIR)/mend/final_slow.spef
 
 TESTMODE_REPORTS ?= $(BLOCK_DIR)/reports
 
