@@ -50,7 +50,11 @@ proc mend_slew_drivers {folder} {
   }
 }
 
+# The port registers behind a gate can drift a few ps late in the ECO
+# round (run 25: lane 5's egress to 31.8 ps after the mean at SS), so the
+# gates are judged again on the round's extraction.
 proc mend_first_edits {} {
+  speed_late_port_gates
   mend_slew_drivers $::build_dir/eco/reports
 }
 
