@@ -191,7 +191,11 @@ clk_shift0..3   group clock gate outputs          none      10.0 ns    none
   acknowledge back into clk_reg through another. Address, write data and
   read data are held stable under the handshake. The core's acknowledge is
   kept through a core reset and cleared only when the synchronized request
-  falls, so an access is never performed twice.
+  falls, so an access is never performed twice. The access takes the core
+  reset from a register on clk, so the acknowledge and the read data gate,
+  neither of which the reset clears, see one value at every edge. A
+  register that the reset does not clear may load on it only where nothing
+  reads the register before it loads again (``make reset_loads``).
 
 Test
 ----
