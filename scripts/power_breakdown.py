@@ -30,8 +30,8 @@ DELAY_CELL = re.compile(r"^HB\d")
 CLOCK_TREE_NAME = re.compile(r"^(clkbuf|clkload|clkinv)")
 HOLD_NAME = re.compile(r"^(hold|test_hold)")
 SPARE_NAME = re.compile(r"^spare_")
-# names that repair and port buffering give their cells
-REPAIR_NAME = re.compile(r"^(rebuffer|load_slew|input|output|wire|split|max_cap|max_length|fanout|gate_clone)\d")
+# names that repair, port buffering and the final mend give their cells
+REPAIR_NAME = re.compile(r"^(rebuffer|load_slew|input|output|wire|split|max_cap|max_length|fanout|gate_clone|slew_mend)\d")
 # names that synthesis gives (flat numbered cells and cells of named
 # registers), and logic that repair maps again
 SYNTH_NAME = re.compile(r"^(_\d+_|.*\$.*|.*\.\S+|remap\d+)$")
