@@ -1,7 +1,7 @@
 name,figure,value
 aurillac_vpr,bench_bist_cycles,1327
 aurillac_vpr,bench_compress_first_return_cycles,11
-aurillac_vpr,bench_cycles,591
+aurillac_vpr,bench_cycles,632
 aurillac_vpr,bench_first_return_cycles,12
 aurillac_vpr,bench_gather_first_return_cycles,11
 aurillac_vpr,bench_reduce_group_cycles,64
@@ -23,19 +23,19 @@ aurillac_vpr,bench_slide_group_cycles_mixed_1,4
 aurillac_vpr,bench_slide_group_cycles_mixed_2,8
 aurillac_vpr,bench_slide_group_cycles_mixed_4,16
 aurillac_vpr,bench_slide_group_cycles_mixed_8,32
-aurillac_vpr,cell_area_um2,12047.6
+aurillac_vpr,cell_area_um2,11939.3
 aurillac_vpr,core_area_um2,26051.9
 aurillac_vpr,die_area_um2,27813.4
-aurillac_vpr,excepted_endpoints,13086
-aurillac_vpr,exceptions,21
-aurillac_vpr,hold_slack_ns,0.007343
+aurillac_vpr,excepted_endpoints,13166
+aurillac_vpr,exceptions,20
+aurillac_vpr,hold_slack_ns,0.004043
 aurillac_vpr,max_delays_ns,1.7
 aurillac_vpr,period_ns,1
-aurillac_vpr,power_mw,95.825
-aurillac_vpr,setup_slack_ns,0.017414
-aurillac_vpr,synth_cells,62212
-aurillac_vpr,timed_endpoints,94577
-aurillac_vpr,wire_length_um,876550
+aurillac_vpr,power_mw,84.3991
+aurillac_vpr,setup_slack_ns,0.045523
+aurillac_vpr,synth_cells,63459
+aurillac_vpr,timed_endpoints,109772
+aurillac_vpr,wire_length_um,893083
 aurillac_vpr-status,bench_bist_cycles,1327
 aurillac_vpr-status,bench_compress_first_return_cycles,11
 aurillac_vpr-status,bench_cycles,632
