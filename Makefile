@@ -250,8 +250,8 @@ wake_report = WAKE_LAYOUT=$(1)/final.odb WAKE_SPEF=$(1)/final_slow.spef WAKE_REP
 wake_path: $(START_VIEWS) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final_slow.spef
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	$(call wake_report,$(START_LAYOUT),release_1.3)
-	$(call wake_report,$(LAYOUT_DIR),release_1.4)
-	grep -h "^layout\|^WAKE" $(REPORT_DIR)/wake_path_release_1.3.rpt $(REPORT_DIR)/wake_path_release_1.4.rpt
+	$(call wake_report,$(LAYOUT_DIR),layout)
+	grep -h "^layout\|^WAKE" $(REPORT_DIR)/wake_path_release_1.3.rpt $(REPORT_DIR)/wake_path_layout.rpt
 
 # BEYOND SIGN-OFF
 # Figures of what sign-off does not judge, for the integration notes: the

@@ -799,7 +799,8 @@ scan_phase[1:0]    clk         valid 500 ps after each test clock edge, sampled 
                                2.0 ns before the next edge
 scan_en            clk         changes no earlier than a test clock edge and settles at
                                least 2.0 ns before the next: the first shift edge of a
-                               load, and the capture edge after the last shift
+                               load, and the capture edge after the last shift. Run 25's
+                               layout needs 1.78 ns at SS and holds with 4.0 ps at FF
 ================== =========== ==========================================================
 
 The functional constraints bound scan_phase to 700 ps from the clk pin, so

@@ -19,8 +19,8 @@ release_1.3/eco_paths.tcl        5ac5a10   ``make eco_paths`` (scripts/)
 release_1.3/rtl_status.patch     5ac5a10   applied by ``make eco_status`` to a copy
 release_1.3/tb_status.patch                of release 1.2's RTL and bench (eco/)
 release_1.3/design.json          5ac5a10   the bench runs of that configuration
-release_1.3/aurillac_vpr_status  5ac5a10   ``signoff run
-.toml                                      signoff/aurillac_vpr_status.toml``
+release_1.3/aurillac_vpr_status  5ac5a10   the sign-off of the ECO's own
+.toml                                      configuration (signoff/ there)
 release_1.3/eco_picture.py       4b03e40   ``make eco_picture`` (flow/lib/),
                                            which drew doc/eco_wires.png
 ================================ ========= ===================================

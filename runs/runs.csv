@@ -23,3 +23,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 22,7f701dd (builds from the working tree before it),eco,1.6,0.0,,0,0,12047.6,"release 1.3 ECO builds on release 1.2's routed layout, fifteen ECO stage runs judged on the flow's timing and the DEF comparison; build 8 (61 changed nets, 31 spares) went to the first release run; WNS is release 1.2's own path, hold not recorded; area unchanged (no cell changes)"
 23,5ac5a10,eco,17.6,0.0,7.2,0,0,12047.6,"release 1.3 (metal-only ECO on release 1.2's routed layout): make signoff --record from a clean checkout, SIGNOFF PASS for release 1.2 (29 checks) and for aurillac_vpr-status (30 checks, frozen: 0 cells added, removed, moved or resized, 66 nets routed again; 4 faults caught); then signoff --release, SIGNOFF PASS, 31 checks with the record 39 of 39; 36 spares used; masks M1 to M6 and V1 to V5; DRC alone with nine seeds passed, 255 of 297 windows and all 20 with changed wire drawn; a first release run at 013ed73 failed electrical (port nets joined to logic)"
 24,"6b12667 (build D, its RTL and flow; C2 from fb3f32a with POWER_STEERING=1)",eco,18.7,0.0,8.7,0,0,12183.6,"release 1.4 builds A to D2: C2 (macro clocks apart, delay cells for hold, power-priced placement) 85.63 mW with 29.98 mW of standard cells, hold cells 3.96%; D (with control-bank gates) 84.47 mW with 28.85 mW, hold cells 5.66%, project clock report 3 items failed; signoff run on each view: 30 checks passed, record failed on release 1.2 figures; not a release"
+25,d285c58,mend,45.5,0.0,4.0,0,0,11939.3,"core reset and scan enable: access takes the core reset from rst_q, a_first_read waits six edges clear of reset, scan_en timed in capture (2.0 ns budget, +221 ps SS, +4.0 ps FF hold); one tree and route (E2, macro lead margin 15 ps), the ECO round rerun seven times (scan_en free in shift dropped, slew repair after setup repair and 20% under the limit, late port gates to their LVT twin, drivers sized from the round's slew reports), then a final mend stage; make signoff --record in the build checkout: SIGNOFF PASS, 30 checks, 84.40 mW, hold cells 3.99%; not a release"
