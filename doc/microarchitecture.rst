@@ -328,7 +328,7 @@ next read.
 Gates that open on a change
 ---------------------------
 
-From release 1.4, the control banks that were clocked while their outputs
+After release 1.3, the control banks that were clocked while their outputs
 rested have a gate of their own. Its enable is the bank's load condition of
 release 1.3 and a compare of the bank's next value with its present one, so
 the bank takes an edge only when its value changes. A bank with a

@@ -718,12 +718,13 @@ path has less margin, was not tried with the rule.
 Release 1.4: power and area recovery
 ------------------------------------
 
-Release 1.4 is a base-layer respin of release 1.3 that draws less
-standard-cell power and carries fewer hold buffers, with release 1.3's
-function, clock, ports, pins, pin order and outline. The chip takes it in
-place of release 1.3 without a change at the block's edge. Release 1.3 is
-built from its commit (``make release_1.3``), and sign-off's frozen table
-compares the two layouts.
+Release 1.4 was planned as a base-layer respin of release 1.3 that draws
+less standard-cell power and carries fewer hold buffers, with release
+1.3's function, clock, ports, pins, pin order and outline. It was not
+released. Its measures P1, P2, P4, P5 and P6 are in the RTL and flow of
+this checkout, whose layout (run 25) also carries the core reset and scan
+enable mends. Release 1.3 is built from its commit (``make release_1.3``),
+and sign-off's frozen table compares the two layouts.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~

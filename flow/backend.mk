@@ -143,7 +143,7 @@ $(MEND_DIR)/5_route.odb: $(call stamps,$(MEND_INPUTS))
 $(eval $(call final_views,$(MEND_DIR)/5_route.odb,$(MEND_DIR),mend_final))
 
 # RELEASE 1.3
-# Release 1.4 keeps the ports, pins, pin order and outline of release 1.3,
+# The layout keeps the ports, pins, pin order and outline of release 1.3,
 # and sign-off compares the two layouts. Routed databases are not
 # committed, so release 1.3 is rebuilt from the files of its own commit, in
 # a folder of its own: release 1.2's flow and the metal-only ECO on it. Its

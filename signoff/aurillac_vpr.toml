@@ -2,8 +2,8 @@ include = ["signoff/aurillac_vpr.limits.toml", "signoff/power.toml"]
 design = "design.json"
 patience = 3
 
-# The routed block is release 1.4, the whole flow of the RTL through its ECO
-# round. Release 1.3, whose ports, pins and outline it keeps, is rebuilt by
+# The routed block is the whole flow of the RTL through its ECO round and
+# the final mend. Release 1.3, whose ports, pins and outline it keeps, is rebuilt by
 # make from its commit. -D build=FOLDER judges another build of the flow,
 # and -D start=FOLDER another start.
 [vars]
