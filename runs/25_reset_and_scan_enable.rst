@@ -182,8 +182,15 @@ reset_loads``) passed on main before the build. ``.ci/run`` passed in a
 clean clone of d54f890 with an empty HOME and the lock beside it (30
 minutes).
 
-Not run: ``make signoff`` from a clean clone, ``--release``, further DRC
-seeds beyond the command's 60 of 297 windows, and ``make beyond_signoff``
-(crosstalk bound and metal density) on this layout. ``make
+``make beyond_signoff`` on the same folder afterwards: the crosstalk bound
+(coupling doubled on late and removed on early paths) is not met, func
+setup -212.7 ps and hold -46.1 ps (release 1.2: -140.1 and -46.1 ps), shift
+-31.2 and -63.4 ps, capture -222.5 ps (on the scan_en path) and -63.3 ps.
+58 of 256 M5 windows lie under the 15% density minimum (release 1.2: 59),
+and the drop with the specification's macro figures is 0.87%.
+
+Not run: ``make signoff`` from a clean clone, ``--release`` and further DRC
+seeds beyond the command's 60 of 297 windows. ``.ci/run`` passed again in a
+clean clone of 0849d80 (15 minutes). ``make
 equiv-release-1.3`` fails by design at the register access (rst_q).
 
