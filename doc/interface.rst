@@ -383,8 +383,8 @@ A write of 1 to BIST_CTRL[0] requests a March C- test of all ten macros.
 issue_ready is low from the clk edge after the write is performed. Lane
 ports keep accepting the sources of operations already issued, and the test
 starts when the unit is idle. While it runs, lane_in_ready and issue_ready
-are low. A write that finds the unit idle holds issue_ready low for 1,285
-cycles. With operations in flight, issue_ready rises 1,285 edges after the
+are low. A write that finds the unit idle holds issue_ready low for 1,284
+cycles. With operations in flight, issue_ready rises 1,284 edges after the
 edge at which the last of them retires. The fail flags are set as faults are
 found, and done and pass at the end. The memories' contents are lost. A
 request while a test is pending or running is ignored.
